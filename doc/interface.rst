@@ -1,0 +1,490 @@
+=====================================================
+Gittern-MTU interface specification
+=====================================================
+
+1 Design
+========
+
+The unit returns, for every 64-byte line that the CXL.mem transaction layer
+reads or writes, the tenant's key slot and the line's encryption counter. Keys
+come from a key table in DRAM, cached per page. Counters are split counters
+held in the leaves of an 8-ary integrity tree in DRAM, cached per page and
+verified against the tree through the crypto engine. This document gives
+everything that can be seen at the ports and registers of ``mtu_top``. All
+figures are in clk cycles unless a unit is given.
+
+2 Ports
+=======
+
+2.1 Clock, reset and scan
+-------------------------
+
+The following table lists the clock, reset and scan ports.
+
+================  ===  =====  ==========================================
+port              dir  width  description
+================  ===  =====  ==========================================
+clk               in   1      core clock, 800 MHz
+rst_n             in   1      core reset, active low, asynchronous assert
+scan_en           in   1      scan shift enable
+scan_mode         in   1      scan mode: holds both resets inactive
+scan_in           in   20     scan chain inputs
+scan_out          out  20     scan chain outputs
+================  ===  =====  ==========================================
+
+In functional operation scan_en and scan_mode are 0. Chains 0 to 15 pass
+through the four banks (chains 4b to 4b+3 through bank b), chains 16 to 18
+hold the top's core-clock registers and chain 19 its APB-clock registers.
+
+2.2 Lookup requests
+-------------------
+
+The read port (prefix ``cxl_rd_req_``, west edge) and the write port
+(``cxl_wr_req_``) have the same signals. The following table lists them.
+
+=========  ===  =====  ==================================================
+signal     dir  width  description
+=========  ===  =====  ==================================================
+valid      in   1      request valid
+ready      out  1      request accepted when valid and ready are high
+addr       in   52     byte address of the line; bits 5:0 are ignored
+tenant     in   12     tenant ID of the requester
+tag        in   10     requester's tag, returned in the response
+=========  ===  =====  ==================================================
+
+2.3 Lookup responses
+--------------------
+
+The read response port (``cxl_rd_rsp_``, north edge) answers read requests
+and the write response port (``cxl_wr_rsp_``) answers write requests. The
+following table lists their signals.
+
+=========  ===  =====  ==================================================
+signal     dir  width  description
+=========  ===  =====  ==================================================
+valid      out  1      response valid
+ready      in   1      response taken when valid and ready are high
+tag        out  10     tag of the request
+key_slot   out  6      key slot of the page's owner
+major      out  64     major counter of the line's counter
+minor      out  7      minor counter of the line's counter
+status     out  3      outcome, section 4.3
+reencrypt  out  1      the page must be re-encrypted, section 5.3
+=========  ===  =====  ==================================================
+
+The response fields hold their values while valid is high and ready is low.
+
+2.4 Verify port
+---------------
+
+The verify port (``vfy_``, north edge) connects to the crypto engine. The
+following table lists its signals.
+
+==============  ===  =====  ================================================
+signal          dir  width  description
+==============  ===  =====  ================================================
+req_valid       out  1      request valid
+req_ready       in   1      request taken when valid and ready are high
+req_op          out  1      0 verify, 1 sign
+req_id          out  5      request ID, unique among outstanding requests
+req_level       out  4      0 leaf, 1 to 8 tree level L1 to L8
+req_addr        out  28     index of the line within its level
+req_line        out  512    the line
+req_mac         out  64     the MAC to check (verify), else 0
+req_parent      out  56     the parent counter of the line
+rsp_valid       in   1      response valid, always taken
+rsp_id          in   5      ID of the request answered
+rsp_pass        in   1      verify: the MAC matched; sign: don't care
+rsp_mac         in   64     sign: the new MAC; verify: don't care
+==============  ===  =====  ================================================
+
+Every request gets exactly one response, in any order, at least one cycle
+after it was taken.
+
+2.5 Metadata port
+-----------------
+
+The metadata port (``mdp_``, east edge) connects to the DRAM scheduler. The
+following table lists its signals.
+
+==============  ===  =====  ================================================
+signal          dir  width  description
+==============  ===  =====  ================================================
+req_valid       out  1      request valid; sent only with a credit in hand
+req_write       out  1      1 write, 0 read
+req_addr        out  32     {region[3:0], index[27:0]}, section 6.1
+req_id          out  6      read ID, unique among outstanding reads
+req_wdata       out  512    write data
+req_credit      in   1      one credit returned per cycle in which it is high
+rsp_valid       in   1      read response valid, always taken
+rsp_id          in   6      ID of the read answered
+rsp_rdata       in   512    read data
+rsp_error       in   1      the read failed; rsp_rdata is meaningless
+==============  ===  =====  ================================================
+
+The unit holds 8 credits after reset and spends one on every request. Every
+read gets exactly one response, in any order. Writes get none. The scheduler
+must return in every read the data of every write to that line that it took
+before the read.
+
+2.6 APB
+-------
+
+The APB port (``apb_``, south edge) follows the AMBA APB protocol with wait
+states and error response. The following table lists its signals.
+
+==========  ===  =====  ==================================================
+signal      dir  width  description
+==========  ===  =====  ==================================================
+pclk        in   1      APB clock, 100 MHz, asynchronous to clk
+presetn     in   1      APB reset, active low, asynchronous assert
+psel        in   1      select
+penable     in   1      access phase
+pwrite      in   1      write
+paddr       in   12     byte address; bits 1:0 are ignored
+pwdata      in   32     write data
+prdata      out  32     read data, valid while pready is high
+pready      out  1      transfer completes in this cycle
+pslverr     out  1      transfer failed, section 8.2
+irq         out  1      interrupt, level, section 8.4
+==========  ===  =====  ==================================================
+
+3 Address map of the protected memory
+=====================================
+
+A request address splits as in the following table.
+
+==============  =========  =================================================
+field           bits       use
+==============  =========  =================================================
+range           51:40      must be zero, else the request is out of range
+page            39:12      page index (28 bits), leaf index of its counters
+bank            13:12      bank that holds the page's key entry and leaf
+line            11:6       line within the page, selects the minor counter
+==============  =========  =================================================
+
+Everything that belongs to one page lives in one bank.
+
+4 Lookup protocol
+=================
+
+4.1 Normal operation
+--------------------
+
+A request is accepted in a cycle in which its port's valid and ready are both
+high. Each port accepts at most one request a cycle, and the two ports can
+accept together. Every accepted request gets exactly one response on the
+response port of its kind, carrying its tag. Responses return out of order.
+The requester should keep tags unique among its outstanding requests of one
+port; the unit does not check them.
+
+A read returns the counter under which the line is encrypted. A write
+returns the counter under which the new data must be encrypted, section 5.
+
+4.2 Order
+---------
+
+Requests take effect in bank order: each bank performs the requests for its
+pages in the order in which they were accepted, and a read and a write
+accepted in the same cycle for the same bank are taken read first. The
+following table gives the outcome where requests meet on one resource.
+
+==========================================  ===============================================
+case                                        outcome
+==========================================  ===============================================
+read and write of one line in one cycle     the read returns the counter before the write
+write, then a read of the same line         the read returns the write's counter
+requests to a page whose leaf is missing    merged into the page's miss buffer and
+                                            performed in acceptance order when it arrives
+requests to other pages during a miss       performed at once if they hit; their
+                                            responses may overtake the miss
+two writes to one line                      each returns a distinct counter, in order
+==========================================  ===============================================
+
+Responses of one port can leave in any order; only the counters follow the
+order above.
+
+4.3 Status
+----------
+
+The status field takes the values in the following table. The checks are
+made in the order of the table, and the first that applies gives the status.
+For every status other than ok the fields key_slot, major, minor and
+reencrypt are zero, and no counter changes.
+
+=====  ================  =====================================================
+value  name              condition
+=====  ================  =====================================================
+4      uninitialised     the enable bit (CTRL.enable) is 0
+1      key fault         out of range; or the page's key table entry is not
+                         valid; or its owner is not the request's tenant
+2      integrity error   the page's leaf or one of its tree nodes failed
+                         verification, or a metadata read for it failed
+3      retry             a write would overflow a minor while the bank's
+                         re-encryption entry is busy (section 5.3)
+0      ok                the lookup succeeded
+=====  ================  =====================================================
+
+4.4 Latency and throughput
+--------------------------
+
+A request meets no bank conflict when it is forwarded to its bank in the
+cycle after it is accepted. The crossbar forwards one request to each bank a
+cycle, the oldest first and a read before a write of the same cycle, so a
+request meets a conflict exactly when an earlier request for the same bank
+is still waiting, or the read port accepts a request for the same bank in the
+same cycle as this write. A hit is a request whose key entry and leaf are
+both cached in the bank and whose page has no miss in progress.
+
+A hit that meets no bank conflict is answered 7 cycles after acceptance: if
+it is accepted in cycle t, its response is valid in cycle t+7. The bound is 8
+cycles, while its response port's ready is high and no fill or eviction is
+being written into its bank. Other responses may take longer.
+
+The unit sustains at least 1.5 lookups a cycle, and up to 2, on a stream of
+hits spread evenly over the four banks, with both response ports ready.
+
+Each port has a request queue of 4 entries. A request waits in it until its
+bank can take it; requests for other banks behind it are not held up. ready
+is low while the queue is full, while either reset is asserted for the core,
+and during the initialisation sweep after the core reset (section 9).
+
+5 Counters
+==========
+
+5.1 Counter of a line
+---------------------
+
+The leaf of page P holds a 64-bit major and 64 seven-bit minors, one per line.
+The counter of line j is {major, minor[j]}. After the tree is started
+(section 7.3) every leaf is zero.
+
+5.2 Reads and writes
+--------------------
+
+A read of line j returns {major, minor[j]} and changes nothing.
+
+A write of line j with minor[j] below 127 increments minor[j] and returns the
+new {major, minor[j]}.
+
+5.3 Minor overflow and re-encryption
+------------------------------------
+
+A write of line j with minor[j] equal to 127 overflows. If the bank's
+re-encryption entry is free, the write increments the major, clears all 64
+minors, and returns {major + 1, 0} with reencrypt set. The old major and the
+old 64 minors are kept in the bank's re-encryption entry for page P, with
+line j marked as rewritten. The software that receives reencrypt must
+rewrite every line of the page.
+
+While the entry holds page P:
+
+- a read of a line of P that is not marked returns its old counter
+  {old major, old minor}, since its data is still encrypted under it;
+- a read of a marked line returns its current counter;
+- a write of any line of P increments its current minor as in section 5.2,
+  returns the new counter and marks the line;
+- when all 64 lines are marked the entry becomes free.
+
+Each bank has one entry. While it is busy, every write that would overflow a
+minor is refused with status retry and changes nothing, whether its page is
+P or another page. A write that does not overflow proceeds.
+
+6 Integrity tree
+================
+
+6.1 Metadata regions
+--------------------
+
+Tree lines, leaf-MAC lines and key table lines are addressed on the metadata
+port by region and index, as in the following table. The scheduler maps them
+to DRAM.
+
+======  ==============  =====================  ================================
+region  contents        index                  lines
+======  ==============  =====================  ================================
+0       leaf            page (28 bits)         2^28
+1       leaf MAC        page >> 3              2^25
+2 to 9  L1 to L8 node   page >> (3k) at level  2^25 down to 16
+                        k = region - 1
+15      key table       page >> 4              2^24
+======  ==============  =====================  ================================
+
+6.2 Line layouts
+----------------
+
+A leaf is two 256-bit halves. Half h (bits 256h+255 to 256h) holds bits
+32h+31 to 32h of the major in its low 32 bits, then minors 32h to 32h+31,
+seven bits each, minor 32h+m at bits 256h+32+7m+6 to 256h+32+7m.
+
+A node at level k holds eight 56-bit counters, counter c at bits 56c+55 to
+56c, and its MAC in bits 511 to 448. Counter c of node n at level k is the
+parent counter of child 8n+c at level k-1 (a leaf for k = 1).
+
+A leaf-MAC line holds the MACs of the eight leaves 8n to 8n+7, the MAC of
+leaf 8n+c at bits 64c+63 to 64c.
+
+A key table line holds 16 entries of 32 bits, the entry of page p at bits
+32(p mod 16)+31 to 32(p mod 16). An entry holds the owner tenant in bits
+11:0, the key slot in bits 17:12 and a valid bit in bit 18.
+
+The 16 root counters, one per L8 node, are in registers (section 8).
+
+6.3 Verification
+----------------
+
+Every leaf and node that the unit reads is verified against its parent
+counter before use, top-down from the lowest ancestor that the unit holds as
+verified, or from a root counter:
+
+- If the parent counter is zero, the line has never been written. The unit
+  takes it as all zeros, makes no verify request and need not read it.
+- Otherwise it reads the line and sends a verify request: level and index of
+  the line, the line, the parent counter, and for a leaf the MAC from its
+  leaf-MAC line (for a node, req_mac is the line's own MAC field). A line
+  that fails, or whose metadata read returns an error, is dropped. Every
+  request waiting for it is answered with status integrity error,
+  IRQ_STATUS.integrity is set, and its leaf index is recorded in
+  ERROR_LEAF.
+- Leaf-MAC lines and key table lines are not verified.
+
+No verification uses a parent counter whose update (section 6.4) has not
+finished.
+
+6.4 Write-back
+--------------
+
+A leaf that has been written by a lookup is dirty. When its bank evicts it,
+the unit writes it back through the tree in this order:
+
+1. The leaf's L1 counter is incremented (the L1 node is read and verified
+   first if not held).
+2. The leaf is signed with the new counter, the MAC goes into its leaf-MAC
+   line, and the leaf and the leaf-MAC line are written.
+3. For k = 1 to 8 in turn: the counter of node k in its parent (level k+1,
+   or its root counter for k = 8) is incremented, node k is signed with the
+   new value, the MAC goes into the node's MAC field, and the node is written.
+
+Each sign request carries the line, its level and index, and the new parent
+counter. All write-backs are done one at a time, each to the root before the
+next starts, so every node the unit holds matches DRAM. A read of a leaf or
+node that is being written back waits until its metadata write has been
+taken, so lookups return the written-back counters.
+
+A node or root counter is locked from its increment until the write of the
+line that it signs has been taken; a verification that needs it waits.
+
+6.5 Key table
+-------------
+
+A key entry miss reads the page's key table line. Key table lines are not
+cached by the unit beyond the entry of the page that missed.
+
+7 Resets and start-up
+=====================
+
+7.1 Core reset
+--------------
+
+rst_n is asserted asynchronously and released inside the unit through a
+synchroniser on clk. It must be held low for at least 40 ns with both clocks
+running (32 clk cycles and 4 apb_pclk cycles), which clears every pipeline,
+queue and handshake of the core domain and the core half of the APB
+crossing.
+
+While the core is in reset and during its initialisation sweep the
+cxl_*_req_ready outputs are low, no response or metadata or verify request
+is valid, and APB accesses to core registers complete with pslverr. The
+sweep takes at most 300 cycles after the release; STATUS.ready then reads 1.
+
+A core reset discards every outstanding lookup (no response follows), every
+cached key entry and counter line, dirty ones included, and the root
+counters, and clears CTRL. The partners of the metadata and verify ports
+share rst_n and drop their outstanding transfers and credits with it; the
+unit restarts with 8 metadata credits.
+
+After a core reset every lookup is answered with status uninitialised until
+software writes the root counters and sets CTRL.enable (section 7.3).
+
+7.2 APB reset
+-------------
+
+apb_presetn is asserted asynchronously and released through a synchroniser
+on apb_pclk. It must be held low for at least 40 ns with both clocks
+running. It resets the APB half of the crossing: an APB transfer in progress
+is abandoned, and a core register write that it carried either completes or
+does not, whole. The core keeps running on its last configuration, and its
+registers keep their values. pready is low while the APB domain is in reset.
+
+7.3 Start of a tree
+-------------------
+
+Software starts a tree by writing the 16 root counters with zero (or with the
+values saved with a tree it restores) while CTRL.enable is 0, and then
+setting CTRL.enable. With zero roots every line of the tree reads as zero and
+no tree line is read from DRAM until it has been written back.
+
+8 Registers
+===========
+
+8.1 Map
+-------
+
+All registers are 32 bits wide and live in the core domain. The following
+table lists them; offsets are byte addresses on paddr.
+
+=============  ======  ======  ===============================================
+offset         name    access  contents
+=============  ======  ======  ===============================================
+0x000          ID      RO      0x4D54_5501
+0x004          CTRL    RW      bit 0 enable
+0x008          STATUS  RO      bit 0 ready (sweep done), bit 1 tree idle,
+                               bit 2 key invalidation busy
+0x00C          IRQ_STATUS  W1C bit 0 integrity error
+0x010          IRQ_ENABLE  RW  bit 0 integrity error
+0x014          ERROR_LEAF  RO  leaf index of the last integrity error
+0x018          KID_PAGE    RW  page index for a key invalidation
+0x01C          KID_CMD     WO  bit 0 invalidate KID_PAGE, bit 1 invalidate all
+0x020          LOOKUPS     RO  responses sent, both ports, wraps
+0x024          MISSES      RO  counter-line fetches started, wraps
+0x028          ERRORS      RO  responses with status integrity error, wraps
+0x02C          RETRIES     RO  responses with status retry, wraps
+0x100 + 8r     ROOT_LO r   RW  root counter r, bits 31:0
+0x104 + 8r     ROOT_HI r   RW  root counter r, bits 55:32 in bits 23:0
+=============  ======  ======  ===============================================
+
+Unlisted offsets read as 0 and ignore writes. Reset values are 0 except ID.
+
+8.2 Errors and wait states
+--------------------------
+
+Every access crosses to the core domain and takes wait states (pready low)
+until the core has answered. An access completes with pslverr set, and has no
+effect, when the core domain is in reset or initialising, or when it writes a
+ROOT register while CTRL.enable is 1.
+
+A ROOT_LO write is held until the ROOT_HI write of the same root; the pair
+then updates the root counter in one step.
+
+8.3 Key invalidation
+--------------------
+
+Writing KID_CMD starts an invalidation of one page's key entry (bit 0) or of
+every key entry (bit 1). STATUS bit 2 is 1 until it has finished. After it
+has finished no lookup uses a key entry, or a key table line, read before the
+command was written. Key table reads in flight when it starts are repeated.
+A KID_CMD write while an invalidation is busy completes with pslverr.
+
+8.4 Interrupt
+-------------
+
+irq is high while IRQ_STATUS and IRQ_ENABLE share a set bit. It is driven
+from an apb_pclk register and follows the core by up to three apb_pclk
+cycles.
+
+9 Initialisation sweep
+======================
+
+After the core reset is released every cache clears its tags: 256 cycles for
+the key-ID cache, fewer for the others. Requests are not accepted until all
+have finished.

@@ -1,0 +1,22 @@
+// ============================================================================
+// mtu_clock_gate.sv
+// Integrated clock gate wrapper
+// ============================================================================
+
+// test_enable is scan_mode, so every gated register shifts. The caller folds
+// its reset into enable, so gated registers see the synchronous reset.
+module mtu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,24 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_R.v
+// Behavioural model of the kit's clock gate cell
+// ============================================================================
+
+// For the project's own simulations; sign-off takes the cell from Liberty.
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  always @(*) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_64x256.v
+// Behavioural model of the 64x256 SRAM macro
+// ============================================================================
+
+// Writes replace the word, where the kit's model ORs them in. The read port
+// gives the word as it was before the edge and holds while ce_in is low.
+module fakeram7_64x256 (
+  output reg [255:0] rd_out,
+  input      [5:0] addr_in,
+  input             we_in,
+  input      [255:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [255:0] mem [0:63];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

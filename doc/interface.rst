@@ -184,10 +184,16 @@ returns the counter under which the new data must be encrypted, section 5.
 4.2 Order
 ---------
 
-Requests take effect in bank order: each bank performs the requests for its
-pages in the order in which they were accepted, and a read and a write
-accepted in the same cycle for the same bank are taken read first. The
-following table gives the outcome where requests meet on one resource.
+Requests to one page take effect in the order in which they were accepted,
+and a read and a write accepted in the same cycle for the same page are taken
+read first. Requests to different pages of a bank take effect in acceptance
+order too, except that a hit may take effect before an earlier request that
+waits for a miss. The only state that two pages share is their bank's
+re-encryption entry (section 5.3). When two writes of different pages of one
+bank would each overflow, and the later one was accepted while the earlier
+one waited for a miss, which of them takes the entry is free; the other gets
+retry. The following table gives the outcome where requests meet on one
+resource.
 
 ==========================================  ===============================================
 case                                        outcome

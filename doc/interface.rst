@@ -252,7 +252,7 @@ hits spread evenly over the four banks, with both response ports ready.
 
 Each port has a request queue of 4 entries. A request waits in it until its
 bank can take it; requests for other banks behind it are not held up. ready
-is low while the queue is full, while either reset is asserted for the core,
+is low while the queue is full, while the core reset is asserted,
 and during the initialisation sweep after the core reset (section 9).
 
 5 Counters
@@ -439,25 +439,26 @@ no tree line is read from DRAM until it has been written back.
 All registers are 32 bits wide and live in the core domain. The following
 table lists them; offsets are byte addresses on paddr.
 
-=============  ======  ======  ===============================================
-offset         name    access  contents
-=============  ======  ======  ===============================================
-0x000          ID      RO      0x4D54_5501
-0x004          CTRL    RW      bit 0 enable
-0x008          STATUS  RO      bit 0 ready (sweep done), bit 1 tree idle,
-                               bit 2 key invalidation busy
-0x00C          IRQ_STATUS  W1C bit 0 integrity error
-0x010          IRQ_ENABLE  RW  bit 0 integrity error
-0x014          ERROR_LEAF  RO  leaf index of the last integrity error
-0x018          KID_PAGE    RW  page index for a key invalidation
-0x01C          KID_CMD     WO  bit 0 invalidate KID_PAGE, bit 1 invalidate all
-0x020          LOOKUPS     RO  responses sent, both ports, wraps
-0x024          MISSES      RO  counter-line fetches started, wraps
-0x028          ERRORS      RO  responses with status integrity error, wraps
-0x02C          RETRIES     RO  responses with status retry, wraps
-0x100 + 8r     ROOT_LO r   RW  root counter r, bits 31:0
-0x104 + 8r     ROOT_HI r   RW  root counter r, bits 55:32 in bits 23:0
-=============  ======  ======  ===============================================
+=============  ============  ======  =============================================
+offset         name          access  contents
+=============  ============  ======  =============================================
+0x000          ID            RO      0x4D54_5501
+0x004          CTRL          RW      bit 0 enable
+0x008          STATUS        RO      bit 0 ready (sweep done), bit 1 tree idle,
+                                     bit 2 key invalidation busy
+0x00C          IRQ_STATUS    W1C     bit 0 integrity error
+0x010          IRQ_ENABLE    RW      bit 0 integrity error
+0x014          ERROR_LEAF    RO      leaf index of the last integrity error
+0x018          KID_PAGE      RW      page index for a key invalidation
+0x01C          KID_CMD       WO      bit 0 invalidate KID_PAGE, bit 1 invalidate
+                                     all
+0x020          LOOKUPS       RO      responses sent, both ports, wraps
+0x024          MISSES        RO      counter-line fetches started, wraps
+0x028          ERRORS        RO      responses with status integrity error, wraps
+0x02C          RETRIES       RO      responses with status retry, wraps
+0x100 + 8r     ROOT_LO r     RW      root counter r, bits 31:0
+0x104 + 8r     ROOT_HI r     RW      root counter r, bits 55:32 in bits 23:0
+=============  ============  ======  =============================================
 
 Unlisted offsets read as 0 and ignore writes. Reset values are 0 except ID.
 

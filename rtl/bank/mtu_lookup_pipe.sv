@@ -1,0 +1,664 @@
+// ============================================================================
+// mtu_lookup_pipe.sv
+// Lookup pipeline, write buffer and counter update
+// ============================================================================
+
+// Stages (clock edges at the top): 3 port register and tag index, 4 tag
+// compare and data index, 5 data read and counter update, 6 response
+// register. Requests stall only before the tag read, so everything past S3
+// runs on the fixed schedule.
+module mtu_lookup_pipe
+  import mtu_pkg::*;
+#(
+  parameter int MISS_BUFFERS = 4,
+  parameter int RSP_DEPTH    = 4
+) (
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_mode,
+  input  logic                                   enable,
+  input  logic                                   ready,
+
+  // Oldest request from the input slots
+  input  logic                                   in_valid,
+  input  logic                                   in_write,
+  input  logic                                   in_on_schedule,
+  input  logic                                   in_out_of_range,
+  input  logic [PAGE_BITS-1:0]                   in_page,
+  input  logic [LINE_IN_PAGE-1:0]                in_line,
+  input  logic [TENANT_BITS-1:0]                 in_tenant,
+  input  logic [TAG_BITS-1:0]                    in_tag,
+  output logic                                   in_pop,
+
+  // Replay from the miss buffers
+  input  logic                                   replay_valid,
+  input  logic [BUFFER_ID_BITS-1:0]              replay_buffer,
+  input  logic                                   replay_write,
+  input  logic [PAGE_BITS-1:0]                   replay_page,
+  input  logic [LINE_IN_PAGE-1:0]                replay_line,
+  input  logic [TENANT_BITS-1:0]                 replay_tenant,
+  input  logic [TAG_BITS-1:0]                    replay_tag,
+  output logic                                   replay_take,
+  output logic [MISS_BUFFERS-1:0]                replay_in_pipe,
+  output logic                                   replays_busy,
+
+  // Resources for admission
+  input  logic [3:0]                             free_buffers,
+  input  logic [4:0]                             free_slots,
+  input  logic [$clog2(RSP_DEPTH+1)-1:0]         rsp_count,
+
+  // Tag macro slots for background work
+  input  logic                                   key_bg_request,
+  input  logic                                   counter_bg_request,
+  input  logic                                   bg_force,
+  input  logic                                   bg_waiting,
+  input  logic                                   bg_progress,
+  output logic                                   key_bg_granted,
+  output logic                                   counter_bg_granted,
+
+  // Tag index (S3)
+  output logic                                   lookup_valid,
+  output logic [PAGE_BITS-1:0]                   lookup_page,
+
+  // Compare results (S4)
+  output logic                                   s4_valid,
+  output logic [PAGE_BITS-1:0]                   s4_page,
+  input  logic                                   key_hit,
+  input  logic                                   key_way,
+  input  logic                                   key_key_valid,
+  input  logic [TENANT_BITS-1:0]                 key_owner,
+  input  logic [KEY_SLOT_BITS-1:0]               key_slot,
+  input  logic                                   counter_hit,
+  input  logic [1:0]                             counter_way,
+  input  logic [MISS_BUFFERS-1:0]                buffer_match,
+
+  // Counter update (S5)
+  output logic                                   s5_valid,
+  output logic [PAGE_BITS-1:0]                   s5_page,
+  input  logic [3:0][BEAT_BITS-1:0]              data_out,
+  input  logic [MISS_BUFFERS-1:0]                buffer_valid,
+  input  logic [BUFFER_ID_BITS-1:0]              free_buffer,
+  output logic [BUFFER_ID_BITS-1:0]              copy_buffer,
+  input  logic                                   copy_known,
+  input  logic                                   copy_key_valid,
+  input  logic [TENANT_BITS-1:0]                 copy_owner,
+  input  logic [KEY_SLOT_BITS-1:0]               copy_slot,
+  input  logic                                   copy_error,
+  input  logic                                   evict_active,
+  input  logic [PAGE_BITS-1:0]                   evict_page,
+
+  // Miss buffer append
+  output logic                                   append_valid,
+  output logic                                   append_new,
+  output logic [BUFFER_ID_BITS-1:0]              append_buffer,
+  output logic [PAGE_BITS-1:0]                   append_page,
+  output logic                                   append_key_have,
+  output logic                                   append_key_valid,
+  output logic [TENANT_BITS-1:0]                 append_owner,
+  output logic [KEY_SLOT_BITS-1:0]               append_slot,
+  output logic                                   append_leaf_cached,
+  output logic                                   append_write,
+  output logic [LINE_IN_PAGE-1:0]                append_line,
+  output logic [TENANT_BITS-1:0]                 append_tenant,
+  output logic [TAG_BITS-1:0]                    append_tag,
+
+  // Response
+  output logic                                   rsp_valid,
+  output logic                                   rsp_fixed,
+  output logic                                   rsp_write,
+  output logic [TAG_BITS-1:0]                    rsp_tag,
+  output logic [KEY_SLOT_BITS-1:0]               rsp_key_slot,
+  output logic [MAJOR_BITS-1:0]                  rsp_major,
+  output logic [MINOR_BITS-1:0]                  rsp_minor,
+  output logic [STATUS_BITS-1:0]                 rsp_status,
+  output logic                                   rsp_reencrypt,
+
+  // Replacement and dirty updates
+  output logic                                   key_touch_valid,
+  output logic [7:0]                             key_touch_set,
+  output logic                                   key_touch_way,
+  output logic                                   counter_touch_valid,
+  output logic [4:0]                             counter_touch_set,
+  output logic [1:0]                             counter_touch_way,
+  output logic                                   dirty_set_valid,
+  output logic [4:0]                             dirty_set_set,
+  output logic [1:0]                             dirty_set_way,
+
+  // Write buffer
+  output logic                                   write_buffer_valid,
+  output logic                                   write_buffer_dirty,
+  output logic [PAGE_BITS-1:0]                   write_buffer_page,
+  input  logic                                   write_buffer_release,
+  output logic                                   drain_valid,
+  output logic [4:0]                             drain_set,
+  output logic [1:0]                             drain_way,
+  output logic [LINE_BITS-1:0]                   drain_line,
+  input  logic                                   drain_done
+);
+
+  // --------------------------------------------------------------------------
+  // Starvation guard
+  // --------------------------------------------------------------------------
+  // Background work takes the SRAMs in cycles without a lookup. After eight
+  // cycles without progress, lookups are held until it has been served.
+  logic [2:0] starve_count;
+  logic       hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starve_count <= '0;
+    end
+    else if (!bg_waiting || bg_progress) begin
+      starve_count <= '0;
+    end
+    else if (starve_count != '1) begin
+      starve_count <= starve_count + 1'b1;
+    end
+  end
+
+  assign hold = bg_force || (starve_count == '1);
+
+  // --------------------------------------------------------------------------
+  // S3: candidate and admission
+  // --------------------------------------------------------------------------
+  logic                      use_replay;
+  logic [2:0]                replay_wait;
+  logic                      candidate_valid;
+  logic                      candidate_write;
+  logic                      candidate_out_of_range;
+  logic [PAGE_BITS-1:0]      candidate_page;
+  logic [LINE_IN_PAGE-1:0]   candidate_line;
+  logic [TENANT_BITS-1:0]    candidate_tenant;
+  logic [TAG_BITS-1:0]       candidate_tag;
+  logic                      block_next;
+  logic                      queue_ok;
+  logic                      resources_ok;
+  logic                      wants;
+  logic                      admit;
+  logic                      bubble_needed;
+  logic                      bubble_still_needed;
+
+  // A fresh request keeps its schedule unless a replay has waited too long
+  assign use_replay = replay_valid && (!in_valid || !in_on_schedule || (replay_wait == '1));
+
+  assign candidate_valid        = use_replay || in_valid;
+  assign candidate_write        = use_replay ? replay_write  : in_write;
+  assign candidate_out_of_range = use_replay ? 1'b0          : in_out_of_range;
+  assign candidate_page         = use_replay ? replay_page   : in_page;
+  assign candidate_line         = use_replay ? replay_line   : in_line;
+  assign candidate_tenant       = use_replay ? replay_tenant : in_tenant;
+  assign candidate_tag          = use_replay ? replay_tag    : in_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_wait <= '0;
+    end
+    else if (!replay_valid || replay_take) begin
+      replay_wait <= '0;
+    end
+    else if (replay_wait != '1) begin
+      replay_wait <= replay_wait + 1'b1;
+    end
+  end
+
+  // Every request in flight may still add a response to the queue
+  assign queue_ok = (32'(rsp_count) + 32'(s4_valid) + 32'(s5_valid)) < RSP_DEPTH;
+
+  assign wants = candidate_valid && ready && !hold && queue_ok;
+
+  assign key_bg_granted     = key_bg_request && !wants;
+  assign counter_bg_granted = counter_bg_request && !wants;
+
+  assign lookup_valid = wants;
+  assign lookup_page  = candidate_page;
+
+  logic s4_needs_slot;
+  logic s4_needs_buffer;
+  logic s5_needs_slot;
+  logic s5_needs_buffer;
+
+  // New requests need room for a slot and a buffer; replays free them
+  assign resources_ok = use_replay
+                     || ((32'(free_slots) > 32'(s4_needs_slot) + 32'(s5_needs_slot))
+                      && (32'(free_buffers) > 32'(s4_needs_buffer) + 32'(s5_needs_buffer)));
+
+  assign admit       = wants && resources_ok && !(block_next && bubble_still_needed);
+  assign in_pop      = admit && !use_replay;
+  assign replay_take = admit && use_replay;
+
+  // A write that may replace another line in the write buffer is followed
+  // by one idle cycle, in which the old line is written to its data pair.
+  // The idle cycle is skipped when that write has just happened anyway.
+  logic s4_write;
+  logic s5_write;
+  logic write_buffer_dirty_other;
+
+  assign bubble_still_needed = !((!write_buffer_dirty || (write_buffer_page == s4_page) || drain_done)
+                                 && !(s5_valid && s5_write && (s5_page != s4_page)));
+
+  assign write_buffer_dirty_other = write_buffer_dirty && (write_buffer_page != candidate_page);
+
+  assign bubble_needed = candidate_write
+                      && ((s4_valid && s4_write && (s4_page != candidate_page))
+                       || (s5_valid && s5_write && (s5_page != candidate_page))
+                       || write_buffer_dirty_other);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_next <= 1'b0;
+    end
+    else begin
+      block_next <= admit && bubble_needed;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // S4 register
+  // --------------------------------------------------------------------------
+  logic                      s4_replay;
+  logic [BUFFER_ID_BITS-1:0] s4_buffer;
+  logic                      s4_on_schedule;
+  logic                      s4_out_of_range;
+  logic [LINE_IN_PAGE-1:0]   s4_line;
+  logic [TENANT_BITS-1:0]    s4_tenant;
+  logic [TAG_BITS-1:0]       s4_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid       <= 1'b0;
+      s4_replay      <= 1'b0;
+      s4_on_schedule <= 1'b0;
+    end
+    else begin
+      s4_valid       <= admit;
+      s4_replay      <= use_replay;
+      s4_on_schedule <= !use_replay && in_on_schedule;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      s4_buffer       <= replay_buffer;
+      s4_write        <= candidate_write;
+      s4_out_of_range <= candidate_out_of_range;
+      s4_page         <= candidate_page;
+      s4_line         <= candidate_line;
+      s4_tenant       <= candidate_tenant;
+      s4_tag          <= candidate_tag;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // S4: resource needs and page checks
+  // --------------------------------------------------------------------------
+  // Upper bounds of what the request can take in S5; enable is left out
+  // because it may change in between.
+  logic s4_lookup;
+  logic s4_same_page_as_s5;
+
+  assign s4_lookup       = s4_valid && !s4_replay && !s4_out_of_range;
+  assign s4_needs_buffer = s4_lookup && (!key_hit || !counter_hit);
+  assign s4_needs_slot   = s4_lookup && ((buffer_match != '0) || !key_hit || !counter_hit);
+
+  assign s4_same_page_as_s5 = s5_valid && (s4_page == s5_page);
+
+  // --------------------------------------------------------------------------
+  // S5 register
+  // --------------------------------------------------------------------------
+  logic                      s5_replay;
+  logic [BUFFER_ID_BITS-1:0] s5_buffer;
+  logic                      s5_on_schedule;
+  logic                      s5_out_of_range;
+  logic [LINE_IN_PAGE-1:0]   s5_line;
+  logic [TENANT_BITS-1:0]    s5_tenant;
+  logic [TAG_BITS-1:0]       s5_tag;
+  logic                      s5_key_hit;
+  logic                      s5_key_way;
+  logic                      s5_key_key_valid;
+  logic [TENANT_BITS-1:0]    s5_key_owner;
+  logic [KEY_SLOT_BITS-1:0]  s5_key_slot;
+  logic                      s5_counter_hit;
+  logic [1:0]                s5_counter_way;
+  logic [MISS_BUFFERS-1:0]   s5_buffer_match;
+  logic                      s5_same_page_as_previous;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s5_valid        <= 1'b0;
+      s5_replay       <= 1'b0;
+      s5_on_schedule  <= 1'b0;
+      s5_needs_slot   <= 1'b0;
+      s5_needs_buffer <= 1'b0;
+    end
+    else begin
+      s5_valid        <= s4_valid;
+      s5_replay       <= s4_replay;
+      s5_on_schedule  <= s4_on_schedule;
+      s5_needs_slot   <= s4_needs_slot;
+      s5_needs_buffer <= s4_needs_buffer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s4_valid) begin
+      s5_buffer                <= s4_buffer;
+      s5_write                 <= s4_write;
+      s5_out_of_range          <= s4_out_of_range;
+      s5_page                  <= s4_page;
+      s5_line                  <= s4_line;
+      s5_tenant                <= s4_tenant;
+      s5_tag                   <= s4_tag;
+      s5_key_hit               <= key_hit;
+      s5_key_way               <= key_way;
+      s5_key_key_valid         <= key_key_valid;
+      s5_key_owner             <= key_owner;
+      s5_key_slot              <= key_slot;
+      s5_counter_hit           <= counter_hit;
+      s5_counter_way           <= counter_way;
+      s5_buffer_match          <= buffer_match;
+      s5_same_page_as_previous <= s4_same_page_as_s5;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // S5: miss buffer of the page
+  // --------------------------------------------------------------------------
+  // A buffer allocated at the last edge is not yet in the S4 compare of this
+  // request, so a request for the same page is forwarded to it.
+  logic                      previous_allocated;
+  logic [BUFFER_ID_BITS-1:0] previous_buffer;
+  logic [MISS_BUFFERS-1:0]   match_now;
+  logic                      forward;
+  logic                      in_buffer;
+  logic [BUFFER_ID_BITS-1:0] page_buffer;
+
+  assign match_now = s5_buffer_match & buffer_valid;
+  assign forward   = previous_allocated && s5_same_page_as_previous;
+  assign in_buffer = (match_now != '0) || forward;
+
+  always_comb begin
+    page_buffer = previous_buffer;
+    if (!forward) begin
+      page_buffer = '0;
+      for (int m = 0; m < MISS_BUFFERS; m++) begin
+        if (match_now[m]) begin
+          page_buffer = BUFFER_ID_BITS'(m);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // S5: leaf line and counter
+  // --------------------------------------------------------------------------
+  logic                              write_buffer_hit;
+  logic [LINE_BITS-1:0]              write_buffer_line;
+  logic [1:0]                        write_buffer_way;
+  logic [LINE_BITS-1:0]              cache_line;
+  logic [LINE_BITS-1:0]              line;
+  logic [MAJOR_BITS-1:0]             major;
+  logic [63:0][MINOR_BITS-1:0]       minors;
+  logic [MINOR_BITS-1:0]             minor;
+  logic                              overflow;
+
+  assign write_buffer_hit = write_buffer_valid && (write_buffer_page == s5_page);
+  assign cache_line       = s5_counter_way[1] ? {data_out[3], data_out[2]} : {data_out[1], data_out[0]};
+  assign line             = write_buffer_hit ? write_buffer_line : cache_line;
+  assign major            = {line[BEAT_BITS +: 32], line[31:0]};
+
+  for (genvar k = 0; k < 64; k++) begin : g_minor
+    assign minors[k] = line[(k / 32) * BEAT_BITS + 32 + (k % 32) * MINOR_BITS +: MINOR_BITS];
+  end
+
+  assign minor    = minors[s5_line];
+  assign overflow = (minor == '1);
+
+  // Key entry: the cache's for a new request, the buffer's copy for a replay
+  logic                     entry_known;
+  logic                     entry_key_valid;
+  logic [TENANT_BITS-1:0]   entry_owner;
+  logic [KEY_SLOT_BITS-1:0] entry_slot;
+  logic                     key_fault;
+
+  assign copy_buffer     = s5_buffer;
+  assign entry_known     = s5_replay ? copy_known     : s5_key_hit;
+  assign entry_key_valid = s5_replay ? copy_key_valid : s5_key_key_valid;
+  assign entry_owner     = s5_replay ? copy_owner     : s5_key_owner;
+  assign entry_slot      = s5_replay ? copy_slot      : s5_key_slot;
+  assign key_fault       = entry_known && (!entry_key_valid || (entry_owner != s5_tenant));
+
+  // Re-encryption entry
+  logic                   reencrypt_busy;
+  logic                   reencrypt_match;
+  logic                   reencrypt_marked;
+  logic [MAJOR_BITS-1:0]  reencrypt_major;
+  logic [MINOR_BITS-1:0]  reencrypt_minor;
+  logic                   reencrypt_start;
+  logic                   reencrypt_mark;
+
+  // --------------------------------------------------------------------------
+  // S5: outcome
+  // --------------------------------------------------------------------------
+  logic                   lookup;
+  logic                   respond_new;
+  logic                   respond;
+  logic                   allocate;
+  logic                   merge;
+  status_t                status;
+  logic                   bump;
+
+  assign lookup      = s5_valid && !s5_replay && enable && !s5_out_of_range;
+  assign respond_new = !enable || s5_out_of_range
+                    || (!in_buffer && s5_key_hit && (key_fault || s5_counter_hit));
+  assign respond     = s5_valid && (s5_replay || respond_new);
+  assign merge       = lookup && in_buffer;
+  assign allocate    = lookup && !in_buffer && !(s5_key_hit && (key_fault || s5_counter_hit));
+
+  always_comb begin
+    if (!enable) begin
+      status = STATUS_UNINIT;
+    end
+    else if (s5_out_of_range || key_fault) begin
+      status = STATUS_KEY_FAULT;
+    end
+    else if (s5_replay && copy_error) begin
+      status = STATUS_INTEGRITY;
+    end
+    else if (s5_write && overflow && reencrypt_busy) begin
+      status = STATUS_RETRY;
+    end
+    else begin
+      status = STATUS_OK;
+    end
+  end
+
+  assign bump            = respond && (status == STATUS_OK) && s5_write;
+  assign reencrypt_start = bump && overflow;
+  assign reencrypt_mark  = bump && !overflow && reencrypt_match;
+
+  // Counter returned
+  logic [MAJOR_BITS-1:0] major_next;
+  logic [MINOR_BITS-1:0] minor_next;
+
+  assign major_next = major + 1'b1;
+  assign minor_next = minor + 1'b1;
+
+  always_comb begin
+    rsp_major     = '0;
+    rsp_minor     = '0;
+    rsp_key_slot  = '0;
+    rsp_reencrypt = 1'b0;
+    if (status == STATUS_OK) begin
+      rsp_key_slot = entry_slot;
+      if (s5_write && overflow) begin
+        rsp_major     = major_next;
+        rsp_reencrypt = 1'b1;
+      end
+      else if (s5_write) begin
+        rsp_major = major;
+        rsp_minor = minor_next;
+      end
+      else if (reencrypt_match && !reencrypt_marked) begin
+        rsp_major = reencrypt_major;
+        rsp_minor = reencrypt_minor;
+      end
+      else begin
+        rsp_major = major;
+        rsp_minor = minor;
+      end
+    end
+  end
+
+  assign rsp_valid  = respond;
+  assign rsp_fixed  = s5_on_schedule && !s5_replay;
+  assign rsp_write  = s5_write;
+  assign rsp_tag    = s5_tag;
+  assign rsp_status = status;
+
+  // Line after the update; an overflow clears every minor
+  logic [LINE_BITS-1:0] line_next;
+
+  always_comb begin
+    line_next = line;
+    if (overflow) begin
+      line_next = '0;
+      line_next[31:0]               = major_next[31:0];
+      line_next[BEAT_BITS +: 32]    = major_next[63:32];
+    end
+    else begin
+      for (int k = 0; k < 64; k++) begin
+        if (s5_line == LINE_IN_PAGE'(k)) begin
+          line_next[(k / 32) * BEAT_BITS + 32 + (k % 32) * MINOR_BITS +: MINOR_BITS] = minor_next;
+        end
+      end
+    end
+  end
+
+  mtu_reencrypt_entry u_reencrypt (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_mode    (scan_mode),
+    .lookup_page  (s5_page),
+    .lookup_line  (s5_line),
+    .busy         (reencrypt_busy),
+    .match        (reencrypt_match),
+    .marked       (reencrypt_marked),
+    .old_major    (reencrypt_major),
+    .old_minor    (reencrypt_minor),
+    .start_valid  (reencrypt_start),
+    .start_page   (s5_page),
+    .start_line   (s5_line),
+    .start_major  (major),
+    .start_minors (minors),
+    .mark_valid   (reencrypt_mark),
+    .mark_line    (s5_line)
+  );
+
+  // --------------------------------------------------------------------------
+  // S5: miss buffer append
+  // --------------------------------------------------------------------------
+  assign append_valid       = merge || allocate;
+  assign append_new         = allocate;
+  assign append_buffer      = merge ? page_buffer : free_buffer;
+  assign append_page        = s5_page;
+  assign append_key_have    = s5_key_hit;
+  assign append_key_valid   = s5_key_key_valid;
+  assign append_owner       = s5_key_owner;
+  assign append_slot        = s5_key_slot;
+  assign append_leaf_cached = s5_counter_hit && !(evict_active && (evict_page == s5_page));
+  assign append_write       = s5_write;
+  assign append_line        = s5_line;
+  assign append_tenant      = s5_tenant;
+  assign append_tag         = s5_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_allocated <= 1'b0;
+      previous_buffer    <= '0;
+    end
+    else begin
+      previous_allocated <= allocate;
+      previous_buffer    <= free_buffer;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Replacement and dirty updates
+  // --------------------------------------------------------------------------
+  assign key_touch_valid     = s5_valid && !s5_replay && s5_key_hit;
+  assign key_touch_set       = s5_page[9:2];
+  assign key_touch_way       = s5_key_way;
+  assign counter_touch_valid = respond && s5_counter_hit;
+  assign counter_touch_set   = s5_page[6:2];
+  assign counter_touch_way   = s5_counter_way;
+  assign dirty_set_valid     = bump;
+  assign dirty_set_set       = s5_page[6:2];
+  assign dirty_set_way       = s5_counter_way;
+
+  // --------------------------------------------------------------------------
+  // Write buffer
+  // --------------------------------------------------------------------------
+  // Holds the last written line. Lookups of that line read it from here,
+  // and its data pair is rewritten in a cycle without a lookup read there.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_buffer_valid <= 1'b0;
+      write_buffer_dirty <= 1'b0;
+      write_buffer_page  <= '0;
+      write_buffer_way   <= '0;
+    end
+    else if (bump) begin
+      write_buffer_valid <= 1'b1;
+      write_buffer_dirty <= 1'b1;
+      write_buffer_page  <= s5_page;
+      write_buffer_way   <= s5_counter_way;
+    end
+    else begin
+      if (drain_done) begin
+        write_buffer_dirty <= 1'b0;
+      end
+      if (write_buffer_release) begin
+        write_buffer_valid <= 1'b0;
+      end
+    end
+  end
+
+  logic write_buffer_clk;
+
+  mtu_clock_gate u_write_buffer_gate (
+    .clk         (clk),
+    .enable      (bump || !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (write_buffer_clk)
+  );
+
+  always_ff @(posedge write_buffer_clk) begin
+    write_buffer_line <= line_next;
+  end
+
+  assign drain_valid = write_buffer_valid && write_buffer_dirty;
+  assign drain_set   = write_buffer_page[6:2];
+  assign drain_way   = write_buffer_way;
+  assign drain_line  = write_buffer_line;
+
+  // --------------------------------------------------------------------------
+  // Replays in flight
+  // --------------------------------------------------------------------------
+  for (genvar m = 0; m < MISS_BUFFERS; m++) begin : g_in_pipe
+    assign replay_in_pipe[m] = (s4_valid && s4_replay && (s4_buffer == BUFFER_ID_BITS'(m)))
+                            || (s5_valid && s5_replay && (s5_buffer == BUFFER_ID_BITS'(m)));
+  end
+
+  assign replays_busy = replay_valid || (replay_in_pipe != '0);
+
+  // A replay always finds its leaf, which stays pinned until the buffer frees
+  always_ff @(posedge clk) begin
+    if (rst_n && s5_valid && s5_replay && !copy_error) begin
+      assert (s5_counter_hit);
+    end
+    if (rst_n && allocate) begin
+      assert (free_buffers != '0);
+    end
+  end
+
+endmodule

@@ -21,7 +21,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include signoff/signoff.mk
--include formal/model.mk
+include formal/model.mk
 
 .PHONY: clean
 clean:

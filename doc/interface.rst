@@ -344,7 +344,8 @@ counter before use, top-down from the lowest ancestor that the unit holds as
 verified, or from a root counter:
 
 - If the parent counter is zero, the line has never been written. The unit
-  takes it as all zeros, makes no verify request and need not read it.
+  takes it as all zeros, makes no verify request and does not read it. The same holds for a leaf-MAC
+  line whose L1 node has a zero parent counter.
 - Otherwise it reads the line and sends a verify request: level and index of
   the line, the line, the parent counter, and for a leaf the MAC from its
   leaf-MAC line (for a node, req_mac is the line's own MAC field). A line
@@ -355,7 +356,9 @@ verified, or from a root counter:
 - Leaf-MAC lines and key table lines are not verified.
 
 No verification uses a parent counter whose update (section 6.4) has not
-finished.
+finished. The parent counter in a verify request (vfy_req_parent) is the
+counter's value when the request is sent, so an increment made after the unit
+first read the counter is included.
 
 6.4 Write-back
 --------------
@@ -373,9 +376,12 @@ the unit writes it back through the tree in this order:
 
 Each sign request carries the line, its level and index, and the new parent
 counter. All write-backs are done one at a time, each to the root before the
-next starts, so every node the unit holds matches DRAM. A read of a leaf or
-node that is being written back waits until its metadata write has been
-taken, so lookups return the written-back counters.
+next starts, so every node the unit holds matches DRAM. From the grant of a bank's
+write-back, a counter miss of that page waits until the leaf's metadata write
+has been taken before it uses any node or root counter, zero counters
+included. A read of a node or leaf-MAC line that is being written back waits
+until its metadata write has been taken. Lookups therefore return the
+written-back counters.
 
 A node or root counter is locked from its increment until the write of the
 line that it signs has been taken; a verification that needs it waits.
@@ -428,7 +434,8 @@ registers keep their values. pready is low while the APB domain is in reset.
 Software starts a tree by writing the 16 root counters with zero (or with the
 values saved with a tree it restores) while CTRL.enable is 0, and then
 setting CTRL.enable. With zero roots every line of the tree reads as zero and
-no tree line is read from DRAM until it has been written back.
+no tree line or leaf-MAC line is read over the metadata port until it has
+been written back.
 
 8 Registers
 ===========

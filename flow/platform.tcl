@@ -1,0 +1,67 @@
+# ============================================================================
+# platform.tcl
+# ASAP7 kit files, libraries and wire models
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+set site_name  asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Timing views at the slow corner (SS, 0.63 V, 100 C)
+# ----------------------------------------------------------------------------
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# Cells that placement repair may not choose. Scan flops and clock gates are
+# only ever put in by the scan and clock steps.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ----------------------------------------------------------------------------
+# SRAM macros
+# ----------------------------------------------------------------------------
+proc macro_views {names} {
+  global platform_dir lib_dir
+  set views {}
+  foreach name $names {
+    lappend views $platform_dir/lef/$name.lef $lib_dir/$name.lib
+  }
+  return $views
+}
+
+# ----------------------------------------------------------------------------
+# Scan flop twins
+# ----------------------------------------------------------------------------
+# Every rising-edge flop of the kit with a scan twin of the same drive.
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# ----------------------------------------------------------------------------
+# M7 track plan
+# ----------------------------------------------------------------------------
+# Tracks as the platform makes them: x = 0.016 + 0.064 k. Track k = 4 m is
+# reserved for the chip's own buses and carries no wire of this block.
+set m7_offset   0.016
+set m7_pitch    0.064
+set m7_reserved 4

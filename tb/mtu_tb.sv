@@ -1,0 +1,1959 @@
+// ============================================================================
+// mtu_tb.sv
+// Self-checking testbench of mtu_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module mtu_tb;
+  import mtu_ref_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  localparam bit [11:0] REG_ID         = 12'h000;
+  localparam bit [11:0] REG_CTRL       = 12'h004;
+  localparam bit [11:0] REG_STATUS     = 12'h008;
+  localparam bit [11:0] REG_IRQ_STATUS = 12'h00C;
+  localparam bit [11:0] REG_IRQ_ENABLE = 12'h010;
+  localparam bit [11:0] REG_ERROR_LEAF = 12'h014;
+  localparam bit [11:0] REG_KID_PAGE   = 12'h018;
+  localparam bit [11:0] REG_KID_CMD    = 12'h01C;
+  localparam bit [11:0] REG_LOOKUPS    = 12'h020;
+  localparam bit [11:0] REG_MISSES     = 12'h024;
+  localparam bit [11:0] REG_ERRORS     = 12'h028;
+  localparam bit [11:0] REG_RETRIES    = 12'h02C;
+  localparam bit [11:0] REG_ROOT       = 12'h100;
+  localparam bit [31:0] ID_VALUE       = 32'h4D54_5501;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  real    period_ns    = 1.25;
+  real    apb_phase_ns = 3.3;
+  string  test         = "random";
+  bit     trace;
+  bit     finished;
+  bit [63:0] seed      = 1;
+
+  logic clk         = 0;
+  logic apb_pclk    = 0;
+  logic rst_n       = 0;
+  logic apb_presetn = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+  end
+
+  initial begin
+    #0.1;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The APB clock starts at an odd phase that differs between tests
+  initial begin
+    #0.1;
+    apb_phase_ns = 3.3 + 0.137 * (test.len() % 11) + 0.011 * seed[3:0];
+    #(apb_phase_ns);
+    forever #5.0 apb_pclk = ~apb_pclk;
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic         cxl_rd_req_valid;
+  logic         cxl_rd_req_ready;
+  logic [51:0]  cxl_rd_req_addr;
+  logic [11:0]  cxl_rd_req_tenant;
+  logic [9:0]   cxl_rd_req_tag;
+  logic         cxl_wr_req_valid;
+  logic         cxl_wr_req_ready;
+  logic [51:0]  cxl_wr_req_addr;
+  logic [11:0]  cxl_wr_req_tenant;
+  logic [9:0]   cxl_wr_req_tag;
+  logic         cxl_rd_rsp_valid;
+  logic         cxl_rd_rsp_ready;
+  logic [9:0]   cxl_rd_rsp_tag;
+  logic [5:0]   cxl_rd_rsp_key_slot;
+  logic [63:0]  cxl_rd_rsp_major;
+  logic [6:0]   cxl_rd_rsp_minor;
+  logic [2:0]   cxl_rd_rsp_status;
+  logic         cxl_rd_rsp_reencrypt;
+  logic         cxl_wr_rsp_valid;
+  logic         cxl_wr_rsp_ready;
+  logic [9:0]   cxl_wr_rsp_tag;
+  logic [5:0]   cxl_wr_rsp_key_slot;
+  logic [63:0]  cxl_wr_rsp_major;
+  logic [6:0]   cxl_wr_rsp_minor;
+  logic [2:0]   cxl_wr_rsp_status;
+  logic         cxl_wr_rsp_reencrypt;
+  logic         vfy_req_valid;
+  logic         vfy_req_ready;
+  logic         vfy_req_op;
+  logic [4:0]   vfy_req_id;
+  logic [3:0]   vfy_req_level;
+  logic [27:0]  vfy_req_addr;
+  logic [511:0] vfy_req_line;
+  logic [63:0]  vfy_req_mac;
+  logic [55:0]  vfy_req_parent;
+  logic         vfy_rsp_valid;
+  logic [4:0]   vfy_rsp_id;
+  logic         vfy_rsp_pass;
+  logic [63:0]  vfy_rsp_mac;
+  logic         mdp_req_valid;
+  logic         mdp_req_write;
+  logic [31:0]  mdp_req_addr;
+  logic [5:0]   mdp_req_id;
+  logic [511:0] mdp_req_wdata;
+  logic         mdp_req_credit;
+  logic         mdp_rsp_valid;
+  logic [5:0]   mdp_rsp_id;
+  logic [511:0] mdp_rsp_rdata;
+  logic         mdp_rsp_error;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+  logic [19:0]  scan_out;
+
+  mtu_top dut (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .cxl_rd_req_valid     (cxl_rd_req_valid),
+    .cxl_rd_req_ready     (cxl_rd_req_ready),
+    .cxl_rd_req_addr      (cxl_rd_req_addr),
+    .cxl_rd_req_tenant    (cxl_rd_req_tenant),
+    .cxl_rd_req_tag       (cxl_rd_req_tag),
+    .cxl_wr_req_valid     (cxl_wr_req_valid),
+    .cxl_wr_req_ready     (cxl_wr_req_ready),
+    .cxl_wr_req_addr      (cxl_wr_req_addr),
+    .cxl_wr_req_tenant    (cxl_wr_req_tenant),
+    .cxl_wr_req_tag       (cxl_wr_req_tag),
+    .cxl_rd_rsp_valid     (cxl_rd_rsp_valid),
+    .cxl_rd_rsp_ready     (cxl_rd_rsp_ready),
+    .cxl_rd_rsp_tag       (cxl_rd_rsp_tag),
+    .cxl_rd_rsp_key_slot  (cxl_rd_rsp_key_slot),
+    .cxl_rd_rsp_major     (cxl_rd_rsp_major),
+    .cxl_rd_rsp_minor     (cxl_rd_rsp_minor),
+    .cxl_rd_rsp_status    (cxl_rd_rsp_status),
+    .cxl_rd_rsp_reencrypt (cxl_rd_rsp_reencrypt),
+    .cxl_wr_rsp_valid     (cxl_wr_rsp_valid),
+    .cxl_wr_rsp_ready     (cxl_wr_rsp_ready),
+    .cxl_wr_rsp_tag       (cxl_wr_rsp_tag),
+    .cxl_wr_rsp_key_slot  (cxl_wr_rsp_key_slot),
+    .cxl_wr_rsp_major     (cxl_wr_rsp_major),
+    .cxl_wr_rsp_minor     (cxl_wr_rsp_minor),
+    .cxl_wr_rsp_status    (cxl_wr_rsp_status),
+    .cxl_wr_rsp_reencrypt (cxl_wr_rsp_reencrypt),
+    .vfy_req_valid        (vfy_req_valid),
+    .vfy_req_ready        (vfy_req_ready),
+    .vfy_req_op           (vfy_req_op),
+    .vfy_req_id           (vfy_req_id),
+    .vfy_req_level        (vfy_req_level),
+    .vfy_req_addr         (vfy_req_addr),
+    .vfy_req_line         (vfy_req_line),
+    .vfy_req_mac          (vfy_req_mac),
+    .vfy_req_parent       (vfy_req_parent),
+    .vfy_rsp_valid        (vfy_rsp_valid),
+    .vfy_rsp_id           (vfy_rsp_id),
+    .vfy_rsp_pass         (vfy_rsp_pass),
+    .vfy_rsp_mac          (vfy_rsp_mac),
+    .mdp_req_valid        (mdp_req_valid),
+    .mdp_req_write        (mdp_req_write),
+    .mdp_req_addr         (mdp_req_addr),
+    .mdp_req_id           (mdp_req_id),
+    .mdp_req_wdata        (mdp_req_wdata),
+    .mdp_req_credit       (mdp_req_credit),
+    .mdp_rsp_valid        (mdp_rsp_valid),
+    .mdp_rsp_id           (mdp_rsp_id),
+    .mdp_rsp_rdata        (mdp_rsp_rdata),
+    .mdp_rsp_error        (mdp_rsp_error),
+    .apb_pclk             (apb_pclk),
+    .apb_presetn          (apb_presetn),
+    .apb_psel             (apb_psel),
+    .apb_penable          (apb_penable),
+    .apb_pwrite           (apb_pwrite),
+    .apb_paddr            (apb_paddr),
+    .apb_pwdata           (apb_pwdata),
+    .apb_prdata           (apb_prdata),
+    .apb_pready           (apb_pready),
+    .apb_pslverr          (apb_pslverr),
+    .apb_irq              (apb_irq),
+    .scan_en              (1'b0),
+    .scan_mode            (1'b0),
+    .scan_in              (20'd0),
+    .scan_out             (scan_out)
+  );
+
+  // ==========================================================================
+  // Partners
+  // ==========================================================================
+  mtu_mdp_agent u_mdp (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (mdp_req_valid),
+    .req_write (mdp_req_write),
+    .req_addr  (mdp_req_addr),
+    .req_id    (mdp_req_id),
+    .req_wdata (mdp_req_wdata),
+    .req_credit(mdp_req_credit),
+    .rsp_valid (mdp_rsp_valid),
+    .rsp_id    (mdp_rsp_id),
+    .rsp_rdata (mdp_rsp_rdata),
+    .rsp_error (mdp_rsp_error)
+  );
+
+  mtu_vfy_agent u_vfy (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (vfy_req_valid),
+    .req_ready (vfy_req_ready),
+    .req_op    (vfy_req_op),
+    .req_id    (vfy_req_id),
+    .req_level (vfy_req_level),
+    .req_addr  (vfy_req_addr),
+    .req_line  (vfy_req_line),
+    .req_mac   (vfy_req_mac),
+    .req_parent(vfy_req_parent),
+    .rsp_valid (vfy_rsp_valid),
+    .rsp_id    (vfy_rsp_id),
+    .rsp_pass  (vfy_rsp_pass),
+    .rsp_mac   (vfy_rsp_mac)
+  );
+
+  mtu_apb_master u_apb (
+    .pclk    (apb_pclk),
+    .presetn (apb_presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // ==========================================================================
+  // Request drivers
+  // ==========================================================================
+  typedef struct {
+    bit [51:0] addr;
+    bit [11:0] tenant;
+    bit        hit;
+    int        gap;
+  } item_t;
+
+  item_t       request_queue [2][$];
+  logic        offer_valid [2];
+  logic [51:0] offer_addr [2];
+  logic [11:0] offer_tenant [2];
+  logic [9:0]  offer_tag [2];
+  bit          offer_hit [2];
+  int          offer_gap [2];
+  bit          hold_offers;
+  bit          tag_epoch;
+  int          next_tag [2];
+  longint      cycle;
+  longint      accepted_total;
+  longint      accepted_in_window;
+  bit          measuring;
+  int          bank_waiting [4];
+  random_source source;
+
+  assign cxl_rd_req_valid  = offer_valid[0];
+  assign cxl_rd_req_addr   = offer_addr[0];
+  assign cxl_rd_req_tenant = offer_tenant[0];
+  assign cxl_rd_req_tag    = offer_tag[0];
+  assign cxl_wr_req_valid  = offer_valid[1];
+  assign cxl_wr_req_addr   = offer_addr[1];
+  assign cxl_wr_req_tenant = offer_tenant[1];
+  assign cxl_wr_req_tag    = offer_tag[1];
+
+  // Core state seen from outside: reset has acted once, and the sweep after
+  // the last release is over once ready has risen
+  bit     judge;
+  bit     core_live;
+  longint release_cycle;
+  bit     ready_late_reported;
+
+  function automatic bit port_ready(int port);
+    return port == 0 ? cxl_rd_req_ready : cxl_wr_req_ready;
+  endfunction
+
+  function automatic bit [9:0] allocate_tag(int port);
+    for (int i = 0; i < 512; i++) begin
+      bit [9:0] tag;
+      next_tag[port] = (next_tag[port] + 1) % 512;
+      tag = {tag_epoch, 9'(next_tag[port])};
+      if (!model.tag_busy(port, tag) && !(offer_valid[port] && offer_tag[port] == tag)) return tag;
+    end
+    model.fail("no free tag");
+    return 0;
+  endfunction
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      offer_valid[p]  = 0;
+      offer_addr[p]   = 0;
+      offer_tenant[p] = 0;
+      offer_tag[p]    = 0;
+      offer_gap[p]    = 0;
+    end
+  end
+
+  // Cycle count moves on the falling edge, so that every process at a rising
+  // edge reads the same value
+  always @(negedge clk) begin
+    cycle++;
+    model.cycle = cycle;
+  end
+
+  // Reset monitor, drivers and response monitors run in this order at every
+  // rising edge, so that none depends on the simulator's process order
+  always @(posedge clk) begin
+    watch_core();
+    drive_requests();
+    watch_responses();
+  end
+
+  task automatic drive_requests();
+    bit accepted [2];
+
+    // Crossbar: each bank takes its oldest waiting request every cycle
+    for (int b = 0; b < 4; b++) if (bank_waiting[b] > 0) bank_waiting[b]--;
+
+    // Acceptance, read port first
+    for (int p = 0; p < 2; p++) begin
+      accepted[p] = offer_valid[p] && port_ready(p);
+      if (accepted[p] && judge) begin
+        if (!rst_n || !core_live) begin
+          model.fail($sformatf("%s request accepted during reset or sweep", p ? "write" : "read"));
+        end else begin
+          lookup request;
+          int bank;
+          request = new();
+          request.write        = p;
+          request.tag          = offer_tag[p];
+          request.addr         = offer_addr[p];
+          request.tenant       = offer_tenant[p];
+          request.accept_cycle = cycle;
+          request.expect_hit   = offer_hit[p];
+          bank = offer_addr[p][13:12];
+          request.conflict_free = bank_waiting[bank] == 0;
+          bank_waiting[bank]++;
+          model.accept(request);
+          if (trace) $display("[%0d] accept %s bank %0d conflict-free %0d", cycle, request.describe(),
+                              bank, request.conflict_free);
+          accepted_total++;
+          if (measuring) accepted_in_window++;
+        end
+      end
+    end
+
+    // Next offers
+    for (int p = 0; p < 2; p++) begin
+      if (!offer_valid[p] || accepted[p]) begin
+        offer_valid[p] <= 0;
+        if (offer_gap[p] > 0) begin
+          offer_gap[p]--;
+        end else if (!hold_offers && request_queue[p].size() > 0) begin
+          item_t item;
+          item = request_queue[p].pop_front();
+          if (item.gap > 0) begin
+            offer_gap[p] = item.gap - 1;
+            item.gap = 0;
+            request_queue[p].push_front(item);
+          end else begin
+            offer_valid[p]  <= 1;
+            offer_addr[p]   <= item.addr;
+            offer_tenant[p] <= item.tenant;
+            offer_tag[p]    <= allocate_tag(p);
+            offer_hit[p]     = item.hit;
+          end
+        end
+      end
+    end
+  endtask
+
+  // No lookup accepted or answered for a long time while some are waiting
+  longint last_progress;
+  longint last_count;
+  localparam int PROGRESS_LIMIT = 12000;
+
+  always @(posedge clk) begin
+    longint count;
+    count = accepted_total + model.responses;
+    if (count != last_count || (drivers_idle() && model.outstanding_count() == 0) || !core_live) begin
+      last_count    = count;
+      last_progress = cycle;
+    end else if (cycle - last_progress > PROGRESS_LIMIT && !finished) begin
+      model.fail($sformatf("no lookup accepted or answered for %0d cycles", PROGRESS_LIMIT));
+      model.check_drained();
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Response monitors
+  // ==========================================================================
+  logic      response_ready [2];
+  int        response_ready_percent [2] = '{100, 100};
+  bit        response_held [2];
+  bit [90:0] response_fields [2];
+
+  assign cxl_rd_rsp_ready = response_ready[0];
+  assign cxl_wr_rsp_ready = response_ready[1];
+
+  initial begin
+    response_ready[0] = 1;
+    response_ready[1] = 1;
+  end
+
+  task automatic watch_responses();
+    bit        valid [2];
+    bit [90:0] fields [2];
+    valid[0]  = cxl_rd_rsp_valid;
+    valid[1]  = cxl_wr_rsp_valid;
+    fields[0] = {cxl_rd_rsp_tag, cxl_rd_rsp_key_slot, cxl_rd_rsp_major, cxl_rd_rsp_minor,
+                 cxl_rd_rsp_status, cxl_rd_rsp_reencrypt};
+    fields[1] = {cxl_wr_rsp_tag, cxl_wr_rsp_key_slot, cxl_wr_rsp_major, cxl_wr_rsp_minor,
+                 cxl_wr_rsp_status, cxl_wr_rsp_reencrypt};
+    for (int p = 0; p < 2; p++) begin
+      if (judge && rst_n && core_live) begin
+        if (response_held[p]) begin
+          if (!valid[p]) model.fail($sformatf("%s response withdrawn before it was taken", p ? "write" : "read"));
+          else if (fields[p] != response_fields[p])
+            model.fail($sformatf("%s response fields changed while ready was low", p ? "write" : "read"));
+        end
+        if (valid[p] && response_ready[p]) begin
+          bit [90:0] f;
+          f = fields[p];
+          if (trace) $display("[%0d] response %s tag %0d status %0d {0x%0h, %0d} slot %0d reencrypt %0d",
+                              cycle, p ? "write" : "read", f[90:81], f[3:1], f[74:11], f[10:4], f[80:75], f[0]);
+          model.respond(p, f[90:81], f[80:75], f[74:11], f[10:4], int'(f[3:1]), f[0]);
+        end
+        response_held[p]   = valid[p] && !response_ready[p];
+        response_fields[p] = fields[p];
+      end else begin
+        response_held[p] = 0;
+      end
+      response_ready[p] <= source.chance(response_ready_percent[p]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset and protocol monitor
+  // ==========================================================================
+  bit irq_allowed;
+  bit irq_reported;
+
+  // A reset held from time zero acts on the first edge only, so outputs are
+  // judged from the second edge of the first reset on
+  int reset_edges;
+  int apb_reset_edges;
+  bit apb_judge;
+
+  task automatic watch_core();
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges >= 2) judge = 1;
+      core_live  = 0;
+      release_cycle = -1;
+      ready_late_reported = 0;
+      for (int b = 0; b < 4; b++) bank_waiting[b] = 0;
+      if (judge && (cxl_rd_req_ready !== 1'b0 || cxl_wr_req_ready !== 1'b0))
+        model.fail("request ready not low during core reset");
+    end else begin
+      reset_edges = 0;
+    end
+    if (judge && (!rst_n || !core_live)) begin
+      if (cxl_rd_rsp_valid !== 1'b0 || cxl_wr_rsp_valid !== 1'b0)
+        model.fail("response valid during core reset or sweep");
+      if (mdp_req_valid !== 1'b0) model.fail("metadata request during core reset or sweep");
+      if (vfy_req_valid !== 1'b0) model.fail("verify request during core reset or sweep");
+    end
+    if (judge && rst_n) begin
+      if ($isunknown({cxl_rd_req_ready, cxl_wr_req_ready, cxl_rd_rsp_valid, cxl_wr_rsp_valid,
+                      mdp_req_valid, vfy_req_valid}))
+        model.fail("unknown value on a valid or ready output");
+      if (!core_live) begin
+        if (release_cycle < 0) release_cycle = cycle;
+        if (cxl_rd_req_ready || cxl_wr_req_ready) begin
+          if (cycle - release_cycle < 256)
+            model.fail($sformatf("ready %0d cycles after the core reset, before the key-ID sweep can end",
+                                 cycle - release_cycle));
+          core_live = 1;
+        end else if (cycle - release_cycle > 310 && !ready_late_reported) begin
+          ready_late_reported = 1;
+          model.fail("request ready still low 310 cycles after the core reset");
+        end
+      end
+    end
+  endtask
+
+  always @(posedge apb_pclk) begin
+    if (!apb_presetn) begin
+      apb_reset_edges++;
+      if (apb_reset_edges >= 2) apb_judge = 1;
+    end else begin
+      apb_reset_edges = 0;
+    end
+    if (apb_judge && judge && apb_presetn) begin
+      if ($isunknown({apb_pready, apb_irq})) model.fail("unknown value on pready or irq");
+      if (apb_irq === 1'b1 && !irq_allowed && !irq_reported) begin
+        irq_reported = 1;
+        model.fail("irq high without an integrity error");
+      end
+    end
+    if (apb_judge && !apb_presetn && apb_reset_edges >= 2 && apb_pready !== 1'b0)
+      model.fail("pready high during APB reset");
+  end
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+  function automatic bit [11:0] tenant_of(bit [27:0] page);
+    bit [63:0] hash;
+    hash = mix64({36'd0, page});
+    return hash[11:0] | 12'h001;
+  endfunction
+
+  function automatic bit [5:0] slot_of(bit [27:0] page);
+    bit [63:0] hash;
+    hash = mix64({36'd1, page});
+    return hash[17:12];
+  endfunction
+
+  function automatic bit [51:0] line_addr(bit [27:0] page, int line, bit [11:0] range = 0);
+    return {range, page, 6'(line), 6'(source.next())};
+  endfunction
+
+  function automatic void issue(bit write, bit [27:0] page, int line, int gap = 0, bit hit = 0);
+    item_t item;
+    item.addr   = line_addr(page, line);
+    item.tenant = tenant_of(page);
+    item.hit    = hit;
+    item.gap    = gap;
+    request_queue[write].push_back(item);
+  endfunction
+
+  function automatic void issue_raw(bit write, bit [51:0] addr, bit [11:0] tenant, int gap = 0);
+    item_t item;
+    item.addr   = addr;
+    item.tenant = tenant;
+    item.hit    = 0;
+    item.gap    = gap;
+    request_queue[write].push_back(item);
+  endfunction
+
+  // Pages of a test: key entries always, preloaded leaves where asked
+  line_t     preload [bit [27:0]];
+  bit [27:0] known_pages [$];
+
+  function automatic void add_page(bit [27:0] page, bit preloaded = 0, int hot_line = -1,
+                                   bit valid_key = 1);
+    model.set_key(page, tenant_of(page), slot_of(page), valid_key);
+    known_pages.push_back(page);
+    if (preloaded) begin
+      bit [6:0]  minors [64];
+      bit [63:0] major;
+      major = {source.next(), source.next()} >> source.range(8, 40);
+      for (int j = 0; j < 64; j++) minors[j] = 7'(source.range(0, 100));
+      if (hot_line >= 0) minors[hot_line] = 127;
+      preload[page] = leaf_pack(major, minors);
+    end
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit drivers_idle();
+    return request_queue[0].size() == 0 && request_queue[1].size() == 0 &&
+           !offer_valid[0] && !offer_valid[1] && offer_gap[0] == 0 && offer_gap[1] == 0;
+  endfunction
+
+  // Everything offered has been accepted and answered
+  task automatic wait_idle(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!(drivers_idle() && model.outstanding_count() == 0)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        model.fail($sformatf("lookups still outstanding after %0d cycles (%0d queued, %0d outstanding)",
+                             limit, request_queue[0].size() + request_queue[1].size(),
+                             model.outstanding_count()));
+        model.check_drained();
+        finish_run();
+      end
+    end
+    @(posedge clk);
+  endtask
+
+  // Same-cycle offers on both ports
+  task automatic release_together();
+    hold_offers = 0;
+    @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // APB helpers
+  // ==========================================================================
+  task automatic apb_write(bit [11:0] addr, bit [31:0] data, bit expect_error = 0);
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    u_apb.transfer(1, addr, data, rdata, error, aborted);
+    if (aborted) model.fail($sformatf("APB write 0x%03h abandoned", addr));
+    else if (error != expect_error)
+      model.fail($sformatf("APB write 0x%03h pslverr %0d, expected %0d", addr, error, expect_error));
+  endtask
+
+  task automatic apb_read(bit [11:0] addr, output bit [31:0] data, input bit expect_error = 0);
+    bit error;
+    bit aborted;
+    u_apb.transfer(0, addr, 0, data, error, aborted);
+    if (aborted) model.fail($sformatf("APB read 0x%03h abandoned", addr));
+    else if (error != expect_error)
+      model.fail($sformatf("APB read 0x%03h pslverr %0d, expected %0d", addr, error, expect_error));
+  endtask
+
+  task automatic apb_expect(bit [11:0] addr, bit [31:0] expected, string what);
+    bit [31:0] data;
+    apb_read(addr, data);
+    if (data != expected)
+      model.fail($sformatf("%s reads 0x%08h, expected 0x%08h", what, data, expected));
+  endtask
+
+  task automatic write_root(int index, bit [55:0] value, bit expect_error = 0);
+    apb_write(REG_ROOT + 12'(8 * index), value[31:0], expect_error);
+    apb_write(REG_ROOT + 12'(8 * index + 4), {8'd0, value[55:32]}, expect_error);
+  endtask
+
+  task automatic read_root(int index, output bit [55:0] value);
+    bit [31:0] low;
+    bit [31:0] high;
+    apb_read(REG_ROOT + 12'(8 * index), low);
+    apb_read(REG_ROOT + 12'(8 * index + 4), high);
+    value = {high[23:0], low};
+    if (high[31:24] != 0) model.fail($sformatf("ROOT_HI %0d reads 0x%08h, bits 31:24 set", index, high));
+  endtask
+
+  task automatic set_enable(bit value);
+    apb_write(REG_CTRL, {31'd0, value});
+    model.enabled = value;
+  endtask
+
+  task automatic wait_status(int bit_index, bit value, int limit_cycles = 40000);
+    bit [31:0] data;
+    longint start;
+    start = cycle;
+    forever begin
+      apb_read(REG_STATUS, data);
+      if (data[bit_index] == value) break;
+      if (cycle - start > limit_cycles) begin
+        model.fail($sformatf("STATUS bit %0d never became %0d", bit_index, value));
+        break;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic wait_core_live(int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!core_live) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        model.fail("core never left its reset sweep");
+        finish_run();
+      end
+    end
+  endtask
+
+  // Assertion a quarter cycle after a falling clock edge, away from both edges
+  task automatic assert_core_reset();
+    rst_n = 0;
+    model.core_reset();
+    tag_epoch = !tag_epoch;
+    irq_allowed = 0;
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    @(negedge clk);
+    #(period_ns / 4.0);
+    assert_core_reset();
+    #(length_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic apb_reset_pulse(real length_ns);
+    apb_presetn = 0;
+    #(length_ns);
+    apb_presetn = 1;
+  endtask
+
+  // Both resets from the start of simulation, then the sweep
+  task automatic power_on(bit unknown_start = 0);
+    if (unknown_start) begin
+      rst_n       = 1;
+      apb_presetn = 1;
+      #(37.3);
+      @(negedge clk);
+      #(period_ns / 4.0);
+      rst_n       = 0;
+      apb_presetn = 0;
+      model.core_reset();
+      #(40.0);
+    end else begin
+      rst_n       = 0;
+      apb_presetn = 0;
+      #(60.0);
+    end
+    rst_n       = 1;
+    apb_presetn = 1;
+    wait_core_live();
+  endtask
+
+  // Roots from the model, interrupt on, then enable
+  task automatic configure();
+    bit [31:0] data;
+    apb_expect(REG_ID, ID_VALUE, "ID");
+    apb_read(REG_STATUS, data);
+    if (!data[0]) model.fail("STATUS.ready low after the sweep");
+    for (int r = 0; r < 16; r++)
+      if (model.root[r] != 0 || r == 0) write_root(r, model.root[r]);
+    apb_write(REG_IRQ_ENABLE, 1);
+    set_enable(1);
+  endtask
+
+  task automatic start_test(bit unknown_start = 0);
+    model.preload_tree(preload, source);
+    power_on(unknown_start);
+    configure();
+  endtask
+
+  // ==========================================================================
+  // Checks at the end of a phase and of the run
+  // ==========================================================================
+  task automatic settle();
+    int waited;
+    wait_idle();
+    waited = 0;
+    while (!(u_mdp.idle() && u_vfy.idle() && !model.write_back_open())) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        model.fail("metadata or verify port still busy at the end of a phase");
+        break;
+      end
+    end
+    wait_status(1, 1);
+    model.check_drained();
+  endtask
+
+  task automatic check_statistics();
+    bit [31:0] data;
+    apb_expect(REG_LOOKUPS, 32'(model.responses), "LOOKUPS");
+    apb_expect(REG_ERRORS, 32'(model.integrity_responses), "ERRORS");
+    apb_expect(REG_RETRIES, 32'(model.retry_responses), "RETRIES");
+    apb_read(REG_MISSES, data);
+    if (data < 32'(model.leaf_reads))
+      model.fail($sformatf("MISSES reads %0d, below the %0d leaf reads seen", data, model.leaf_reads));
+  endtask
+
+  task automatic check_roots_and_tree();
+    bit [55:0] value;
+    for (int r = 0; r < 16; r++) begin
+      if (model.root[r] != 0 || r == 0) begin
+        read_root(r, value);
+        if (value != model.root[r])
+          model.fail($sformatf("root %0d reads 0x%0h, the write-backs give 0x%0h", r, value, model.root[r]));
+        model.check_tree(r);
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1;
+    $display("SUMMARY test %s: accepted %0d, responses %0d, ok writes %0d, key faults %0d, integrity %0d, retries %0d",
+             test, accepted_total, model.responses, model.ok_writes, model.key_fault_responses,
+             model.integrity_responses, model.retry_responses);
+    $display("SUMMARY overflows %0d, entry frees %0d, write-backs %0d, metadata reads %0d, leaf reads %0d",
+             model.overflows, model.entry_frees, model.write_backs, model.meta_reads, model.leaf_reads);
+    $display("SUMMARY verifies %0d, signs %0d, rejects %0d, metadata errors %0d, hit checks %0d, max hit latency %0d, max latency %0d, cycles %0d",
+             u_vfy.verifies, u_vfy.signs, u_vfy.rejects, u_mdp.errors_sent, model.hit_checks,
+             model.hit_latency_max, model.response_latency_max, cycle);
+    if (model.failures == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", model.failures);
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endtask
+
+  task automatic finish_test();
+    settle();
+    check_statistics();
+    check_roots_and_tree();
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Traffic generators
+  // ==========================================================================
+  // Random lookups over a page pool, with idle gaps and queue depth bounded
+  task automatic random_traffic(bit [27:0] pool [$], int count, int write_percent,
+                                int max_gap, int depth = 6, int lines = 64);
+    int issued;
+    issued = 0;
+    while (issued < count) begin
+      for (int p = 0; p < 2 && issued < count; p++) begin
+        if (request_queue[p].size() < depth) begin
+          bit write;
+          bit [27:0] page;
+          write = source.chance(write_percent);
+          page  = pool[source.range(0, pool.size() - 1)];
+          issue(write, page, source.range(0, lines - 1), source.chance(70) ? 0 : source.range(0, max_gap));
+          issued++;
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run 1: sustained hit stream
+  // ==========================================================================
+  task automatic test_workload();
+    bit [27:0] pool [$];
+    bit [31:0] misses_before;
+    bit [31:0] misses_after;
+    longint    window_start;
+    int        window;
+    bit        stop_stream;
+    real       rate;
+
+    for (int i = 0; i < 16; i++) begin
+      add_page(28'h0012_340 + i, 1);
+      pool.push_back(28'h0012_340 + i);
+    end
+    start_test();
+
+    // Warm-up: key entry and leaf of every page
+    foreach (pool[i]) issue(0, pool[i], i);
+    wait_idle();
+    settle();
+    apb_read(REG_MISSES, misses_before);
+
+    // Both ports offer a hit every cycle, banks drawn at random
+    window = 2400;
+    fork
+      begin
+        while (!stop_stream) begin
+          for (int p = 0; p < 2; p++) begin
+            while (request_queue[p].size() < 4)
+              issue(p, pool[source.range(0, 15)], source.range(0, 63), 0, 1);
+          end
+          @(posedge clk);
+        end
+      end
+      begin
+        wait_cycles(20);
+        window_start = cycle;
+        measuring = 1;
+        wait_cycles(window);
+        measuring = 0;
+        stop_stream = 1;
+      end
+    join
+    wait_idle();
+    apb_read(REG_MISSES, misses_after);
+    if (misses_after != misses_before)
+      model.fail($sformatf("%0d counter-line fetches during the hit stream", misses_after - misses_before));
+    if (model.hit_checks < window)
+      model.fail($sformatf("only %0d conflict-free hits measured", model.hit_checks));
+
+    rate = real'(accepted_in_window) / real'(window);
+    $display("FIGURE lookups_per_cycle %0.3f", rate);
+    $display("FIGURE hit_latency_max_cycles %0d", model.hit_latency_max);
+    $display("FIGURE cycles %0d", window);
+    if (rate < 1.5) model.fail($sformatf("%0.3f lookups a cycle, below 1.5", rate));
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Run 2: ordering on one page and one line
+  // ==========================================================================
+  task automatic test_order();
+    bit [27:0] warm;
+    bit [27:0] cold [4];
+    bit [27:0] layout;
+    bit [27:0] pool [$];
+
+    warm   = 28'h0000_215;
+    layout = 28'h0000_322;
+    for (int i = 0; i < 4; i++) cold[i] = 28'h0000_400 + 28'(17 * i);
+    add_page(warm, 1);
+    add_page(layout, 1);
+    for (int i = 0; i < 4; i++) add_page(cold[i], i % 2);
+    start_test();
+
+    issue(0, warm, 0);
+    wait_idle();
+
+    // Read and write of one line in one cycle, warm and cold
+    for (int round = 0; round < 2; round++) begin
+      bit [27:0] page;
+      page = round == 0 ? warm : cold[0];
+      hold_offers = 1;
+      issue(0, page, 5);
+      issue(1, page, 5);
+      release_together();
+      wait_idle();
+    end
+
+    // Write then read of one line, and two writes to one line
+    issue(1, warm, 6);
+    issue(0, warm, 6, 1);
+    wait_idle();
+    issue(1, warm, 7);
+    issue(1, warm, 7);
+    issue(0, warm, 7, 2);
+    wait_idle();
+
+    // Requests merged into the miss buffer of a cold page
+    hold_offers = 1;
+    issue(0, cold[1], 1);
+    issue(1, cold[1], 1);
+    issue(0, cold[1], 1);
+    issue(1, cold[1], 2);
+    issue(0, cold[1], 2);
+    issue(1, cold[1], 1);
+    issue(0, cold[1], 3);
+    release_together();
+    wait_idle();
+
+    // Sequential writes over a cold page, one a cycle
+    for (int j = 0; j < 16; j++) issue(1, cold[2], j);
+    for (int j = 0; j < 16; j++) issue(0, cold[2], j, j == 0 ? 20 : 0);
+    wait_idle();
+
+    // Lines either side of the half boundary and of the last minor
+    begin
+      int lines [8] = '{26, 27, 28, 31, 32, 33, 62, 63};
+      foreach (lines[i]) issue(0, layout, lines[i]);
+      wait_idle();
+      foreach (lines[i]) if (lines[i] inside {27, 31, 32, 63}) issue(1, layout, lines[i]);
+      wait_idle();
+      foreach (lines[i]) issue(0, layout, lines[i]);
+      wait_idle();
+    end
+
+    // Collisions on two lines of two pages from both ports
+    pool.push_back(warm);
+    pool.push_back(cold[3]);
+    random_traffic(pool, 300, 50, 2, 3, 2);
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Run 12: random mixed traffic
+  // ==========================================================================
+  task automatic test_random();
+    bit [27:0] pool [$];
+    bit [27:0] crowd [$];
+    bit [27:0] page;
+    int phases;
+
+    // Ordinary pages, some preloaded, one under another root
+    for (int i = 0; i < 12; i++) begin
+      page = 28'(source.range(0, 28'h3fff));
+      add_page(page, source.chance(60));
+      pool.push_back(page);
+    end
+    page = 28'h5000_0a3;
+    add_page(page, 1);
+    pool.push_back(page);
+
+    // Six pages of one counter-cache set in bank 1, to force evictions
+    for (int k = 0; k < 6; k++) begin
+      page = 28'h0000_0c1 + 28'(128 * k);
+      add_page(page, k < 3);
+      pool.push_back(page);
+      crowd.push_back(page);
+    end
+
+    // Two pages in bank 2 near overflow
+    add_page(28'h0000_7e6, 1, 9);
+    add_page(28'h0000_8a6, 1, 9);
+    for (int j = 0; j < 3; j++) begin
+      pool.push_back(28'h0000_7e6);
+      pool.push_back(28'h0000_8a6);
+    end
+
+    // Faulting keys: an invalid entry, and a page asked by another tenant
+    add_page(28'h0000_b13, 0, -1, 0);
+    pool.push_back(28'h0000_b13);
+    start_test();
+
+    phases = 3;
+    for (int phase = 0; phase < phases; phase++) begin
+      response_ready_percent[0] = source.range(60, 100);
+      response_ready_percent[1] = source.range(60, 100);
+      u_vfy.ready_percent = source.range(40, 100);
+      u_mdp.read_delay_max = source.range(8, 60);
+      if (phase == 1) begin
+        // Leaf and key table reads only: a failed read inside a write-back
+        // has no outcome in the specification
+        u_mdp.error_percent = 20;
+        u_mdp.error_regions = 16'h8001;
+        irq_allowed = 1;
+      end
+      fork
+        random_traffic(pool, 1500, 45, 4);
+        begin
+          repeat (4) begin
+            wait_cycles(source.range(100, 400));
+            u_vfy.hold_ready = 1;
+            wait_cycles(source.range(20, 150));
+            u_vfy.hold_ready = 0;
+          end
+        end
+        begin
+          repeat (30) begin
+            wait_cycles(source.range(10, 60));
+            // Overflow pressure: one line written repeatedly
+            issue(1, source.chance(50) ? 28'h0000_7e6 : 28'h0000_8a6, 9);
+            // Foreign tenant and out-of-range addresses
+            if (source.chance(20))
+              issue_raw(0, line_addr(pool[0], 1), tenant_of(pool[0]) ^ 12'h800);
+            if (source.chance(10))
+              issue_raw(source.chance(50), line_addr(pool[1], 2, 12'h001), tenant_of(pool[1]));
+          end
+        end
+      join
+      u_mdp.error_percent = 0;
+      settle();
+      check_statistics();
+      model.clear_integrity();
+
+      // Rewrite the overflowed pages so that the entry frees for the other
+      for (int j = 0; j < 64; j++) begin
+        issue(1, 28'h0000_7e6, j);
+        issue(1, 28'h0000_8a6, j);
+      end
+      wait_idle();
+    end
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Shared pieces of the directed runs
+  // ==========================================================================
+  // Five or more pages 128 apart share a counter-cache set of their bank
+  function automatic bit [27:0] crowd_page(bit [27:0] base, int k);
+    return base + 28'(128 * k);
+  endfunction
+
+  task automatic expect_delta(longint start_value, longint end_value, longint expected, string what);
+    if (end_value - start_value != expected)
+      model.fail($sformatf("%s: %0d, expected %0d", what, end_value - start_value, expected));
+  endtask
+
+  task automatic expect_irq(bit value, int limit_cycles = 400);
+    int waited;
+    waited = 0;
+    while (apb_irq !== value) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        model.fail($sformatf("irq not %0d within %0d cycles", value, limit_cycles));
+        break;
+      end
+    end
+  endtask
+
+  // Answer an integrity episode: status, leaf, interrupt, clear
+  task automatic check_integrity_episode(bit [27:0] leaves [$]);
+    bit [31:0] data;
+    bit found;
+    expect_irq(1);
+    apb_expect(REG_IRQ_STATUS, 1, "IRQ_STATUS");
+    apb_read(REG_ERROR_LEAF, data);
+    found = 0;
+    foreach (leaves[i]) if (data == {4'd0, leaves[i]}) found = 1;
+    if (!found) model.fail($sformatf("ERROR_LEAF reads 0x%0h", data));
+    apb_expect(REG_ERRORS, 32'(model.integrity_responses), "ERRORS");
+    apb_write(REG_IRQ_STATUS, 1);
+    expect_irq(0, 80);
+    apb_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after clear");
+    model.clear_integrity();
+  endtask
+
+  // ==========================================================================
+  // Run 3: walks with shared ancestors and stalled verification
+  // ==========================================================================
+  task automatic test_walks();
+    bit [27:0] pool [$];
+    bit [27:0] stalled [16];
+    bit [27:0] mirror_pages [$];
+    longint    responses;
+
+    add_page(0, 1);
+    add_page(7, 1);
+    add_page(8, 1);
+    add_page(64, 1);
+    add_page(28'h1007, 1);
+    add_page(28'h1008, 1);
+    add_page(28'h2000, 1);
+    add_page(28'h2008, 1);
+    add_page(28'h3000, 1);
+    add_page(28'h3040, 1);
+    for (int a = 1; a < 8; a++) begin
+      mirror_pages.push_back(28'(73 * a));
+      add_page(28'(73 * a), 1);
+    end
+    mirror_pages.push_back(28'h0001_049);
+    mirror_pages.push_back(28'h0500_16d);
+    add_page(28'h0001_049, 1);
+    add_page(28'h0500_16d, 1);
+    for (int k = 0; k < 16; k++) begin
+      stalled[k] = 28'h0004_0000 + 28'((k / 4) * 28'h9248) + 28'(k % 4) + 28'(k / 4 * 28'h10_0000);
+      add_page(stalled[k], k % 4 != 3);
+    end
+    start_test();
+
+    // Leaves 0, 7, 8 and 64 missing together
+    hold_offers = 1;
+    issue(0, 0, 1);
+    issue(1, 7, 2);
+    issue(0, 8, 3);
+    issue(1, 64, 4);
+    release_together();
+    wait_idle();
+    issue(1, 0, 1);
+    issue(0, 7, 2);
+    issue(1, 8, 3);
+    issue(0, 64, 4);
+    wait_idle();
+
+    // The same pairs again under other L2 and L3 nodes
+    hold_offers = 1;
+    issue(0, 28'h1007, 0);
+    issue(1, 28'h1008, 0);
+    release_together();
+    hold_offers = 1;
+    issue(0, 28'h2000, 0);
+    issue(1, 28'h2008, 0);
+    release_together();
+    hold_offers = 1;
+    issue(0, 28'h3000, 0);
+    issue(1, 28'h3040, 0);
+    release_together();
+    wait_idle();
+
+    // Sixteen cold walks held at the verify port
+    responses = model.responses;
+    u_vfy.hold_ready = 1;
+    for (int k = 0; k < 16; k++) issue(k % 2, stalled[k], k);
+    wait_cycles(500);
+    begin
+      int verified_free;
+      verified_free = 0;
+      for (int k = 0; k < 16; k++) if (k % 4 == 3) verified_free++;
+      if (model.responses - responses > verified_free)
+        model.fail($sformatf("%0d lookups answered while the verify port was stalled",
+                             model.responses - responses));
+    end
+    u_vfy.hold_ready = 0;
+    wait_idle();
+    for (int k = 0; k < 16; k++) issue(1 - k % 2, stalled[k], k + 1);
+    wait_idle();
+
+    // Pages whose index bits 5:0 equal bits 8:3, page 0 among them
+    mirror_pages.push_back(0);
+    hold_offers = 1;
+    foreach (mirror_pages[i]) issue(i % 2, mirror_pages[i], i);
+    release_together();
+    wait_idle();
+    foreach (mirror_pages[i]) issue(1 - i % 2, mirror_pages[i], i);
+    wait_idle();
+
+    foreach (mirror_pages[i]) pool.push_back(mirror_pages[i]);
+    foreach (stalled[i]) pool.push_back(stalled[i]);
+    random_traffic(pool, 400, 40, 3);
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Run 4: counter-cache and node-cache evictions
+  // ==========================================================================
+  task automatic check_evictions(int write_backs, int leaf_reads, string what);
+    if (model.write_backs - write_backs < 5 || model.leaf_reads - leaf_reads < 5)
+      model.fail($sformatf("%s forced only %0d write-backs and %0d leaf reads; the set-conflict stimulus did not evict",
+                           what, model.write_backs - write_backs, model.leaf_reads - leaf_reads));
+  endtask
+
+  task automatic test_evict();
+    bit [27:0] counter_set [5];
+    bit [27:0] node_set [8];
+    int        write_backs;
+    int        leaf_reads;
+
+    for (int k = 0; k < 5; k++) begin
+      counter_set[k] = crowd_page(28'h0000_0c1, k);
+      add_page(counter_set[k], k < 2);
+    end
+    for (int k = 0; k < 8; k++) begin
+      node_set[k] = 28'h0000_0003 + 28'(512 * k);
+      add_page(node_set[k], k % 2);
+    end
+    start_test();
+
+    // One page at a time, each waiting for the one before
+    write_backs = model.write_backs;
+    leaf_reads  = model.leaf_reads;
+    for (int i = 0; i < 30; i++) begin
+      issue(1, counter_set[i % 5], i % 64);
+      wait_idle();
+    end
+    settle();
+    check_evictions(write_backs, leaf_reads, "sequential counter-set stream");
+
+    // Pipelined, with reads of every written line behind
+    write_backs = model.write_backs;
+    leaf_reads  = model.leaf_reads;
+    for (int i = 0; i < 60; i++) begin
+      issue(1, counter_set[i % 5], (i * 7) % 64);
+      if (i % 3 == 0) issue(0, counter_set[(i + 2) % 5], (i * 7) % 64);
+    end
+    wait_idle();
+    settle();
+
+    // Node-cache pressure: L1 nodes and leaf-MAC lines 64 apart
+    write_backs = model.write_backs;
+    leaf_reads  = model.leaf_reads;
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        issue(1, node_set[k], round * 3 + k);
+        issue(0, node_set[(k + 3) % 8], round * 3 + k, 2);
+      end
+      if (round % 2 == 1) wait_idle();
+    end
+    wait_idle();
+    settle();
+    check_evictions(write_backs, leaf_reads, "node-set stream");
+
+    // Counters survive: every written line read back after refetch
+    for (int k = 0; k < 5; k++) for (int j = 0; j < 64; j += 3) issue(0, counter_set[k], j);
+    for (int k = 0; k < 8; k++) for (int j = 0; j < 24; j++) issue(1 - (j % 2), node_set[k], j);
+    wait_idle();
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Run 5: minor overflow and the re-encryption entry
+  // ==========================================================================
+  task automatic rewrite_page(bit [27:0] page, int skip = -1);
+    for (int j = 0; j < 64; j++) begin
+      if (j != skip) issue(1, page, j);
+      if (j < 63) issue(0, page, j + 1);
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_overflow();
+    bit [27:0] p;
+    bit [27:0] q;
+    bit [27:0] r;
+    bit [27:0] t;
+    longint overflows;
+    longint retries;
+    longint frees;
+
+    p = 28'h0000_0a2;
+    q = 28'h0000_0a6;
+    r = 28'h0000_0aa;
+    t = 28'h0000_0ae;
+    add_page(p, 1, 10);
+    add_page(q, 1, 3);
+    add_page(r, 1, 0);
+    add_page(t, 1, 5);
+    add_page(28'h0000_0a1, 1, 7);
+    start_test();
+
+    // Overflow on a cold page with reads of other lines merged behind it
+    overflows = model.overflows;
+    hold_offers = 1;
+    issue(1, p, 10);
+    issue(0, p, 11, 1);
+    issue(0, p, 12);
+    issue(0, p, 13);
+    issue(0, p, 10);
+    issue(1, p, 14);
+    issue(0, p, 14);
+    release_together();
+    wait_idle();
+    expect_delta(overflows, model.overflows, 1, "overflows of page P");
+
+    // Another page overflowing while the entry is busy
+    retries = model.retry_responses;
+    issue(1, q, 3);
+    wait_idle();
+    expect_delta(retries, model.retry_responses, 1, "retries of page Q");
+
+    // The same line overflowing again while its own page holds the entry
+    retries = model.retry_responses;
+    for (int i = 0; i < 128; i++) issue(1, p, 10);
+    wait_idle();
+    expect_delta(retries, model.retry_responses, 1, "retries of page P line 10");
+
+    // Overflow in another bank goes ahead
+    overflows = model.overflows;
+    issue(1, 28'h0000_0a1, 7);
+    issue(0, 28'h0000_0a1, 8);
+    wait_idle();
+    expect_delta(overflows, model.overflows, 1, "overflows in bank 1");
+
+    // Rewrite P line by line until the entry frees, then Q takes it
+    frees = model.entry_frees;
+    rewrite_page(p, 10);
+    expect_delta(frees, model.entry_frees, 1, "entry frees of page P");
+    overflows = model.overflows;
+    issue(1, q, 3);
+    issue(0, q, 4, 1);
+    wait_idle();
+    expect_delta(overflows, model.overflows, 1, "overflows of page Q");
+    rewrite_page(q, 3);
+
+    // Two pages overflowing, the earlier one waiting for its leaf
+    issue(0, t, 0);
+    wait_idle();
+    overflows = model.overflows;
+    retries   = model.retry_responses;
+    hold_offers = 1;
+    issue(1, r, 0);
+    issue(1, t, 5);
+    release_together();
+    wait_idle();
+    expect_delta(overflows, model.overflows, 1, "overflows of R and T together");
+    expect_delta(retries, model.retry_responses, 1, "retries of R and T together");
+    if (model.pages[r].held) begin
+      rewrite_page(r, 0);
+      issue(1, t, 5);
+      wait_idle();
+      rewrite_page(t, 5);
+    end else begin
+      rewrite_page(t, 5);
+      issue(1, r, 0);
+      wait_idle();
+      rewrite_page(r, 0);
+    end
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Run 6: verify failures, metadata errors and a replayed leaf
+  // ==========================================================================
+  task automatic test_integrity();
+    bit [27:0] a;
+    bit [27:0] b;
+    bit [27:0] c;
+    bit [27:0] d;
+    bit [27:0] d2;
+    bit [27:0] f [5];
+    bit [27:0] leaves [$];
+    longint    errors;
+
+    a  = 28'h0000_0b0;
+    b  = 28'h0000_0b4;
+    c  = 28'h0000_0b8;
+    d  = 28'h0000_1000;
+    d2 = 28'h0000_1008;
+    add_page(a, 1);
+    add_page(b, 1);
+    add_page(c, 1);
+    add_page(d, 1);
+    add_page(d2, 1);
+    for (int k = 0; k < 5; k++) begin
+      f[k] = crowd_page(28'h0000_0c5, k);
+      add_page(f[k], k == 0);
+    end
+    start_test();
+    irq_allowed = 1;
+
+    // Verify of a leaf rejected: every merged request fails
+    errors = model.integrity_responses;
+    u_vfy.reject_next.push_back({4'd0, a});
+    model.allow_integrity(0, a);
+    hold_offers = 1;
+    issue(0, a, 1);
+    issue(1, a, 2);
+    issue(0, a, 3);
+    issue(1, a, 2);
+    issue(0, a, 2);
+    release_together();
+    wait_idle();
+    expect_delta(errors, model.integrity_responses, 5, "integrity errors of leaf A");
+    leaves = '{a};
+    check_integrity_episode(leaves);
+    issue(0, a, 1);
+    issue(1, a, 2);
+    issue(0, a, 2, 2);
+    wait_idle();
+
+    // Metadata read error on a leaf
+    errors = model.integrity_responses;
+    u_mdp.fail_next.push_back(meta_addr(REGION_LEAF, b));
+    hold_offers = 1;
+    issue(0, b, 1);
+    issue(1, b, 1);
+    issue(0, b, 1);
+    release_together();
+    wait_idle();
+    expect_delta(errors, model.integrity_responses, 3, "integrity errors of leaf B");
+    leaves = '{b};
+    check_integrity_episode(leaves);
+    issue(1, b, 1);
+    issue(0, b, 1, 2);
+    wait_idle();
+
+    // Metadata read error on the L2 node above two L1 nodes
+    errors = model.integrity_responses;
+    u_mdp.fail_next.push_back(meta_addr(3, d >> 6));
+    hold_offers = 1;
+    issue(0, d, 1);
+    issue(1, d2, 1);
+    issue(0, d2, 2);
+    issue(1, d, 2);
+    release_together();
+    wait_idle();
+    if (model.integrity_responses == errors) model.fail("no integrity error from the failed L2 node read");
+    leaves = '{d, d2};
+    check_integrity_episode(leaves);
+    issue(0, d, 1);
+    issue(1, d2, 1);
+    wait_idle();
+
+    // L1 node verify rejected
+    errors = model.integrity_responses;
+    u_vfy.reject_next.push_back({4'd1, c >> 3});
+    model.allow_integrity(3, c >> 3);
+    hold_offers = 1;
+    issue(0, c, 1);
+    issue(1, c, 5);
+    release_together();
+    wait_idle();
+    expect_delta(errors, model.integrity_responses, 2, "integrity errors below the rejected L1 node");
+    leaves = '{c};
+    check_integrity_episode(leaves);
+    issue(0, c, 1);
+    wait_idle();
+
+    // Replay: write page F back twice, then serve its first write-back again
+    for (int round = 0; round < 2; round++) begin
+      for (int j = 0; j < 4; j++) issue(1, f[0], j + 4 * round);
+      wait_idle();
+      for (int again = 0; again < 2; again++)
+        for (int k = 1; k < 5; k++) begin
+          issue(1, f[k], round);
+          wait_idle();
+        end
+      settle();
+    end
+    if (!model.previous.exists(meta_addr(REGION_LEAF, f[0])))
+      model.fail("page F was not written back twice; the replay case cannot run");
+    errors = model.integrity_responses;
+    u_mdp.replay_next.push_back(f[0]);
+    u_vfy.mismatch_expected.push_back({4'd0, f[0]});
+    model.allow_integrity(0, f[0]);
+    issue(0, f[0], 1);
+    wait_idle();
+    expect_delta(errors, model.integrity_responses, 1, "integrity errors of the replayed leaf");
+    leaves = '{f[0]};
+    check_integrity_episode(leaves);
+    u_vfy.mismatch_expected.delete();
+    issue(0, f[0], 1);
+    issue(1, f[0], 2);
+    wait_idle();
+    irq_allowed = 0;
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Run 7: credit exhaustion and slow partners
+  // ==========================================================================
+  task automatic test_credits();
+    bit [27:0] pool [$];
+    int        least_credits;
+
+    for (int i = 0; i < 16; i++) begin
+      bit [27:0] page;
+      page = 28'h0000_600 + 28'(i * 37);
+      add_page(page, i % 2);
+      pool.push_back(page);
+    end
+    for (int k = 0; k < 6; k++) begin
+      add_page(crowd_page(28'h0000_0d2, k), k % 2);
+      pool.push_back(crowd_page(28'h0000_0d2, k));
+    end
+    start_test();
+
+    u_mdp.credit_delay_min = 10;
+    u_mdp.credit_delay_max = 80;
+    u_mdp.read_delay_min   = 10;
+    u_mdp.read_delay_max   = 80;
+    u_vfy.ready_percent    = 15;
+    u_vfy.delay_min        = 5;
+    u_vfy.delay_max        = 60;
+    response_ready_percent[0] = 40;
+    response_ready_percent[1] = 55;
+    least_credits = 8;
+    fork
+      random_traffic(pool, 700, 45, 3);
+      begin
+        repeat (3) begin
+          wait_cycles(source.range(150, 400));
+          u_mdp.hold_credits = 1;
+          wait_cycles(source.range(800, 1400));
+          u_mdp.hold_credits = 0;
+        end
+        wait_cycles(200);
+        u_mdp.hold_responses = 1;
+        wait_cycles(600);
+        u_mdp.hold_responses = 0;
+      end
+      begin
+        while (!finished && (request_queue[0].size() + request_queue[1].size() > 0 ||
+                             model.outstanding_count() > 0 || cycle < 3000)) begin
+          @(posedge clk);
+          if (u_mdp.unit_credits < least_credits) least_credits = u_mdp.unit_credits;
+        end
+      end
+    join
+    if (least_credits != 0) model.fail($sformatf("metadata credits never ran out (least %0d)", least_credits));
+    u_vfy.ready_percent = 80;
+    response_ready_percent[0] = 100;
+    response_ready_percent[1] = 100;
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Run 8: registers, key invalidation and the APB reset
+  // ==========================================================================
+  task automatic test_apb();
+    bit [27:0] pool [$];
+    bit [27:0] keyed [4];
+    bit [31:0] data;
+    bit [31:0] kid_page;
+    bit        error;
+    bit        aborted;
+
+    for (int i = 0; i < 10; i++) begin
+      add_page(28'h0000_700 + 28'(i * 5), i % 2);
+      pool.push_back(28'h0000_700 + 28'(i * 5));
+    end
+    for (int k = 0; k < 4; k++) begin
+      keyed[k] = 28'h0000_900 + 28'(k);
+      add_page(keyed[k], k % 2);
+    end
+    start_test();
+
+    // Map and reset values
+    apb_expect(REG_ID, ID_VALUE, "ID");
+    apb_expect(REG_ID | 12'h003, ID_VALUE, "ID with paddr bits 1:0 set");
+    apb_expect(REG_CTRL, 1, "CTRL");
+    apb_read(REG_STATUS, data);
+    if (data[0] != 1 || data[2] != 0) model.fail($sformatf("STATUS reads 0x%08h", data));
+    apb_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS");
+    apb_expect(REG_IRQ_ENABLE, 1, "IRQ_ENABLE");
+    apb_expect(REG_ERROR_LEAF, 0, "ERROR_LEAF");
+    apb_expect(REG_KID_PAGE, 0, "KID_PAGE");
+    begin
+      bit [11:0] unlisted [5] = '{12'h030, 12'h0fc, 12'h180, 12'h204, 12'hffc};
+      foreach (unlisted[i]) begin
+        apb_write(unlisted[i], 32'hffff_ffff);
+        apb_expect(unlisted[i], 0, $sformatf("unlisted offset 0x%03h", unlisted[i]));
+      end
+    end
+    apb_write(REG_IRQ_ENABLE, 0);
+    apb_expect(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after clear");
+    apb_write(REG_IRQ_ENABLE, 1);
+    kid_page = 32'h0ab_cdef;
+    apb_write(REG_KID_PAGE, kid_page);
+    apb_expect(REG_KID_PAGE, kid_page, "KID_PAGE");
+
+    // Traffic, then statistics
+    random_traffic(pool, 200, 40, 2);
+    wait_idle();
+    check_statistics();
+
+    // Root writes refused while enabled
+    apb_write(REG_ROOT, 32'h1234_5678, 1);
+    apb_write(REG_ROOT + 4, 32'h0000_0001, 1);
+    begin
+      bit [55:0] value;
+      read_root(0, value);
+      if (value != model.root[0]) model.fail("root 0 changed by a refused write");
+    end
+
+    // Disabled: lookups uninitialised, roots written in pairs
+    settle();
+    set_enable(0);
+    for (int i = 0; i < 6; i++) issue(i % 2, pool[i], i);
+    wait_idle();
+    apb_write(REG_ROOT + 8 * 3, 32'h1234_5678);
+    apb_expect(REG_ROOT + 8 * 3, model.root[3][31:0], "ROOT_LO 3 before its ROOT_HI");
+    apb_write(REG_ROOT + 8 * 3 + 4, 32'hffff_ffff);
+    apb_expect(REG_ROOT + 8 * 3, 32'h1234_5678, "ROOT_LO 3");
+    apb_expect(REG_ROOT + 8 * 3 + 4, 32'h00ff_ffff, "ROOT_HI 3");
+    write_root(3, model.root[3]);
+    set_enable(1);
+
+    // Invalidation of one page after its key entry changed
+    issue(0, keyed[0], 0);
+    issue(0, keyed[1], 0);
+    wait_idle();
+    model.set_key(keyed[0], tenant_of(keyed[0]), slot_of(keyed[0]) ^ 6'h15, 1, 1);
+    fork
+      random_traffic(pool, 120, 40, 2);
+      begin
+        apb_write(REG_KID_PAGE, {4'd0, keyed[0]});
+        kid_page = {4'd0, keyed[0]};
+        apb_write(REG_KID_CMD, 1);
+        wait_status(2, 0);
+        model.key_invalidation_done(0, keyed[0]);
+      end
+    join
+    issue(0, keyed[0], 1);
+    issue(1, keyed[0], 1);
+    issue(0, keyed[1], 1);
+    wait_idle();
+
+    // Invalidation of every page, and a command while busy
+    for (int k = 0; k < 4; k++) issue(0, keyed[k], 2);
+    wait_idle();
+    model.set_key(keyed[1], tenant_of(keyed[1]), slot_of(keyed[1]), 0, 1);
+    model.set_key(keyed[2], tenant_of(keyed[2]) ^ 12'h040, slot_of(keyed[2]), 1, 1);
+    model.set_key(keyed[3], tenant_of(keyed[3]), slot_of(keyed[3]) ^ 6'h2a, 1, 1);
+    apb_write(REG_KID_CMD, 2);
+    u_apb.transfer(1, REG_KID_CMD, 1, data, error, aborted);
+    if (!error) model.note("a KID_CMD write right after an invalidate-all completed without pslverr");
+    wait_status(2, 0);
+    model.key_invalidation_done(1, 0);
+    for (int k = 0; k < 4; k++) begin
+      issue(0, keyed[k], 3);
+      issue(1, keyed[k], 3);
+    end
+    wait_idle();
+
+    // APB reset alone in mid-traffic, with an access in flight
+    fork
+      random_traffic(pool, 400, 40, 2);
+      begin
+        wait_cycles(150);
+        fork
+          u_apb.transfer(0, REG_LOOKUPS, 0, data, error, aborted);
+        join_none
+        wait_cycles(9);
+        apb_reset_pulse(40.0 + 3.7 * source.range(0, 5));
+        apb_read(REG_CTRL, data);
+        if (data != 1) model.fail($sformatf("CTRL reads 0x%08h in the first access after the APB reset", data));
+        apb_expect(REG_IRQ_ENABLE, 1, "IRQ_ENABLE after the APB reset");
+        apb_expect(REG_KID_PAGE, kid_page, "KID_PAGE after the APB reset");
+      end
+    join
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Run 9: core reset alone in mid-traffic
+  // ==========================================================================
+  // An access that ends before the sweep is over must fail
+  task automatic apb_during_sweep(bit [11:0] addr, bit write, bit [31:0] wdata);
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    u_apb.transfer(write, addr, wdata, data, error, aborted);
+    if (aborted) model.fail("APB access abandoned during a core reset");
+    else if (!core_live && !error)
+      model.fail($sformatf("APB access to 0x%03h completed without pslverr during the core reset or sweep", addr));
+  endtask
+
+  task automatic test_core_reset();
+    bit [27:0] pool [$];
+    longint    responses;
+
+    for (int i = 0; i < 12; i++) begin
+      add_page(28'h0000_a00 + 28'(i * 3), i % 2);
+      pool.push_back(28'h0000_a00 + 28'(i * 3));
+    end
+    for (int k = 0; k < 5; k++) begin
+      add_page(crowd_page(28'h0000_0e3, k), k % 2);
+      pool.push_back(crowd_page(28'h0000_0e3, k));
+    end
+    start_test();
+
+    for (int round = 0; round < 2; round++) begin
+      fork
+        random_traffic(pool, 500, 50, 2);
+        begin
+          wait_cycles(250 + 100 * round);
+          if (round == 0) begin
+            core_reset_pulse(40.0);
+          end else begin
+            // A longer reset with a register write inside it
+            @(negedge clk);
+            #(period_ns / 4.0);
+            assert_core_reset();
+            apb_during_sweep(REG_CTRL, 1, 1);
+            #(20.0);
+            rst_n = 1;
+          end
+          // First cycle after release: offered, never accepted before ready
+          issue(0, pool[0], 9);
+          issue(1, pool[1], 9);
+          apb_during_sweep(REG_STATUS, 0, 0);
+          wait_core_live();
+        end
+      join
+      wait_idle();
+      apb_expect(REG_CTRL, 0, "CTRL after the core reset");
+      apb_expect(REG_LOOKUPS, 32'(model.responses), "LOOKUPS after the core reset");
+
+      // Uninitialised until the roots and enable are written
+      for (int i = 0; i < 8; i++) issue(i % 2, pool[i], i);
+      wait_idle();
+      write_root(0, 0);
+      for (int i = 0; i < 8; i++) issue(i % 2, pool[i], i);
+      wait_idle();
+      apb_write(REG_IRQ_ENABLE, 1);
+      set_enable(1);
+      random_traffic(pool, 300, 50, 2);
+      wait_idle();
+    end
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Run 10: reset lengths and resets across an APB transfer
+  // ==========================================================================
+  task automatic wait_select();
+    while (apb_psel !== 1'b1) begin
+      @(posedge apb_pclk);
+      #0.01;
+    end
+  endtask
+
+  task automatic short_traffic(bit [27:0] pool [$]);
+    random_traffic(pool, 60, 50, 1);
+    wait_idle();
+  endtask
+
+  task automatic test_resets();
+    bit [27:0] pool [$];
+    bit [31:0] data;
+    bit [31:0] previous;
+    bit [31:0] value;
+    bit        error;
+    bit        aborted;
+    longint    start;
+    int        transfer_cycles;
+    bit        transfer_done;
+
+    for (int i = 0; i < 8; i++) begin
+      add_page(28'h0000_c00 + 28'(i), 0);
+      pool.push_back(28'h0000_c00 + 28'(i));
+    end
+    start_test(1);
+    short_traffic(pool);
+
+    // Core reset alone at exactly its minimum
+    core_reset_pulse(40.0);
+    wait_core_live();
+    configure();
+    short_traffic(pool);
+
+    // APB reset alone at exactly its minimum, then an access at once
+    @(posedge apb_pclk);
+    #(1.3);
+    apb_reset_pulse(40.0);
+    apb_expect(REG_CTRL, 1, "CTRL in the first access after the APB reset");
+    short_traffic(pool);
+
+    // Both together at the minimum
+    @(negedge clk);
+    #(period_ns / 4.0);
+    apb_presetn = 0;
+    assert_core_reset();
+    #(40.0);
+    rst_n = 1;
+    apb_presetn = 1;
+    wait_core_live();
+    configure();
+    short_traffic(pool);
+
+    // Length of one register write, in core cycles
+    start = cycle;
+    apb_write(REG_KID_PAGE, 32'h0555_5555);
+    transfer_cycles = int'(cycle - start) + 4;
+    previous = 32'h0555_5555;
+
+    // APB reset at every core cycle of a transfer
+    for (int d = 0; d < transfer_cycles; d++) begin
+      value = {4'd0, 28'(mix64(64'(d) + 64'h100))};
+      transfer_done = 0;
+      fork
+        begin
+          u_apb.transfer(1, REG_KID_PAGE, value, data, error, aborted);
+          transfer_done = 1;
+        end
+      join_none
+      wait_select();
+      repeat (d) @(posedge clk);
+      #(period_ns / 4.0);
+      apb_reset_pulse(40.0);
+      while (!transfer_done) @(posedge clk);
+      apb_read(REG_KID_PAGE, data);
+      if (data != previous && data != value)
+        model.fail($sformatf("KID_PAGE reads 0x%08h after an APB reset %0d cycles into its write (old 0x%08h, new 0x%08h)",
+                             data, d, previous, value));
+      previous = data;
+    end
+
+    // Core reset at every core cycle of a transfer
+    for (int d = 0; d < transfer_cycles; d++) begin
+      value = {4'd0, 28'(mix64(64'(d) + 64'h200))};
+      transfer_done = 0;
+      fork
+        begin
+          u_apb.transfer(1, REG_KID_PAGE, value, data, error, aborted);
+          transfer_done = 1;
+        end
+      join_none
+      wait_select();
+      repeat (d) @(posedge clk);
+      #(period_ns / 4.0);
+      assert_core_reset();
+      #(40.0);
+      rst_n = 1;
+      while (!transfer_done) @(posedge clk);
+      if (aborted) model.fail($sformatf("APB write abandoned by a core reset %0d cycles into it", d));
+      wait_core_live();
+      apb_read(REG_KID_PAGE, data);
+      if (data != 0 && (error || data != value))
+        model.fail($sformatf("KID_PAGE reads 0x%08h after a core reset %0d cycles into its write (pslverr %0d)",
+                             data, d, error));
+    end
+
+    configure();
+    short_traffic(pool);
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Run 11: response merge under load
+  // ==========================================================================
+  task automatic test_latency();
+    bit [27:0] hot [3];
+    bit [27:0] cold [6];
+
+    for (int b = 1; b < 4; b++) begin
+      hot[b - 1] = 28'h0000_1100 + 28'(b);
+      add_page(hot[b - 1], 1);
+    end
+    for (int i = 0; i < 6; i++) begin
+      cold[i] = 28'h0000_2000 + 28'(i * 20);
+      add_page(cold[i], i % 3 != 2);
+    end
+    start_test();
+    foreach (hot[i]) issue(0, hot[i], 0);
+    wait_idle();
+
+    // One hit a cycle on banks 1 to 3 while bank 0 answers four merged requests
+    for (int round = 0; round < 6; round++) begin
+      hold_offers = 1;
+      for (int j = 0; j < 4; j++) issue(0, cold[round], j);
+      for (int i = 0; i < 80; i++) issue(0, hot[i % 3], (i + round) % 64, 0, 1);
+      for (int i = 0; i < 40; i++) issue(1, hot[(i + 1) % 3], (i * 5) % 64, i == 0 ? 6 : 0, 1);
+      release_together();
+      wait_idle();
+    end
+
+    // Three writes at the write port's merge, one delayed by a same-cycle read
+    for (int round = 0; round < 24; round++) begin
+      int first;
+      first = round % 3;
+      hold_offers = 1;
+      issue(0, hot[first], round, 0, 1);
+      issue(1, hot[first], round, 0, 1);
+      issue(1, hot[(first + 1) % 3], round, 0, 1);
+      issue(1, hot[(first + 2) % 3], round, 0, 1);
+      release_together();
+      wait_cycles(round % 5);
+    end
+    wait_idle();
+
+    // Mixed streams on the hot banks, all hits
+    for (int i = 0; i < 300; i++) begin
+      issue(0, hot[i % 3], i % 64, 0, 1);
+      issue(1, hot[source.range(0, 2)], (i * 3) % 64, 0, 1);
+    end
+    wait_idle();
+    if (model.hit_checks < 300) model.fail($sformatf("only %0d conflict-free hits measured", model.hit_checks));
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Run selection and watchdog
+  // ==========================================================================
+  initial begin
+    longint limit_ns;
+    limit_ns = 250_000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(limit_ns);
+    model.fail($sformatf("watchdog: run %s did not finish in %0d ns", test, limit_ns));
+    finish_run();
+  end
+
+  initial begin
+    source = new(seed ^ {32'd0, test.len()} ^ 64'h7462_0000);
+    #0.2;
+    $display("mtu_tb: test %s seed %0d period %0.3f ns", test, seed, period_ns);
+    case (test)
+      "workload":   test_workload();
+      "order":      test_order();
+      "random":     test_random();
+      "walks":      test_walks();
+      "evict":      test_evict();
+      "overflow":   test_overflow();
+      "integrity":  test_integrity();
+      "credits":    test_credits();
+      "apb":        test_apb();
+      "core_reset": test_core_reset();
+      "resets":     test_resets();
+      "latency":    test_latency();
+      default: begin
+        model.fail($sformatf("unknown test %s", test));
+        finish_run();
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -18,6 +18,7 @@ module mtu_node_cache
   input  lookup_mode_t              lookup_mode,
   input  logic [KIND_BITS-1:0]      lookup_kind,
   input  logic [SET_BITS+NODE_TAG_BITS-1:0] lookup_index,
+  input  logic [2:0]                lookup_slot,
 
   // Lookup result, four cycles after issue
   output logic                      result_valid,
@@ -25,6 +26,7 @@ module mtu_node_cache
   output result_t                   result_code,
   output logic                      result_way,
   output logic [SET_BITS-1:0]       result_set,
+  output logic [2:0]                result_slot,
 
   // Walk data operation
   input  logic                      walk_op_valid,
@@ -50,11 +52,11 @@ module mtu_node_cache
   input  logic [LINE_BITS-1:0]      land_data,
 
   // Verify outcome of a pending line
-  input  logic                      verify_valid,
-  input  logic                      verify_pass,
-  input  logic                      verify_keep,
-  input  logic [SET_BITS-1:0]       verify_set,
-  input  logic                      verify_way,
+  input  logic                      verify_in_valid,
+  input  logic                      verify_in_pass,
+  input  logic                      verify_in_keep,
+  input  logic [SET_BITS-1:0]       verify_in_set,
+  input  logic                      verify_in_way,
 
   // Read data, the cycle after a read or after a granted operation
   output logic                      read_walk_op,
@@ -102,6 +104,7 @@ module mtu_node_cache
   logic [KIND_BITS-1:0]     s1_kind;
   logic [NODE_TAG_BITS-1:0] s1_tag;
   logic [SET_BITS-1:0]      s1_set;
+  logic [2:0]               s1_slot;
 
   logic                     s2_valid;
   logic [WALK_ID_BITS-1:0]  s2_walk;
@@ -109,7 +112,11 @@ module mtu_node_cache
   logic [KIND_BITS-1:0]     s2_kind;
   logic [NODE_TAG_BITS-1:0] s2_tag;
   logic [SET_BITS-1:0]      s2_set;
-  logic [1:0][TAG_WORD_BITS-1:0] s2_tag_word;
+  logic [2:0]               s2_slot;
+  logic [1:0]               s2_word_match;
+  logic [1:0][1:0]          s2_state;
+  logic                     s2_stale;
+  logic [SETS-1:0]          s2_set_hot;
 
   logic                     s2_allocating_mode;
   logic                     s2_allocate;
@@ -123,12 +130,11 @@ module mtu_node_cache
   always_comb begin
     tag_enable     = '0;
     tag_write      = '0;
-    tag_address    = lookup_index[SET_BITS-1:0];
+    tag_address    = s2_allocating_mode ? s2_set : lookup_index[SET_BITS-1:0];
     tag_write_data = {s2_kind, s2_tag, s2_new_state, ^{s2_kind, s2_tag}, 2'b00};
     if (s2_allocate) begin
       tag_enable[s2_victim_way] = 1'b1;
       tag_write[s2_victim_way]  = 1'b1;
-      tag_address               = s2_set;
     end
     else if (lookup_valid && lookup_ready && (lookup_mode != LOOKUP_ROOT)) begin
       tag_enable = 2'b11;
@@ -150,11 +156,103 @@ module mtu_node_cache
     s1_kind <= lookup_kind;
     s1_tag  <= lookup_index[SET_BITS +: NODE_TAG_BITS];
     s1_set  <= lookup_index[SET_BITS-1:0];
+    s1_slot <= lookup_slot;
   end
 
   // ------------------------------------------------------------------------
-  // Lookup stage 1: register the tag words
+  // Verify outcomes, applied to the states in the next cycle
   // ------------------------------------------------------------------------
+  logic                verify_valid;
+  logic                verify_pass;
+  logic                verify_keep;
+  logic [SET_BITS-1:0] verify_set;
+  logic                verify_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verify_valid <= 1'b0;
+      verify_pass  <= 1'b0;
+      verify_keep  <= 1'b0;
+      verify_set   <= '0;
+      verify_way   <= 1'b0;
+    end
+    else begin
+      verify_valid <= verify_in_valid;
+      verify_pass  <= verify_in_pass;
+      verify_keep  <= verify_in_keep;
+      verify_set   <= verify_in_set;
+      verify_way   <= verify_in_way;
+    end
+  end
+
+  // A failed read frees its way a cycle later
+  logic                land_failed;
+  logic [SET_BITS-1:0] land_failed_set;
+  logic                land_failed_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_failed     <= 1'b0;
+      land_failed_set <= '0;
+      land_failed_way <= 1'b0;
+    end
+    else begin
+      land_failed     <= land_valid && land_error;
+      land_failed_set <= land_set;
+      land_failed_way <= land_way;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Lookup stage 1: register the tag words and the line states
+  // ------------------------------------------------------------------------
+  // The states are copied a cycle before the decision. Any state or tag
+  // write to the same set in that cycle makes the copy stale, and the lookup
+  // is then replayed; a disable clears valid lines in the copy as in the
+  // flops.
+  logic                release_valid;
+  logic [1:0]          release_state;
+  logic                release_way;
+  logic [SET_BITS-1:0] release_set;
+  logic                d1_way;
+  logic [SET_BITS-1:0] d1_set;
+  logic [1:0][1:0]     s1_state;
+  logic                s1_stale;
+
+  assign s1_stale = ((s2_allocate || s2_lock) && (s2_set == s1_set))
+                 || (verify_valid && (verify_set == s1_set))
+                 || (land_failed && (land_failed_set == s1_set))
+                 || (release_valid && (release_set == s1_set));
+
+  // Tag compare against the words read, a cycle ahead of the decision
+  logic [1:0] s1_word_match;
+
+  for (genvar w = 0; w < 2; w++) begin : g_compare
+    logic [KIND_BITS-1:0]     word_kind;
+    logic [NODE_TAG_BITS-1:0] word_tag;
+    logic                     word_parity;
+    logic                     unused_word;
+
+    assign word_kind   = tag_read_data[w][27:24];
+    assign word_tag    = tag_read_data[w][23:5];
+    assign word_parity = tag_read_data[w][2];
+    assign unused_word = ^{tag_read_data[w][4:3], tag_read_data[w][1:0]};
+
+    assign s1_word_match[w] = (word_kind == s1_kind)
+                           && (word_tag == s1_tag)
+                           && (word_parity == ^{word_kind, word_tag})
+                           && (s1_kind != KIND_LEAF);
+  end
+
+  always_comb begin
+    s1_state = line_state[s1_set];
+    for (int w = 0; w < 2; w++) begin
+      if (!enable && (s1_state[w] == LINE_VALID)) begin
+        s1_state[w] = LINE_INVALID;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -170,15 +268,18 @@ module mtu_node_cache
     s2_kind     <= s1_kind;
     s2_tag      <= s1_tag;
     s2_set      <= s1_set;
-    s2_tag_word <= tag_read_data;
+    s2_slot     <= s1_slot;
+    s2_word_match <= s1_word_match;
+    s2_state    <= s1_state;
+    s2_stale    <= s1_stale;
+    for (int s = 0; s < SETS; s++) begin
+      s2_set_hot[s] <= (s1_set == s[SET_BITS-1:0]);
+    end
   end
 
   // ------------------------------------------------------------------------
   // Lookup stage 2: compare and decide
   // ------------------------------------------------------------------------
-  logic                last_allocate;
-  logic [SET_BITS-1:0] last_allocate_set;
-  logic [1:0][1:0]     s2_state;
   logic [1:0]          s2_match;
   logic                s2_hit;
   logic                s2_hit_way;
@@ -188,22 +289,8 @@ module mtu_node_cache
   result_t             s2_code;
   logic                s2_way;
 
-  assign s2_state = line_state[s2_set];
-
   for (genvar w = 0; w < 2; w++) begin : g_match
-    logic [KIND_BITS-1:0]     word_kind;
-    logic [NODE_TAG_BITS-1:0] word_tag;
-    logic                     word_parity;
-
-    assign word_kind   = s2_tag_word[w][27:24];
-    assign word_tag    = s2_tag_word[w][23:5];
-    assign word_parity = s2_tag_word[w][2];
-
-    assign s2_match[w] = (s2_state[w] != LINE_INVALID)
-                      && (word_kind == s2_kind)
-                      && (word_tag == s2_tag)
-                      && (word_parity == ^{word_kind, word_tag})
-                      && (s2_kind != KIND_LEAF);
+    assign s2_match[w] = (s2_state[w] != LINE_INVALID) && s2_word_match[w];
   end
 
   assign s2_hit       = |s2_match;
@@ -243,7 +330,7 @@ module mtu_node_cache
     if (s2_mode == LOOKUP_ROOT) begin
       s2_code = RESULT_ROOT;
     end
-    else if (last_allocate && (last_allocate_set == s2_set)) begin
+    else if (s2_stale) begin
       s2_code = RESULT_REPLAY;
     end
     else if (s2_hit) begin
@@ -272,17 +359,6 @@ module mtu_node_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_allocate     <= 1'b0;
-      last_allocate_set <= '0;
-    end
-    else begin
-      last_allocate     <= s2_allocate;
-      last_allocate_set <= s2_set;
-    end
-  end
-
   // ------------------------------------------------------------------------
   // Lookup stage 3: data read of a hit
   // ------------------------------------------------------------------------
@@ -291,7 +367,9 @@ module mtu_node_cache
   result_t                 s3_code;
   logic                    s3_way;
   logic [SET_BITS-1:0]     s3_set;
+  logic [2:0]              s3_slot;
   logic                    s3_read;
+  logic                    s3_busy;
   logic                    s3_blocked;
 
   always_ff @(posedge clk) begin
@@ -308,11 +386,16 @@ module mtu_node_cache
     s3_code <= s2_code;
     s3_way  <= s2_way;
     s3_set  <= s2_set;
+    s3_slot <= s2_slot;
   end
 
   // A landing on the same way takes the port, so the lookup is replayed
-  assign s3_blocked = land_valid && (land_way == s3_way);
+  assign s3_blocked = land_valid;
   assign s3_read    = s3_valid && (s3_code == RESULT_HIT) && !s3_blocked;
+
+  // A root result takes the read stage too, since the walker registers the
+  // root value where it would register a counter of the line read
+  assign s3_busy    = s3_read || (s3_valid && (s3_code == RESULT_ROOT));
 
   // ------------------------------------------------------------------------
   // Data port arbitration
@@ -331,8 +414,8 @@ module mtu_node_cache
 
   // Landings and lookup hits come first; other macro operations wait for a
   // cycle without a landing
-  assign wb_op_grant   = wb_op_valid && !s3_read && !(wb_op_uses_macro && land_valid);
-  assign walk_op_grant = walk_op_valid && !s3_read && !wb_op_grant
+  assign wb_op_grant   = wb_op_valid && !s3_busy && !(wb_op_uses_macro && land_valid);
+  assign walk_op_grant = walk_op_valid && !s3_busy && !wb_op_grant
                       && !(walk_op_uses_macro && land_valid);
 
   // ------------------------------------------------------------------------
@@ -412,8 +495,6 @@ module mtu_node_cache
   // ------------------------------------------------------------------------
   // Read stage: result delivery and operation completion
   // ------------------------------------------------------------------------
-  logic                d1_way;
-  logic [SET_BITS-1:0] d1_set;
   logic                d1_half;
 
   always_ff @(posedge clk) begin
@@ -434,6 +515,7 @@ module mtu_node_cache
     result_code    <= (s3_valid && (s3_code == RESULT_HIT) && s3_blocked) ? RESULT_REPLAY : s3_code;
     result_way     <= s3_way;
     result_set     <= s3_set;
+    result_slot    <= s3_slot;
     read_walk_type <= walk_op_type;
     read_wb_type   <= wb_op_type;
     d1_way         <= op_way;
@@ -446,34 +528,50 @@ module mtu_node_cache
   // ------------------------------------------------------------------------
   // Line state updates
   // ------------------------------------------------------------------------
-  logic                release_valid;
-  logic [1:0]          release_state;
+  // Completion of a data operation frees or publishes its line, written to
+  // the states in the next cycle
+  logic       release_next_valid;
+  logic [1:0] release_next_state;
 
-  // Completion of a data operation frees or publishes its line
   always_comb begin
-    release_valid = 1'b0;
-    release_state = LINE_VALID;
+    release_next_valid = 1'b0;
+    release_next_state = LINE_VALID;
     if (read_walk_op) begin
       if (read_walk_type == WALK_OP_MAC) begin
-        release_valid = 1'b1;
+        release_next_valid = 1'b1;
       end
       else if ((read_walk_type == WALK_OP_FILL) && d1_half && read_fill_sent) begin
-        release_valid = 1'b1;
-        release_state = LINE_INVALID;
+        release_next_valid = 1'b1;
+        release_next_state = LINE_INVALID;
       end
       else if (read_walk_type == WALK_OP_DROP) begin
-        release_valid = 1'b1;
-        release_state = LINE_INVALID;
+        release_next_valid = 1'b1;
+        release_next_state = LINE_INVALID;
       end
     end
     else if (read_wb_op) begin
       if (read_wb_type == WB_OP_UNLOCK) begin
-        release_valid = 1'b1;
+        release_next_valid = 1'b1;
       end
       else if (read_wb_type == WB_OP_DROP) begin
-        release_valid = 1'b1;
-        release_state = LINE_INVALID;
+        release_next_valid = 1'b1;
+        release_next_state = LINE_INVALID;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+      release_state <= LINE_INVALID;
+      release_set   <= '0;
+      release_way   <= 1'b0;
+    end
+    else begin
+      release_valid <= release_next_valid;
+      release_state <= release_next_state;
+      release_set   <= d1_set;
+      release_way   <= d1_way;
     end
   end
 
@@ -487,10 +585,10 @@ module mtu_node_cache
     else begin
       for (int s = 0; s < SETS; s++) begin
         for (int w = 0; w < 2; w++) begin
-          if (s2_allocate && (s2_set == s[SET_BITS-1:0]) && (s2_victim_way == w[0])) begin
+          if (s2_allocate && s2_set_hot[s] && (s2_victim_way == w[0])) begin
             line_state[s][w] <= s2_new_state;
           end
-          else if (s2_lock && (s2_set == s[SET_BITS-1:0]) && (s2_hit_way == w[0])) begin
+          else if (s2_lock && s2_set_hot[s] && (s2_hit_way == w[0])) begin
             line_state[s][w] <= LINE_LOCKED;
           end
           else if (verify_valid && (verify_set == s[SET_BITS-1:0]) && (verify_way == w[0])) begin
@@ -503,10 +601,10 @@ module mtu_node_cache
               line_state[s][w] <= LINE_VALID;
             end
           end
-          else if (land_valid && land_error && (land_set == s[SET_BITS-1:0]) && (land_way == w[0])) begin
+          else if (land_failed && (land_failed_set == s[SET_BITS-1:0]) && (land_failed_way == w[0])) begin
             line_state[s][w] <= LINE_INVALID;
           end
-          else if (release_valid && (d1_set == s[SET_BITS-1:0]) && (d1_way == w[0])) begin
+          else if (release_valid && (release_set == s[SET_BITS-1:0]) && (release_way == w[0])) begin
             line_state[s][w] <= release_state;
           end
           else if (!enable && (line_state[s][w] == LINE_VALID)) begin
@@ -514,11 +612,13 @@ module mtu_node_cache
           end
         end
       end
-      if (s2_allocate) begin
-        recent_way[s2_set] <= s2_victim_way;
-      end
-      else if (s2_valid && s2_hit) begin
-        recent_way[s2_set] <= s2_hit_way;
+      for (int s = 0; s < SETS; s++) begin
+        if (s2_allocate && s2_set_hot[s]) begin
+          recent_way[s] <= s2_victim_way;
+        end
+        else if (s2_valid && s2_hit && s2_set_hot[s]) begin
+          recent_way[s] <= s2_hit_way;
+        end
       end
     end
   end
@@ -528,7 +628,7 @@ module mtu_node_cache
       cache_event <= 1'b0;
     end
     else begin
-      cache_event <= verify_valid || (land_valid && land_error) || release_valid;
+      cache_event <= verify_valid || land_failed || release_valid;
     end
   end
 

@@ -31,11 +31,29 @@ module mtu_root_counters
   logic [ROOTS-1:0][NODE_CTR_BITS-1:0] counter;
   logic                                lock_valid;
   logic [3:0]                          lock_index;
+  logic [NODE_CTR_BITS-1:0]            selected;
 
   assign read_data   = counter[read_index];
   assign walk_value  = counter[walk_index];
   assign walk_locked = lock_valid && (lock_index == walk_index);
-  assign bump_value  = counter[bump_index] + 1'b1;
+  assign bump_value  = selected + 1'b1;
+
+  // The write-back's root is chosen a cycle ahead of its increment, since
+  // its index holds through the write-back
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      selected <= '0;
+    end
+    else if (write_valid && (write_index == bump_index)) begin
+      selected <= write_data;
+    end
+    else if (bump_valid) begin
+      selected <= bump_value;
+    end
+    else begin
+      selected <= counter[bump_index];
+    end
+  end
 
   // Counters
   always_ff @(posedge clk) begin

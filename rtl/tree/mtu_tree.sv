@@ -146,6 +146,8 @@ module mtu_tree
   lookup_mode_t                 lookup_mode;
   logic [KIND_BITS-1:0]         lookup_kind;
   logic [SET_BITS+NODE_TAG_BITS-1:0] lookup_index;
+  logic [2:0]                   lookup_slot;
+  logic [2:0]                   result_slot;
   logic                         result_valid;
   logic [WALK_ID_BITS-1:0]      result_walk;
   result_t                      result_code;
@@ -256,11 +258,13 @@ module mtu_tree
     .lookup_mode        (lookup_mode),
     .lookup_kind        (lookup_kind),
     .lookup_index       (lookup_index),
+    .lookup_slot        (lookup_slot),
     .result_valid       (result_valid),
     .result_walk        (result_walk),
     .result_code        (result_code),
     .result_way         (result_way),
     .result_set         (result_set),
+    .result_slot        (result_slot),
     .root_index         (root_walk_index),
     .root_value         (root_walk_value),
     .root_locked        (root_walk_locked),
@@ -324,11 +328,13 @@ module mtu_tree
     .lookup_mode    (lookup_mode),
     .lookup_kind    (lookup_kind),
     .lookup_index   (lookup_index),
+    .lookup_slot    (lookup_slot),
     .result_valid   (result_valid),
     .result_walk    (result_walk),
     .result_code    (result_code),
     .result_way     (result_way),
     .result_set     (result_set),
+    .result_slot    (result_slot),
     .walk_op_valid  (walk_op_valid),
     .walk_op_type   (walk_op_type),
     .walk_op_set    (walk_op_set),
@@ -346,11 +352,11 @@ module mtu_tree
     .land_set       (land_set),
     .land_way       (land_way),
     .land_data      (response_data),
-    .verify_valid   (verify_valid),
-    .verify_pass    (vfy_response_pass),
-    .verify_set     (verify_set),
-    .verify_way     (verify_way),
-    .verify_keep    (verify_keep),
+    .verify_in_valid (verify_valid),
+    .verify_in_pass  (vfy_response_pass),
+    .verify_in_set   (verify_set),
+    .verify_in_way   (verify_way),
+    .verify_in_keep  (verify_keep),
     .read_walk_op   (read_walk_op),
     .read_walk_type (read_walk_type),
     .read_wb_op     (read_wb_op),

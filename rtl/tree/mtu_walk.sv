@@ -38,31 +38,27 @@ module mtu_walk
   input  logic                        bump_valid,
   input  logic [KIND_BITS-1:0]        bump_kind,
 
-  // Lookup
+  // Requests, granted when the issue stage takes them
   output logic                        lookup_request,
   output lookup_mode_t                lookup_mode,
-  input  logic                        lookup_grant,
+  output logic                        read_request,
+  output logic                        op_request,
+  output walk_op_t                    op_type,
+  input  logic                        issue_grant,
+
+  // Registered results, read data and responses
   input  logic                        result_valid,
   input  result_t                     result_code,
   input  logic                        result_way,
   input  logic [SET_BITS-1:0]         result_set,
   input  logic                        root_locked,
-  input  logic [NODE_CTR_BITS-1:0]    root_value,
-
-  // Metadata read
-  output logic                        read_request,
-  input  logic                        read_grant,
+  input  logic [NODE_CTR_BITS-1:0]    value,
+  input  logic                        value_zero,
+  input  logic [MAC_BITS-1:0]         value_mac,
   input  logic                        response_valid,
   input  logic                        response_error,
-
-  // Data operation
-  output logic                        op_request,
-  output walk_op_t                    op_type,
-  input  logic                        op_grant,
   input  logic                        op_done,
   input  logic                        fill_sent,
-  input  logic [NODE_CTR_BITS-1:0]    read_counter,
-  input  logic [MAC_BITS-1:0]         read_mac,
 
   // Verify
   input  logic                        verify_valid,
@@ -113,7 +109,7 @@ module mtu_walk
   logic                        zero_next;
   logic                        half_next;
   logic                        counter_load;
-  logic [NODE_CTR_BITS-1:0]    counter_next;
+  logic                        counter_zero;
   logic                        mac_load;
   logic                        line_load;
   logic                        follow_release;
@@ -126,13 +122,13 @@ module mtu_walk
   logic                        finish_error;
   logic                        zero_kind_load;
   logic                        descend_take;
-  logic [NODE_CTR_BITS-1:0]    descend_value;
+  logic                        descend_zero;
   logic [KIND_BITS-1:0]        descend_child;
 
   assign active         = (state != WALK_IDLE);
   assign follow_target  = follow_walk;
   assign progress_level = descend ? kind_level(kind) : 4'd9;
-  assign lookup_request = (state == WALK_LOOKUP_REQ);
+  assign lookup_request = (state == WALK_LOOKUP_REQ) && !stale;
   assign read_request   = (state == WALK_READ_REQ);
   assign op_request     = (state == WALK_OP_REQ);
 
@@ -177,7 +173,6 @@ module mtu_walk
     zero_next    = zero;
     half_next    = half;
     counter_load = 1'b0;
-    counter_next = read_counter;
     mac_load     = 1'b0;
     line_load    = 1'b0;
     finish       = 1'b0;
@@ -185,7 +180,7 @@ module mtu_walk
     zero_kind_load = 1'b0;
     stale_next    = stale || bump_hit;
     descend_take  = 1'b0;
-    descend_value = counter;
+    descend_zero  = counter_zero;
     descend_child = (kind == KIND_ROOT) ? KIND_L8 : ((kind == KIND_L1) ? KIND_LEAF : kind - 4'd1);
 
     case (state)
@@ -206,8 +201,14 @@ module mtu_walk
         end
       end
 
+      // Back to the parent for a fresh counter
       WALK_LOOKUP_REQ: begin
-        if (lookup_grant) begin
+        if (stale) begin
+          stale_next   = 1'b0;
+          descend_next = 1'b0;
+          kind_next    = (kind == KIND_L8) ? KIND_ROOT : kind + 4'd1;
+        end
+        else if (issue_grant) begin
           state_next = WALK_LOOKUP;
         end
       end
@@ -227,8 +228,9 @@ module mtu_walk
                 state_next = WALK_WAIT;
               end
               else begin
-                descend_take  = 1'b1;
-                descend_value = root_value;
+                counter_load = 1'b1;
+                descend_take = 1'b1;
+                descend_zero = value_zero;
               end
             end
             RESULT_HIT: begin
@@ -238,8 +240,9 @@ module mtu_walk
                 state_next = WALK_LOOKUP_REQ;
               end
               else begin
-                descend_take  = 1'b1;
-                descend_value = read_counter;
+                counter_load = 1'b1;
+                descend_take = 1'b1;
+                descend_zero = value_zero;
               end
             end
             RESULT_LOCKED: begin
@@ -269,13 +272,13 @@ module mtu_walk
       end
 
       WALK_WAIT: begin
-        if (cache_event || tick) begin
+        if (cache_event || tick || stale) begin
           state_next = WALK_LOOKUP_REQ;
         end
       end
 
       WALK_READ_REQ: begin
-        if (read_grant) begin
+        if (issue_grant) begin
           state_next = WALK_READ;
         end
       end
@@ -311,7 +314,7 @@ module mtu_walk
       end
 
       WALK_OP_REQ: begin
-        if (op_grant) begin
+        if (issue_grant) begin
           state_next = WALK_OP;
         end
       end
@@ -378,8 +381,7 @@ module mtu_walk
             state_next = WALK_IDLE;
           end
           else begin
-            descend_take  = 1'b1;
-            descend_value = counter;
+            descend_take = 1'b1;
           end
         end
       end
@@ -389,23 +391,13 @@ module mtu_walk
       end
     endcase
 
-    // Back to the parent for a fresh counter
-    if (stale_next && (state_next == WALK_LOOKUP_REQ || state_next == WALK_WAIT) && !descend_take) begin
-      stale_next   = 1'b0;
-      descend_next = 1'b0;
-      kind_next    = (kind == KIND_L8) ? KIND_ROOT : kind + 4'd1;
-      state_next   = WALK_LOOKUP_REQ;
-    end
-
     // Take the parent counter and step down one level. A zero counter means
     // that nothing below it was ever written.
     if (descend_take) begin
       stale_next   = 1'b0;
-      counter_load = 1'b1;
-      counter_next = descend_value;
       descend_next = 1'b1;
       state_next   = WALK_LOOKUP_REQ;
-      if (WRITEBACK && (descend_value == '0)) begin
+      if (WRITEBACK && descend_zero) begin
         kind_next      = target;
         zero_next      = 1'b1;
         zero_kind_load = 1'b1;
@@ -413,7 +405,7 @@ module mtu_walk
       else if (WRITEBACK) begin
         kind_next = descend_child;
       end
-      else if (descend_value == '0) begin
+      else if (descend_zero) begin
         kind_next  = KIND_LEAF;
         half_next  = 1'b0;
         op_next    = WALK_OP_ZERO_FILL;
@@ -424,6 +416,10 @@ module mtu_walk
       end
       else begin
         kind_next = descend_child;
+      end
+      // A root copy can be taken in the cycle of the root's increment
+      if (bump_valid && (bump_kind == kind_next) && (kind_next >= KIND_L1) && (kind_next <= KIND_L8)) begin
+        stale_next = 1'b1;
       end
     end
   end
@@ -502,13 +498,22 @@ module mtu_walk
   );
 
   always_ff @(posedge counter_clock) begin
-    counter <= counter_next;
+    counter <= value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counter_zero <= 1'b1;
+    end
+    else if (counter_load) begin
+      counter_zero <= value_zero;
+    end
   end
 
   if (WRITEBACK) begin : g_no_mac
     assign mac = '0;
     logic unused_mac;
-    assign unused_mac = mac_load || (|read_mac);
+    assign unused_mac = mac_load || (|value_mac);
   end
   else begin : g_mac
     logic mac_clock;
@@ -521,7 +526,7 @@ module mtu_walk
     );
 
     always_ff @(posedge mac_clock) begin
-      mac <= read_mac;
+      mac <= value_mac;
     end
   end
 

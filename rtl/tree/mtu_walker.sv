@@ -37,13 +37,15 @@ module mtu_walker
   output lookup_mode_t                  lookup_mode,
   output logic [KIND_BITS-1:0]          lookup_kind,
   output logic [SET_BITS+NODE_TAG_BITS-1:0] lookup_index,
+  output logic [2:0]                    lookup_slot,
   input  logic                          result_valid,
   input  logic [WALK_ID_BITS-1:0]       result_walk,
   input  result_t                       result_code,
   input  logic                          result_way,
   input  logic [SET_BITS-1:0]           result_set,
+  input  logic [2:0]                    result_slot,
 
-  // Root counters
+  // Root counters, indexed by the result of a root lookup
   output logic [3:0]                    root_index,
   input  logic [NODE_CTR_BITS-1:0]      root_value,
   input  logic                          root_locked,
@@ -124,20 +126,19 @@ module mtu_walker
   logic [WALK_SLOTS-1:0]                        walk_done;
   logic [WALK_SLOTS-1:0]                        walk_done_error;
   logic [KIND_BITS-1:0]                         walk_zero_kind [WALK_SLOTS];
+  logic [3:0]                                   walk_follow_target [WALK_SLOTS];
 
   logic [WALK_SLOTS-1:0]                        start;
-  logic [WALK_SLOTS-1:0]                        lookup_grant;
-  logic [WALK_SLOTS-1:0]                        read_grant_walk;
-  logic [WALK_SLOTS-1:0]                        op_grant_walk;
-  logic [WALK_SLOTS-1:0]                        result_for;
-  logic [WALK_SLOTS-1:0]                        response_for;
-  logic [WALK_SLOTS-1:0]                        op_done_for;
-  logic [WALK_SLOTS-1:0]                        verify_for;
+  logic [WALK_SLOTS-1:0]                        issue_grant;
   logic [WALK_SLOTS-1:0]                        follow_active;
 
-  logic                                         follow;
-  logic [3:0]                                   follow_walk;
-  logic [LEVEL_BITS-1:0]                        follow_level;
+  logic                                         start_follow;
+  logic [3:0]                                   start_follow_walk;
+  logic [LEVEL_BITS-1:0]                        start_follow_level;
+  logic [WB_BUFFERS-1:0]                        start_buffer_wait;
+  logic [PAGE_BITS-1:0]                         start_page;
+  logic [BUFFER_ID_BITS-1:0]                    start_buffer;
+
   logic                                         progress_valid_a;
   logic [3:0]                                   progress_walk_a;
   logic [LEVEL_BITS-1:0]                        progress_level_a;
@@ -148,11 +149,22 @@ module mtu_walker
   logic                                         bump_valid;
   logic [KIND_BITS-1:0]                         bump_kind;
   logic                                         wake;
-  logic [NODE_CTR_BITS-1:0]                     read_counter;
-  logic [MAC_BITS-1:0]                          read_mac;
-  logic [WALK_ID_BITS-1:0]                      d1_walk;
 
-  logic [3:0]                                   walk_follow_target [WALK_SLOTS];
+  // Registered notices to the walks
+  logic [WALK_SLOTS-1:0]                        notice_result;
+  result_t                                      notice_code;
+  logic                                         notice_way;
+  logic [SET_BITS-1:0]                          notice_set;
+  logic [NODE_CTR_BITS-1:0]                     notice_value;
+  logic                                         notice_zero;
+  logic [MAC_BITS-1:0]                          notice_mac;
+  logic                                         notice_root_locked;
+  logic [WALK_SLOTS-1:0]                        notice_done;
+  logic                                         notice_sent;
+  logic [WALK_SLOTS-1:0]                        notice_verify;
+  logic                                         notice_pass;
+  logic [WALK_SLOTS-1:0]                        notice_response;
+  logic                                         notice_error;
 
   for (genvar w = 0; w < WALK_SLOTS; w++) begin : g_walk
 
@@ -163,12 +175,12 @@ module mtu_walker
       .rst_n              (rst_n),
       .scan_mode          (scan_mode),
       .start              (start[w]),
-      .start_page         ((w == WRITEBACK_WALK) ? wb_page : leaf_page),
-      .start_buffer       (leaf_buffer),
-      .start_follow       (follow && (w != WRITEBACK_WALK)),
-      .start_follow_walk  (follow_walk),
-      .start_follow_level (follow_level),
-      .start_buffer_wait  ((w == WRITEBACK_WALK) ? '0 : buffer_hit),
+      .start_page         ((w == WRITEBACK_WALK) ? wb_page : start_page),
+      .start_buffer       (start_buffer),
+      .start_follow       (start_follow && (w != WRITEBACK_WALK)),
+      .start_follow_walk  (start_follow_walk),
+      .start_follow_level (start_follow_level),
+      .start_buffer_wait  ((w == WRITEBACK_WALK) ? '0 : start_buffer_wait),
       .start_target       (wb_target),
       .start_zero         (wb_zero && (w == WRITEBACK_WALK)),
       .progress_valid_a   (progress_valid_a),
@@ -185,26 +197,24 @@ module mtu_walker
       .bump_kind          (bump_kind),
       .lookup_request     (walk_lookup_request[w]),
       .lookup_mode        (walk_lookup_mode[w]),
-      .lookup_grant       (lookup_grant[w]),
-      .result_valid       (result_for[w]),
-      .result_code        (result_code),
-      .result_way         (result_way),
-      .result_set         (result_set),
-      .root_locked        (root_locked),
-      .root_value         (root_value),
       .read_request       (walk_read_request[w]),
-      .read_grant         (read_grant_walk[w]),
-      .response_valid     (response_for[w]),
-      .response_error     (response_error),
       .op_request         (walk_op_request[w]),
       .op_type            (walk_op_type[w]),
-      .op_grant           (op_grant_walk[w]),
-      .op_done            (op_done_for[w]),
-      .fill_sent          (fill_sent),
-      .read_counter       (read_counter),
-      .read_mac           (read_mac),
-      .verify_valid       (verify_for[w]),
-      .verify_pass        (vfy_response_pass),
+      .issue_grant        (issue_grant[w]),
+      .result_valid       (notice_result[w]),
+      .result_code        (notice_code),
+      .result_way         (notice_way),
+      .result_set         (notice_set),
+      .root_locked        (notice_root_locked),
+      .value              (notice_value),
+      .value_zero         (notice_zero),
+      .value_mac          (notice_mac),
+      .response_valid     (notice_response[w]),
+      .response_error     (notice_error),
+      .op_done            (notice_done[w]),
+      .fill_sent          (notice_sent),
+      .verify_valid       (notice_verify[w]),
+      .verify_pass        (notice_pass),
       .active             (walk_active[w]),
       .page               (walk_page[w]),
       .buffer             (walk_buffer[w]),
@@ -220,11 +230,6 @@ module mtu_walker
       .done_error         (walk_done_error[w]),
       .zero_kind          (walk_zero_kind[w])
     );
-
-    assign result_for[w]   = result_valid && (result_walk == WALK_ID_BITS'(w));
-    assign response_for[w] = response_valid && (response_id == MDP_ID_BITS'(w));
-    assign op_done_for[w]  = read_walk_op && (d1_walk == WALK_ID_BITS'(w));
-    assign verify_for[w]   = vfy_response_valid && (vfy_response_id == VFY_ID_BITS'(w));
   end
 
   // The write-back walk follows nobody
@@ -239,24 +244,47 @@ module mtu_walker
     end
   end
 
-  assign wb_done  = walk_done[WRITEBACK_WALK];
-  assign wb_error = walk_done_error[WRITEBACK_WALK];
-  assign wb_set   = walk_set[WRITEBACK_WALK];
-  assign wb_way   = walk_way[WRITEBACK_WALK];
+  assign wb_done      = walk_done[WRITEBACK_WALK];
+  assign wb_error     = walk_done_error[WRITEBACK_WALK];
+  assign wb_set       = walk_set[WRITEBACK_WALK];
+  assign wb_way       = walk_way[WRITEBACK_WALK];
   assign wb_zero_kind = walk_zero_kind[WRITEBACK_WALK];
 
   // ------------------------------------------------------------------------
-  // New leaf walks
+  // New leaf walks: ancestor match, choice of the walk to follow, start
   // ------------------------------------------------------------------------
-  logic [LEAF_WALKS-1:0] leaf_free;
-  logic [LEAF_WALKS-1:0] leaf_pick;
+  // A leaf is taken only while no other is in these two stages, so the match
+  // never misses a walk that starts meanwhile.
+  logic [LEAF_WALKS-1:0]                  leaf_free;
+  logic [LEAF_WALKS-1:0]                  leaf_pick;
+  logic                                   leaf_room;
+  logic                                   matching;
+  logic                                   pending;
+  logic [LEAF_WALKS-1:0][8:1]             blocking;
+  logic [LEAF_WALKS-1:0][8:1]             match_blocking;
+  logic [WB_BUFFERS-1:0]                  match_wait;
+  logic [PAGE_BITS-1:0]                   match_page;
+  logic [BUFFER_ID_BITS-1:0]              match_buffer;
+  logic                                   pending_follow;
+  logic [3:0]                             pending_walk;
+  logic [LEVEL_BITS-1:0]                  pending_level;
+  logic [WB_BUFFERS-1:0]                  pending_wait;
+  logic [LEAF_WALKS-1:0][PAGE_BITS-1:3]   walk_leaf_upper;
+  logic [LEAF_WALKS-1:0][LEVEL_BITS-1:0]  walk_leaf_progress;
 
-  assign leaf_free = ~walk_active[LEAF_WALKS-1:0];
+  assign leaf_free = ~leaf_active;
   assign leaf_pick = leaf_free & (~leaf_free + 1'b1);
-  assign leaf_take = leaf_valid && (|leaf_free);
+  assign leaf_take = leaf_valid && !matching && !pending && leaf_room;
 
-  logic [LEAF_WALKS-1:0][PAGE_BITS-1:3]  walk_leaf_upper;
-  logic [LEAF_WALKS-1:0][LEVEL_BITS-1:0] walk_leaf_progress;
+  // Free slots as of the last cycle, less the one that started then
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leaf_room <= 1'b0;
+    end
+    else begin
+      leaf_room <= |(leaf_free & ~(pending ? leaf_pick : '0));
+    end
+  end
 
   for (genvar w = 0; w < LEAF_WALKS; w++) begin : g_leaf_upper
     assign walk_leaf_upper[w]    = walk_page[w][PAGE_BITS-1:3];
@@ -265,141 +293,335 @@ module mtu_walker
 
   mtu_ancestor_match u_match (
     .leaf          (leaf_page[PAGE_BITS-1:3]),
-    .walk_active   (walk_active[LEAF_WALKS-1:0]),
+    .walk_active   (leaf_active),
     .walk_leaf     (walk_leaf_upper),
     .walk_progress (walk_leaf_progress),
-    .follow        (follow),
-    .follow_walk   (follow_walk),
-    .follow_level  (follow_level)
+    .blocking      (blocking)
   );
 
-  assign start[LEAF_WALKS-1:0]   = leaf_take ? leaf_pick : '0;
-  assign start[WRITEBACK_WALK]   = wb_start;
+  // Deepest blocked level and the first walk blocking it
+  logic [8:1]            level_blocked;
+  logic [8:1]            first_level;
+  logic                  choice_follow;
+  logic [3:0]            choice_walk;
+  logic [LEVEL_BITS-1:0] choice_level;
+
+  always_comb begin
+    level_blocked = '0;
+    for (int k = 1; k <= 8; k++) begin
+      for (int w = 0; w < LEAF_WALKS; w++) begin
+        level_blocked[k] = level_blocked[k] || match_blocking[w][k];
+      end
+    end
+  end
+
+  assign first_level   = level_blocked & (~level_blocked + 1'b1);
+  assign choice_follow = |level_blocked;
+
+  always_comb begin
+    choice_level = '0;
+    for (int k = 1; k <= 8; k++) begin
+      if (first_level[k]) begin
+        choice_level = LEVEL_BITS'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    choice_walk = '0;
+    for (int w = LEAF_WALKS - 1; w >= 0; w--) begin
+      if (|(match_blocking[w] & first_level)) begin
+        choice_walk = 4'(w);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walk_started <= 1'b0;
+      matching       <= 1'b0;
+      match_blocking <= '0;
+      match_wait     <= '0;
+      match_page     <= '0;
+      match_buffer   <= '0;
+      pending        <= 1'b0;
+      pending_follow <= 1'b0;
+      pending_walk   <= '0;
+      pending_level  <= '0;
+      pending_wait   <= '0;
+      start_page     <= '0;
+      start_buffer   <= '0;
+      walk_started   <= 1'b0;
     end
     else begin
-      walk_started <= leaf_take;
+      matching     <= leaf_take;
+      pending      <= matching;
+      walk_started <= pending;
+      if (leaf_take) begin
+        match_blocking <= blocking;
+        match_wait     <= buffer_hit & ~buffer_free;
+        match_page     <= leaf_page;
+        match_buffer   <= leaf_buffer;
+      end
+      if (matching) begin
+        pending_follow <= choice_follow;
+        pending_walk   <= choice_walk;
+        pending_level  <= choice_level;
+        pending_wait   <= match_wait & ~buffer_free;
+        start_page     <= match_page;
+        start_buffer   <= match_buffer;
+      end
     end
   end
+
+  // Releases seen in the start cycle itself
+  logic pending_released;
+
+  assign pending_released = !leaf_active[pending_walk]
+                         || (progress_valid_a && (progress_walk_a == pending_walk) && (progress_level_a < pending_level))
+                         || (progress_valid_b && (progress_walk_b == pending_walk) && (progress_level_b < pending_level));
+
+  assign start_follow       = pending_follow && !pending_released;
+  assign start_follow_walk  = pending_walk;
+  assign start_follow_level = pending_level;
+  assign start_buffer_wait  = pending_wait & ~buffer_free;
+
+  assign start[LEAF_WALKS-1:0] = pending ? leaf_pick : '0;
+  assign start[WRITEBACK_WALK] = wb_start;
 
   // ------------------------------------------------------------------------
   // Progress of walks for followers, and wake-up of waiting walks
   // ------------------------------------------------------------------------
+  // A walk's new level is read in the cycle after it changed and reported
+  // in the next, so that the pulses come from registers
   logic [4:0] tick_count;
+  logic [3:0] result_index;
+  logic [3:0] verify_index;
+  logic       changed_valid_a;
+  logic [3:0] changed_walk_a;
+  logic       changed_valid_b;
+  logic [3:0] changed_walk_b;
+
+  always_comb begin
+    result_index = '0;
+    verify_index = '0;
+    for (int w = 0; w < LEAF_WALKS; w++) begin
+      if (notice_result[w]) begin
+        result_index = 4'(w);
+      end
+      if (notice_verify[w]) begin
+        verify_index = 4'(w);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      changed_valid_a  <= 1'b0;
+      changed_walk_a   <= '0;
+      changed_valid_b  <= 1'b0;
+      changed_walk_b   <= '0;
       progress_valid_a <= 1'b0;
       progress_walk_a  <= '0;
+      progress_level_a <= '0;
       progress_valid_b <= 1'b0;
       progress_walk_b  <= '0;
+      progress_level_b <= '0;
       tick_count       <= '0;
       bump_valid       <= 1'b0;
       bump_kind        <= '0;
     end
     else begin
-      progress_valid_a <= result_valid && (result_walk < WALK_ID_BITS'(LEAF_WALKS));
-      progress_walk_a  <= result_walk[3:0];
-      progress_valid_b <= vfy_response_valid && (vfy_response_id < VFY_ID_BITS'(LEAF_WALKS));
-      progress_walk_b  <= vfy_response_id[3:0];
+      changed_valid_a  <= |notice_result[LEAF_WALKS-1:0];
+      changed_walk_a   <= result_index;
+      changed_valid_b  <= |notice_verify[LEAF_WALKS-1:0];
+      changed_walk_b   <= verify_index;
+      progress_valid_a <= changed_valid_a;
+      progress_walk_a  <= changed_walk_a;
+      progress_level_a <= walk_leaf_progress[changed_walk_a];
+      progress_valid_b <= changed_valid_b;
+      progress_walk_b  <= changed_walk_b;
+      progress_level_b <= walk_leaf_progress[changed_walk_b];
       tick_count       <= tick_count + 1'b1;
       bump_valid       <= bumped;
       bump_kind        <= bumped_kind;
     end
   end
 
-  assign progress_level_a = walk_leaf_progress[progress_walk_a];
-  assign progress_level_b = walk_leaf_progress[progress_walk_b];
 
   // A periodic retry covers a wake-up that fell between a lookup and its result
   assign tick = (tick_count == '0);
   assign wake = cache_event || root_unlocked;
 
   // ------------------------------------------------------------------------
-  // Lookup choice: the write-back walk first
+  // Issue: one walk a cycle moves a request into the lookup, read or
+  // operation register, the write-back walk first
   // ------------------------------------------------------------------------
-  logic [LEAF_WALKS-1:0]  lookup_pick;
-  logic [3:0]             lookup_pick_index;
-  logic                   lookup_pick_valid;
-  logic                   lookup_writeback;
-  logic [PAGE_BITS-1:0]   lookup_page;
+  logic                    lookup_held;
+  logic                    read_held;
+  logic                    op_held;
+  logic                    fill_claimed;
+  logic [WALK_ID_BITS-1:0] fill_claim_walk;
+  logic [WALK_SLOTS-1:0]   issue_request;
+  logic [WALK_SLOTS-1:0]   issue_lookup;
+  logic [WALK_SLOTS-1:0]   issue_read;
+  logic [WALK_SLOTS-1:0]   issue_op;
+  logic [WALK_SLOTS-1:0]   walk_fill;
 
-  assign lookup_writeback = walk_lookup_request[WRITEBACK_WALK];
+  // The two beats of a leaf fill are never split by another fill
+  for (genvar w = 0; w < WALK_SLOTS; w++) begin : g_request
+    assign walk_fill[w]     = (walk_op_type[w] == WALK_OP_FILL) || (walk_op_type[w] == WALK_OP_ZERO_FILL)
+                           || (walk_op_type[w] == WALK_OP_ERROR_FILL);
+    assign issue_lookup[w]  = walk_lookup_request[w] && !lookup_held && !chosen_lookup;
+    assign issue_read[w]    = walk_read_request[w] && !read_held && !chosen_read;
+    assign issue_op[w]      = walk_op_request[w] && !op_held && !chosen_op
+                           && (!walk_fill[w] || !fill_claimed || (fill_claim_walk == WALK_ID_BITS'(w)));
+    assign issue_request[w] = issue_lookup[w] || issue_read[w] || issue_op[w];
+  end
 
-  mtu_tree_arbiter #(.REQUESTS(LEAF_WALKS)) u_lookup_arbiter (
+  logic [LEAF_WALKS-1:0] issue_pick;
+  logic                  issue_pick_valid;
+  logic                  issue_writeback;
+  logic [3:0]            issue_pick_index;
+
+  assign issue_writeback = issue_request[WRITEBACK_WALK];
+
+  mtu_tree_arbiter #(.REQUESTS(LEAF_WALKS)) u_issue_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .request     (walk_lookup_request[LEAF_WALKS-1:0]),
-    .advance     (lookup_ready && !lookup_writeback),
-    .grant       (lookup_pick),
-    .grant_index (lookup_pick_index),
-    .grant_valid (lookup_pick_valid)
+    .request     (issue_request[LEAF_WALKS-1:0]),
+    .advance     (issue_pick_valid && !issue_writeback),
+    .grant       (issue_pick),
+    .grant_index (issue_pick_index),
+    .grant_valid (issue_pick_valid)
   );
 
-  assign lookup_valid = lookup_writeback || lookup_pick_valid;
-  assign lookup_walk  = lookup_writeback ? WALK_ID_BITS'(WRITEBACK_WALK) : WALK_ID_BITS'(lookup_pick_index);
-  assign lookup_mode  = walk_lookup_mode[lookup_walk];
-  assign lookup_kind  = walk_kind[lookup_walk];
-  assign lookup_page  = walk_page[lookup_walk];
-  assign lookup_index = line_key(lookup_kind, lookup_page);
+  always_comb begin
+    issue_grant = '0;
+    if (issue_writeback) begin
+      issue_grant[WRITEBACK_WALK] = 1'b1;
+    end
+    else begin
+      issue_grant[LEAF_WALKS-1:0] = issue_pick;
+    end
+  end
+
+  // The walk leaves its request state on the grant, and its fields stay
+  // put while it waits, so they are read out from the registered grant
+  logic [WALK_SLOTS-1:0] chosen;
+  logic                  chosen_lookup;
+  logic                  chosen_read;
+  logic                  chosen_op;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chosen        <= '0;
+      chosen_lookup <= 1'b0;
+      chosen_read   <= 1'b0;
+      chosen_op     <= 1'b0;
+    end
+    else begin
+      chosen        <= issue_grant;
+      chosen_lookup <= |(issue_grant & walk_lookup_request);
+      chosen_read   <= |(issue_grant & walk_read_request);
+      chosen_op     <= |(issue_grant & walk_op_request);
+    end
+  end
+
+  logic                      issue_any;
+  logic [WALK_ID_BITS-1:0]   issue_walk;
+  logic [KIND_BITS-1:0]      issue_kind;
+  logic [PAGE_BITS-1:0]      issue_page;
+  logic [SET_BITS-1:0]       issue_set;
+  logic                      issue_way;
+  logic                      issue_half;
+  logic [BUFFER_ID_BITS-1:0] issue_buffer;
+  walk_op_t                  issue_op_type;
+  lookup_mode_t              issue_mode;
+  logic                      issue_is_lookup;
+  logic                      issue_is_read;
+  logic                      issue_is_op;
+
+  assign issue_any       = |chosen;
+  assign issue_is_lookup = chosen_lookup;
+  assign issue_is_read   = chosen_read;
+  assign issue_is_op     = chosen_op;
 
   always_comb begin
-    lookup_grant = '0;
-    if (lookup_ready) begin
-      if (lookup_writeback) begin
-        lookup_grant[WRITEBACK_WALK] = 1'b1;
-      end
-      else begin
-        lookup_grant[LEAF_WALKS-1:0] = lookup_pick;
+    issue_walk    = '0;
+    issue_kind    = '0;
+    issue_page    = '0;
+    issue_set     = '0;
+    issue_way     = 1'b0;
+    issue_half    = 1'b0;
+    issue_buffer  = '0;
+    issue_op_type = walk_op_t'(3'd0);
+    issue_mode    = lookup_mode_t'(3'd0);
+    for (int w = 0; w < WALK_SLOTS; w++) begin
+      if (chosen[w]) begin
+        issue_walk    = issue_walk | WALK_ID_BITS'(w);
+        issue_kind    = issue_kind | walk_kind[w];
+        issue_page    = issue_page | walk_page[w];
+        issue_set     = issue_set | walk_set[w];
+        issue_way     = issue_way | walk_way[w];
+        issue_half    = issue_half | walk_half[w];
+        issue_buffer  = issue_buffer | walk_buffer[w];
+        issue_op_type = walk_op_t'(issue_op_type | walk_op_type[w]);
+        issue_mode    = lookup_mode_t'(issue_mode | walk_lookup_mode[w]);
       end
     end
   end
 
-  assign root_index = walk_page[result_walk][PAGE_BITS-1 -: 4];
+  logic [2:0] issue_slot;
+
+  assign issue_slot = line_slot(issue_kind, issue_page[23:0]);
 
   // ------------------------------------------------------------------------
-  // Metadata reads: the write-back walk first
+  // Lookup register
   // ------------------------------------------------------------------------
-  logic [LEAF_WALKS-1:0]  read_pick;
-  logic [3:0]             read_pick_index;
-  logic                   read_pick_valid;
-  logic                   read_writeback;
-  logic [WALK_ID_BITS-1:0] read_walk;
-
-  assign read_writeback = walk_read_request[WRITEBACK_WALK];
-
-  mtu_tree_arbiter #(.REQUESTS(LEAF_WALKS)) u_read_arbiter (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .request     (walk_read_request[LEAF_WALKS-1:0]),
-    .advance     (read_grant && !read_writeback),
-    .grant       (read_pick),
-    .grant_index (read_pick_index),
-    .grant_valid (read_pick_valid)
-  );
-
-  assign read_request = read_writeback || read_pick_valid;
-  assign read_walk    = read_writeback ? WALK_ID_BITS'(WRITEBACK_WALK) : WALK_ID_BITS'(read_pick_index);
-  assign read_id      = MDP_ID_BITS'(read_walk);
-  logic [KIND_BITS-1:0]    read_kind;
-
-  assign read_kind    = walk_kind[read_walk];
-  assign read_address = {read_kind, line_index(read_kind, walk_page[read_walk])};
-
-  always_comb begin
-    read_grant_walk = '0;
-    if (read_grant) begin
-      if (read_writeback) begin
-        read_grant_walk[WRITEBACK_WALK] = 1'b1;
-      end
-      else begin
-        read_grant_walk[LEAF_WALKS-1:0] = read_pick;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_held  <= 1'b0;
+      lookup_walk  <= '0;
+      lookup_mode  <= LOOKUP_PROBE;
+      lookup_kind  <= '0;
+      lookup_index <= '0;
+      lookup_slot  <= '0;
+    end
+    else if (issue_any && issue_is_lookup) begin
+      lookup_held  <= 1'b1;
+      lookup_walk  <= issue_walk;
+      lookup_mode  <= issue_mode;
+      lookup_kind  <= issue_kind;
+      lookup_index <= line_key(issue_kind, issue_page);
+      lookup_slot  <= issue_slot;
+    end
+    else if (lookup_ready) begin
+      lookup_held <= 1'b0;
     end
   end
+
+  assign lookup_valid = lookup_held;
+
+  // ------------------------------------------------------------------------
+  // Metadata read register
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_held    <= 1'b0;
+      read_id      <= '0;
+      read_address <= '0;
+    end
+    else if (issue_any && issue_is_read) begin
+      read_held    <= 1'b1;
+      read_id      <= MDP_ID_BITS'(issue_walk);
+      read_address <= {issue_kind, line_index(issue_kind, issue_page)};
+    end
+    else if (read_grant) begin
+      read_held <= 1'b0;
+    end
+  end
+
+  assign read_request = read_held;
 
   // Landing of a walk's line
   logic [WALK_ID_BITS-1:0] response_walk;
@@ -410,90 +632,71 @@ module mtu_walker
   assign land_way      = walk_way[response_walk];
 
   // ------------------------------------------------------------------------
-  // Data operations: the write-back walk first
+  // Operation register and read stage
   // ------------------------------------------------------------------------
-  logic                    fill_open;
-  logic [WALK_ID_BITS-1:0] fill_owner;
-  logic                    fill_busy;
-  logic [WALK_ID_BITS-1:0] fill_owner_next;
-  logic [WALK_SLOTS-1:0]   op_allowed;
-  logic [LEAF_WALKS-1:0]   op_pick;
-  logic [3:0]              op_pick_index;
-  logic                    op_pick_valid;
-  logic                    op_writeback;
-  logic [WALK_ID_BITS-1:0] op_walk;
-
-  // Verify reads need a free verify register; the two beats of a fill to a
-  // bank are never split by another fill
-  for (genvar w = 0; w < WALK_SLOTS; w++) begin : g_allow
-    logic is_fill;
-
-    assign is_fill       = (walk_op_type[w] == WALK_OP_FILL) || (walk_op_type[w] == WALK_OP_ZERO_FILL)
-                        || (walk_op_type[w] == WALK_OP_ERROR_FILL);
-    assign op_allowed[w] = walk_op_request[w]
-                        && ((walk_op_type[w] != WALK_OP_VERIFY) || vfy_free)
-                        && (!is_fill || !fill_busy || (fill_owner_next == WALK_ID_BITS'(w)));
-  end
-
-  assign op_writeback = op_allowed[WRITEBACK_WALK];
-
-  mtu_tree_arbiter #(.REQUESTS(LEAF_WALKS)) u_op_arbiter (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .request     (op_allowed[LEAF_WALKS-1:0]),
-    .advance     (op_grant && !op_writeback),
-    .grant       (op_pick),
-    .grant_index (op_pick_index),
-    .grant_valid (op_pick_valid)
-  );
-
-  assign op_valid = op_writeback || op_pick_valid;
-  assign op_walk  = op_writeback ? WALK_ID_BITS'(WRITEBACK_WALK) : WALK_ID_BITS'(op_pick_index);
-  assign op_type  = walk_op_type[op_walk];
-  assign op_set   = walk_set[op_walk];
-  assign op_way   = walk_way[op_walk];
-  assign op_half  = walk_half[op_walk];
-
-  always_comb begin
-    op_grant_walk = '0;
-    if (op_grant) begin
-      if (op_writeback) begin
-        op_grant_walk[WRITEBACK_WALK] = 1'b1;
-      end
-      else begin
-        op_grant_walk[LEAF_WALKS-1:0] = op_pick;
-      end
-    end
-  end
+  logic [WALK_ID_BITS-1:0]   op_walk;
+  logic [KIND_BITS-1:0]      op_kind;
+  logic [PAGE_BITS-1:0]      op_page;
+  logic [BUFFER_ID_BITS-1:0] op_buffer;
+  logic [2:0]                op_slot;
+  logic [WALK_ID_BITS-1:0]   d1_walk;
+  logic [KIND_BITS-1:0]      d1_kind;
+  logic [PAGE_BITS-1:0]      d1_page;
+  logic [BUFFER_ID_BITS-1:0] d1_buffer;
+  logic                      d1_half;
+  logic [2:0]                d1_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      d1_walk <= '0;
+      op_held   <= 1'b0;
+      op_walk   <= '0;
+      op_type   <= WALK_OP_VERIFY;
+      op_kind   <= '0;
+      op_page   <= '0;
+      op_buffer <= '0;
+      op_set    <= '0;
+      op_way    <= 1'b0;
+      op_half   <= 1'b0;
+      op_slot   <= '0;
+    end
+    else if (issue_any && issue_is_op) begin
+      op_held   <= 1'b1;
+      op_walk   <= issue_walk;
+      op_type   <= issue_op_type;
+      op_kind   <= issue_kind;
+      op_page   <= issue_page;
+      op_buffer <= issue_buffer;
+      op_set    <= issue_set;
+      op_way    <= issue_way;
+      op_half   <= issue_half;
+      op_slot   <= issue_slot;
     end
     else if (op_grant) begin
-      d1_walk <= op_walk;
+      op_held <= 1'b0;
     end
   end
 
-  // ------------------------------------------------------------------------
-  // Read stage: counter and MAC of the line just read
-  // ------------------------------------------------------------------------
-  logic [WALK_ID_BITS-1:0] extract_walk;
-  logic [KIND_BITS-1:0]    extract_kind;
-  logic [2:0]              extract_slot;
+  // A verify read is granted only while the verify register is free
+  assign op_valid = op_held && ((op_type != WALK_OP_VERIFY) || vfy_free);
 
-  logic [KIND_BITS-1:0]    d1_kind;
-  logic [PAGE_BITS-1:0]    d1_page;
-  logic [23:0]             extract_page;
-
-  assign d1_kind      = walk_kind[d1_walk];
-  assign d1_page      = walk_page[d1_walk];
-  assign extract_walk = (result_valid && (result_code == RESULT_HIT)) ? result_walk : d1_walk;
-  assign extract_kind = walk_kind[extract_walk];
-  assign extract_page = walk_page[extract_walk][23:0];
-  assign extract_slot = line_slot(extract_kind, extract_page);
-  assign read_counter = line_counter(read_line, extract_slot);
-  assign read_mac     = line_mac(read_line, extract_slot);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d1_walk   <= '0;
+      d1_kind   <= '0;
+      d1_page   <= '0;
+      d1_buffer <= '0;
+      d1_half   <= 1'b0;
+      d1_slot   <= '0;
+    end
+    else if (op_grant) begin
+      d1_walk   <= op_walk;
+      d1_kind   <= op_kind;
+      d1_page   <= op_page;
+      d1_buffer <= op_buffer;
+      d1_half   <= op_half;
+      d1_slot   <= op_slot;
+    end
+  end
 
   // Verify request of the line just read
   assign vfy_load         = read_walk_op && (read_walk_type == WALK_OP_VERIFY);
@@ -507,27 +710,77 @@ module mtu_walker
   assign fill_op     = read_walk_op && ((read_walk_type == WALK_OP_FILL) || (read_walk_type == WALK_OP_ZERO_FILL)
                                      || (read_walk_type == WALK_OP_ERROR_FILL));
   assign fill_error  = (read_walk_type == WALK_OP_ERROR_FILL);
-  assign fill_half   = walk_half[d1_walk];
+  assign fill_half   = d1_half;
   assign fill_page   = d1_page;
-  assign fill_buffer = walk_buffer[d1_walk];
+  assign fill_buffer = d1_buffer;
 
-  // A fill in the read stage holds the port for its walk until it is known
-  // whether the beat went out
-  assign fill_busy       = fill_open || fill_op;
-  assign fill_owner_next = fill_op ? d1_walk : fill_owner;
-
+  // Fill ownership from the issue of a walk's first fill beat to its last
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_open  <= 1'b0;
-      fill_owner <= '0;
+      fill_claimed    <= 1'b0;
+      fill_claim_walk <= '0;
     end
-    else if (fill_op && fill_sent && !fill_error) begin
-      fill_open  <= !fill_half;
-      fill_owner <= d1_walk;
+    else if (|(issue_grant & walk_op_request & walk_fill)) begin
+      fill_claimed    <= 1'b1;
+      fill_claim_walk <= issue_writeback ? WALK_ID_BITS'(WRITEBACK_WALK) : WALK_ID_BITS'(issue_pick_index);
+    end
+    else if (fill_op && fill_sent && (fill_error || fill_half)) begin
+      fill_claimed <= 1'b0;
     end
   end
 
+  // ------------------------------------------------------------------------
+  // Notices: results, read data, responses and verify outcomes, registered
+  // ------------------------------------------------------------------------
+  logic [2:0]               value_slot;
+  logic [NODE_CTR_BITS-1:0] value_next;
+  logic                     result_root;
+
+  assign root_index  = result_set[3:0];
+  assign result_root = result_valid && (result_code == RESULT_ROOT);
+  assign value_slot  = read_walk_op ? d1_slot : result_slot;
+  assign value_next  = result_root ? root_value : line_counter(read_line, value_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      notice_result      <= '0;
+      notice_done        <= '0;
+      notice_verify      <= '0;
+      notice_response    <= '0;
+      notice_code        <= RESULT_HIT;
+      notice_way         <= 1'b0;
+      notice_set         <= '0;
+      notice_root_locked <= 1'b0;
+      notice_sent        <= 1'b0;
+      notice_pass        <= 1'b0;
+      notice_error       <= 1'b0;
+    end
+    else begin
+      for (int w = 0; w < WALK_SLOTS; w++) begin
+        notice_result[w]   <= result_valid && (result_walk == WALK_ID_BITS'(w));
+        notice_done[w]     <= read_walk_op && (d1_walk == WALK_ID_BITS'(w));
+        notice_verify[w]   <= vfy_response_valid && (vfy_response_id == VFY_ID_BITS'(w));
+        notice_response[w] <= response_valid && (response_id == MDP_ID_BITS'(w));
+      end
+      notice_code        <= result_code;
+      notice_way         <= result_way;
+      notice_set         <= result_set;
+      notice_root_locked <= root_locked;
+      notice_sent        <= fill_sent;
+      notice_pass        <= vfy_response_pass;
+      notice_error       <= response_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    notice_value <= value_next;
+    notice_zero  <= (value_next == '0);
+    notice_mac   <= line_mac(read_line, value_slot);
+  end
+
+  // ------------------------------------------------------------------------
   // Verify outcome of a walk's pending line
+  // ------------------------------------------------------------------------
   logic [WALK_ID_BITS-1:0] verify_walk;
 
   assign verify_walk  = vfy_response_id;
@@ -536,6 +789,6 @@ module mtu_walker
   assign verify_way   = walk_way[verify_walk];
   assign verify_keep  = (walk_kind[verify_walk] == KIND_LEAF);
 
-  assign idle = (walk_active == '0);
+  assign idle = (walk_active == '0) && !matching && !pending && !lookup_held && !read_held && !op_held && (chosen == '0);
 
 endmodule

@@ -246,7 +246,8 @@ module mtu_writeback
     WB_MAC_WRITE    = 5'd19,
     WB_MAC_UNLOCK   = 5'd20,
     WB_NEXT         = 5'd21,
-    WB_ABANDON      = 5'd22
+    WB_ABANDON      = 5'd22,
+    WB_BUMP_PATCH   = 5'd23
   } wb_state_t;
 
   wb_state_t                 state;
@@ -260,6 +261,7 @@ module mtu_writeback
   logic                      l1_zero;
   logic                      leaf_written;
   logic [NODE_CTR_BITS-1:0]  new_counter;
+  logic [NODE_CTR_BITS-1:0]  bump_base;
   logic [MAC_BITS-1:0]       leaf_mac;
   logic [KIND_BITS-1:0]      child_kind;
   logic [KIND_BITS-1:0]      parent_kind;
@@ -279,10 +281,27 @@ module mtu_writeback
 
   assign child_kind  = (level == 4'd0) ? KIND_LEAF : KIND_BITS'(level + 4'd1);
   assign parent_kind = KIND_BITS'(level + 4'd2);
-  assign bump_slot   = line_slot(parent_kind, page[23:0]);
+
+  // Level and page hold through a level's step, so the slot and addresses
+  // that they select are registered
+  logic [VFY_ADDR_BITS-1:0] child_index;
+  logic [VFY_ADDR_BITS-1:0] mac_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bump_slot   <= '0;
+      child_index <= '0;
+      mac_index   <= '0;
+    end
+    else begin
+      bump_slot   <= line_slot(parent_kind, page[23:0]);
+      child_index <= line_index(child_kind, page);
+      mac_index   <= line_index(KIND_LEAF_MAC, page);
+    end
+  end
 
   assign sign_level   = level;
-  assign sign_address = line_index(child_kind, page);
+  assign sign_address = child_index;
   assign sign_parent  = new_counter;
 
   assign walk_page   = page;
@@ -354,10 +373,10 @@ module mtu_writeback
   assign write_request = (state == WB_WRITE) || (state == WB_MAC_WRITE);
   always_comb begin
     if (state == WB_MAC_WRITE) begin
-      write_address = {KIND_LEAF_MAC, line_index(KIND_LEAF_MAC, page)};
+      write_address = {KIND_LEAF_MAC, mac_index};
     end
     else begin
-      write_address = {child_kind, line_index(child_kind, page)};
+      write_address = {child_kind, child_index};
     end
   end
 
@@ -384,6 +403,7 @@ module mtu_writeback
       zero_limit    <= KIND_LEAF;
       leaf_written  <= 1'b0;
       new_counter   <= '0;
+      bump_base     <= '0;
       leaf_mac      <= '0;
     end
     else begin
@@ -424,13 +444,17 @@ module mtu_writeback
         end
         WB_BUMP_LOAD: begin
           if (op_done) begin
-            l1_zero <= (read_line[NODE_MAC_LSB-1:0] == '0);
-            state   <= WB_BUMP;
+            l1_zero   <= (read_line[NODE_MAC_LSB-1:0] == '0);
+            bump_base <= line_counter(read_line, bump_slot);
+            state     <= WB_BUMP;
           end
         end
         WB_BUMP: begin
           new_counter <= bumped_counter;
-          state       <= WB_BUMP_WRITE;
+          state       <= WB_BUMP_PATCH;
+        end
+        WB_BUMP_PATCH: begin
+          state <= WB_BUMP_WRITE;
         end
         WB_BUMP_WRITE: begin
           if (op_grant) begin
@@ -542,7 +566,7 @@ module mtu_writeback
   logic [LINE_BITS-1:0]     work_next;
   logic                     work_clock;
 
-  assign bumped_counter = line_counter(work_line, bump_slot) + 1'b1;
+  assign bumped_counter = bump_base + 1'b1;
 
   always_comb begin
     work_load = 1'b0;
@@ -555,11 +579,11 @@ module mtu_writeback
       work_load = 1'b1;
       work_next = read_line;
     end
-    else if (state == WB_BUMP) begin
+    else if (state == WB_BUMP_PATCH) begin
       work_load = 1'b1;
       for (int c = 0; c < NODE_ARITY; c++) begin
         if (bump_slot == 3'(c)) begin
-          work_next[c*NODE_CTR_BITS +: NODE_CTR_BITS] = bumped_counter;
+          work_next[c*NODE_CTR_BITS +: NODE_CTR_BITS] = new_counter;
         end
       end
     end

@@ -1,0 +1,372 @@
+// ============================================================================
+// mtu_core_regs.sv
+// Register file and core half of the register crossing
+// ============================================================================
+
+module mtu_core_regs
+  import mtu_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // Crossing from the APB domain
+  input  logic                          cross_request,
+  input  logic                          cross_write,
+  input  logic [9:0]                    cross_address,
+  input  logic [31:0]                   cross_write_data,
+  output logic                          core_acknowledge,
+  output logic [31:0]                   core_read_data,
+  output logic                          core_error,
+  output logic                          core_irq,
+
+  // Start-up
+  input  logic [BANKS-1:0]              bank_ready,
+  output logic                          init_done,
+
+  // Bank configuration
+  output logic                          cfg_enable,
+  output logic                          cfg_kid_inval_valid,
+  output logic                          cfg_kid_inval_all,
+  output logic [PAGE_BITS-1:0]          cfg_kid_inval_page,
+  input  logic [BANKS-1:0]              bank_kid_inval_done,
+
+  // Tree unit
+  output logic                          root_write_valid,
+  output logic [3:0]                    root_write_index,
+  output logic [NODE_CTR_BITS-1:0]      root_write_data,
+  output logic [3:0]                    root_read_index,
+  input  logic [NODE_CTR_BITS-1:0]      root_read_data,
+  input  logic                          tree_idle,
+  input  logic                          event_integrity,
+  input  logic [PAGE_BITS-1:0]          event_integrity_leaf,
+  input  logic                          event_walk,
+
+  // Responses sent, index 0 read and 1 write
+  input  logic [1:0]                    sent,
+  input  logic [1:0]                    sent_integrity,
+  input  logic [1:0]                    sent_retry
+);
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+  localparam logic [9:0]  WORD_ID         = 10'h000;
+  localparam logic [9:0]  WORD_CTRL       = 10'h001;
+  localparam logic [9:0]  WORD_STATUS     = 10'h002;
+  localparam logic [9:0]  WORD_IRQ_STATUS = 10'h003;
+  localparam logic [9:0]  WORD_IRQ_ENABLE = 10'h004;
+  localparam logic [9:0]  WORD_ERROR_LEAF = 10'h005;
+  localparam logic [9:0]  WORD_KID_PAGE   = 10'h006;
+  localparam logic [9:0]  WORD_KID_CMD    = 10'h007;
+  localparam logic [9:0]  WORD_LOOKUPS    = 10'h008;
+  localparam logic [9:0]  WORD_MISSES     = 10'h009;
+  localparam logic [9:0]  WORD_ERRORS     = 10'h00A;
+  localparam logic [9:0]  WORD_RETRIES    = 10'h00B;
+  localparam logic [4:0]  ROOT_BLOCK      = 5'b00010;
+  localparam logic [31:0] ID_VALUE        = 32'h4D54_5501;
+
+  // Crossing
+  logic                       request;
+  logic [1:0]                 step_q;
+  logic                       access_write_q;
+  logic [9:0]                 access_address_q;
+  logic [31:0]                access_data_q;
+
+  // Decode
+  logic                       execute;
+  logic                       is_root;
+  logic                       root_high;
+  logic                       access_error;
+  logic                       write_effect;
+  logic [31:0]                read_value;
+
+  // Registers
+  logic                       irq_status_q;
+  logic                       irq_enable_q;
+  logic [PAGE_BITS-1:0]       error_leaf_q;
+  logic [PAGE_BITS-1:0]       kid_page_q;
+  logic                       kid_busy_q;
+  logic [BANKS-1:0]           kid_done_q;
+  logic [31:0]                lookups_q;
+  logic [31:0]                misses_q;
+  logic [31:0]                errors_q;
+  logic [31:0]                retries_q;
+  logic                       root_low_valid_q;
+  logic [3:0]                 root_low_index_q;
+  logic [31:0]                root_low_data_q;
+
+  // Start-up and tree inputs
+  logic [BANKS-1:0]           bank_ready_q;
+  logic                       tree_started_q;
+  logic                       tree_idle_q;
+  logic                       event_integrity_q;
+  logic [PAGE_BITS-1:0]       event_integrity_leaf_q;
+  logic                       event_walk_q;
+
+  // --------------------------------------------------------------------------
+  // Start-up
+  // --------------------------------------------------------------------------
+  // The tree's sweep is shorter than the banks', but its first idle cycle is
+  // waited for as well so that the order of the two sweeps does not matter.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_ready_q   <= '0;
+      tree_started_q <= 1'b0;
+      tree_idle_q    <= 1'b0;
+      init_done      <= 1'b0;
+    end
+    else begin
+      bank_ready_q   <= bank_ready;
+      tree_idle_q    <= tree_idle;
+      tree_started_q <= tree_started_q | tree_idle_q;
+      init_done      <= &bank_ready_q & tree_started_q;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Crossing
+  // --------------------------------------------------------------------------
+  mtu_sync u_request_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (cross_request),
+    .sync_out (request)
+  );
+
+  // Step 1 copies the held request, step 2 lets the root read settle, step 3
+  // executes it and raises the acknowledge. The acknowledge falls once the
+  // request has fallen, so each request is executed exactly once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_q           <= '0;
+      core_acknowledge <= 1'b0;
+    end
+    else begin
+      if (step_q == 2'd0) begin
+        if (request && !core_acknowledge) begin
+          step_q <= 2'd1;
+        end
+        else if (!request) begin
+          core_acknowledge <= 1'b0;
+        end
+      end
+      else if (step_q == 2'd3) begin
+        step_q           <= 2'd0;
+        core_acknowledge <= 1'b1;
+      end
+      else begin
+        step_q <= step_q + 2'd1;
+      end
+    end
+  end
+
+  // The held request is stable from before the synchronised request rises
+  always_ff @(posedge clk) begin
+    if (step_q == 2'd0 && request && !core_acknowledge) begin
+      access_write_q   <= cross_write;
+      access_address_q <= cross_address;
+      access_data_q    <= cross_write_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Decode
+  // --------------------------------------------------------------------------
+  assign execute   = step_q == 2'd3;
+  assign is_root   = access_address_q[9:5] == ROOT_BLOCK;
+  assign root_high = access_address_q[0];
+
+  assign root_read_index = access_address_q[4:1];
+
+  always_comb begin
+    access_error = 1'b0;
+    if (!init_done) begin
+      access_error = 1'b1;
+    end
+    else if (access_write_q && is_root && cfg_enable) begin
+      access_error = 1'b1;
+    end
+    else if (access_write_q && access_address_q == WORD_KID_CMD && kid_busy_q) begin
+      access_error = 1'b1;
+    end
+  end
+
+  assign write_effect = execute & access_write_q & ~access_error;
+
+  always_comb begin
+    read_value = '0;
+    if (is_root) begin
+      if (root_high) begin
+        read_value[NODE_CTR_BITS-33:0] = root_read_data[NODE_CTR_BITS-1:32];
+      end
+      else begin
+        read_value = root_read_data[31:0];
+      end
+    end
+    else begin
+      case (access_address_q)
+        WORD_ID:         read_value = ID_VALUE;
+        WORD_CTRL:       read_value[0] = cfg_enable;
+        WORD_STATUS:     read_value[2:0] = {kid_busy_q, tree_idle_q, init_done};
+        WORD_IRQ_STATUS: read_value[0] = irq_status_q;
+        WORD_IRQ_ENABLE: read_value[0] = irq_enable_q;
+        WORD_ERROR_LEAF: read_value[PAGE_BITS-1:0] = error_leaf_q;
+        WORD_KID_PAGE:   read_value[PAGE_BITS-1:0] = kid_page_q;
+        WORD_LOOKUPS:    read_value = lookups_q;
+        WORD_MISSES:     read_value = misses_q;
+        WORD_ERRORS:     read_value = errors_q;
+        WORD_RETRIES:    read_value = retries_q;
+        default:         read_value = '0;
+      endcase
+    end
+  end
+
+  // Read data and error stay unreset, so a core reset can't change them while
+  // the APB side samples them
+  always_ff @(posedge clk) begin
+    if (execute) begin
+      core_error     <= access_error;
+      core_read_data <= access_write_q ? '0 : read_value;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Control registers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_enable   <= 1'b0;
+      irq_enable_q <= 1'b0;
+      kid_page_q   <= '0;
+    end
+    else if (write_effect) begin
+      if (access_address_q == WORD_CTRL) begin
+        cfg_enable <= access_data_q[0];
+      end
+      if (access_address_q == WORD_IRQ_ENABLE) begin
+        irq_enable_q <= access_data_q[0];
+      end
+      if (access_address_q == WORD_KID_PAGE) begin
+        kid_page_q <= access_data_q[PAGE_BITS-1:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Integrity interrupt
+  // --------------------------------------------------------------------------
+  // A new error wins over a clear written in the same cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_integrity_q      <= 1'b0;
+      event_integrity_leaf_q <= '0;
+      irq_status_q           <= 1'b0;
+      error_leaf_q           <= '0;
+      core_irq               <= 1'b0;
+    end
+    else begin
+      event_integrity_q      <= event_integrity;
+      event_integrity_leaf_q <= event_integrity_leaf;
+      if (event_integrity_q) begin
+        irq_status_q <= 1'b1;
+        error_leaf_q <= event_integrity_leaf_q;
+      end
+      else if (write_effect && access_address_q == WORD_IRQ_STATUS && access_data_q[0]) begin
+        irq_status_q <= 1'b0;
+      end
+      core_irq <= irq_status_q & irq_enable_q;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Key invalidation
+  // --------------------------------------------------------------------------
+  // The command goes to all four banks at once and is finished when every
+  // bank has reported done.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_kid_inval_valid <= 1'b0;
+      cfg_kid_inval_all   <= 1'b0;
+      kid_busy_q          <= 1'b0;
+      kid_done_q          <= '0;
+    end
+    else begin
+      cfg_kid_inval_valid <= 1'b0;
+      if (write_effect && access_address_q == WORD_KID_CMD && |access_data_q[1:0]) begin
+        cfg_kid_inval_valid <= 1'b1;
+        cfg_kid_inval_all   <= access_data_q[1];
+        kid_busy_q          <= 1'b1;
+        kid_done_q          <= '0;
+      end
+      else if (kid_busy_q) begin
+        kid_done_q <= kid_done_q | bank_kid_inval_done;
+        if (&kid_done_q) begin
+          kid_busy_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign cfg_kid_inval_page = kid_page_q;
+
+  // --------------------------------------------------------------------------
+  // Root counters
+  // --------------------------------------------------------------------------
+  // A ROOT_LO write is held here until the ROOT_HI write of the same root,
+  // which writes both halves in one step. A ROOT_HI write without it keeps
+  // the root's low half. A later ROOT_LO write of another root replaces the
+  // held one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      root_low_valid_q <= 1'b0;
+      root_low_index_q <= '0;
+      root_low_data_q  <= '0;
+      root_write_valid <= 1'b0;
+      root_write_index <= '0;
+      root_write_data  <= '0;
+    end
+    else begin
+      root_write_valid <= 1'b0;
+      if (write_effect && is_root) begin
+        if (!root_high) begin
+          root_low_valid_q <= 1'b1;
+          root_low_index_q <= root_read_index;
+          root_low_data_q  <= access_data_q;
+        end
+        else begin
+          root_write_valid <= 1'b1;
+          root_write_index <= root_read_index;
+          root_write_data[NODE_CTR_BITS-1:32] <= access_data_q[NODE_CTR_BITS-33:0];
+          if (root_low_valid_q && root_low_index_q == root_read_index) begin
+            root_low_valid_q      <= 1'b0;
+            root_write_data[31:0] <= root_low_data_q;
+          end
+          else begin
+            root_write_data[31:0] <= root_read_data[31:0];
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Statistics counters
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_walk_q <= 1'b0;
+      lookups_q    <= '0;
+      misses_q     <= '0;
+      errors_q     <= '0;
+      retries_q    <= '0;
+    end
+    else begin
+      event_walk_q <= event_walk;
+      lookups_q    <= lookups_q + 32'(sent[0]) + 32'(sent[1]);
+      misses_q     <= misses_q + 32'(event_walk_q);
+      errors_q     <= errors_q + 32'(sent_integrity[0]) + 32'(sent_integrity[1]);
+      retries_q    <= retries_q + 32'(sent_retry[0]) + 32'(sent_retry[1]);
+    end
+  end
+
+endmodule

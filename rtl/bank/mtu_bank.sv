@@ -72,7 +72,11 @@ module mtu_bank
   output logic [BEAT_BITS-1:0]         wb_data
 );
 
-  localparam int RSP_DEPTH = 4;
+  // Delayed responses can wait tens of cycles for a free output slot when
+  // both ports carry a full hit stream. A queue of 16 keeps them from
+  // blocking the input slots, and with them the conflict-free hits behind.
+  localparam int RSP_DEPTH   = 16;
+  localparam int WRITE_LINES = 4;
 
   // --------------------------------------------------------------------------
   // Port registers
@@ -212,10 +216,10 @@ module mtu_bank
   logic [20:0]                     tag_bg_tag;
 
   // Write buffer
-  logic                            write_buffer_valid;
-  logic                            write_buffer_dirty;
-  logic [PAGE_BITS-1:0]            write_buffer_page;
-  logic                            write_buffer_release;
+  logic                            evict_in_buffer;
+  logic                            evict_buffer_dirty;
+  logic                            release_valid;
+  logic [PAGE_BITS-1:0]            release_page;
   logic                            drain_valid;
   logic [4:0]                      drain_set;
   logic [1:0]                      drain_way;
@@ -387,7 +391,8 @@ module mtu_bank
 
   mtu_lookup_pipe #(
     .MISS_BUFFERS (MISS_BUFFERS),
-    .RSP_DEPTH    (RSP_DEPTH)
+    .RSP_DEPTH    (RSP_DEPTH),
+    .WRITE_LINES  (WRITE_LINES)
   ) u_lookup_pipe (
     .clk                  (clk),
     .rst_n                (rst_n),
@@ -479,10 +484,10 @@ module mtu_bank
     .dirty_set_valid      (dirty_set_valid),
     .dirty_set_set        (dirty_set_set),
     .dirty_set_way        (dirty_set_way),
-    .write_buffer_valid   (write_buffer_valid),
-    .write_buffer_dirty   (write_buffer_dirty),
-    .write_buffer_page    (write_buffer_page),
-    .write_buffer_release (write_buffer_release),
+    .evict_in_buffer      (evict_in_buffer),
+    .evict_buffer_dirty   (evict_buffer_dirty),
+    .release_valid        (release_valid),
+    .release_page         (release_page),
     .drain_valid          (drain_valid),
     .drain_set            (drain_set),
     .drain_way            (drain_way),
@@ -674,10 +679,10 @@ module mtu_bank
     .data_way             (engine_data_way),
     .data_done            (engine_data_done),
     .data_out             (data_out),
-    .write_buffer_valid   (write_buffer_valid),
-    .write_buffer_dirty   (write_buffer_dirty),
-    .write_buffer_page    (write_buffer_page),
-    .write_buffer_release (write_buffer_release),
+    .evict_in_buffer      (evict_in_buffer),
+    .evict_buffer_dirty   (evict_buffer_dirty),
+    .release_valid        (release_valid),
+    .release_page         (release_page),
     .evict_active         (evict_active),
     .evict_hold           (evict_hold),
     .evict_page           (evict_page),

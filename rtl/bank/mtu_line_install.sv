@@ -61,10 +61,10 @@ module mtu_line_install
   input  logic [3:0][BEAT_BITS-1:0]                 data_out,
 
   // Write buffer
-  input  logic                                      write_buffer_valid,
-  input  logic                                      write_buffer_dirty,
-  input  logic [PAGE_BITS-1:0]                      write_buffer_page,
-  output logic                                      write_buffer_release,
+  input  logic                                      evict_in_buffer,
+  input  logic                                      evict_buffer_dirty,
+  output logic                                      release_valid,
+  output logic [PAGE_BITS-1:0]                      release_page,
 
   // Eviction state for the pipeline and the miss port
   output logic                                      evict_active,
@@ -166,10 +166,6 @@ module mtu_line_install
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
-  logic victim_in_write_buffer;
-
-  assign victim_in_write_buffer = write_buffer_valid && (write_buffer_page == evict_page);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state          <= IDLE;
@@ -233,7 +229,7 @@ module mtu_line_install
         end
 
         RELEASE: begin
-          if (!(victim_in_write_buffer && write_buffer_dirty)) begin
+          if (!evict_buffer_dirty) begin
             state <= READ_LOW;
           end
         end
@@ -331,8 +327,8 @@ module mtu_line_install
   assign touch_way         = (state == CHOOSE) ? chosen : way;
   assign dirty_clear_valid = replace_now;
 
-  assign write_buffer_release = (replace_clean && write_buffer_valid && (write_buffer_page == way_page[chosen]))
-                             || ((state == RELEASE) && victim_in_write_buffer && !write_buffer_dirty);
+  assign release_valid = replace_clean || ((state == RELEASE) && evict_in_buffer && !evict_buffer_dirty);
+  assign release_page  = (state == CHOOSE) ? way_page[chosen] : evict_page;
 
   assign data_valid = (state == READ_LOW) || (state == READ_HIGH) || (state == WRITE_LINE);
   assign data_write = (state == WRITE_LINE);
@@ -343,7 +339,7 @@ module mtu_line_install
                      || (state == READ_LOW) || (state == SEND_LOW) || (state == READ_HIGH);
   assign evict_hold   = (state == OFFER);
 
-  assign waiting = (state == READ_TAGS) || (state == DROP) || (state == RELEASE && victim_in_write_buffer)
+  assign waiting = (state == READ_TAGS) || (state == DROP) || (state == RELEASE && evict_in_buffer)
                 || data_valid;
 
 endmodule

@@ -6,12 +6,14 @@
 // Stages (clock edges at the top): 3 port register and tag index, 4 tag
 // compare and data index, 5 data read and counter update, 6 response
 // register. Requests stall only before the tag read, so everything past S3
-// runs on the fixed schedule.
+// runs on the fixed schedule. Written lines wait in a write buffer of
+// WRITE_LINES lines until their data pair is free of lookup reads.
 module mtu_lookup_pipe
   import mtu_pkg::*;
 #(
   parameter int MISS_BUFFERS = 4,
-  parameter int RSP_DEPTH    = 4
+  parameter int RSP_DEPTH    = 4,
+  parameter int WRITE_LINES  = 4
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
@@ -125,16 +127,18 @@ module mtu_lookup_pipe
   output logic [1:0]                             dirty_set_way,
 
   // Write buffer
-  output logic                                   write_buffer_valid,
-  output logic                                   write_buffer_dirty,
-  output logic [PAGE_BITS-1:0]                   write_buffer_page,
-  input  logic                                   write_buffer_release,
+  output logic                                   evict_in_buffer,
+  output logic                                   evict_buffer_dirty,
+  input  logic                                   release_valid,
+  input  logic [PAGE_BITS-1:0]                   release_page,
   output logic                                   drain_valid,
   output logic [4:0]                             drain_set,
   output logic [1:0]                             drain_way,
   output logic [LINE_BITS-1:0]                   drain_line,
   input  logic                                   drain_done
 );
+
+  localparam int WRITE_INDEX_BITS = $clog2(WRITE_LINES);
 
   // --------------------------------------------------------------------------
   // Starvation guard
@@ -170,13 +174,12 @@ module mtu_lookup_pipe
   logic [LINE_IN_PAGE-1:0]   candidate_line;
   logic [TENANT_BITS-1:0]    candidate_tenant;
   logic [TAG_BITS-1:0]       candidate_tag;
-  logic                      block_next;
+  logic                      candidate_on_schedule;
   logic                      queue_ok;
   logic                      resources_ok;
   logic                      wants;
   logic                      admit;
-  logic                      bubble_needed;
-  logic                      bubble_still_needed;
+  logic                      bubble;
 
   // A fresh request keeps its schedule unless a replay has waited too long
   assign use_replay = replay_valid && (!in_valid || !in_on_schedule || (replay_wait == '1));
@@ -201,8 +204,15 @@ module mtu_lookup_pipe
     end
   end
 
-  // Every request in flight may still add a response to the queue
-  assign queue_ok = (32'(rsp_count) + 32'(s4_valid) + 32'(s5_valid)) < RSP_DEPTH;
+  // A request off its schedule may add a response to the queue, and so may
+  // every such request in flight. Fixed responses bypass the queue.
+  logic s4_on_schedule;
+  logic s5_on_schedule;
+
+  assign candidate_on_schedule = !use_replay && in_on_schedule;
+
+  assign queue_ok = candidate_on_schedule
+                 || ((32'(rsp_count) + 32'(s4_valid && !s4_on_schedule) + 32'(s5_valid && !s5_on_schedule)) < RSP_DEPTH);
 
   assign wants = candidate_valid && ready && !hold && queue_ok;
 
@@ -222,42 +232,16 @@ module mtu_lookup_pipe
                      || ((32'(free_slots) > 32'(s4_needs_slot) + 32'(s5_needs_slot))
                       && (32'(free_buffers) > 32'(s4_needs_buffer) + 32'(s5_needs_buffer)));
 
-  assign admit       = wants && resources_ok && !(block_next && bubble_still_needed);
+  assign admit       = wants && resources_ok && !bubble;
   assign in_pop      = admit && !use_replay;
   assign replay_take = admit && use_replay;
-
-  // A write that may replace another line in the write buffer is followed
-  // by one idle cycle, in which the old line is written to its data pair.
-  // The idle cycle is skipped when that write has just happened anyway.
-  logic s4_write;
-  logic s5_write;
-  logic write_buffer_dirty_other;
-
-  assign bubble_still_needed = !((!write_buffer_dirty || (write_buffer_page == s4_page) || drain_done)
-                                 && !(s5_valid && s5_write && (s5_page != s4_page)));
-
-  assign write_buffer_dirty_other = write_buffer_dirty && (write_buffer_page != candidate_page);
-
-  assign bubble_needed = candidate_write
-                      && ((s4_valid && s4_write && (s4_page != candidate_page))
-                       || (s5_valid && s5_write && (s5_page != candidate_page))
-                       || write_buffer_dirty_other);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      block_next <= 1'b0;
-    end
-    else begin
-      block_next <= admit && bubble_needed;
-    end
-  end
 
   // --------------------------------------------------------------------------
   // S4 register
   // --------------------------------------------------------------------------
   logic                      s4_replay;
   logic [BUFFER_ID_BITS-1:0] s4_buffer;
-  logic                      s4_on_schedule;
+  logic                      s4_write;
   logic                      s4_out_of_range;
   logic [LINE_IN_PAGE-1:0]   s4_line;
   logic [TENANT_BITS-1:0]    s4_tenant;
@@ -307,7 +291,7 @@ module mtu_lookup_pipe
   // --------------------------------------------------------------------------
   logic                      s5_replay;
   logic [BUFFER_ID_BITS-1:0] s5_buffer;
-  logic                      s5_on_schedule;
+  logic                      s5_write;
   logic                      s5_out_of_range;
   logic [LINE_IN_PAGE-1:0]   s5_line;
   logic [TENANT_BITS-1:0]    s5_tenant;
@@ -393,7 +377,6 @@ module mtu_lookup_pipe
   // --------------------------------------------------------------------------
   logic                              write_buffer_hit;
   logic [LINE_BITS-1:0]              write_buffer_line;
-  logic [1:0]                        write_buffer_way;
   logic [LINE_BITS-1:0]              cache_line;
   logic [LINE_BITS-1:0]              line;
   logic [MAJOR_BITS-1:0]             major;
@@ -401,7 +384,6 @@ module mtu_lookup_pipe
   logic [MINOR_BITS-1:0]             minor;
   logic                              overflow;
 
-  assign write_buffer_hit = write_buffer_valid && (write_buffer_page == s5_page);
   assign cache_line       = s5_counter_way[1] ? {data_out[3], data_out[2]} : {data_out[1], data_out[0]};
   assign line             = write_buffer_hit ? write_buffer_line : cache_line;
   assign major            = {line[BEAT_BITS +: 32], line[31:0]};
@@ -598,48 +580,159 @@ module mtu_lookup_pipe
   // --------------------------------------------------------------------------
   // Write buffer
   // --------------------------------------------------------------------------
-  // Holds the last written line. Lookups of that line read it from here,
-  // and its data pair is rewritten in a cycle without a lookup read there.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_buffer_valid <= 1'b0;
-      write_buffer_dirty <= 1'b0;
-      write_buffer_page  <= '0;
-      write_buffer_way   <= '0;
-    end
-    else if (bump) begin
-      write_buffer_valid <= 1'b1;
-      write_buffer_dirty <= 1'b1;
-      write_buffer_page  <= s5_page;
-      write_buffer_way   <= s5_counter_way;
-    end
-    else begin
-      if (drain_done) begin
-        write_buffer_dirty <= 1'b0;
-      end
-      if (write_buffer_release) begin
-        write_buffer_valid <= 1'b0;
+  // Each written line stays here, newest first for lookups of its page, until
+  // it has been written to its data pair in a cycle without a lookup read
+  // there. A page has at most one line in the buffer.
+  logic [WRITE_LINES-1:0]                  held_valid;
+  logic [WRITE_LINES-1:0]                  held_dirty;
+  logic [WRITE_LINES-1:0][PAGE_BITS-1:0]   held_page;
+  logic [WRITE_LINES-1:0][1:0]             held_way;
+  logic [WRITE_LINES-1:0][LINE_BITS-1:0]   held_line;
+  logic [WRITE_LINES-1:0]                  s5_held;
+  logic [WRITE_LINES-1:0]                  draining;
+  logic [WRITE_LINES-1:0]                  target;
+  logic [WRITE_INDEX_BITS-1:0]             drain_index;
+  logic [WRITE_INDEX_BITS-1:0]             free_index;
+  logic                                    free_found;
+
+  // Line of the page in S5
+  always_comb begin
+    write_buffer_line = '0;
+    for (int e = 0; e < WRITE_LINES; e++) begin
+      s5_held[e] = held_valid[e] && (held_page[e] == s5_page);
+      if (s5_held[e]) begin
+        write_buffer_line = write_buffer_line | held_line[e];
       end
     end
   end
 
-  logic write_buffer_clk;
+  assign write_buffer_hit = s5_held != '0;
 
-  mtu_clock_gate u_write_buffer_gate (
-    .clk         (clk),
-    .enable      (bump || !rst_n),
-    .test_enable (scan_mode),
-    .gated_clk   (write_buffer_clk)
-  );
-
-  always_ff @(posedge write_buffer_clk) begin
-    write_buffer_line <= line_next;
+  // Drain the lowest dirty line
+  always_comb begin
+    drain_index = '0;
+    for (int e = WRITE_LINES - 1; e >= 0; e--) begin
+      if (held_dirty[e]) begin
+        drain_index = WRITE_INDEX_BITS'(e);
+      end
+    end
   end
 
-  assign drain_valid = write_buffer_valid && write_buffer_dirty;
-  assign drain_set   = write_buffer_page[6:2];
-  assign drain_way   = write_buffer_way;
-  assign drain_line  = write_buffer_line;
+  assign drain_valid = held_dirty != '0;
+  assign drain_set   = held_page[drain_index][6:2];
+  assign drain_way   = held_way[drain_index];
+  assign drain_line  = held_line[drain_index];
+
+  for (genvar e = 0; e < WRITE_LINES; e++) begin : g_draining
+    assign draining[e] = drain_done && (drain_index == WRITE_INDEX_BITS'(e));
+  end
+
+  // Line for a page not yet held: an empty one, else a clean one, else the
+  // one being drained in this cycle
+  always_comb begin
+    free_index = '0;
+    free_found = 1'b0;
+    for (int e = WRITE_LINES - 1; e >= 0; e--) begin
+      if (draining[e]) begin
+        free_index = WRITE_INDEX_BITS'(e);
+        free_found = 1'b1;
+      end
+    end
+    for (int e = WRITE_LINES - 1; e >= 0; e--) begin
+      if (held_valid[e] && !held_dirty[e]) begin
+        free_index = WRITE_INDEX_BITS'(e);
+        free_found = 1'b1;
+      end
+    end
+    for (int e = WRITE_LINES - 1; e >= 0; e--) begin
+      if (!held_valid[e]) begin
+        free_index = WRITE_INDEX_BITS'(e);
+        free_found = 1'b1;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < WRITE_LINES; e++) begin : g_held
+    logic                 held_clk;
+    logic [LINE_BITS-1:0] stored;
+
+    assign target[e] = bump && (write_buffer_hit ? s5_held[e] : (free_index == WRITE_INDEX_BITS'(e)));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_valid[e] <= 1'b0;
+        held_dirty[e] <= 1'b0;
+        held_page[e]  <= '0;
+        held_way[e]   <= '0;
+      end
+      else if (target[e]) begin
+        held_valid[e] <= 1'b1;
+        held_dirty[e] <= 1'b1;
+        held_page[e]  <= s5_page;
+        held_way[e]   <= s5_counter_way;
+      end
+      else begin
+        if (draining[e]) begin
+          held_dirty[e] <= 1'b0;
+        end
+        if (release_valid && (held_page[e] == release_page)) begin
+          held_valid[e] <= 1'b0;
+        end
+      end
+    end
+
+    mtu_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (target[e] || !rst_n),
+      .test_enable (scan_mode),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      stored <= line_next;
+    end
+
+    assign held_line[e] = stored;
+  end
+
+  // Victim of an eviction
+  always_comb begin
+    evict_in_buffer    = 1'b0;
+    evict_buffer_dirty = 1'b0;
+    for (int e = 0; e < WRITE_LINES; e++) begin
+      if (held_valid[e] && (held_page[e] == evict_page)) begin
+        evict_in_buffer    = 1'b1;
+        evict_buffer_dirty = held_dirty[e];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Idle cycle for a full write buffer
+  // --------------------------------------------------------------------------
+  // A write in S4 takes a line of its own at the end of its S5 cycle. When
+  // every line may then still hold another dirty page, the next admission is
+  // held back, so the S4 slot is empty in that S5 cycle and a drain frees a
+  // line at the same edge. The count is an upper bound: the write in S5 is
+  // assumed to bump. A drain in this cycle lowers it by one at most, and is
+  // applied last because drain_done settles late in S4.
+  logic [WRITE_INDEX_BITS+1:0] claimed_lines;
+  logic                        s5_new_line;
+  logic                        drain_frees;
+
+  assign s5_new_line = s5_valid && s5_write && (s5_page != s4_page) && ((held_dirty & s5_held) == '0);
+  assign drain_frees = (held_page[drain_index] != s4_page) && !(s5_valid && s5_write && s5_held[drain_index]);
+
+  always_comb begin
+    claimed_lines = (WRITE_INDEX_BITS+2)'(s5_new_line);
+    for (int e = 0; e < WRITE_LINES; e++) begin
+      claimed_lines = claimed_lines + (WRITE_INDEX_BITS+2)'(held_dirty[e] && (held_page[e] != s4_page));
+    end
+  end
+
+  assign bubble = s4_valid && s4_write
+               && ((32'(claimed_lines) > WRITE_LINES)
+                || ((32'(claimed_lines) == WRITE_LINES) && !(drain_done && drain_frees)));
 
   // --------------------------------------------------------------------------
   // Replays in flight
@@ -658,6 +751,9 @@ module mtu_lookup_pipe
     end
     if (rst_n && allocate) begin
       assert (free_buffers != '0);
+    end
+    if (rst_n && bump && !write_buffer_hit) begin
+      assert (free_found);
     end
   end
 

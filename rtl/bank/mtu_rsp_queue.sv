@@ -3,10 +3,11 @@
 // Response queue, response port register and credits
 // ============================================================================
 
-// A response marked fixed takes the port register ahead of the queue when a
-// credit is in hand. Without a credit it is queued and loses the mark. The
-// pipeline admits a request only while the queue can hold every response
-// still in flight, so the queue never overflows.
+// A response marked fixed always takes the port register at once and spends
+// no credit, because the top keeps room for it. Every other response spends
+// a credit and waits in the queue while none is in hand. The pipeline admits
+// a request that may answer late only while the queue can hold every such
+// response still in flight, so the queue never overflows.
 module mtu_rsp_queue
   import mtu_pkg::*;
 #(
@@ -67,7 +68,7 @@ module mtu_rsp_queue
   assign credit_ok   = (credits != '0) || credit_return;
 
   // Port register source
-  assign send_fixed  = in_valid && in_fixed && credit_ok;
+  assign send_fixed  = in_valid && in_fixed;
   assign send_head   = credit_ok && !send_fixed && !queue_empty;
   assign send_bypass = credit_ok && !send_fixed && queue_empty && in_valid;
   assign push        = in_valid && !send_fixed && !send_bypass;
@@ -91,9 +92,16 @@ module mtu_rsp_queue
         write_index <= (write_index == INDEX_BITS'(DEPTH - 1)) ? '0 : write_index + 1'b1;
       end
       count     <= count + COUNT_BITS'(push) - COUNT_BITS'(send_head);
-      credits   <= credits + CREDIT_BITS'(credit_return) - CREDIT_BITS'(send_fixed || send_head || send_bypass);
+      credits   <= credits + CREDIT_BITS'(credit_return) - CREDIT_BITS'(send_head || send_bypass);
       rsp_valid <= send_fixed || send_head || send_bypass;
       rsp_fixed <= send_fixed;
+    end
+  end
+
+  // A credit returned for a fixed response would let the queue overrun the top
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (32'(credits) + 32'(credit_return) <= BANK_RSP_CREDITS);
     end
   end
 

@@ -65,6 +65,9 @@ module mtu_core_regs
   localparam logic [4:0]  ROOT_BLOCK      = 5'b00010;
   localparam logic [31:0] ID_VALUE        = 32'h4D54_5501;
 
+  // Statistics counters, in register order from LOOKUPS
+  localparam int          COUNTERS        = 4;
+
   // Crossing
   logic                       request;
   logic [1:0]                 step_q;
@@ -78,6 +81,9 @@ module mtu_core_regs
   logic                       root_high;
   logic                       access_error;
   logic                       write_effect;
+  logic [31:0]                local_value;
+  logic [31:0]                local_value_q;
+  logic [NODE_CTR_BITS-1:0]   root_value_q;
   logic [31:0]                read_value;
 
   // Registers
@@ -87,10 +93,11 @@ module mtu_core_regs
   logic [PAGE_BITS-1:0]       kid_page_q;
   logic                       kid_busy_q;
   logic [BANKS-1:0]           kid_done_q;
-  logic [31:0]                lookups_q;
-  logic [31:0]                misses_q;
-  logic [31:0]                errors_q;
-  logic [31:0]                retries_q;
+  logic [COUNTERS-1:0][1:0]   count_step;
+  logic [COUNTERS-1:0][15:0]  count_low_q;
+  logic [COUNTERS-1:0][15:0]  count_high_q;
+  logic [COUNTERS-1:0]        count_carry_q;
+  logic [COUNTERS-1:0][31:0]  count_value;
   logic                       root_low_valid_q;
   logic [3:0]                 root_low_index_q;
   logic [31:0]                root_low_data_q;
@@ -133,7 +140,7 @@ module mtu_core_regs
     .sync_out (request)
   );
 
-  // Step 1 copies the held request, step 2 lets the root read settle, step 3
+  // Step 1 copies the held request, step 2 registers the read data, step 3
   // executes it and raises the acknowledge. The acknowledge falls once the
   // request has fallen, so each request is executed exactly once.
   always_ff @(posedge clk) begin
@@ -193,31 +200,43 @@ module mtu_core_regs
 
   assign write_effect = execute & access_write_q & ~access_error;
 
+  // Read data in two stages, the root counter and the local register at
+  // step 2 and the choice between them at step 3
   always_comb begin
-    read_value = '0;
+    local_value = '0;
+    case (access_address_q)
+      WORD_ID:         local_value = ID_VALUE;
+      WORD_CTRL:       local_value[0] = cfg_enable;
+      WORD_STATUS:     local_value[2:0] = {kid_busy_q, tree_idle_q, init_done};
+      WORD_IRQ_STATUS: local_value[0] = irq_status_q;
+      WORD_IRQ_ENABLE: local_value[0] = irq_enable_q;
+      WORD_ERROR_LEAF: local_value[PAGE_BITS-1:0] = error_leaf_q;
+      WORD_KID_PAGE:   local_value[PAGE_BITS-1:0] = kid_page_q;
+      WORD_LOOKUPS:    local_value = count_value[0];
+      WORD_MISSES:     local_value = count_value[1];
+      WORD_ERRORS:     local_value = count_value[2];
+      WORD_RETRIES:    local_value = count_value[3];
+      default:         local_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_q == 2'd2) begin
+      local_value_q <= local_value;
+      root_value_q  <= root_read_data;
+    end
+  end
+
+  always_comb begin
+    read_value = local_value_q;
     if (is_root) begin
       if (root_high) begin
-        read_value[NODE_CTR_BITS-33:0] = root_read_data[NODE_CTR_BITS-1:32];
+        read_value = '0;
+        read_value[NODE_CTR_BITS-33:0] = root_value_q[NODE_CTR_BITS-1:32];
       end
       else begin
-        read_value = root_read_data[31:0];
+        read_value = root_value_q[31:0];
       end
-    end
-    else begin
-      case (access_address_q)
-        WORD_ID:         read_value = ID_VALUE;
-        WORD_CTRL:       read_value[0] = cfg_enable;
-        WORD_STATUS:     read_value[2:0] = {kid_busy_q, tree_idle_q, init_done};
-        WORD_IRQ_STATUS: read_value[0] = irq_status_q;
-        WORD_IRQ_ENABLE: read_value[0] = irq_enable_q;
-        WORD_ERROR_LEAF: read_value[PAGE_BITS-1:0] = error_leaf_q;
-        WORD_KID_PAGE:   read_value[PAGE_BITS-1:0] = kid_page_q;
-        WORD_LOOKUPS:    read_value = lookups_q;
-        WORD_MISSES:     read_value = misses_q;
-        WORD_ERRORS:     read_value = errors_q;
-        WORD_RETRIES:    read_value = retries_q;
-        default:         read_value = '0;
-      endcase
     end
   end
 
@@ -342,7 +361,7 @@ module mtu_core_regs
             root_write_data[31:0] <= root_low_data_q;
           end
           else begin
-            root_write_data[31:0] <= root_read_data[31:0];
+            root_write_data[31:0] <= root_value_q[31:0];
           end
         end
       end
@@ -352,20 +371,32 @@ module mtu_core_regs
   // --------------------------------------------------------------------------
   // Statistics counters
   // --------------------------------------------------------------------------
+  // The halves of each counter carry through a register, so that no 32-bit
+  // carry chain has to settle in one cycle. A read adds the carry in flight.
+  assign count_step[0] = 2'(sent[0]) + 2'(sent[1]);
+  assign count_step[1] = 2'(event_walk_q);
+  assign count_step[2] = 2'(sent_integrity[0]) + 2'(sent_integrity[1]);
+  assign count_step[3] = 2'(sent_retry[0]) + 2'(sent_retry[1]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_walk_q <= 1'b0;
-      lookups_q    <= '0;
-      misses_q     <= '0;
-      errors_q     <= '0;
-      retries_q    <= '0;
+      event_walk_q  <= 1'b0;
+      count_low_q   <= '0;
+      count_high_q  <= '0;
+      count_carry_q <= '0;
     end
     else begin
       event_walk_q <= event_walk;
-      lookups_q    <= lookups_q + 32'(sent[0]) + 32'(sent[1]);
-      misses_q     <= misses_q + 32'(event_walk_q);
-      errors_q     <= errors_q + 32'(sent_integrity[0]) + 32'(sent_integrity[1]);
-      retries_q    <= retries_q + 32'(sent_retry[0]) + 32'(sent_retry[1]);
+      for (int c = 0; c < COUNTERS; c++) begin
+        {count_carry_q[c], count_low_q[c]} <= 17'(count_low_q[c]) + 17'(count_step[c]);
+        count_high_q[c] <= count_high_q[c] + 16'(count_carry_q[c]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      count_value[c] = {count_high_q[c] + 16'(count_carry_q[c]), count_low_q[c]};
     end
   end
 

@@ -33,6 +33,9 @@ module mtu_crossbar
   input  logic [SLOTS-1:0]                       wr_allocate,
   output logic [SLOTS-1:0]                       wr_take,
 
+  // Response ports that can take a fixed response, index 0 read and 1 write
+  input  logic [1:0]                             fresh_ok,
+
   // Bank request ports
   output logic [BANKS-1:0]                       req_valid,
   output logic [BANKS-1:0]                       req_write,
@@ -136,6 +139,9 @@ module mtu_crossbar
   // --------------------------------------------------------------------------
   // Output registers toward the banks
   // --------------------------------------------------------------------------
+  // A request is sent fresh only while its response port has room for a
+  // fixed response. Otherwise it goes as delayed, so the bank answers it
+  // with a credit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid        <= '0;
@@ -154,7 +160,7 @@ module mtu_crossbar
         if (grant_read[b]) begin
           for (int i = 0; i < SLOTS; i++) begin
             if (rd_offer[b][i]) begin
-              req_fresh[b]        <= rd_fresh[i];
+              req_fresh[b]        <= rd_fresh[i] & fresh_ok[0];
               req_out_of_range[b] <= rd_out_of_range[i];
               req_page[b]         <= rd_page[i];
               req_line[b]         <= rd_line[i];
@@ -166,7 +172,7 @@ module mtu_crossbar
         else if (grant_write[b]) begin
           for (int i = 0; i < SLOTS; i++) begin
             if (wr_offer[b][i]) begin
-              req_fresh[b]        <= wr_fresh[i];
+              req_fresh[b]        <= wr_fresh[i] & fresh_ok[1];
               req_out_of_range[b] <= wr_out_of_range[i];
               req_page[b]         <= wr_page[i];
               req_line[b]         <= wr_line[i];

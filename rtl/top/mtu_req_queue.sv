@@ -10,6 +10,7 @@ module mtu_req_queue
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_mode,
   input  logic                                   accept_enable,
 
   // CXL request port
@@ -42,9 +43,8 @@ module mtu_req_queue
   // --------------------------------------------------------------------------
   // Acceptance
   // --------------------------------------------------------------------------
-  // ready comes from a register; the AND with the synchronised reset drops
-  // it as soon as rst_n is asserted, before the first clock edge of the reset.
-  assign in_ready = ready_q & rst_n;
+  // The top drops ready with the reset assertion
+  assign in_ready = ready_q;
   assign accept   = in_valid & ready_q;
 
   // Lowest free entry
@@ -78,17 +78,37 @@ module mtu_req_queue
   // --------------------------------------------------------------------------
   // Entry store
   // --------------------------------------------------------------------------
-  // Entries are read only while valid, so the payload has no reset.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (allocate[i]) begin
-        slot_out_of_range[i] <= |in_addr[ADDR_BITS-1:40];
-        slot_page[i]         <= in_addr[39:12];
-        slot_line[i]         <= in_addr[11:6];
-        slot_tenant[i]       <= in_tenant;
-        slot_tag[i]          <= in_tag;
-      end
+  // Each entry has its own clock gate, so that the late valid input reaches
+  // one enable pin per entry. Entries are read only while valid, so the
+  // payload has no reset.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_entry
+    logic                     entry_clk;
+    logic                     out_of_range_q;
+    logic [PAGE_BITS-1:0]     page_q;
+    logic [LINE_IN_PAGE-1:0]  line_q;
+    logic [TENANT_BITS-1:0]   tenant_q;
+    logic [TAG_BITS-1:0]      tag_q;
+
+    mtu_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (allocate[i]),
+      .test_enable (scan_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      out_of_range_q <= |in_addr[ADDR_BITS-1:40];
+      page_q         <= in_addr[39:12];
+      line_q         <= in_addr[11:6];
+      tenant_q       <= in_tenant;
+      tag_q          <= in_tag;
     end
+
+    assign slot_out_of_range[i] = out_of_range_q;
+    assign slot_page[i]         = page_q;
+    assign slot_line[i]         = line_q;
+    assign slot_tenant[i]       = tenant_q;
+    assign slot_tag[i]          = tag_q;
   end
 
   assign slot_fresh = fresh_q;

@@ -97,42 +97,45 @@ module mtu_top
   // Signals
   // ==========================================================================
   // Resets
-  logic                                 core_rst_n;
-  logic                                 apb_rst_n;
-  logic [BANKS-1:0]                     bank_rst_n;
+  logic              core_rst_n;
+  logic              port_rst_n;
+  logic              apb_rst_n;
+  logic [BANKS-1:0]  bank_rst_n;
 
   // Read queue
-  logic [QUEUE_SLOTS-1:0]               rd_fresh;
-  logic [QUEUE_SLOTS-1:0]               rd_out_of_range;
-  logic [QUEUE_SLOTS-1:0][PAGE_BITS-1:0]    rd_page;
-  logic [QUEUE_SLOTS-1:0][LINE_IN_PAGE-1:0] rd_line;
-  logic [QUEUE_SLOTS-1:0][TENANT_BITS-1:0]  rd_tenant;
-  logic [QUEUE_SLOTS-1:0][TAG_BITS-1:0]     rd_tag;
-  logic [BANKS-1:0][QUEUE_SLOTS-1:0]    rd_offer;
-  logic [QUEUE_SLOTS-1:0]               rd_allocate;
-  logic [QUEUE_SLOTS-1:0]               rd_take;
+  logic                                      rd_ready;
+  logic [QUEUE_SLOTS-1:0]                    rd_fresh;
+  logic [QUEUE_SLOTS-1:0]                    rd_out_of_range;
+  logic [QUEUE_SLOTS-1:0][PAGE_BITS-1:0]     rd_page;
+  logic [QUEUE_SLOTS-1:0][LINE_IN_PAGE-1:0]  rd_line;
+  logic [QUEUE_SLOTS-1:0][TENANT_BITS-1:0]   rd_tenant;
+  logic [QUEUE_SLOTS-1:0][TAG_BITS-1:0]      rd_tag;
+  logic [BANKS-1:0][QUEUE_SLOTS-1:0]         rd_offer;
+  logic [QUEUE_SLOTS-1:0]                    rd_allocate;
+  logic [QUEUE_SLOTS-1:0]                    rd_take;
 
   // Write queue
-  logic [QUEUE_SLOTS-1:0]               wr_fresh;
-  logic [QUEUE_SLOTS-1:0]               wr_out_of_range;
-  logic [QUEUE_SLOTS-1:0][PAGE_BITS-1:0]    wr_page;
-  logic [QUEUE_SLOTS-1:0][LINE_IN_PAGE-1:0] wr_line;
-  logic [QUEUE_SLOTS-1:0][TENANT_BITS-1:0]  wr_tenant;
-  logic [QUEUE_SLOTS-1:0][TAG_BITS-1:0]     wr_tag;
-  logic [BANKS-1:0][QUEUE_SLOTS-1:0]    wr_offer;
-  logic [QUEUE_SLOTS-1:0]               wr_allocate;
-  logic [QUEUE_SLOTS-1:0]               wr_take;
+  logic                                      wr_ready;
+  logic [QUEUE_SLOTS-1:0]                    wr_fresh;
+  logic [QUEUE_SLOTS-1:0]                    wr_out_of_range;
+  logic [QUEUE_SLOTS-1:0][PAGE_BITS-1:0]     wr_page;
+  logic [QUEUE_SLOTS-1:0][LINE_IN_PAGE-1:0]  wr_line;
+  logic [QUEUE_SLOTS-1:0][TENANT_BITS-1:0]   wr_tenant;
+  logic [QUEUE_SLOTS-1:0][TAG_BITS-1:0]      wr_tag;
+  logic [BANKS-1:0][QUEUE_SLOTS-1:0]         wr_offer;
+  logic [QUEUE_SLOTS-1:0]                    wr_allocate;
+  logic [QUEUE_SLOTS-1:0]                    wr_take;
 
   // Bank requests
-  logic [BANKS-1:0]                     req_valid;
-  logic [BANKS-1:0]                     req_write;
-  logic [BANKS-1:0]                     req_fresh;
-  logic [BANKS-1:0]                     req_out_of_range;
-  logic [BANKS-1:0][PAGE_BITS-1:0]      req_page;
-  logic [BANKS-1:0][LINE_IN_PAGE-1:0]   req_line;
-  logic [BANKS-1:0][TENANT_BITS-1:0]    req_tenant;
-  logic [BANKS-1:0][TAG_BITS-1:0]       req_tag;
-  logic [BANKS-1:0]                     req_credit;
+  logic [BANKS-1:0]                    req_valid;
+  logic [BANKS-1:0]                    req_write;
+  logic [BANKS-1:0]                    req_fresh;
+  logic [BANKS-1:0]                    req_out_of_range;
+  logic [BANKS-1:0][PAGE_BITS-1:0]     req_page;
+  logic [BANKS-1:0][LINE_IN_PAGE-1:0]  req_line;
+  logic [BANKS-1:0][TENANT_BITS-1:0]   req_tenant;
+  logic [BANKS-1:0][TAG_BITS-1:0]      req_tag;
+  logic [BANKS-1:0]                    req_credit;
 
   // Bank responses
   logic [BANKS-1:0]                     rsp_valid;
@@ -147,59 +150,60 @@ module mtu_top
   logic [BANKS-1:0]                     rsp_credit;
 
   // Port responses, index 0 read and 1 write
-  logic [1:0]                           port_valid;
-  logic [1:0]                           port_ready;
-  logic [1:0][TAG_BITS-1:0]             port_tag;
-  logic [1:0][KEY_SLOT_BITS-1:0]        port_key_slot;
-  logic [1:0][MAJOR_BITS-1:0]           port_major;
-  logic [1:0][MINOR_BITS-1:0]           port_minor;
-  logic [1:0][STATUS_BITS-1:0]          port_status;
-  logic [1:0]                           port_reencrypt;
-  logic [1:0]                           sent;
-  logic [1:0]                           sent_integrity;
-  logic [1:0]                           sent_retry;
+  logic [1:0]                     port_valid;
+  logic [1:0]                     port_ready;
+  logic [1:0][TAG_BITS-1:0]       port_tag;
+  logic [1:0][KEY_SLOT_BITS-1:0]  port_key_slot;
+  logic [1:0][MAJOR_BITS-1:0]     port_major;
+  logic [1:0][MINOR_BITS-1:0]     port_minor;
+  logic [1:0][STATUS_BITS-1:0]    port_status;
+  logic [1:0]                     port_reencrypt;
+  logic [1:0]                     fresh_ok;
+  logic [1:0]                     sent;
+  logic [1:0]                     sent_integrity;
+  logic [1:0]                     sent_retry;
 
   // Misses, fills and write-backs
-  logic [BANKS-1:0]                     miss_valid;
-  logic [BANKS-1:0]                     miss_key;
-  logic [BANKS-1:0][PAGE_BITS-1:0]      miss_page;
-  logic [BANKS-1:0][BUFFER_ID_BITS-1:0] miss_buffer;
-  logic [BANKS-1:0]                     miss_credit;
-  logic [BANKS-1:0]                     fill_valid;
-  logic [BANKS-1:0]                     fill_key;
-  logic [BANKS-1:0]                     fill_error;
-  logic [BANKS-1:0]                     fill_beat;
-  logic [BANKS-1:0][BUFFER_ID_BITS-1:0] fill_buffer;
-  logic [BANKS-1:0][BEAT_BITS-1:0]      fill_data;
-  logic [BANKS-1:0]                     wb_req_valid;
-  logic [BANKS-1:0][PAGE_BITS-1:0]      wb_req_page;
-  logic [BANKS-1:0]                     wb_grant;
-  logic [BANKS-1:0]                     wb_valid;
-  logic [BANKS-1:0]                     wb_beat;
-  logic [BANKS-1:0][BEAT_BITS-1:0]      wb_data;
+  logic [BANKS-1:0]                      miss_valid;
+  logic [BANKS-1:0]                      miss_key;
+  logic [BANKS-1:0][PAGE_BITS-1:0]       miss_page;
+  logic [BANKS-1:0][BUFFER_ID_BITS-1:0]  miss_buffer;
+  logic [BANKS-1:0]                      miss_credit;
+  logic [BANKS-1:0]                      fill_valid;
+  logic [BANKS-1:0]                      fill_key;
+  logic [BANKS-1:0]                      fill_error;
+  logic [BANKS-1:0]                      fill_beat;
+  logic [BANKS-1:0][BUFFER_ID_BITS-1:0]  fill_buffer;
+  logic [BANKS-1:0][BEAT_BITS-1:0]       fill_data;
+  logic [BANKS-1:0]                      wb_req_valid;
+  logic [BANKS-1:0][PAGE_BITS-1:0]       wb_req_page;
+  logic [BANKS-1:0]                      wb_grant;
+  logic [BANKS-1:0]                      wb_valid;
+  logic [BANKS-1:0]                      wb_beat;
+  logic [BANKS-1:0][BEAT_BITS-1:0]       wb_data;
 
   // Configuration
-  logic                                 init_done;
-  logic                                 cfg_enable;
-  logic                                 cfg_kid_inval_valid;
-  logic                                 cfg_kid_inval_all;
-  logic [PAGE_BITS-1:0]                 cfg_kid_inval_page;
-  logic [BANKS-1:0]                     cfg_kid_inval_done;
-  logic [BANKS-1:0]                     cfg_ready;
+  logic                  init_done;
+  logic                  cfg_enable;
+  logic                  cfg_kid_inval_valid;
+  logic                  cfg_kid_inval_all;
+  logic [PAGE_BITS-1:0]  cfg_kid_inval_page;
+  logic [BANKS-1:0]      cfg_kid_inval_done;
+  logic [BANKS-1:0]      cfg_ready;
 
   // Tree control and events
-  logic                                 root_write_valid;
-  logic [3:0]                           root_write_index;
-  logic [NODE_CTR_BITS-1:0]             root_write_data;
-  logic [3:0]                           root_read_index;
-  logic [NODE_CTR_BITS-1:0]             root_read_data;
-  logic                                 tree_idle;
-  logic                                 event_integrity;
-  logic [PAGE_BITS-1:0]                 event_integrity_leaf;
-  logic                                 event_walk;
-  logic                                 event_writeback;
-  logic                                 tree_vfy_req_valid;
-  logic                                 tree_mdp_req_valid;
+  logic                      root_write_valid;
+  logic [3:0]                root_write_index;
+  logic [NODE_CTR_BITS-1:0]  root_write_data;
+  logic [3:0]                root_read_index;
+  logic [NODE_CTR_BITS-1:0]  root_read_data;
+  logic                      tree_idle;
+  logic                      event_integrity;
+  logic [PAGE_BITS-1:0]      event_integrity_leaf;
+  logic                      event_walk;
+  logic                      event_writeback;
+  logic                      tree_vfy_req_valid;
+  logic                      tree_mdp_req_valid;
 
   // ==========================================================================
   // Resets
@@ -209,6 +213,15 @@ module mtu_top
     .async_rst_n (rst_n),
     .scan_mode   (scan_mode),
     .sync_rst_n  (core_rst_n)
+  );
+
+  // A copy of the core reset for the valid and ready outputs only, so that
+  // they do not wait for the reset tree of the whole core
+  mtu_reset_sync u_port_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (port_rst_n)
   );
 
   mtu_reset_sync u_apb_reset_sync (
@@ -254,9 +267,10 @@ module mtu_top
   ) u_rd_queue (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_mode         (scan_mode),
     .accept_enable     (init_done),
     .in_valid          (cxl_rd_req_valid),
-    .in_ready          (cxl_rd_req_ready),
+    .in_ready          (rd_ready),
     .in_addr           (cxl_rd_req_addr),
     .in_tenant         (cxl_rd_req_tenant),
     .in_tag            (cxl_rd_req_tag),
@@ -276,9 +290,10 @@ module mtu_top
   ) u_wr_queue (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_mode         (scan_mode),
     .accept_enable     (init_done),
     .in_valid          (cxl_wr_req_valid),
-    .in_ready          (cxl_wr_req_ready),
+    .in_ready          (wr_ready),
     .in_addr           (cxl_wr_req_addr),
     .in_tenant         (cxl_wr_req_tenant),
     .in_tag            (cxl_wr_req_tag),
@@ -293,6 +308,11 @@ module mtu_top
     .take              (wr_take)
   );
 
+  // Drop ready with the asynchronous reset assertion, before the first clock
+  // edge of the reset
+  assign cxl_rd_req_ready = rd_ready & port_rst_n;
+  assign cxl_wr_req_ready = wr_ready & port_rst_n;
+
   // ==========================================================================
   // Crossbar
   // ==========================================================================
@@ -301,33 +321,34 @@ module mtu_top
   ) u_crossbar (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .rd_fresh          (rd_fresh),
-    .rd_out_of_range   (rd_out_of_range),
-    .rd_page           (rd_page),
-    .rd_line           (rd_line),
-    .rd_tenant         (rd_tenant),
-    .rd_tag            (rd_tag),
-    .rd_offer          (rd_offer),
-    .rd_allocate       (rd_allocate),
-    .rd_take           (rd_take),
-    .wr_fresh          (wr_fresh),
-    .wr_out_of_range   (wr_out_of_range),
-    .wr_page           (wr_page),
-    .wr_line           (wr_line),
-    .wr_tenant         (wr_tenant),
-    .wr_tag            (wr_tag),
-    .wr_offer          (wr_offer),
-    .wr_allocate       (wr_allocate),
-    .wr_take           (wr_take),
-    .req_valid         (req_valid),
-    .req_write         (req_write),
-    .req_fresh         (req_fresh),
-    .req_out_of_range  (req_out_of_range),
-    .req_page          (req_page),
-    .req_line          (req_line),
-    .req_tenant        (req_tenant),
-    .req_tag           (req_tag),
-    .req_credit        (req_credit)
+    .rd_fresh         (rd_fresh),
+    .rd_out_of_range  (rd_out_of_range),
+    .rd_page          (rd_page),
+    .rd_line          (rd_line),
+    .rd_tenant        (rd_tenant),
+    .rd_tag           (rd_tag),
+    .rd_offer         (rd_offer),
+    .rd_allocate      (rd_allocate),
+    .rd_take          (rd_take),
+    .wr_fresh         (wr_fresh),
+    .wr_out_of_range  (wr_out_of_range),
+    .wr_page          (wr_page),
+    .wr_line          (wr_line),
+    .wr_tenant        (wr_tenant),
+    .wr_tag           (wr_tag),
+    .wr_offer         (wr_offer),
+    .wr_allocate      (wr_allocate),
+    .wr_take          (wr_take),
+    .fresh_ok         (fresh_ok),
+    .req_valid        (req_valid),
+    .req_write        (req_write),
+    .req_fresh        (req_fresh),
+    .req_out_of_range (req_out_of_range),
+    .req_page         (req_page),
+    .req_line         (req_line),
+    .req_tenant       (req_tenant),
+    .req_tag          (req_tag),
+    .req_credit       (req_credit)
   );
 
   // ==========================================================================
@@ -543,6 +564,7 @@ module mtu_top
   mtu_rsp_merge u_rsp_merge (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_mode      (scan_mode),
     .bank_valid     (rsp_valid),
     .bank_write     (rsp_write),
     .bank_fixed     (rsp_fixed),
@@ -561,6 +583,7 @@ module mtu_top
     .rsp_minor      (port_minor),
     .rsp_status     (port_status),
     .rsp_reencrypt  (port_reencrypt),
+    .fresh_ok       (fresh_ok),
     .sent           (sent),
     .sent_integrity (sent_integrity),
     .sent_retry     (sent_retry)
@@ -568,7 +591,8 @@ module mtu_top
 
   assign port_ready = {cxl_wr_rsp_ready, cxl_rd_rsp_ready};
 
-  assign cxl_rd_rsp_valid     = port_valid[0];
+  // Valid drops with the reset assertion like ready
+  assign cxl_rd_rsp_valid     = port_valid[0] & port_rst_n;
   assign cxl_rd_rsp_tag       = port_tag[0];
   assign cxl_rd_rsp_key_slot  = port_key_slot[0];
   assign cxl_rd_rsp_major     = port_major[0];
@@ -576,7 +600,7 @@ module mtu_top
   assign cxl_rd_rsp_status    = port_status[0];
   assign cxl_rd_rsp_reencrypt = port_reencrypt[0];
 
-  assign cxl_wr_rsp_valid     = port_valid[1];
+  assign cxl_wr_rsp_valid     = port_valid[1] & port_rst_n;
   assign cxl_wr_rsp_tag       = port_tag[1];
   assign cxl_wr_rsp_key_slot  = port_key_slot[1];
   assign cxl_wr_rsp_major     = port_major[1];
@@ -684,8 +708,8 @@ module mtu_top
 
   // Drop the request valids with the asynchronous reset assertion, ahead of
   // the tree's own synchronous reset
-  assign vfy_req_valid = tree_vfy_req_valid & core_rst_n;
-  assign mdp_req_valid = tree_mdp_req_valid & core_rst_n;
+  assign vfy_req_valid = tree_vfy_req_valid & port_rst_n;
+  assign mdp_req_valid = tree_mdp_req_valid & port_rst_n;
 
   // ==========================================================================
   // Scan
@@ -694,7 +718,7 @@ module mtu_top
   assign scan_out[TOP_SCAN_CHAINS-1:BANKS*BANK_SCAN_CHAINS] = '0;
 
   // Write-backs have no statistics register
-  logic unused_top;
+  logic  unused_top;
   assign unused_top = ^{scan_in[TOP_SCAN_CHAINS-1:BANKS*BANK_SCAN_CHAINS], event_writeback};
 
 endmodule

@@ -1,0 +1,67 @@
+# ============================================================================
+# signoff/signoff.mk
+# Sign-off runs of each level
+# ============================================================================
+
+SIGNOFF_OUT := $(BUILD)/signoff
+
+# Layout target that a whole run needs first, as LAYOUT_TARGET-LEVEL
+SIGNOFF_LAYOUT ?= place
+
+# The latest DEF of a level's layout, else its synthesized netlist
+latest_def  = $(shell ls -v $(BUILD)/$(1)/layout/*.def 2>/dev/null | tail -n 1)
+early_input = $(or $(call latest_def,$(1)),$(BUILD)/$(1)/synth/netlist.v)
+
+# ----------------------------------------------------------------------------
+# Constraints before routing, on the placed DEF or the netlist
+# ----------------------------------------------------------------------------
+define signoff_early
+.PHONY: signoff-early-$(1)
+signoff-early-$(1): $(BUILD)/$(1)/synth/netlist.v
+	signoff run signoff/$(1).toml -j $(THREADS) --early $$(call early_input,$(1)) \
+	  --out $(SIGNOFF_OUT)/early_$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_early,$(level))))
+
+.PHONY: signoff-early
+signoff-early: $(addprefix signoff-early-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Sources only: lock, design and bench
+# ----------------------------------------------------------------------------
+define signoff_quick
+.PHONY: signoff-quick-$(1)
+signoff-quick-$(1):
+	signoff run signoff/$(1).toml -j $(THREADS) --only lock,design,bench \
+	  --out $(SIGNOFF_OUT)/quick_$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_quick,$(level))))
+
+.PHONY: signoff-quick
+signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Whole runs, the bank before the top
+# ----------------------------------------------------------------------------
+# Both levels run even where the bank fails, and the target fails if either does
+.PHONY: signoff
+signoff: $(foreach level,$(LEVELS),$(SIGNOFF_LAYOUT)-$(level))
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets, on the latest DEF of each level
+# ----------------------------------------------------------------------------
+define check_floorplan
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1):
+	LEVEL=$(1) DEF=$$(or $$(call latest_def,$(1)),$(BUILD)/$(1)/layout/none.def) \
+	  BUILD_DIR=$(abspath $(BUILD)) openroad -exit -no_init scripts/check_floorplan.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_floorplan,$(level))))
+
+.PHONY: check-floorplan
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))

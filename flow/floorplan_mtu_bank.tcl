@@ -82,7 +82,9 @@ puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, utilisation %.1f
 # control pins (the top of the pin edge in R0) to the tags between them.
 proc place_sram {name x y orientation} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  set inst [[ord::get_db_block] findInst $name]
+  snap_pins_to_tracks $inst
+  $inst setPlacementStatus FIRM
 }
 
 set west_x $core_lx

@@ -66,7 +66,7 @@ set column_channel [expr {$east_x - $bank_width}]
 # height at which the metadata pins fill half of the M4 and M6 tracks
 set metadata_pins [llength [get_ports mdp_*]]
 set pin_height [expr {2.0 * $metadata_pins / (1.0 / [track_pitch M4] + 1.0 / [track_pitch M6])}]
-set strip_height [expr {max($node_height + 2 * $strip_band, $pin_height)}]
+set strip_height [expr {max($node_height + $strip_band_below + $strip_band_above, $pin_height)}]
 set strip_height [expr {ceil($strip_height / $row_height) * $row_height}]
 
 lassign $core_margin margin_bottom margin_top margin_left margin_right
@@ -102,9 +102,15 @@ puts [format "outline: strip %.3f um (metadata pins need %.1f um), top logic %.1
 # ----------------------------------------------------------------------------
 # Banks
 # ----------------------------------------------------------------------------
+# Bank columns are put on the M5 tracks by the outline above. SRAMs are
+# moved onto the M4 tracks where they stand.
 proc place_fixed {name x y orientation} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  set inst [[ord::get_db_block] findInst $name]
+  if {[[$inst getMaster] getName] in $::sram_masters} {
+    snap_pins_to_tracks $inst
+  }
+  $inst setPlacementStatus FIRM
 }
 
 set north_y [expr {$strip_y - $bank_height}]
@@ -117,7 +123,8 @@ dict for {name place} $bank_places {
 
 # The column channel carries wires only. Cells put there beside the north
 # banks could reach the strip only across a bank, where no horizontal layer
-# is left, so its rows are removed. The row channel keeps its rows for the
+# is left, and repair buffers put beside the south banks crowded the
+# crossing, so its rows are removed. The row channel keeps its rows for the
 # clock trunk and repeaters, and a soft blockage keeps global placement from
 # filling it with logic.
 cut_rows -halo_width_x $halo_other -halo_width_y $halo_other
@@ -146,7 +153,22 @@ set y2 [expr {round($north_y * $dbu)}]
 # stands on the first macro of its pair with its pins on the same channel.
 set data_srams [instances_of fakeram7_64x256]
 set tag_srams  [instances_of fakeram7_64x28]
-set node_y [expr {$strip_y + $strip_band}]
+
+# Pair channel from the pins of two data macros and the vertical tracks of
+# M3, M5 and M7, less the reserved quarter of M7
+set node_pins 0
+foreach mterm [[[ord::get_db] findMaster fakeram7_64x256] getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    incr node_pins
+  }
+}
+set vertical_tracks [expr {1.0 / [track_pitch M3] + 1.0 / [track_pitch M5] \
+  + (1.0 - 1.0 / $m7_reserved) / [track_pitch M7]}]
+set pair_channel [expr {2 * $node_pins / ($channel_share * $vertical_tracks)}]
+set pair_channel [expr {ceil($pair_channel / $site_width) * $site_width}]
+puts [format "node SRAMs: %d pins a macro, pair channel %.2f um" $node_pins $pair_channel]
+
+set node_y [expr {$strip_y + $strip_band_below}]
 set x [expr {$core_lx + $node_start * $core_width}]
 set x [expr {round($x / $site_width) * $site_width}]
 foreach way {0 1} {

@@ -6,9 +6,14 @@
 # The place-and-route tool takes OpenROAD's command line; tools/tools.mk names it
 LAYOUT_TOOL  ?= openroad
 PICTURE_TOOL ?= openroad
-LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch repair_design detail_place
+LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch repair_design \
+  detail_place cts repair_timing global_route detail_route
+SIDE_STAGES   := place_check picture
 
-export FLOW_HOME
+# Stage whose database the bank's abstract and timing views are written from
+ABSTRACT_STAGE ?= detail_route
+
+export FLOW_HOME ABSTRACT_STAGE PICTURE_STAGE PLACE_CHECK_STAGE
 export QT_QPA_PLATFORM := offscreen
 
 layout_run = BUILD=$(abspath $(BUILD)) THREADS=$(THREADS) \
@@ -23,7 +28,7 @@ define layout_stage
 $(1)-$(2): $(BUILD)/$(2)/synth/netlist.v $(if $(filter mtu_top,$(2)),abstract-mtu_bank)
 	$$(call layout_run,$(2),$(1))
 endef
-$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) picture,\
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) $(SIDE_STAGES),\
   $(eval $(call layout_stage,$(stage),$(level)))))
 
 .PHONY: abstract-mtu_bank
@@ -36,3 +41,13 @@ abstract-mtu_bank: $(BUILD)/mtu_bank/synth/netlist.v
 .PHONY: place $(addprefix place-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval place-$(level): picture-$(level)))
+
+# ----------------------------------------------------------------------------
+# Placement gate of continuous integration
+# ----------------------------------------------------------------------------
+# The bank from its netlist to a legal placement, then the checks of
+# constraints, macros and supplies. Four threads, whatever THREADS says.
+.PHONY: ci-place
+ci-place: $(BUILD)/mtu_bank/synth/netlist.v
+	BUILD=$(abspath $(BUILD)) THREADS=4 LAYOUT_TOOL="$(LAYOUT_TOOL)" \
+	  tclsh flow/run_stage.tcl mtu_bank place_check

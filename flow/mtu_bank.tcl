@@ -4,7 +4,8 @@
 # ============================================================================
 
 set sram_masters {fakeram_256x64 fakeram7_64x256 fakeram_32x46}
-set block_views  {}
+set block_lefs   {}
+set block_libs   {slow {} fast {}}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -44,6 +45,39 @@ set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density 0.62
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers, the largest at the root. Skew is bounded, or the tree builder
+# spends it on the data paths and the port registers drift apart.
+set cts_root_buffer   BUFx16f_ASAP7_75t_L
+set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size  24
+set cts_cluster_span  30
+set cts_max_skew      30
+set cts_wire_layer    M5
+
+# SRAM clock pins are hung on the register tree after it is built, each
+# through a buffer of its own, to lead the registers' mean arrival by about
+# this much. The delay is the first guess for the buffer and its wires.
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_lead   40
+set sram_clock_delay  25
+set sram_clock_reach  60
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set setup_margin      10
+set hold_margin       5
+set route_hold_margin 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Detailed routing stops after this many seconds, violations left
+set route_time_limit 1200
 
 # ----------------------------------------------------------------------------
 # Scan

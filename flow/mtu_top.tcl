@@ -5,9 +5,11 @@
 
 set sram_masters {fakeram7_64x256 fakeram7_64x28}
 set bank_master  mtu_bank
-set block_views  [list \
-  $::env(BUILD_DIR)/mtu_bank/layout/mtu_bank.lef \
-  $::env(BUILD_DIR)/mtu_bank/layout/mtu_bank.lib]
+set bank_views   $::env(BUILD_DIR)/mtu_bank/layout
+set block_lefs   [list $bank_views/mtu_bank.lef]
+set block_libs   [dict create \
+  slow [list $bank_views/mtu_bank_slow.lib] \
+  fast [list $bank_views/mtu_bank_fast.lib]]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -21,16 +23,21 @@ set bank_places {
   u_bank_3 {1 0 MY}
 }
 
-# North strip: a row of node SRAMs with a logic band below and above it
-set strip_band    21.6
-set aspect_limit  1.3
+# North strip: a row of node SRAMs with a logic band below and above it.
+# The lower band carries the fill, write-back and metadata buses along the
+# strip, so it is the wider one.
+set strip_band_below 36.0
+set strip_band_above 22.0
+set aspect_limit     1.3
 
 # Die margin {bottom top left right}, as in the bank
 set core_margin   {0.27 0.54 0 0}
 
-# Node SRAMs: two facing pairs, one pair a way, west of the port logic
-set node_start    0.33
-set pair_channel  14.0
+# Node SRAMs: two facing pairs, one pair a way, west of the port logic.
+# The pins of both macros of a pair leave their channel on the vertical
+# layers, and may take this share of their tracks.
+set node_start    0.25
+set channel_share 0.6
 set pair_space    6.0
 
 set halo_pin_side 4.0
@@ -79,6 +86,38 @@ set cut_pitch_m8_m9 0.114
 # Placement
 # ----------------------------------------------------------------------------
 set place_density 0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The trunk of clk is built by hand on M6 and M7 (cts_mtu_top.tcl), with
+# double width and spacing. The strip's tree and that of the APB clock
+# come from the tree builder, with the bank's settings.
+set trunk_buffer      BUFx24_ASAP7_75t_L
+set trunk_layers      M6:M7
+set trunk_rule        {*2 *2}
+
+set cts_root_buffer   BUFx16f_ASAP7_75t_L
+set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size  24
+set cts_cluster_span  30
+set cts_max_skew      30
+set cts_wire_layer    M6
+
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_lead   40
+set sram_clock_delay  25
+set sram_clock_reach  60
+
+# ----------------------------------------------------------------------------
+# Timing repair and routing
+# ----------------------------------------------------------------------------
+set setup_margin      10
+set hold_margin       5
+set route_hold_margin 10
+
+# Detailed routing stops after this many seconds, violations left
+set route_time_limit 1800
 
 # ----------------------------------------------------------------------------
 # Scan

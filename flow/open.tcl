@@ -14,16 +14,35 @@ source $flow_dir/report.tcl
 
 set_thread_count $::env(THREADS)
 
-set macro_views [concat [macro_views $sram_masters] $block_views]
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Placement is timed at the slow corner alone. From the clock tree on, hold
+# is repaired at the fast corner too. A block's view is written from one
+# corner a session.
+set corners {slow}
+if {$stage in {cts repair_timing global_route detail_route}} {
+  set corners {slow fast}
+}
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+  set corners [list $::env(CORNER)]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-foreach {lef lib} $macro_views {
-  read_liberty $lib
+foreach corner $corners {
+  set libs [concat [cell_libs $corner] [macro_libs $sram_masters] [dict get $block_libs $corner]]
+  foreach lib $libs {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -31,10 +50,7 @@ foreach {lef lib} $macro_views {
 # ----------------------------------------------------------------------------
 if {$::env(INPUT_DB) eq ""} {
   read_lef $tech_lef
-  foreach lef $cell_lefs {
-    read_lef $lef
-  }
-  foreach {lef lib} $macro_views {
+  foreach lef [concat $cell_lefs [macro_lefs $sram_masters] $block_lefs] {
     read_lef $lef
   }
   read_verilog $::env(NETLIST)
@@ -43,7 +59,32 @@ if {$::env(INPUT_DB) eq ""} {
   read_db $::env(INPUT_DB)
 }
 
-read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# A constraint whose objects are not found would leave paths untimed or
+# timed against the wrong budget without a word, so it stops the stage. Port
+# budgets follow the clock tree once it is built (the SDC reads
+# ::clock_tree_built), which the tree stage marks in the database.
+proc read_constraints {} {
+  set block [ord::get_db_block]
+  set ::clock_tree_built 0
+  if {[odb::dbBoolProperty_find $block clock_tree_built] ne "NULL"} {
+    set ::clock_tree_built 1
+  }
+  tee -variable messages [list read_sdc $::env(SDC_FILE)]
+  set unmatched [regexp -all -line -inline {^\[WARNING STA-[0-9]+\] .*(not found|does nothing).*$} $messages]
+  if {[llength $unmatched]} {
+    error "[expr {[llength $unmatched] / 2}] constraints of $::env(SDC_FILE) match nothing"
+  }
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 source $flow_dir/padding.tcl
@@ -52,8 +93,6 @@ source $flow_dir/padding.tcl
 if {$::env(INPUT_DB) ne ""} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
-
-set block [ord::get_db_block]
 
 proc matches_any {name patterns} {
   foreach pattern $patterns {

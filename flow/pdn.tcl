@@ -67,4 +67,109 @@ foreach entry $lifted {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# ----------------------------------------------------------------------------
+# Pins clear of the straps
+# ----------------------------------------------------------------------------
+# Pins are placed with the floorplan, before the straps exist, and a strap
+# that reaches the die edge can cover a pin of its layer, which the router
+# then cannot reach. Such a pin moves along its edge, a track at a time, to
+# the nearest place clear of the straps and of other pins on its layer.
+set dbu [$block getDbUnitsPerMicron]
+set shapes {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL"} {
+        dict lappend shapes [[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend shapes [[$box getTechLayer] getName] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]]
+    }
+  }
+}
+
+proc blocked {shapes layer x1 y1 x2 y2 name keep} {
+  if {![dict exists $shapes $layer]} {
+    return 0
+  }
+  foreach shape [dict get $shapes $layer] {
+    lassign $shape a b c d owner
+    if {$owner eq $name} {
+      continue
+    }
+    if {$x1 - $keep < $c && $a < $x2 + $keep && $y1 - $keep < $d && $b < $y2 + $keep} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach entry $boxes {
+    lassign $entry layer x1 y1 x2 y2
+    set keep [$layer getSpacing]
+    if {![blocked $shapes [$layer getName] $x1 $y1 $x2 $y2 $name $keep]} {
+      continue
+    }
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set tracks [$block findTrackGrid $layer]
+    if {$horizontal} {
+      lassign [$tracks getGridPatternY 0] origin lines step
+    } else {
+      lassign [$tracks getGridPatternX 0] origin lines step
+    }
+    # The pin placer may move a pin a further track from a strap, so each
+    # place is read back and checked again
+    set placed 0
+    for {set k 1} {$k < 200 && !$placed} {incr k} {
+      foreach shift [list [expr {$k * $step}] [expr {-$k * $step}]] {
+        if {$horizontal} {
+          set candidate [list $x1 [expr {$y1 + $shift}] $x2 [expr {$y2 + $shift}]]
+        } else {
+          set candidate [list [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2]
+        }
+        if {[blocked $shapes [$layer getName] {*}$candidate $name $keep]} {
+          continue
+        }
+        lassign $candidate a b c d
+        place_pin -pin_name $name -layer [$layer getName] \
+          -location [list [expr {($a + $c) / 2.0 / $dbu}] [expr {($b + $d) / 2.0 / $dbu}]] \
+          -pin_size [list [expr {($c - $a) / double($dbu)}] [expr {($d - $b) / double($dbu)}]] \
+          -force_to_die_boundary
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set actual [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![blocked $shapes [$layer getName] {*}$actual $name $keep]} {
+          dict lappend shapes [$layer getName] [list {*}$actual $name]
+          set placed 1
+          break
+        }
+      }
+    }
+    if {!$placed} {
+      error "no free place for pin $name on [$layer getName]"
+    }
+    incr moved
+    break
+  }
+}
+puts "pins moved clear of the straps: $moved"
+
 save_stage

@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Layout picture of the placed level
+# Layout picture of a level, cells and macros
 # ============================================================================
 
 set flow_dir   $::env(FLOW_DIR)
@@ -11,16 +11,26 @@ source $flow_dir/platform.tcl
 source $flow_dir/$level.tcl
 
 read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach {lef lib} [concat [macro_views $sram_masters] $block_views] {
+foreach lef [concat $cell_lefs [macro_lefs $sram_masters] $block_lefs] {
   read_lef $lef
 }
 read_def [file rootname $::env(INPUT_DB)].def
 
-# Cells and macros, without the supply nets
-save_image -width 900 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $layout_dir/$level.png
+# The viewer leaves out cells smaller than a few pixels, so the picture is
+# drawn at about 0.1 um a pixel and then scaled down to a small file.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set large_width [expr {int([$die dx] / $dbu / 0.1)}]
+set large $layout_dir/$level.large.png
+
+save_image -width $large_width \
+  -display_option {Nets/* false} \
+  -display_option [list {Shape Types/Routing/*} false] \
+  -display_option {Instances/Physical/* false} \
+  -display_option {Tracks/* false} \
+  -display_option {Blockages/* false} \
+  $large
+
+exec klayout -zz -r $flow_dir/scale_picture.py \
+  -rd source=$large -rd target=$layout_dir/$level.png -rd width=720
+file delete $large

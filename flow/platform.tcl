@@ -19,16 +19,24 @@ set site_name  asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
-# Timing views at the slow corner (SS, 0.63 V, 100 C)
+# Timing views by corner
 # ----------------------------------------------------------------------------
-set slow_libs {}
-foreach vt {RVT LVT SLVT} {
-  lappend slow_libs \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# slow: SS, 0.63 V, 100 C; fast: FF, 0.77 V, 0 C
+set corner_codes {slow SS fast FF}
+
+proc cell_libs {corner} {
+  global lib_dir corner_codes
+  set code [dict get $corner_codes $corner]
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    lappend libs \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+  }
+  return $libs
 }
 
 # Cells that placement repair may not choose. Scan flops and clock gates are
@@ -38,13 +46,15 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # ----------------------------------------------------------------------------
 # SRAM macros
 # ----------------------------------------------------------------------------
-proc macro_views {names} {
-  global platform_dir lib_dir
-  set views {}
-  foreach name $names {
-    lappend views $platform_dir/lef/$name.lef $lib_dir/$name.lib
-  }
-  return $views
+# The kit gives the SRAMs a typical view alone, which serves every corner
+proc macro_lefs {names} {
+  global platform_dir
+  return [lmap name $names { string cat $platform_dir/lef/$name.lef }]
+}
+
+proc macro_libs {names} {
+  global lib_dir
+  return [lmap name $names { string cat $lib_dir/$name.lib }]
 }
 
 # ----------------------------------------------------------------------------

@@ -3,6 +3,10 @@
 # Stage figures: area, slack, congestion, cell counts
 # ============================================================================
 
+proc compare_stage_rows {first second} {
+  return [expr {[scan $first %d] - [scan $second %d]}]
+}
+
 proc report_stage {file {congestion 0}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -80,20 +84,35 @@ proc report_stage {file {congestion 0}} {
   }
   set slvt_share  [expr {$cells > 0 ? 100.0 * $slvt / $cells : 0.0}]
 
-  # Slack at the slow corner with ideal clocks
-  if {$placed > 0} {
+  # Setup slack at the slow corner, ideal clocks before the tree. Routed
+  # stages set their own parasitics first.
+  if {$placed > 0 && ![info exists ::parasitics_set]} {
     estimate_parasitics -placement
   }
   set wns [sta::worst_slack -max]
   set tns [sta::total_negative_slack -max]
+  set whs "-"
+  if {$::clock_tree_built} {
+    set whs [format %.1f [sta::worst_slack -min]]
+  }
+
+  # The same in functional mode, which holds scan_en and scan_mode at 0 as
+  # the functional constraints do. The flow's constraints leave them free.
+  set held [get_ports -quiet {scan_en scan_mode}]
+  set_case_analysis 0 $held
+  set wns_func [sta::worst_slack -max]
+  set tns_func [sta::total_negative_slack -max]
+  unset_case_analysis $held
 
   # Global route on the saved placement, for its congestion only
   set usage "-"
   set overflow "-"
   set tightest "-"
   if {$congestion} {
-    tee -variable routing -quiet {global_route -allow_congestion -verbose}
-    foreach line [split $routing \n] {
+    if {![info exists ::routing_log]} {
+      tee -variable ::routing_log -quiet {global_route -allow_congestion -verbose}
+    }
+    foreach line [split $::routing_log \n] {
       if {[regexp {^Total\s+\d+\s+\d+\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> use h v total]} {
         set usage "$use %"
         set overflow "$total (max H $h, max V $v)"
@@ -122,34 +141,95 @@ proc report_stage {file {congestion 0}} {
   puts $out [format "%-22s %.1f %%" slvt_share $slvt_share]
   puts $out [format "%-22s %.1f ps" wns $wns]
   puts $out [format "%-22s %.1f ps" tns $tns]
+  puts $out [format "%-22s %s ps" hold_wns $whs]
+  puts $out [format "%-22s %.1f ps" wns_func $wns_func]
+  puts $out [format "%-22s %.1f ps" tns_func $tns_func]
   puts $out [format "%-22s %s" routing_usage $usage]
   puts $out [format "%-22s %s" overflow $overflow]
   puts $out [format "%-22s %s" tightest_area $tightest]
   close $out
 
-  # Figures for the runs table, one line a stage, in stage order
+  # Figures for the runs table, one line a stage, in stage order. A stage
+  # that runs again replaces its own line; the lines of later stages stay,
+  # since a later stage whose inputs did not change keeps its results.
   set summary [file join [file dirname [file dirname $file]] summary.tsv]
   set row [list $::env(STAGE_FILE) [format %.1f $free_utilisation] $cells $registers \
     $scan_registers [format %.1f $slvt_share] [format %.1f $wns] [format %.1f $tns] \
-    [lindex $overflow 0]]
+    [format %.1f $wns_func] [format %.1f $tns_func] $whs [lindex $overflow 0]]
   set rows {}
   if {[file exists $summary]} {
     set in [open $summary]
     foreach line [split [read -nonewline $in] \n] {
       set fields [split $line \t]
-      if {[lindex $fields 0] ne "stage" && [lindex $fields 0] < $::env(STAGE_FILE)} {
+      if {[lindex $fields 0] ne "stage" && [lindex $fields 0] ne $::env(STAGE_FILE)} {
         lappend rows $line
       }
     }
     close $in
   }
   lappend rows [join $row \t]
+  set rows [lsort -command compare_stage_rows $rows]
   set out [open $summary w]
-  puts $out [join {stage utilisation_pct cells registers scan_registers slvt_pct wns_ps tns_ps overflow} \t]
+  puts $out [join {stage utilisation_pct cells registers scan_registers slvt_pct wns_ps tns_ps wns_func_ps tns_func_ps hold_ps overflow} \t]
   puts $out [join $rows \n]
   close $out
+
+  if {$::clock_tree_built} {
+    report_clock_figures [file rootname $file].clock
+  }
 
   puts "report: [join $row { }]"
   report_checks -path_delay max -sort_by_slack -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > [file rootname $file].paths
+}
+
+# ----------------------------------------------------------------------------
+# Clock figures at each corner
+# ----------------------------------------------------------------------------
+# Insertion counts the clock tree inside a hardened block as its Liberty
+# gives it. Skew across blocks compares the late arrivals at their clock
+# pins.
+proc report_clock_figures {file} {
+  set block [ord::get_db_block]
+  set out [open $file w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    tee -quiet -variable text [list report_clock_latency -include_internal_latency \
+      -scenes $corner -clocks clk -digits 1]
+    # The registers are rising-edge ones, so the rise block counts
+    set insertion 0.0
+    set rising 0
+    foreach line [split $text \n] {
+      if {[regexp {^rise -> rise} $line]} {
+        set rising 1
+      } elseif {[regexp {^fall -> fall} $line]} {
+        set rising 0
+      }
+      if {$rising && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $line -> early late]} {
+        set insertion [expr {max($insertion, $late)}]
+      }
+    }
+    set arrivals {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] || [$master getName] in $::sram_masters} {
+        continue
+      }
+      set pin [$inst getName]/clk
+      tee -quiet -variable text [list report_arrival -scene $corner -digits 1 $pin]
+      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        dict set arrivals $pin $late
+      }
+    }
+    puts $out [format "%-8s insertion %.1f ps" $corner $insertion]
+    if {[dict size $arrivals]} {
+      set values [dict values $arrivals]
+      puts $out [format "%-8s skew across blocks %.1f ps" $corner \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+      dict for {pin late} $arrivals {
+        puts $out [format "%-8s %-20s %.1f ps" $corner $pin $late]
+      }
+    }
+  }
+  close $out
 }

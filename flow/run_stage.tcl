@@ -16,19 +16,41 @@ set threads    $env(THREADS)
 # Stages in order, with the file name of their results
 # ----------------------------------------------------------------------------
 set stages {
-  floorplan     1_floorplan
-  pdn           2_pdn
-  scan_swap     3_scan_swap
-  global_place  4_global_place
-  scan_stitch   5_scan_stitch
-  repair_design 6_repair_design
-  detail_place  7_detail_place
-  abstract      8_abstract
-  picture       9_picture
+  floorplan      1_floorplan
+  pdn            2_pdn
+  scan_swap      3_scan_swap
+  global_place   4_global_place
+  scan_stitch    5_scan_stitch
+  repair_design  6_repair_design
+  detail_place   7_detail_place
+  cts            8_cts
+  repair_timing  9_repair_timing
+  global_route   10_global_route
+  detail_route   11_detail_route
 }
-if {![dict exists $stages $target]} {
-  puts stderr "unknown stage $target (stages: [dict keys $stages])"
+
+# Side stages read the result of a main stage and write no database of
+# their own. The stage they read can be moved by an environment variable.
+set side_stages [dict create \
+  place_check [list detail_place PLACE_CHECK_STAGE] \
+  abstract    [list detail_route ABSTRACT_STAGE] \
+  picture     [list detail_place PICTURE_STAGE]]
+
+if {![dict exists $stages $target] && ![dict exists $side_stages $target]} {
+  puts stderr "unknown stage $target (stages: [dict keys $stages] [dict keys $side_stages])"
   exit 2
+}
+
+set last_stage $target
+if {[dict exists $side_stages $target]} {
+  lassign [dict get $side_stages $target] last_stage variable
+  if {[info exists env($variable)] && $env($variable) ne ""} {
+    set last_stage $env($variable)
+  }
+  if {![dict exists $stages $last_stage]} {
+    puts stderr "$target: unknown source stage $last_stage"
+    exit 2
+  }
 }
 
 set netlist [expr {[info exists env(NETLIST)] && $env(NETLIST) ne "" \
@@ -36,25 +58,30 @@ set netlist [expr {[info exists env(NETLIST)] && $env(NETLIST) ne "" \
 set sdc [expr {[info exists env(SDC)] && $env(SDC) ne "" \
   ? $env(SDC) : "$root_dir/sdc/$level.sdc"}]
 
+# Timing views of a hardened block, one per corner
+set corners {slow fast}
+
 # ----------------------------------------------------------------------------
 # Inputs of a stage
 # ----------------------------------------------------------------------------
 proc stage_inputs {stage previous} {
-  global flow_dir level layout_dir netlist sdc build_dir env
+  global flow_dir level layout_dir netlist sdc build_dir env corners
   set inputs [list \
     $flow_dir/platform.tcl $flow_dir/open.tcl $flow_dir/report.tcl \
     $flow_dir/padding.tcl $flow_dir/$level.tcl $flow_dir/$stage.tcl $sdc]
   if {[info exists env(SIGNOFF_HELPER)]} {
     lappend inputs $env(SIGNOFF_HELPER)
   }
-  foreach extra [list $flow_dir/${stage}_$level.tcl] {
+  foreach extra [list $flow_dir/${stage}_$level.tcl $flow_dir/scale_$stage.py] {
     if {[file exists $extra]} {
       lappend inputs $extra
     }
   }
   if {$level eq "mtu_top"} {
-    lappend inputs $build_dir/mtu_bank/layout/mtu_bank.lef \
-                   $build_dir/mtu_bank/layout/mtu_bank.lib
+    lappend inputs $build_dir/mtu_bank/layout/mtu_bank.lef
+    foreach corner $corners {
+      lappend inputs $build_dir/mtu_bank/layout/mtu_bank_$corner.lib
+    }
   }
   if {$previous eq ""} {
     lappend inputs $netlist
@@ -75,24 +102,15 @@ proc fingerprint {files} {
 }
 
 # ----------------------------------------------------------------------------
-# Run each stage up to the target whose inputs differ from its last run
+# One stage: skipped when its inputs match the record of its last run
 # ----------------------------------------------------------------------------
-file mkdir $layout_dir/logs $layout_dir/reports
+proc run_stage {stage file previous sessions} {
+  global level layout_dir flow_dir build_dir netlist sdc threads env
 
-set previous ""
-foreach {stage file} $stages {
-  if {$stage eq "picture" && $target ne "picture"} {
-    break
-  }
-  if {$stage eq "abstract" && $target ne "abstract"} {
-    continue
-  }
-
-  set inputs [stage_inputs $stage $previous]
-  set print  [fingerprint $inputs]
+  set print  [fingerprint [stage_inputs $stage $previous]]
   set record $layout_dir/$file.inputs
   set result $layout_dir/$file.odb
-  if {$stage in {abstract picture}} {
+  if {![string match {[0-9]*} $file]} {
     set result $layout_dir/$file.done
   }
 
@@ -102,45 +120,72 @@ foreach {stage file} $stages {
     set current [read -nonewline $in]
     close $in
   }
-
   if {$current eq $print} {
     puts "$level $stage: up to date"
-  } else {
-    puts "$level $stage: running"
-    file delete $record
-    set env(FLOW_DIR)   $flow_dir
-    set env(LEVEL)      $level
-    set env(STAGE)      $stage
-    set env(STAGE_FILE) $file
-    set env(LAYOUT_DIR) $layout_dir
-    set env(BUILD_DIR)  $build_dir
-    set env(NETLIST)    $netlist
-    set env(SDC_FILE)   $sdc
-    set env(INPUT_DB)   [expr {$previous eq "" ? "" : "$layout_dir/$previous.odb"}]
-    set tool $env(LAYOUT_TOOL)
-    if {$stage eq "picture"} {
-      set tool $env(PICTURE_TOOL)
-    }
+    return
+  }
+
+  puts "$level $stage: running"
+  file delete $record $layout_dir/$file.done
+  set env(FLOW_DIR)   $flow_dir
+  set env(LEVEL)      $level
+  set env(STAGE)      $stage
+  set env(STAGE_FILE) $file
+  set env(LAYOUT_DIR) $layout_dir
+  set env(BUILD_DIR)  $build_dir
+  set env(NETLIST)    $netlist
+  set env(SDC_FILE)   $sdc
+  set env(INPUT_DB)   [expr {$previous eq "" ? "" : "$layout_dir/$previous.odb"}]
+  set tool $env(LAYOUT_TOOL)
+  if {$stage eq "picture"} {
+    set tool $env(PICTURE_TOOL)
+  }
+
+  set start [clock seconds]
+  foreach session $sessions {
+    set env(CORNER) $session
     set log $layout_dir/logs/$file.log
-    set start [clock seconds]
+    if {$session ne ""} {
+      set log $layout_dir/logs/${file}_$session.log
+    }
     if {[catch {exec {*}$tool -exit -no_init -threads $threads \
         $flow_dir/$stage.tcl >& $log} message]} {
       puts stderr "$level $stage: failed, see $log"
+      foreach line [lrange [split [exec tail -n 8 $log] \n] 0 end] {
+        puts stderr "  $line"
+      }
       exit 1
     }
-    if {$stage in {abstract picture}} {
-      close [open $result w]
-    }
-    set out [open $record w]
-    puts $out $print
-    close $out
-    puts "$level $stage: done in [expr {[clock seconds] - $start}] s"
   }
+  if {![string match {[0-9]*} $file]} {
+    close [open $result w]
+  }
+  set out [open $record w]
+  puts $out $print
+  close $out
+  puts "$level $stage: done in [expr {[clock seconds] - $start}] s"
+}
 
-  if {$stage eq $target} {
+# ----------------------------------------------------------------------------
+# Main stages up to the one needed, then the side stage if asked for
+# ----------------------------------------------------------------------------
+file mkdir $layout_dir/logs $layout_dir/reports
+
+set previous ""
+foreach {stage file} $stages {
+  run_stage $stage $file $previous {""}
+  set previous $file
+  if {$stage eq $last_stage} {
     break
   }
-  if {$stage ni {abstract picture}} {
-    set previous $file
+}
+
+if {[dict exists $side_stages $target]} {
+  # Each corner's timing view is written in a session of its own, because
+  # with several corners loaded every view takes the slow clock-to-output.
+  set sessions {""}
+  if {$target eq "abstract"} {
+    set sessions $corners
   }
+  run_stage $target $target $previous $sessions
 }

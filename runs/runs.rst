@@ -3,23 +3,43 @@ Layout runs
 =====================================================
 
 The following table lists every layout run that decided something. Slack is
-the setup slack at the slow corner with ideal clocks, from placement
-estimates, at the last stage reached. Overflow is the global router's total
-overflow on the last placement that was routed, and utilisation counts
-cells, taps and macros (the banks too, at the top) over the core. Hold and
-DRC are not measured before the clock tree and routing.
+the setup slack at the slow corner under the flow's SDC, which leaves scan
+free, at the last stage reached. Up to detailed placement it uses ideal
+clocks and placement estimates, after the clock tree propagated clocks,
+after global routing the global routes, and after detailed routing the
+flow's own extraction. Hold is the worst hold slack over the slow and fast
+corners. Overflow is the global router's total overflow on the last
+placement or route of the run, and utilisation counts cells, taps and
+macros (the banks too, at the top) over the core. A record of each run that
+decided something is kept in this folder under the name of its subject.
 
-=====================  ========  ============  ========  ============  ========  ====  ===  ===========
-run                    level     stage         WNS (ps)  TNS (ns)      overflow  hold  DRC  utilisation
-=====================  ========  ============  ========  ============  ========  ====  ===  ===========
-bank_first_place       mtu_bank  detail_place  +67       0             0         --    --   55.0 %
-top_channel_logic      mtu_top   repair        -700      -490          45,642    --    --   84.3 %
-top_soft_blockages     mtu_top   detail_place  -511      -1,305        21,958    --    --   84.4 %
-top_column_channel     mtu_top   detail_place  -635      -1,946        2,094     --    --   84.5 %
-=====================  ========  ============  ========  ============  ========  ====  ===  ===========
+=====================  ========  =============  ========  ============  ========  =======  =====  ===========
+run                    level     stage          WNS (ps)  TNS (ns)      overflow  hold     DRC    utilisation
+=====================  ========  =============  ========  ============  ========  =======  =====  ===========
+bank_first_place       mtu_bank  detail_place   +67       0             0         --       --     55.0 %
+top_channel_logic      mtu_top   repair         -700      -490          45,642    --       --     84.3 %
+top_soft_blockages     mtu_top   detail_place   -511      -1,305        21,958    --       --     84.4 %
+top_column_channel     mtu_top   detail_place   -635      -1,946        2,094     --       --     84.5 %
+bank_place_gate        mtu_bank  detail_place   +64       0             0         --       --     55.0 %
+top_strip_90           mtu_top   detail_place   -523      -1,405        8,120     --       --     84.3 %
+top_strip_105          mtu_top   detail_place   -490      -1,627        0         --       --     81.3 %
+bank_sram_clocks       mtu_bank  cts            +11       0             --        -53.9    --     55.2 %
+bank_hold_margin_5     mtu_bank  detail_route   +58       0             0         -8.5     0      56.1 %
+bank_route             mtu_bank  detail_route   +59       0             0         +4.6     0      56.7 %
+top_tree_listed_nets   mtu_top   cts            -697      -63           --        -206.5   --     81.4 %
+top_trunk              mtu_top   repair_timing  +13       0             --        +7.6     --     81.4 %
+bank_route_latest      mtu_bank  detail_route   +56       0             0         +7.8     0      58.3 %
+top_route_latest       mtu_top   detail_route   -66       -0.27         192       +5.1     1,689  --
+=====================  ========  =============  ========  ============  ========  =======  =====  ===========
 
 The first top run stopped in detailed placement, and its overflow is that
-of global placement. The netlists of these runs come from the synthesis
-script on the RTL as it stood, before the bank and top bodies were
-complete. The bank had 22,911
-cells and the top 54,117 cells of its own after synthesis.
+of global placement. The first four runs used netlists from the synthesis
+script on the RTL as it stood before the bank and top bodies were complete
+(the bank of 22,911 cells, the top of 54,117 cells of its own). The placement
+gate was first run on an official bank netlist of 25,428 cells. The runs
+from top_strip_90 to top_trunk use the official netlists of the bank
+(22,911 cells, 6,214 registers) and of the top (50,113 cells, 12,255
+registers), and the last two the netlists that followed (the bank of 29,631
+cells and 8,940 registers, the top of 56,046 cells and 13,718 registers).
+The slack, hold and overflow of top_route_latest are those of its global
+route, since its detailed route did not close (record top_clock_trunk).

@@ -1,0 +1,117 @@
+# ============================================================================
+# cts_mtu_top.tcl
+# Top clock trunk from the corner pin, strip tree below it
+# ============================================================================
+
+# The trunk is built by hand: from the clock pin at the south-west corner up
+# the west edge on M7 to the root buffer in the row channel, east along the
+# row channel on M6 to the channel crossing, and from there to the south
+# banks beside it and up the column channel to the north banks and the
+# strip. The tree builder then builds the strip's own tree below the trunk.
+
+set dbu [$block getDbUnitsPerMicron]
+
+proc box_of {name} {
+  return [[[ord::get_db_block] findInst $name] getBBox]
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc new_buffer {name master x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# ----------------------------------------------------------------------------
+# Trunk places
+# ----------------------------------------------------------------------------
+set south_west [box_of u_bank_2]
+set south_east [box_of u_bank_3]
+set north_west [box_of u_bank_0]
+set row_y      [expr {([$south_west yMax] + [$north_west yMin]) / 2}]
+set crossing_x [expr {([$south_west xMax] + [$south_east xMin]) / 2}]
+set strip_y    [expr {[$north_west yMax] + round(1.0 * $dbu)}]
+set offset     [expr {round(3.0 * $dbu)}]
+
+set clock_port [$block findBTerm clk]
+set port_box   [$clock_port getBBox]
+set root_x     [expr {[$port_box xMin] + round(1.0 * $dbu)}]
+
+# ----------------------------------------------------------------------------
+# Sinks by branch
+# ----------------------------------------------------------------------------
+set clock_net [$clock_port getNet]
+set bank_pins {}
+set strip_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] getName] in {u_bank_0 u_bank_1 u_bank_2 u_bank_3}} {
+    dict set bank_pins [[$iterm getInst] getName] $iterm
+  } else {
+    lappend strip_pins $iterm
+  }
+}
+foreach iterm [concat [dict values $bank_pins] $strip_pins] {
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Trunk buffers and nets
+# ----------------------------------------------------------------------------
+set row_net    [new_net clock_trunk_row]
+set column_net [new_net clock_trunk_column]
+set south_net  [new_net clock_banks_south]
+set north_net  [new_net clock_banks_north]
+set strip_net  [new_net clock_strip]
+
+set trunk_cells [list \
+  [new_buffer clock_root     $trunk_buffer $root_x $row_y $clock_net $row_net] \
+  [new_buffer clock_crossing $trunk_buffer [expr {$crossing_x - $offset}] $row_y $row_net $column_net] \
+  [new_buffer clock_south    $trunk_buffer [expr {$crossing_x + $offset}] $row_y $column_net $south_net] \
+  [new_buffer clock_north    $trunk_buffer [expr {$crossing_x - $offset}] $strip_y $column_net $north_net] \
+  [new_buffer clock_strip_root $trunk_buffer [expr {$crossing_x + $offset}] $strip_y $column_net $strip_net]]
+
+[dict get $bank_pins u_bank_2] connect $south_net
+[dict get $bank_pins u_bank_3] connect $south_net
+[dict get $bank_pins u_bank_0] connect $north_net
+[dict get $bank_pins u_bank_1] connect $north_net
+foreach iterm $strip_pins {
+  $iterm connect $strip_net
+}
+global_connect
+detailed_placement
+
+# Trunk wires at double width and spacing, and the trunk left as built
+lassign $trunk_rule width spacing
+create_ndr -name clock_trunk -width [list $trunk_layers $width] -spacing [list $trunk_layers $spacing]
+foreach net [list $clock_net $row_net $column_net $south_net $north_net] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $trunk_cells { $inst getName }]
+set_dont_touch [lmap net [list $clock_net $row_net $column_net $south_net $north_net] { $net getName }]
+
+# ----------------------------------------------------------------------------
+# Strip tree, and the APB clock's own
+# ----------------------------------------------------------------------------
+# The tree builder leaves the trunk as it is, since it is marked dont_touch,
+# and builds below clock_strip. It is given no list of nets: with one it
+# would build nothing behind the clock gates that are not listed, and would
+# not balance the gated branches. It balances the strip's registers against
+# the banks' clock pins plus the tree inside each bank, as their Liberty
+# gives it.
+clock_tree_synthesis \
+  -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_span \
+  -max_skew $cts_max_skew

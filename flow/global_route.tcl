@@ -1,0 +1,29 @@
+# ============================================================================
+# global_route.tcl
+# Global route, repair on the routes, congestion
+# ============================================================================
+
+source $::env(FLOW_DIR)/open.tcl
+
+global_route -allow_congestion
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+# Hold on placement estimates came out up to 25 ps better than on extracted
+# routes, so hold is repaired again here, where the wires are known.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Final global route and its congestion
+# ----------------------------------------------------------------------------
+tee -variable ::routing_log [list global_route -verbose -allow_congestion \
+  -congestion_report_file $layout_dir/reports/congestion.rpt]
+estimate_parasitics -global_routing
+set ::parasitics_set 1
+
+save_stage 1

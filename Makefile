@@ -23,6 +23,27 @@ include flow/flow.mk
 include signoff/signoff.mk
 include formal/model.mk
 
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Sources at both levels, the bank through global placement with its gate,
+# equivalence of that netlist, early sign-off of every level and the
+# floorplan targets. The top's early run has no bank views yet.
+.PHONY: ci ci-function ci-early
+ci: ci-function synth ci-place eqcheck-layout-mtu_bank ci-early check-floorplan-mtu_bank
+
+ci-function:
+	signoff run signoff/mtu_top.toml -j $(THREADS) --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/ci_mtu_top
+	signoff run signoff/mtu_bank.toml -j $(THREADS) --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/ci_mtu_bank
+
+ci-early: ci-place
+	signoff run signoff/mtu_bank.toml -j $(THREADS) --early $(call latest_def,mtu_bank) \
+	  --out $(BUILD)/signoff/ci_early_mtu_bank
+	signoff run signoff/mtu_top.toml -j $(THREADS) -D bank_views=$(BUILD)/mtu_bank/unbuilt \
+	  --early $(BUILD)/mtu_top/synth/netlist.v --out $(BUILD)/signoff/ci_early_mtu_top
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/mtu_bank $(BUILD)/mtu_top $(BUILD)/signoff

@@ -14,13 +14,10 @@ module mtu_reset_pipe (
 
   logic rst_n_q;
 
+  // A plain copy, so that an unknown reset at power-up stays unknown in
+  // four-state simulation instead of releasing the bank for a cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rst_n_q <= 1'b0;
-    end
-    else begin
-      rst_n_q <= 1'b1;
-    end
+    rst_n_q <= rst_n;
   end
 
   assign bank_rst_n = rst_n_q | scan_mode;

@@ -34,7 +34,8 @@ scan_out          out  20     scan chain outputs
 
 In functional operation scan_en and scan_mode are 0. Chains 0 to 15 pass
 through the four banks (chains 4b to 4b+3 through bank b), chains 16 to 18
-hold the top's core-clock registers and chain 19 its APB-clock registers.
+hold the top's core-clock registers and chain 19 its APB-clock registers. The
+chains are stitched in layout, so in the RTL scan_out is always 0.
 
 2.2 Lookup requests
 -------------------
@@ -98,8 +99,23 @@ rsp_pass        in   1      verify: the MAC matched; sign: don't care
 rsp_mac         in   64     sign: the new MAC; verify: don't care
 ==============  ===  =====  ================================================
 
-Every request gets exactly one response, in any order, at least one cycle
-after it was taken.
+The request fields hold their values while req_valid is high and req_ready
+is low. Every request gets exactly one response, in any order, at least one
+cycle after it was taken. The following table gives the IDs that the unit
+uses, so that at most 18 requests are outstanding.
+
+=====  ==============================================================
+ID     requests
+=====  ==============================================================
+0-15   verify requests of the 16 leaf walks
+16     verify requests of the write-back
+17     sign requests of the write-back
+=====  ==============================================================
+
+A verify request of a node carries the node's own MAC field (bits 511 to 448)
+in req_mac, and one of a leaf the MAC from its leaf-MAC line. A sign request
+carries req_mac = 0. No request of either kind carries a zero parent
+counter.
 
 2.5 Metadata port
 -----------------
@@ -125,7 +141,20 @@ rsp_error       in   1      the read failed; rsp_rdata is meaningless
 The unit holds 8 credits after reset and spends one on every request. Every
 read gets exactly one response, in any order. Writes get none. The scheduler
 must return in every read the data of every write to that line that it took
-before the read.
+before the read. The following table gives the IDs that the unit uses.
+
+=====  ==============================================================
+ID     requests
+=====  ==============================================================
+0-15   reads of the 16 leaf walks (tree lines, leaf-MAC lines, leaves)
+16     reads of the write-back (tree lines, leaf-MAC lines)
+32-39  key table reads, two a bank
+0      every write
+=====  ==============================================================
+
+Writes take the port before reads, and reads of walks and key table reads
+take turns after them. The unit never reads a tree line, leaf or leaf-MAC line
+whose parent counter is zero (section 6.3).
 
 2.6 APB
 -------
@@ -215,8 +244,10 @@ order above.
 
 The status field takes the values in the following table. The checks are
 made in the order of the table, and the first that applies gives the status.
-For every status other than ok the fields key_slot, major, minor and
-reencrypt are zero, and no counter changes.
+A request whose key entry the unit holds and which faults is therefore
+answered key fault even when its leaf failed. For every status other than ok
+the fields key_slot, major, minor and reencrypt are zero, and no counter
+changes.
 
 =====  ================  =====================================================
 value  name              condition
@@ -225,35 +256,64 @@ value  name              condition
 1      key fault         out of range; or the page's key table entry is not
                          valid; or its owner is not the request's tenant
 2      integrity error   the page's leaf or one of its tree nodes failed
-                         verification, or a metadata read for it failed
+                         verification, or a metadata read for it failed,
+                         the read of its key table line included
 3      retry             a write would overflow a minor while the bank's
                          re-encryption entry is busy (section 5.3)
 0      ok                the lookup succeeded
 =====  ================  =====================================================
 
+A request accepted while CTRL.enable is 0 is answered uninitialised at once,
+without any metadata or verify traffic, when no request accepted before the
+last change of CTRL.enable is still outstanding. A request that is in flight
+while CTRL.enable changes may be answered either way.
+
 4.4 Latency and throughput
 --------------------------
 
-A request meets no bank conflict when it is forwarded to its bank in the
-cycle after it is accepted. The crossbar forwards one request to each bank a
-cycle, the oldest first and a read before a write of the same cycle, so a
-request meets a conflict exactly when an earlier request for the same bank
-is still waiting, or the read port accepts a request for the same bank in the
-same cycle as this write. A hit is a request whose key entry and leaf are
-both cached in the bank and whose page has no miss in progress.
+The crossbar forwards one request to each bank a cycle, the oldest first and
+a read before a write of the same cycle. A request meets no bank conflict when
+it is forwarded to its bank in the cycle after it is accepted and the bank
+takes it into its pipeline at once. It meets a conflict when any of the
+following holds:
 
-A hit that meets no bank conflict is answered 7 cycles after acceptance: if
-it is accepted in cycle t, its response is valid in cycle t+7. The bound is 8
-cycles, while its response port's ready is high and no fill or eviction is
-being written into its bank. Other responses may take longer.
+- an earlier request for the same bank is still waiting when it is accepted;
+- it is a write, and the read port accepts a request for the same bank in the
+  same cycle;
+- in the cycle after its acceptance its bank has no free input slot, because
+  the four requests last sent to the bank have not all entered its pipeline;
+- its response port is not open in the cycle of its acceptance.
+
+A response port is open in a cycle when no response waits at it. The response
+that the port held in the cycle before was taken (or valid was low), every
+response of an earlier conflict-free request that has reached the port has
+been sent, and no other response has found the port open and lost it to
+conflict-free responses in each of the last 255 cycles. A request accepted
+while its port is not open is answered like one that met a conflict.
+
+A hit is a request whose key entry and leaf are both cached in the bank and
+whose page has no miss in progress. A hit that meets no bank conflict is
+answered 7 cycles after acceptance: if it is accepted in cycle t, its response
+is valid in cycle t+7. The bound is 8 cycles. It holds while the response
+port's ready is high from the acceptance to the response, and while the bank
+is not busy with other work: no fill, eviction, key install or key
+invalidation is being written into it, no merged request of the bank waits to
+be replayed, and its miss buffers, request slots and write buffer have room.
+After ready has been low, responses of conflict-free requests already in
+flight wait at the port, so they may take longer, and the port is not open
+until they have been sent. Other responses may take longer.
+
+With ready high on both response ports in every cycle, a port is always open
+unless a delayed response has lost it 255 times in a row, so only the first
+three conditions remain.
 
 The unit sustains at least 1.5 lookups a cycle, and up to 2, on a stream of
 hits spread evenly over the four banks, with both response ports ready.
 
 Each port has a request queue of 4 entries. A request waits in it until its
 bank can take it; requests for other banks behind it are not held up. ready
-is low while the queue is full, while the core reset is asserted,
-and during the initialisation sweep after the core reset (section 9).
+is low while the queue is full, while the core reset is asserted, and until
+the unit has finished initialising after it (section 9).
 
 5 Counters
 ==========
@@ -295,6 +355,10 @@ While the entry holds page P:
 Each bank has one entry. While it is busy, every write that would overflow a
 minor is refused with status retry and changes nothing, whether its page is
 P or another page. A write that does not overflow proceeds.
+
+reencrypt is 1 only in the response of the write that overflows and takes the
+entry. It is 0 in every other response, lookups of page P while the entry
+holds it included.
 
 6 Integrity tree
 ================
@@ -344,8 +408,10 @@ counter before use, top-down from the lowest ancestor that the unit holds as
 verified, or from a root counter:
 
 - If the parent counter is zero, the line has never been written. The unit
-  takes it as all zeros, makes no verify request and does not read it. The same holds for a leaf-MAC
-  line whose L1 node has a zero parent counter.
+  takes it as all zeros, makes no verify request and does not read it. A
+  leaf-MAC line is read for a leaf miss only when the leaf's counter in its
+  L1 node is non-zero, and for a write-back only when some counter of the L1
+  node is non-zero. Otherwise it is taken as all zeros.
 - Otherwise it reads the line and sends a verify request: level and index of
   the line, the line, the parent counter, and for a leaf the MAC from its
   leaf-MAC line (for a node, req_mac is the line's own MAC field). A line
@@ -376,21 +442,42 @@ the unit writes it back through the tree in this order:
 
 Each sign request carries the line, its level and index, and the new parent
 counter. All write-backs are done one at a time, each to the root before the
-next starts, so every node the unit holds matches DRAM. From the grant of a bank's
-write-back, a counter miss of that page waits until the leaf's metadata write
-has been taken before it uses any node or root counter, zero counters
-included. A read of a node or leaf-MAC line that is being written back waits
-until its metadata write has been taken. Lookups therefore return the
-written-back counters.
+next starts, so every node the unit holds matches DRAM. The metadata writes of
+one write-back are, in this order, the leaf, its leaf-MAC line and the nodes
+L1 to L8 of the leaf, and no other write comes between them (reads can). Each
+write-back increments exactly one counter in each of the eight nodes, the
+counter of the child on the leaf's path, by exactly 1, and the leaf's root
+counter by 1. The other counters of a node are written unchanged, and the
+leaf-MAC line changes only in the leaf's MAC.
 
-A node or root counter is locked from its increment until the write of the
-line that it signs has been taken; a verification that needs it waits.
+From the grant of a bank's write-back, a counter miss of that page waits until
+the leaf's metadata write has been taken before it uses any node or root
+counter, zero counters included. A read of a node or leaf-MAC line that is
+being written back waits until its metadata write has been taken. Lookups
+therefore return the written-back counters.
+
+A node line is locked from the increment of one of its counters until the
+line's own write has been taken, and a root counter from its increment until
+the write of its L8 node has been taken. A verification that needs a locked
+counter waits. A root counter write from the registers (section 8.2) in the
+same cycle as an increment of that root takes effect, and the increment is
+lost.
+
+If a verification fails or a metadata read returns an error during a
+write-back, the write-back is abandoned. Its leaf is lost if it has not been
+written yet, IRQ_STATUS.integrity is set once with the leaf in ERROR_LEAF, and
+no lookup response reports it. The tree in DRAM may then disagree with its
+counters, and software must treat it as broken: reset the core and start a new
+tree.
 
 6.5 Key table
 -------------
 
 A key entry miss reads the page's key table line. Key table lines are not
-cached by the unit beyond the entry of the page that missed.
+cached by the unit beyond the entry of the page that missed. If the read
+returns an error, the requests waiting for the entry are answered with status
+integrity error, IRQ_STATUS.integrity is set, and the page is recorded in
+ERROR_LEAF.
 
 7 Resets and start-up
 =====================
@@ -404,10 +491,17 @@ running (32 clk cycles and 4 apb_pclk cycles), which clears every pipeline,
 queue and handshake of the core domain and the core half of the APB
 crossing.
 
-While the core is in reset and during its initialisation sweep the
-cxl_*_req_ready outputs are low, no response or metadata or verify request
-is valid, and APB accesses to core registers complete with pslverr. The
-sweep takes at most 300 cycles after the release; STATUS.ready then reads 1.
+cxl_rd_req_ready, cxl_wr_req_ready, cxl_rd_rsp_valid, cxl_wr_rsp_valid,
+vfy_req_valid and mdp_req_valid fall as soon as rst_n is asserted, without
+waiting for a clock edge. While the core is in reset and until it has
+finished initialising (section 9) the request ready outputs stay low, no
+response, metadata request or verify request is valid, and every APB access
+completes with pslverr and has no effect, ID included. An APB access in flight
+when the core reset arrives is ended with pslverr too.
+
+The request ready outputs stay low for at least 256 cycles after the release
+and rise within 310, counted from the first rising edge of clk at which rst_n
+is high. STATUS.ready then reads 1.
 
 A core reset discards every outstanding lookup (no response follows), every
 cached key entry and counter line, dirty ones included, and the root
@@ -424,9 +518,11 @@ software writes the root counters and sets CTRL.enable (section 7.3).
 apb_presetn is asserted asynchronously and released through a synchroniser
 on apb_pclk. It must be held low for at least 40 ns with both clocks
 running. It resets the APB half of the crossing: an APB transfer in progress
-is abandoned, and a core register write that it carried either completes or
-does not, whole. The core keeps running on its last configuration, and its
-registers keep their values. pready is low while the APB domain is in reset.
+is abandoned, and a core register write that it carried is applied whole or
+not at all, and at most once. The core keeps running on its last
+configuration, and its registers keep their values. apb_pready falls as soon
+as apb_presetn is asserted and stays low while the APB domain is in reset.
+apb_irq is low during the APB reset and follows the core again after it.
 
 7.3 Start of a tree
 -------------------
@@ -435,7 +531,9 @@ Software starts a tree by writing the 16 root counters with zero (or with the
 values saved with a tree it restores) while CTRL.enable is 0, and then
 setting CTRL.enable. With zero roots every line of the tree reads as zero and
 no tree line or leaf-MAC line is read over the metadata port until it has
-been written back.
+been written back. The unit has no command to write back its dirty leaves, so
+root counters read while it runs match DRAM only for the leaves already
+written back.
 
 8 Registers
 ===========
@@ -458,47 +556,72 @@ offset         name          access  contents
 0x014          ERROR_LEAF    RO      leaf index of the last integrity error
 0x018          KID_PAGE      RW      page index for a key invalidation
 0x01C          KID_CMD       WO      bit 0 invalidate KID_PAGE, bit 1 invalidate
-                                     all
-0x020          LOOKUPS       RO      responses sent, both ports, wraps
-0x024          MISSES        RO      counter-line fetches started, wraps
-0x028          ERRORS        RO      responses with status integrity error, wraps
-0x02C          RETRIES       RO      responses with status retry, wraps
+                                     all, reads 0
+0x020          LOOKUPS       RO      responses taken, both ports, wraps
+0x024          MISSES        RO      leaf walks started, wraps
+0x028          ERRORS        RO      responses taken with status integrity
+                                     error, wraps
+0x02C          RETRIES       RO      responses taken with status retry, wraps
 0x100 + 8r     ROOT_LO r     RW      root counter r, bits 31:0
 0x104 + 8r     ROOT_HI r     RW      root counter r, bits 55:32 in bits 23:0
 =============  ============  ======  =============================================
 
 Unlisted offsets read as 0 and ignore writes. Reset values are 0 except ID.
+Bits 1:0 of paddr are ignored.
+
+A response is taken in a cycle in which its port's valid and ready are both
+high. MISSES counts every leaf walk started for a counter miss, those that read
+no line because of a zero counter included. The four counters are cleared by
+the core reset, and a read returns their exact value one clk cycle before the
+core completes the access. A read of ROOT_LO returns the low half of the root
+counter as it is, not a low half held for a later ROOT_HI write. CTRL,
+IRQ_ENABLE and KID_PAGE read back what was written (KID_PAGE bits 27:0).
 
 8.2 Errors and wait states
 --------------------------
 
 Every access crosses to the core domain and takes wait states (pready low)
 until the core has answered. An access completes with pslverr set, and has no
-effect, when the core domain is in reset or initialising, or when it writes a
-ROOT register while CTRL.enable is 1.
+effect, in the following cases:
 
-A ROOT_LO write is held until the ROOT_HI write of the same root; the pair
-then updates the root counter in one step.
+- the core domain is in reset or has not finished initialising (section 7.1);
+- it writes a ROOT register while CTRL.enable is 1;
+- it writes KID_CMD while an invalidation is busy.
+
+A read that completes with pslverr returns 0.
+
+A ROOT_LO write is held for its own root until the ROOT_HI write of the same
+root, and the pair then updates the root counter in one step. A ROOT_LO write
+to another root replaces the held one. A ROOT_HI write without a held ROOT_LO
+of the same root keeps the root's current low half.
 
 8.3 Key invalidation
 --------------------
 
-Writing KID_CMD starts an invalidation of one page's key entry (bit 0) or of
-every key entry (bit 1). STATUS bit 2 is 1 until it has finished. After it
-has finished no lookup uses a key entry, or a key table line, read before the
-command was written. Key table reads in flight when it starts are repeated.
-A KID_CMD write while an invalidation is busy completes with pslverr.
+Writing KID_CMD starts an invalidation of the key entry of the page in
+KID_PAGE (bit 0) or of every key entry (bit 1). When both bits are set, bit 1
+wins, and a write with neither bit set does nothing. STATUS bit 2 is 1 until
+the invalidation has finished. After it has finished no lookup uses a key
+entry, or a key table line, read before the command was written. Key table
+reads in flight when it starts are repeated. An invalidation of every entry
+holds the lookups of each bank for 256 cycles.
 
 8.4 Interrupt
 -------------
 
-irq is high while IRQ_STATUS and IRQ_ENABLE share a set bit. It is driven
-from an apb_pclk register and follows the core by up to three apb_pclk
-cycles.
+irq is high while IRQ_STATUS and IRQ_ENABLE share a set bit. IRQ_STATUS is set
+by each integrity event, which is an integrity error found on a fill or an
+abandoned write-back (section 6.4). An event in the same cycle as a write that
+clears IRQ_STATUS wins, and the bit stays set. irq is driven by the second
+flop of a two-flop synchroniser on apb_pclk, so it follows IRQ_STATUS and
+IRQ_ENABLE within one clk cycle and two apb_pclk cycles. It rises no later than
+400 clk cycles after the first response with status integrity error of an
+event, with IRQ_ENABLE set.
 
 9 Initialisation sweep
 ======================
 
-After the core reset is released every cache clears its tags: 256 cycles for
-the key-ID cache, fewer for the others. Requests are not accepted until all
-have finished.
+After the core reset is released every bank clears its key-ID and counter tags
+in 256 cycles, and the tree unit its node-cache line states. Requests are
+accepted once every bank has finished and the tree unit has been idle once,
+within the bounds of section 7.1.

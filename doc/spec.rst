@@ -16,54 +16,95 @@ DRAM scheduler and a verify port to the crypto engine.
 The unit is built in ASAP7 for 800 MHz (1.25 ns) at the slow corner. It has two
 levels. The bank partition ``mtu_bank`` is hardened once and placed four times,
 and the top level ``mtu_top`` holds the request queues, the crossbar, the
-response merge, the tree unit, the port logic and the APB registers. The planned
-size is 4 x 24,000 + 16,000 = 112,000 placed cells and 46 SRAM macros.
+response merge, the tree unit, the port logic and the APB registers. The plan
+gave 4 x 24,000 + 16,000 = 112,000 placed cells (estimate) and 46 SRAM macros.
+As synthesized, the bank has 29,631 cells and the top 56,046 cells of its own
+(section 2.2).
 
 Memory is interleaved over the banks by 4 KB page (bank = address[13:12]). A
 page's key entry and its leaf counter line live in one bank, where all requests
 to its lines meet. What is seen at the ports and registers is given in the
-Gittern-MTU interface specification, and this document does not repeat it.
-Figures marked *estimate* rest on the typical-only Liberty views of the SRAM
-macros or on counts made before layout. They are replaced by measured figures in
-the run records as the runs are made.
+Gittern-MTU interface specification, and this document does not repeat it. How
+the block is placed and connected on the chip is given in the Gittern-MTU
+integration notes. Figures marked *estimate* rest on the typical-only Liberty
+views of the SRAM macros or on counts made before layout. Measured figures name
+the layout run that made them, and the runs are recorded in the layout run
+records.
 
 2 Units and sizes
 =================
 
-The following table lists the units, their level and their planned size in
-placed cells.
+2.1 Units
+---------
 
-======================  =====  ======================================================  ======
-unit                    level  function                                                 cells
-======================  =====  ======================================================  ======
+The following table lists the units, their level and the size that the plan
+gave each in placed cells. The sizes are estimates made before the RTL.
+
+======================  =====  ======================================================  ========
+unit                    level  function                                                planned
+======================  =====  ======================================================  ========
 request queues          top    two 4-entry queues (read, write)                         1,500
 crossbar                top    2x4, oldest request first per bank, read first           1,500
-response merge          top    per port, conflict-free hits first, response slots       1,500
-walker                  top    16 walks, ancestor match, fetch, verify, fill            3,000
+response merge          top    per port, fixed buffer, skid register, 4 slots a bank    1,500
+walker                  top    16 leaf walks and the write-back walk                    3,000
 node cache              top    2-way, 64 sets, landing store for fetched lines          2,500
 write-back buffers      top    two dirty leaves on their way to DRAM                    1,500
-root counters           top    16 x 56-bit registers                                    1,500
+root counters           top    16 x 56-bit registers with a write-back lock             1,500
 metadata, verify ports  top    credit-based DRAM queue, 512-bit data registers          2,500
 APB registers           top    register file, crossing to the core clock                1,000
-lookup pipeline         bank   key-ID and counter lookup, minor bump, response          6,500
+lookup pipeline         bank   lookup, counter bump, response queue, write buffer       6,500
 key-ID cache            bank   2-way x 256 sets, SECDED, LRU in registers               2,500
-counter cache           bank   4-way x 32 sets, PLRU, dirty bits, re-encryption entry   5,000
+counter cache           bank   4-way x 32 sets, SECDED tags, PLRU and dirty flops       5,000
 miss buffers            bank   MISS_BUFFERS lines and a pool of 16 request slots       10,000
-======================  =====  ======================================================  ======
+======================  =====  ======================================================  ========
 
-MISS_BUFFERS is the area lever of the bank. It is planned at 4 and may be set
-between 2 and 6. One buffer with its 512-bit line, fill and bump multiplexers
-and control is about 2,000 cells (estimate), and the range moves the bank by
-about 4,000 cells either way. It is set at the first synthesis to bring the bank
-nearest 24,000 cells and checked against the placed count after the first clock
-tree and hold repair, because hold buffers on the SRAM inputs (about 1,400 per
-bank) can add as many cells as one buffer.
+2.2 Sizes as synthesized
+------------------------
 
-The top's registers alone come to about 10,600 flops (estimate): 16 walks of
-about 160 bits, 16 response slots of 93 bits, two write-back buffers of about
-540 bits, the 512-bit metadata and verify data registers, the fill registers
-toward the banks and the root counters. The top is therefore expected nearer
-25,000 cells than 16,000. Section 9.2 shows that the strip holds that count.
+The following table gives the sizes of the netlists that the latest layout
+runs (bank_route_latest and top_route_latest) were made from. Cells exclude
+the SRAM macros, and the top's figures exclude the banks, which synthesis
+reads as a black box.
+
+=====================  ========  =========  ===========  =====================
+level                  cells     registers  clock gates  plan
+=====================  ========  =========  ===========  =====================
+mtu_bank               29,631    8,940      30           24,000 (estimate)
+mtu_top, own logic     56,046    13,718     41           16,000 (estimate)
+=====================  ========  =========  ===========  =====================
+
+The bank is about 24% above its plan and the top 3.5 times. Sign-off counts
+55,988 logic cells at the top against its locked ceiling of 48,000 (1.5 times
+the 32,000 of its limits), and that check is open. The top's registers alone
+were estimated at 10,600 flops, and 13,718 were synthesized. The walks and the
+walker, the response merge, the write-back buffers and the root counters
+dominate the top. The failing placed paths of the top start in the same units
+(layout run top_column_channel).
+
+2.3 MISS_BUFFERS
+----------------
+
+MISS_BUFFERS is the area lever of the bank, and it may be set between 2 and 6.
+It is set at 4 in the RTL, under review, because 2 is nearest the planned
+24,000 cells. The following table gives the bank's synthesis at each value on
+the RTL of the latest bank runs. The sweep has no run record of its own.
+
+=============  ========  =========
+MISS_BUFFERS   cells     registers
+=============  ========  =========
+2              26,061    7,778
+3              27,629    8,359
+4              29,631    8,940
+5              30,937    9,521
+6              31,880    10,102
+=============  ========  =========
+
+One buffer with its 512-bit line and control costs 581 registers and about
+1,500 cells, against the 2,000 cells first estimated. With 2 buffers a bank the
+banks hold 8 leaf misses in flight, so half of the 16 walks of the tree unit
+can be busy at once, and a third cold page in a bank waits for a buffer. The
+value is to be checked against the placed count after the clock tree and hold
+repair, because hold buffers on the SRAM inputs add cells too.
 
 3 Memories
 ==========
@@ -86,7 +127,7 @@ key-ID cache     fakeram_256x64   2          set page[9:2]        45 of 64
 counter data     fakeram7_64x256  4          {set, way[0]}        256
 counter tags     fakeram_32x46    4          set page[6:2]        28 of 46
 node data        fakeram7_64x256        4    set index[5:0]       256
-node tags        fakeram7_64x28         2    set index[5:0]       26 of 28
+node tags        fakeram7_64x28         2    set index[5:0]       28 of 28
 ===============  ===============  ====  ===  ===================  ========
 
 That is 10 macros a bank and 6 at the top, 46 in all. The counter cache holds
@@ -99,9 +140,9 @@ cache 512 entries a bank (8 MB in all).
 The key-ID cache has one way per fakeram_256x64. Page bits 1:0 select the bank,
 so a bank's set is page[9:2] and its tag page[27:10]. The following table gives
 the word, whose 38 data bits are covered by a SECDED code of six Hamming bits
-and an overall parity bit. A double error reads as an invalid entry. The owner, key slot and valid bit are kept as the key table
-entry holds them. A page whose table entry is not valid can therefore hit and be
-answered with key fault.
+and an overall parity bit. The owner, key slot and valid bit are kept as the
+key table entry holds them. A page whose table entry is not valid can therefore
+hit and be answered with key fault. One LRU bit a set is kept in registers.
 
 ==============  =====  ==============================================
 field           bits   contents
@@ -121,10 +162,10 @@ The counter cache keeps its data in two macro pairs. Macros 0 and 1 hold halves
 address is {set, way[0]}. A line is therefore read or written in one cycle from
 one pair, selected by way[1]. Leaf half h holds bits 32h+31 to 32h of the major
 and minors 32h to 32h+31 (the Gittern-MTU interface specification, section 6.2).
-A minor thus lies within one macro, and a minor bump rewrites one 256-bit word.
-The tags have one way per fakeram_32x46, with set page[6:2]. The following table
-gives the tag word. The dirty bits are kept in registers beside the PLRU bits,
-so a write hit never rewrites a tag.
+The tags have one way per fakeram_32x46, with set page[6:2]. The following
+table gives the tag word, whose 22 data bits are covered by five Hamming bits
+and an overall parity bit. The 128 dirty bits of a bank are kept in flops
+beside the tree PLRU bits (three a set), so a write hit never rewrites a tag.
 
 ==============  =====  ==============================================
 field           bits   contents
@@ -136,6 +177,14 @@ parity          27     overall parity
 unused          45:28
 ==============  =====  ==============================================
 
+Both bank caches decode and correct their tag words in the compare cycle, so a
+single error is corrected before the compare, and a double error reads as an
+invalid way. The corrected word is not written back and no scrub runs, so a
+single error stays in the macro until the entry is replaced. A double error in
+the tag of a dirty leaf therefore loses the leaf without report (section 13).
+The all-zero word is a valid code word, and the sweep clears entries by writing
+zeros.
+
 The node cache keeps way 0 in node data macros 0 and 1 (halves 0 and 1) and way
 1 in macros 2 and 3, at word address set. A line is again one word of one pair.
 A line's set is bits 5:0 of its index at its own level and its tag bits 24:6.
@@ -144,28 +193,39 @@ the index of its L1 node. A page's leaf-MAC line and L1 node therefore fall in
 one set (page[8:3]). The following table gives the node tag word, one way per
 fakeram7_64x28.
 
-==============  ====  ==============================================
-field           bits  contents
-==============  ====  ==============================================
-kind            4     leaf, leaf MAC, or node L1 to L8 (region code)
-tag             19    index[24:6]
-state           2     invalid, pending, valid, locked
-parity          1     over the 25 bits above
-spare           2
-==============  ====  ==============================================
+==============  =====  ==============================================
+field           bits   contents
+==============  =====  ==============================================
+kind            27:24  leaf, leaf MAC, or node L1 to L8 (region code)
+tag             23:5   index[24:6]
+state           4:3    written at allocation and not read
+parity          2      over kind and tag
+spare           1:0
+==============  =====  ==============================================
 
-A leaf lands in the node cache only while its walk owns the way, and it is not
-looked up there. The 19-bit tag need not cover leaf index bits 27:25.
+The live line states (invalid, pending, valid, locked) are kept in flops, two
+bits a way, with one most-recently-used bit a set. A tag word whose parity
+fails does not match, so the lookup misses. The flops are cleared by the core
+reset, and the node tag macros need no sweep. Clearing CTRL.enable turns every
+valid line invalid, so that lines verified under the old roots are not used
+after software writes new ones. A leaf lands in the node cache only while its
+walk owns the way, and it is not looked up there. The 19-bit tag need not cover
+leaf index bits 27:25.
 
 3.3 Initialisation
 ------------------
 
-Valid bits live in the tag words, and each cache clears its tags after the core
-reset. The key-ID sweep takes 256 cycles, the node tags 64 and the counter tags
-32, in parallel. With one cycle for the bank reset register and about three for
-the ready registers, requests are accepted about 260 cycles after the release,
-inside the 300 cycles that the Gittern-MTU interface specification, section 7.1,
-allows.
+After the core reset the bank sweeps its key-ID tags in 256 cycles, with the
+counter tags written in the first 32 of them, and lookups are held throughout.
+The bank's ready output rises at the end of the sweep. Requests that reach a
+bank before it is ready wait in its input slots, although the top accepts none
+before every bank is ready. The top's own start-up takes two cycles for the
+reset synchroniser and one for the bank reset register before the sweep, and
+three registers after it (the bank ready copy, the start-up flag and the queue
+ready). Requests are thus accepted about 261 cycles after the release, once
+every bank is ready and the tree unit has been idle once. The Gittern-MTU
+interface specification, section 7.1, gives the bounds that verification
+checks.
 
 4 Lookup pipeline
 =================
@@ -183,28 +243,45 @@ edge  level  captured at the edge            logic in the cycle before
 1     top    request queue entry             port input
 2     top    crossbar output register        crossbar choice, oldest first, read first
 3     bank   bank port register              wire from the strip
-4     bank   key-ID and counter tag SRAMs    set index
-5     bank   counter data pair               tag compare, way select, pair enable, address
+4     bank   key-ID and counter tag SRAMs    input slot bypass, admission, set index
+5     bank   counter data pair               tag correction and compare, way select
 6     bank   bank response register          minor select, bump, key check, re-encryption
 7     top    port output register            wire to the strip, response merge
 ====  =====  ==============================  ===============================================
 
-The count is 7 against the limit of 8, so one cycle is left for the response
-merge or a later change. Both ends of the bank boundary are registered (section
-7). The wires between the strip and the banks thus have the cycles before edges
-3 and 7 to themselves.
+The count is 7 against the limit of 8. Both ends of the bank boundary are
+registered (section 7), so the wires between the strip and the banks have the
+cycles before edges 3 and 7 to themselves.
 
-A write hit bumps the minor before edge 6 and puts the bumped line into a
-one-line write buffer. The buffer is written into the data pair in a cycle in
-which the pair is not read, and later reads of that line are served from the
-buffer. With the bank's load at half its capacity (section 4.4) about half of
-the cycles are free for it.
+A request is admitted into the pipeline before edge 4 only when it cannot
+overrun a resource later. It needs a free request slot and a free miss buffer
+beyond those that the requests in the two following stages may take, unless
+its page already has a buffer (section 5.1). A request that can answer late
+needs room in the response queue for every such response in flight. A
+conflict-free request always finds that room, because its response bypasses the
+queue. A request that is not admitted waits in the bank's input slots and
+loses its fixed schedule.
+
+A write hit bumps the minor before edge 6 and puts the bumped line into a write
+buffer of four lines, one line a page. A line is written back into its data
+pair in a cycle in which the pair is not read, and later lookups of the page
+are served from the buffer. When every line of the buffer may hold another
+dirty page, the admission after a write is held back one cycle, which leaves
+the data pairs free for a drain. With the bank's load at half its capacity
+(section 4.4) about half of the cycles are free for drains.
+
+Background work (key-ID installs, leaf installs and evictions) takes the tag
+macros in cycles without a lookup. After seven cycles in which it has waited
+without progress, lookups are held until it has been served. The sweep, an
+invalidation of all key entries and the tag write of a clean replacement hold
+lookups outright.
 
 4.2 Tag-compare cycle
 ---------------------
 
 The cycle before edge 5 starts at the tag SRAM's clock and ends at the data
-SRAM's inputs. The following table gives its budget at the slow corner.
+SRAM's inputs. The following table gives the budget that the plan set for it at
+the slow corner.
 
 ==========================================================  ======  =========
 item                                                        ps      basis
@@ -220,27 +297,55 @@ data SRAM setup, 50 ps with the 10% macro derate            -55     estimate
 margin                                                      292     estimate
 ==========================================================  ======  =========
 
-After the compare only way[1] (the pair's enable) and way[0] (the address bit)
-remain to be driven. The tag is corrected before it is compared, which puts
-about 16 gate levels (530 ps) between the SRAMs, more than the 400 ps first
-budgeted for this logic. If placed timing needs it, the compare can take the tag as read
-and leave the correction to the next cycle. The SRAMs are clocked a few tens of
-ps early to save hold buffers. Both ends of this path are SRAMs, and the offset
-cancels. The margin covers a slow-corner clock-to-output of up to about 530 ps,
-2.4 times the typical view's 218 ps, which bounds the uncertainty of the
-typical-only SRAM views.
+The tag is corrected before it is compared, which puts about 16 gate levels
+between the SRAMs. The bank as routed meets setup with 56 ps of slack and hold
+with 7.8 ps under the flow's own extraction (layout run bank_route_latest), so
+the correction stays in the tag cycle. The SRAM clock pins lead the registers'
+mean arrival by 36 to 72 ps at the slow corner with placement estimates, which
+saves hold buffers on their inputs (layout run bank_sram_clocks). Both ends of
+the tag path are SRAMs, and the lead cancels. The leads were not measured on
+the routed bank.
 
 4.3 Response merge
 ------------------
 
-Each port's merge gives priority to a response whose request met no bank
-conflict (rsp_fixed). At most one such response reaches a port in a cycle,
-because a port accepts at most one request a cycle and conflict-free hits have a
-fixed latency. Other responses (miss answers, conflicted hits) take the cycles
-left free. A conflicted request leaves the output cycle of its acceptance free.
-Free cycles therefore come as often as delayed responses. The top holds 4
-response slots a bank, and a bank without a response credit keeps its responses
-in its response queue.
+A bank marks a response fixed when its request came fresh from the crossbar
+and kept its schedule. A fixed response goes straight from the bank's pipeline
+to its response register and spends no response credit. Every other response
+spends one of the bank's four credits, and it waits in the bank's response
+queue of 16 entries while none is in hand. The queue is deep enough that
+delayed responses, which can wait tens of cycles for a free port cycle, do not
+block the input slots and the conflict-free hits behind them.
+
+Each port of the top has an output register, a skid register, a fixed buffer
+of six entries and, per bank, four slots for delayed responses. The port is
+open while its skid register is empty. An open port takes, in order of
+priority, the oldest entry of the fixed buffer, a fixed response arriving in
+this cycle, or the delayed head. A fixed response that finds the port closed,
+or the fixed buffer not empty, goes into the fixed buffer. The delayed head is
+picked round robin over the banks, the oldest slot of the chosen bank, one cycle
+before it is read into the head register. A response goes to the output
+register when that is empty or being taken, and otherwise to the skid register,
+which closes the port until it has moved on. The slot of a delayed response is
+freed when it moves to the head, and its credit goes back to the bank, one a
+cycle per bank.
+
+The crossbar sends a request fresh only when its port may take a fixed
+response six cycles later. Each port tells the crossbar so in a register
+(fresh_ok), judged on the state of the cycle before the request is forwarded.
+The port allows it while its skid register and its fixed buffer are empty and
+no delayed head is starved. If m is the last cycle with an empty fixed buffer,
+only fixed responses arriving in cycles m to m+6 can enter it. One arriving in
+m+6 means that the port was open in m, so the one arriving in m was not held,
+and at most six are held. A delayed head
+that finds the port open but loses it to fixed responses 255 times in a row
+closes fresh_ok until it has gone out.
+
+The fixed latency therefore holds while the response port's ready is high and
+has been high. After a stall, fixed responses of requests already in flight
+wait in the fixed buffer, and conflict-free hits may take longer until it has
+drained. Requests accepted while the port is not open are sent as delayed and
+count as conflicts (the Gittern-MTU interface specification, section 4.4).
 
 4.4 Throughput
 --------------
@@ -256,7 +361,8 @@ requests delay a few more. About one request in five meets a conflict
 four requests of one port wait together. The sustained rate is therefore close
 to 2 lookups a cycle, and the required 1.5 (1.2 G lookups/s, above the link's
 1 G lines/s) has about 25% of margin for fills, write-buffer cycles and
-same-bank bursts. test=workload measures it.
+same-bank bursts (estimate). test=workload measures the rate with both
+response ports ready and fails below 1.5.
 
 5 Misses and counter updates
 ============================
@@ -266,16 +372,30 @@ same-bank bursts. test=workload measures it.
 
 A lookup that misses its key entry or its leaf allocates a miss buffer, and
 later requests to the same page merge into that buffer through a pool of 16
-request slots a bank. A same-page request never allocates a second buffer. When
-the pool or the buffers are full, the bank stops returning request credits, so
-the crossbar stops sending to it, and requests to other banks go on. Hits go on
-under misses, and the merged requests are performed in acceptance order when the
-line arrives. A burst over a cold page takes one buffer, and the bank stops
-accepting after 16 merged requests until the leaf arrives.
+request slots a bank. A same-page request never allocates a second buffer, and
+it is admitted to merge even while every buffer is busy. When the pool or the
+buffers are full, other requests wait in the bank's input slots, the bank stops
+returning request credits, and the crossbar stops sending to it. Requests to
+other banks go on. Hits go on under misses while a buffer and a slot are free,
+and the merged requests are replayed through the pipeline in acceptance order
+when the line arrives. A burst over a cold page takes one buffer, and the bank
+stops accepting after 16 merged requests until the leaf arrives.
 
-Each buffer holds the 512-bit line that its fill brings. At the planned 4
-buffers a bank, the 16 walks of the tree unit cover all leaf misses in flight.
-At 5 or 6, a leaf miss may wait for a free walk.
+Each buffer keeps its own copy of the page's key entry, so replays never miss
+the key-ID cache, and the page's leaf is pinned in the counter cache from its
+install until the buffer frees. A fresh request on its schedule goes before a
+waiting replay, unless the replay has waited seven cycles. Each buffer holds
+the 512-bit line that its fill brings, and the bank sends at most two misses
+to the tree unit without a credit back. At 4 buffers a bank, the 16 walks of
+the tree unit cover all leaf misses in flight. At 5 or 6, a leaf miss may wait
+for a free walk.
+
+The status of a response is chosen in the order of the Gittern-MTU interface
+specification, section 4.3. With CTRL.enable at 0 a request is answered
+uninitialised at once, without a miss, and replays are answered the same way.
+A key fault known from the cached entry beats an integrity error of an error
+fill for the same request. A failed key table read reaches the buffer as an
+error fill and answers its requests with integrity error.
 
 5.2 Re-encryption entry
 -----------------------
@@ -285,7 +405,39 @@ major, the old 64 minors and a 64-bit map of the lines already rewritten, about
 600 bits. A write whose minor overflows takes the entry if it is free and
 otherwise gets retry, whether its page is the one under re-encryption or another
 (the Gittern-MTU interface specification, section 5.3). The entry is looked up
-before edge 6, beside the minor select.
+beside the minor select, before edge 6. Only the response of the write that
+takes the entry carries reencrypt.
+
+5.3 Installs and evictions
+--------------------------
+
+A leaf that has arrived in a miss buffer is installed by one engine, one leaf
+at a time. The engine reads the four tags of the set and chooses an invalid way
+first. Otherwise it takes a clean way, the PLRU way if that is clean, and only
+then a dirty one, again the PLRU way first. A way whose page is pinned by a
+miss buffer or in the pipeline is never chosen. When no way is usable the
+engine gives the leaf back and tries again later.
+
+A clean victim is replaced at once. Its new tag is written in the cycle after
+the tag read with lookups held, so no lookup can read the old tag in between.
+A dirty victim is offered to the top with wb_req and dropped only after the
+grant (section 7). The engine then rewrites the tag, waits four cycles so that
+lookups which read the old tag leave the pipeline, waits until the write
+buffer holds no dirty copy of the victim, reads the victim's two halves and
+sends them as two beats. Only then is the new leaf written into the way. A miss
+for the victim's page is not sent while its eviction is offered.
+
+5.4 Key invalidation
+--------------------
+
+A key invalidation reaches all four banks at once, and each reports when it is
+done. A page command clears both ways of the page's set, so another page's
+entry in that set is lost too and is read again on its next use. A command for
+all pages clears the 256 sets in 256 cycles with lookups held. Both end with a
+flush of eight cycles and wait until no replay is in the pipeline. Miss buffers
+that hold a key entry of a page covered by the command drop it and read the
+key table again, and key table reads in flight are marked stale and repeated
+when they return.
 
 6 Tree unit
 ===========
@@ -293,17 +445,20 @@ before edge 6, beside the minor select.
 6.1 Walks and ancestor match
 ----------------------------
 
-The tree unit keeps 16 walks, one per leaf miss in flight. The level-k ancestor
-of leaf p is node p >> 3k, so two leaves share their level-k ancestor exactly
-when their indices agree in bits 27 down to 3k. Leaves 7 and 8 differ in bit 3
-and share no L1 node, and leaves 0 and 63 share their L2 node but not their L1
-node. L8 nodes are indexed by bits 27:24, and the 16 root counters are
-their parents.
+The tree unit keeps 16 leaf walks, one per leaf miss in flight, and one walk
+for the write-back. The level-k ancestor of leaf p is node p >> 3k, so two
+leaves share their level-k ancestor exactly when their indices agree in bits 27
+down to 3k. Leaves 7 and 8 differ in bit 3 and share no L1 node, and leaves 0
+and 63 share their L2 node but not their L1 node. L8 nodes are indexed by bits
+27:24, and the 16 root counters are their parents.
 
 A new leaf miss is compared with all walks in flight by an XOR of bits 27:3 and
 a zero test of each 3-bit group (bits 27:24 for L8), which gives the deepest
-shared level in one cycle. The new walk then waits for a shared ancestor that
-another walk is still bringing in, rather than fetching it a second time.
+shared level in one cycle. A leaf is taken only while no other is in the match
+stages, so the match never misses a walk that starts meanwhile. The new walk
+then waits until the walk it follows has passed the shared level, rather than
+fetching the ancestor a second time. A walk whose page is in a write-back
+buffer waits until the buffer's leaf has been written (section 6.3).
 
 6.2 Node cache as landing store
 -------------------------------
@@ -314,35 +469,73 @@ bump or other walk may use. A node that passes verification becomes valid. A
 leaf that passes is sent to its bank in two 256-bit beats and its way is freed.
 Leaf-MAC lines are not verified and are written as valid. The metadata port has
 no ready on its responses, and a line has nowhere else to wait while the verify
-port is stalled.
+port is stalled. A lookup in the node cache gives its result four cycles after
+issue, and one that finds its set changed in between is replayed.
 
 Each walk fetches and verifies one line at a time, top-down from the lowest
 ancestor held as valid (or from a root counter). It copies the parent counter of
 the next line, and the leaf's MAC from its leaf-MAC line, into its walk
-registers before it lets go of the way. A walk therefore never holds a way while it
-waits for another. This matters because a leaf (set page[5:0]), its leaf-MAC
+registers before it lets go of the way. A walk therefore never holds a way while
+it waits for another. This matters because a leaf (set page[5:0]), its leaf-MAC
 line and its L1 node (both set page[8:3]) can need three ways of one 2-way set
-when page[5:0] equals page[8:3], as for page 0.
+when page[5:0] equals page[8:3], as for page 0. The leaf-MAC line is read only
+when the leaf's counter in its L1 node is non-zero.
+
+A write-back may bump a counter that a walk has copied but not yet used. The
+walk then goes back to the parent for a new copy, and drops a line that it has
+just reserved with the old one. Verify requests of leaf walks carry the walk's
+number (0 to 15) as their ID, and those of the write-back walk ID 16. Metadata
+reads carry the same numbers (0 to 16).
 
 6.3 Write-back
 --------------
 
 A dirty leaf that its bank evicts goes to one of the two write-back buffers at
-the top. It is then written through the tree in the order of the Gittern-MTU
-interface specification, section 6.4: the L1 counter is bumped, the leaf is
-signed, its MAC goes into the leaf-MAC line, and then each node to the root is
-bumped, signed and written. Every bumped node and leaf-MAC line is written to
-DRAM before the next write-back starts. Lines in the node cache then match DRAM,
-and a node-cache victim is always clean. Node evictions therefore need no
-buffer, and the two buffers serve leaves only. A write-back costs 10 metadata
-writes (leaf, leaf-MAC line and 8 nodes) and 9 sign requests.
+the top. The buffer is granted and records the page before the bank drops the
+line (section 7), and each leaf walk first searches the buffers, including
+granted ones still filling. A walk for a page held there waits until its DRAM
+write has been taken, and the scheduler returns in a read all writes to the
+line that it took before.
 
-While a counter's update is in flight its node or root entry is locked, and a
-verification that needs it waits. The buffer is granted and records the page
-before the bank drops the line (section 7), and each leaf fetch first searches
-the buffers, including granted ones still filling. A fetch of a page held there
-waits until its DRAM write has been taken, and the scheduler returns in a read
-all writes to the line that it took before.
+The write-backs run one at a time, each to the root before the next starts. The
+following table gives the steps of one write-back. Each line is signed before
+it is written, and its parent counter is bumped before the sign.
+
+====  ==================================================================
+step  action
+====  ==================================================================
+1     fetch the L1 node locked (read and verified if not held), bump the
+      leaf's counter in it
+2     sign the leaf with the new counter, write the leaf
+3     fetch the leaf-MAC line locked, read only when some counter of the
+      L1 node was non-zero, patch the leaf's MAC in and write it
+4     for k = 1 to 8: fetch node k+1 locked (for k = 8 bump the root
+      counter instead) and bump node k's counter in it, sign node k with
+      the new counter, store its MAC and write it, then unlock it
+====  ==================================================================
+
+The metadata writes of a write-back are thus the leaf, the leaf-MAC line and L1
+to L8, in that order, and a write-back costs 10 writes and 9 sign requests. Sign
+requests carry ID 17. Metadata writes carry ID 0 and take the metadata port
+before reads, and walk reads and key table reads take turns after them. Every
+bumped node and leaf-MAC line is written to DRAM before the next write-back
+starts. Lines in the node cache then match DRAM, and a node-cache victim is
+always clean. Node evictions need no buffer, and the two buffers serve leaves
+only.
+
+A node line is locked as a whole from the bump of its counter until its own
+write has been taken. The root counter is locked from its bump until the L8
+write has been taken. A verification that needs a locked counter waits. A root
+write from the registers in the same cycle as a bump wins over the bump. Root
+writes are refused while CTRL.enable is 1, so this case does not arise in
+normal use.
+
+If a verification fails or a metadata read returns an error during a
+write-back, the write-back is abandoned. The dirty leaf is lost if it has not
+yet been written, the lines it locked are dropped from the node cache, and one
+integrity event reports the leaf. Counters already bumped in DRAM then no
+longer match the lines below them, and software must treat the tree as broken
+(section 13).
 
 6.4 Zero counters
 -----------------
@@ -350,19 +543,40 @@ all writes to the line that it took before.
 A parent counter of zero means that the child has never been written. The child
 is taken as all zeros without a metadata read or a verification. Software starts
 a tree with zero root counters (the Gittern-MTU interface specification, section
-7.3), and the first tree is then valid without any line in DRAM.
+7.3), and the first tree is then valid without any line in DRAM. A write-back
+that finds a zero counter on its way up creates the lines below it as zeros in
+the node cache without reading them.
 
 6.5 Key table
 -------------
 
 A key-ID miss reads the page's key table line (region 15, index page >> 4), and
 the tree unit sends the page's 32-bit entry to the bank as a one-beat fill. Key
-table lines are not verified and not cached. A key invalidation (KID_PAGE,
-KID_CMD) is sent to all four banks, which remove the entries and marks key
-misses in flight so that their fill is dropped and the key table read is
-repeated.
+table lines are not verified and not cached. The tree unit takes two misses a
+bank, and a key read carries ID 32 + 2b + s for slot s of bank b (32 to 39). A
+read error goes to the bank as an error fill and raises an integrity event.
 
-6.6 Model check
+6.6 Miss latency
+----------------
+
+The following table gives the latency from acceptance to response of a read
+that misses its leaf, with the key entry cached. The figures were measured in
+simulation with a DRAM model of 20 cycles and a verify delay of 1 to 8 cycles,
+on a bench that is not part of the project's testbench, and no run record
+holds them.
+
+========================================================  ======
+case                                                      cycles
+========================================================  ======
+cold miss, zero counters, nothing held                    86
+cold miss, zero counters, L1 node held                    77
+miss verified from the root (9 reads and verifies)        558
+========================================================  ======
+
+The zero-counter case reads no line but looks up every level in the node cache
+(four cycles each) on its way to the root counter.
+
+6.7 Model check
 ---------------
 
 The tree update protocol (walks, landing, verification, write-through, the
@@ -387,18 +601,18 @@ rsp\_    95    4        one response a cycle, rsp_fixed for a conflict-free hit
 miss\_   34    2        key or leaf miss with its buffer number
 fill\_   263            one beat for a key entry, two 256-bit beats for a leaf
 wb\_     288            request with the page, grant, two 256-bit beats
-cfg\_    33             enable, key invalidation, ready
+cfg\_    33             enable, key invalidation, done, ready
 scan\_   10             scan_en, scan_mode, 4 chains in and out
 =======  ====  =======  =======================================================
 
 With clk and rst_n the bank has 786 pins. Request credits are held by the top
-(4 a bank) and returned when a request leaves the bank's input slots, which
-covers the round trip of about 4 cycles at one request a cycle. Response credits
-are held by the bank (4) and returned as the top's slots drain, and miss credits
-by the bank (2). Fills have no backpressure, and the bank always takes them. A
-leaf fill is beat 0 (half 0) and then beat 1, not always in consecutive cycles,
-and never interleaved with another leaf fill to the same bank. An error fill is
-one beat with fill_error set.
+(4 a bank, one per input slot) and returned when a request leaves the bank's
+input slots, which covers the round trip of about 4 cycles at one request a
+cycle. Response credits are held by the bank (4) and spent only on delayed
+responses, and miss credits by the bank (2). Fills have no backpressure, and
+the bank always takes them. A leaf fill is beat 0 (half 0) and then beat 1, not
+always in consecutive cycles, and never interleaved with another leaf fill to
+the same bank. An error fill is one beat with fill_error set.
 
 A dirty eviction follows grant before drop. The bank raises wb_req_valid with
 the page and holds it. The top grants (one cycle) only when a write-back buffer
@@ -431,9 +645,15 @@ apb_pclk  10 ns       10 ns         APB half of the crossing, asynchronous to cl
 
 In shift mode scan_en and scan_mode are 1. The APB domain reaches the core
 through a four-phase request and acknowledge handshake with two-flop
-synchronisers on both sides, and the hold registers of the request are loaded
-only while no request is raised. Each crossing is bounded to one core period and
-has no hold check. Clock gates are ASAP7 ICG cells behind a wrapper with
+synchronisers on both sides. The APB half raises a request only after the
+acknowledge of the previous one has fallen. The access (write flag, address
+and write data) is held in registers without reset that are loaded only while
+no request is raised, and the core copies them in the cycle after its request
+synchroniser. The core's read data and error are held the same way while the
+acknowledge is raised. The core-in-reset level and the interrupt level cross to
+the APB domain through two-flop synchronisers of their own, and apb_irq is the
+second flop of its synchroniser. Each crossing is bounded to one core period
+and has no hold check. Clock gates are ASAP7 ICG cells behind a wrapper with
 scan_mode on the test enable, and each gate's enable includes the reset. Gated
 registers then still see the synchronous reset.
 
@@ -443,10 +663,13 @@ registers then still see the synchronous reset.
 Each reset is asserted asynchronously and released through a two-flop
 synchroniser in its own domain. All other flops have synchronous resets, since
 the kit's scan flops have no asynchronous reset. The core reset reaches each bank
-through one register at the top (u_bank_reset_0 to u_bank_reset_3). The
-following table gives what each reset alone does inside the unit. What is seen
-at the ports is given in the Gittern-MTU interface specification, sections 7.1
-and 7.2.
+through one register at the top (u_bank_reset_0 to u_bank_reset_3). A second
+synchroniser of rst_n, used for nothing else, gates cxl_rd_req_ready,
+cxl_wr_req_ready, cxl_rd_rsp_valid, cxl_wr_rsp_valid, vfy_req_valid and
+mdp_req_valid, so that they fall as soon as rst_n is asserted. apb_pready is
+gated by the APB reset synchroniser in the same way. The following table gives
+what each reset alone does inside the unit. What is seen at the ports is given
+in the Gittern-MTU interface specification, sections 7.1 and 7.2.
 
 ===========  =========================================================  =======
 reset        effect                                                     minimum
@@ -456,54 +679,59 @@ rst_n        clears the pipelines, queues, credits and walks of the     40 ns
              loses cached entries, dirty leaves and the root counters,
              and starts the initialisation sweep
 apb_presetn  clears the APB half of the crossing only. A core register  40 ns
-             write that was carried across completes or not, whole,
-             and the core keeps its configuration
+             write that was carried across is applied whole or not at
+             all, once, and the core keeps its configuration
 ===========  =========================================================  =======
 
 The core's pipelines need only two clk edges under rst_n: one for the bank reset
 register and one for the synchronous resets behind it. The length is set by the
-crossing. The following table follows a core reset that arrives during an APB
-access.
+crossing. The APB half sees the core in reset through its own synchroniser, and
+while it does it raises no request, ends an access without one with pslverr and
+drops a request in flight, ending that access with pslverr too. The following
+table follows a core reset that arrives during an APB access.
 
 =============================================================  ==========  =========
 step                                                           clock       ns after
 =============================================================  ==========  =========
 core synchroniser output falls (asynchronous)                                      0
 bank reset register, then the core registers reset             2 clk            2.5
-APB side samples the core-in-reset level, up to a period late  1 apb_pclk         10
-two-flop synchroniser on apb_pclk                              2 apb_pclk         30
-APB half drops its request and ends the access with pslverr    1 apb_pclk         40
+first stage of the APB synchroniser samples the core reset     1 apb_pclk         10
+second stage, core-in-reset seen by the APB half               1 apb_pclk         20
+APB half drops its request and ends the access with pslverr    1 apb_pclk         30
 =============================================================  ==========  =========
 
-So rst_n must be held low for 4 apb_pclk cycles, 40 ns, which is 32 clk cycles.
-The core then leaves reset with its request synchroniser cleared and the APB
-request already low, so both halves restart from an idle handshake. An APB reset
-alone is taken by the APB registers at the next pclk edge (up to 10 ns), the
-core sees the request fall after up to 3 clk, finishes an access it had started
-(up to 3 clk) and drops its acknowledge (1 clk), about 19 ns in all. The APB
-reset's release takes two more pclk cycles. The Gittern-MTU interface
-specification, section 7.2, gives the APB reset the same 40 ns, which leaves
-about 20 ns of margin and lets both resets be driven for one length. Both lengths assume that both clocks run.
+So the request is dropped within three apb_pclk edges, 30 ns, and rst_n must be
+held low for at least 40 ns, which is 32 clk cycles. The core then leaves reset
+with its request synchroniser cleared and the APB request already low, so both
+halves restart from an idle handshake. An APB reset alone is taken by the APB
+registers at the next pclk edge (up to 10 ns). The core sees the request fall
+two clk cycles later, finishes an access it had started and drops its
+acknowledge within about four clk cycles of the fall, about 15 ns in all. The hold registers keep the access
+while the core applies it, because they have no reset and are loaded only while
+idle. The APB reset's release takes two more pclk cycles. The Gittern-MTU
+interface specification, section 7.2, gives the APB reset the same 40 ns, which
+leaves about 25 ns of margin and lets both resets be driven for one length.
+Both lengths assume that both clocks run.
 
 8.3 Scan
 --------
 
 Flops are replaced by scan flops after the floorplan and stitched by placement
-after a first global placement. The two reset synchronisers and the four bank
-reset registers stay out of the chains, and in shift scan_mode holds the resets
-inactive. Chains never mix clocks. The following table lists the chains.
+after a first global placement, so the RTL ties scan_out to 0. The reset
+synchronisers and the four bank reset registers stay out of the chains, and in shift scan_mode holds the resets
+inactive. A chain never ends on the first stage of a synchroniser, and chains
+never mix clocks. The following table lists the chains as stitched in the
+latest layout runs (bank_route_latest and top_route_latest).
 
-======  ========  ===============================  ============
+======  ========  ===============================  ==========
 chains  clock     registers                        flops each
-======  ========  ===============================  ============
-0-15    clk       chains 4b to 4b+3 in bank b      about 1,500
-16-18   clk       top, core domain                 about 3,500
-19      apb_pclk  top, APB domain                  about 90
-======  ========  ===============================  ============
+======  ========  ===============================  ==========
+0-15    clk       chains 4b to 4b+3 in bank b      2,235
+16-18   clk       top, core domain                 4,541 to 4,542
+19      apb_pclk  top, APB domain                  86
+======  ========  ===============================  ==========
 
-The lengths are estimates from the register count (about 6,000 flops a bank
-and 10,600 at the top) and are fixed at scan insertion. At 100 MHz the longest
-chain shifts in about 35 us.
+At 100 MHz the longest chain shifts in about 45 us.
 
 9 Floorplan
 ===========
@@ -511,9 +739,9 @@ chain shifts in about 35 us.
 9.1 Banks
 ---------
 
-The bank outline follows from its macros and a cell-area estimate at the
-starting utilisation of 52% (cells and macros over the core). The following
-table gives the areas.
+The bank outline follows from its macros and the cell area of its netlist at a
+utilisation of 52% (cells and macros over the core), with a height of 150/160
+of the width. The following table gives the areas that the plan started from.
 
 ===========================================================  ========  ========
 item                                                         um2       basis
@@ -529,71 +757,67 @@ cells                                                         4,600     estimate
 core at 52%: (7,901 + 4,600) / 0.52                          24,040     estimate
 ===========================================================  ========  ========
 
-The bank is 160 x 150 um (24,000 um2). The 160 um width lets the four counter
-data macros (133 um side by side) stand in one row with room for their
-pin-access channels. The macros have all their pins on one vertical edge, on M4.
-The 786 bank pins on the 160 um north edge use 24% of its 3,333 M5 tracks. The
-padding of section 12 takes about two sites (0.03 um2) for each cell with five
-or more inputs, well under 1% of the core.
+On the latest netlist the bank is 162.1 x 153.1 um, 51.9% full at the floorplan
+and 58.3% after routing (layout run bank_route_latest). The four counter data
+macros stand in two columns at the west and east edges with their tags between
+them, and the two key-ID macros back to back on the south edge. The macros have
+all their pins on one vertical edge, on M4, and each macro is moved by less
+than a track so that its pins lie on the M4 tracks. The 786 bank pins lie on
+M5 on the north edge and use 23% of its 3,377 M5 tracks, with clk and rst_n at
+its inner (east) end. The padding of section 12.2 takes about two sites
+(0.03 um2) for each cell with five or more inputs.
 
 9.2 Die and strip
 -----------------
 
-The banks form a 2x2 array in the south part of the die with a 12 um channel
-between the rows and one between the columns. A strip of 90 um runs across the
-north side and holds all of the top's logic and its six SRAMs. The die is 2 x
-160 + 12 = 332 um wide and 2 x 150 + 12 + 90 = 402 um tall, an aspect of 1.21
-against the limit of 1.3.
+The banks form a 2x2 array in the south part of the die with a row channel of
+12.15 um and a column channel of 12.10 um. A strip of 105.0 um runs across the
+north side and holds all of the top's logic and its six SRAMs. On the latest
+netlists the die is 336.3 x 424.2 um, an aspect of 1.26 against the limit of
+1.3 (layout run top_route_latest). The following table lists the placement of
+the banks. The east column is mirrored (MY), which puts each bank's clock pin
+at the inner end of its north edge, next to the column channel.
 
-The following table lists the placement of the banks. The east column is
-mirrored (MY), which puts each bank's clock pin at the inner end of its north
-edge, next to the column channel.
+=========  ======  ==============  ================  ===========
+instance   corner  origin um       facing            orientation
+=========  ======  ==============  ================  ===========
+u_bank_0   NW      0, 165.51       strip             R0
+u_bank_1   NE      174.20, 165.51  strip             MY
+u_bank_2   SW      0, 0.27         row channel       R0
+u_bank_3   SE      174.20, 0.27    row channel       MY
+=========  ======  ==============  ================  ===========
 
-=========  ======  ==========  ================  ===========
-instance   corner  origin um   facing            orientation
-=========  ======  ==========  ================  ===========
-u_bank_0   NW      0, 162      strip             R0
-u_bank_1   NE      172, 162    strip             MY
-u_bank_2   SW      0, 0        row channel       R0
-u_bank_3   SE      172, 0      row channel       MY
-=========  ======  ==========  ================  ===========
+The strip's height is set by the buses that run along it. At 90 um the first
+placement on the official netlists overflowed on 8,120 gcell edges, nearly all
+horizontal, in a stripe across the second pair of node SRAMs (layout run
+top_strip_90). About 2,850 nets cross the strip east-west there, and the SRAM
+row blocks M2 and M4 over 47 um of the strip's height, so only the bands above
+and below it and M6 over the SRAMs carry them. At 105 um, with a lower band of
+36 um for the fill, write-back and metadata buses and an upper band of 22 um
+under the response and verify pins, placement overflowed on no edge (layout
+run top_strip_105). The metadata pins need only 58.9 um of the east edge to use
+half of its M4 and M6 tracks, so the pins do not set the height.
 
-The strip's height is set by its east half, which holds the node macros beside
-the metadata port. The following table gives the figures at 60 um, the height
-first planned, and at 90 um.
-
-================================================================  ========  ========
-item                                                              60 um     90 um
-================================================================  ========  ========
-east half of the strip (166 um wide), um2                            9,960    14,940
-share of the node data and tag macros (6,400 um2)                      64%       43%
-share of the macros with the east half's logic (8,900 um2)             89%       60%
-M4 tracks on the east edge (48 nm pitch)                             1,250     1,875
-M6 tracks on the east edge (64 nm pitch)                               937     1,406
-DRAM pins (1,073) over the M4 and M6 tracks                            49%       33%
-================================================================  ========  ========
-
-The logic figure is an estimate (metadata and verify data registers, write-back
-buffers, node-cache and walker logic, about 2,500 um2). The DRAM pins use at
-most half of the M4 and M6 tracks from a height of 59 um on. The pins therefore
-do not limit the strip, the area of its east half does, and 90 um keeps that
-near 60%. The whole strip is 29,880 um2, and its six macros (6,400 um2) with
-16,000 cells (about 3,100 um2) fill 32% of it. With 30,000 cells, which covers
-the growth that section 2 expects, they fill 41%.
-
-Inside the strip the request queues and crossbar are at the west end beside the
-request pins, the response merge under the north edge, the metadata port logic
-at the east end beside the DRAM pins, and the walker and node cache between
-them. The node macros are kept off the path from the DRAM pins to the port
-logic. The verify port leaves the north edge above the walker, and the APB logic
-sits in the strip.
+The node SRAMs form two pairs, one a way, starting a quarter of the core width
+from the west edge. The macros of a pair face a shared channel of 28.8 um,
+the width at which the 1,040 pins of the pair take 60% of the vertical tracks
+of M3, M5 and M7 (the reserved quarter of M7 left out). The tag macro of each
+way stands above the first macro of its pair. The request queues and crossbar
+are at the west end beside the request pins, the metadata port logic at the
+east end beside the DRAM pins, and the response merge, walker and node cache
+between them. The verify port leaves the north edge above the walker, and the
+APB logic sits in the strip.
 
 9.3 Channels
 ------------
 
-The channels are plain. They hold no cells except clock buffers, and the top
-routes through them. The following table gives the tracks that a 12 um channel
-offers.
+The channels are plain. The column channel has no rows, and it carries wires
+only. The row channel keeps its rows under a soft blockage, for the clock trunk
+and repeaters. Cells that global placement and repair had put in the column
+channel beside the north banks could reach the strip only across a bank, and
+repair buffers beside the south banks crowded the crossing (layout runs
+top_column_channel and top_clock_trunk). The following table gives the tracks
+that a 12 um channel offers.
 
 ===============  ======  ===========  ======  ========================
 channel          layer   pitch        tracks  note
@@ -615,36 +839,45 @@ north banks (about 130), and the clock trunk.
 The following table lists the die's pins by edge.
 
 ===========  =====  ===========================================  ============
-edge         pins   ports                                        track use
+edge         pins   ports                                        layers
 ===========  =====  ===========================================  ============
-west         152    read and write requests, on the strip         5% M4, M6
-north        929    read and write responses, verify port         13% of M5
-east         1,073  metadata port, on the strip                   33% M4, M6
-south        126    APB and scan, at the foot of the column       32% M5, M7
-corner (SW)  2      clk on M7, rst_n
+west         152    read and write requests, on the strip         M4, M6
+north        929    read and write responses, verify port         M5, M7
+east         1,073  metadata port, on the strip                   M4, M6
+south        126    APB and scan, at the foot of the column       M5, M7
+corner (SW)  2      clk and rst_n                                 M7
 ===========  =====  ===========================================  ============
+
+Pins that the pin placer put under an M6 power strap on the east and west
+edges are moved along the edge, after the power grid is built, to the nearest
+place clear of the straps. The latest top run moved 68 of them (record "Top:
+side pins under the M6 straps").
 
 9.5 M7 over the north banks
 ---------------------------
 
 The south banks face the row channel, and their wires come down from the strip
-over the north banks on M7, which the banks leave free. A bank is 2,500 M7
-tracks wide (64 nm pitch). One track in four is reserved, which leaves 1,875.
-The power straps of section 11 take about 90 more (estimate), which leaves
-about 1,785. The south bank below needs 775 of them (its 786 pins less the clock
-and the scan wires, which come through the channels), 43%. Fill and write-back
-cross the boundary in 256-bit beats for this reason. With 512-bit buses the
-same bank would need about 1,290 tracks, 72%.
+over the north banks on M7, which the banks leave free. A bank is about 2,530
+M7 tracks wide (64 nm pitch). One track in four is reserved, which leaves
+1,900. The M7 power straps of section 11 fill the three tracks between two
+reserved tracks every 5.12 um, about 95 tracks, which leaves about 1,805. The
+south bank below needs 775 of them (its 786 pins less the clock and the scan
+wires, which come through the channels), 43%. Fill and write-back cross the
+boundary in 256-bit beats for this reason. With 512-bit buses the same bank
+would need about 1,290 tracks, 71%.
 
 10 Clock tree
 =============
 
-The clock pin is on the south edge at the south-west corner, on M7. The trunk
-runs north on M7 along the west edge over u_bank_2 to the row channel, where the
-root buffer sits, then east on M6 along the row channel to the crossing, and
-north on M7 up the column channel. The south banks' clock pins are a few um from
-the crossing and the north banks' at the top of the column channel. The strip's
-tree branches from there. The following table gives the trunk lengths.
+The clock pin is on the south edge at the south-west corner, on M7, with rst_n
+beside it. The trunk is built by the flow from five BUFx24 buffers on M6 and
+M7, with double width and spacing, and is kept from later changes. The pin
+reaches the root buffer at the west end of the row channel over about 150 um of
+M7 above u_bank_2. From there the trunk runs east along the row channel on M6
+to the crossing, where one buffer drives the trunk north up the column channel
+and another the south banks' clock pins. At the top of the column channel one buffer
+drives the north banks' clock pins and one the strip's own tree. The following
+table gives the trunk lengths that the plan derived.
 
 ===================================================  ======
 leg                                                  um
@@ -656,38 +889,42 @@ to a north bank's clock pin                          478
 to a south bank's clock pin                          about 328
 ===================================================  ======
 
-Trunk wires are double width and double spacing. On M7 such a wire (64 nm wide,
-64 nm from its neighbours) fills exactly the three tracks between two reserved
-tracks and keeps clear of them. The following table gives the estimate of
-insertion delay to the farthest register.
+On M7 a trunk wire of double width and spacing (64 nm wide, 64 nm from its
+neighbours) fills exactly the three tracks between two reserved tracks. The
+strip's tree is built below its buffer, with the gated branches and the strip's
+registers balanced against the banks' clock pins plus the tree inside each
+bank. Inside a bank the tree reaches the registers in 239 to 254 ps at the slow
+corner with placement estimates (layout run bank_sram_clocks). The following
+table gives the clock figures of the top on the global routes after setup and
+hold repair (layout run top_route_latest).
 
-==========================================================  ===========  ========
-part                                                        ps           basis
-==========================================================  ===========  ========
-trunk, 478 um with root buffer and repeaters                230 to 280   estimate
-bank tree, about 6,000 flops and 10 macros                  250          estimate
-insertion                                                   480 to 530   estimate
-limit                                                       595
-==========================================================  ===========  ========
+==========================  =============  ========
+figure                      measured       limit
+==========================  =============  ========
+insertion, slow corner      580.5 ps       595 ps
+insertion, fast corner      382.7 ps
+skew across banks, slow     22.3 ps
+skew across banks, fast     20.6 ps
+bank clock pin arrival      216 to 239 ps
+==========================  =============  ========
 
-The trunk's wire alone, unbuffered (double-width M7, about 3 kOhm and 90 fF over
-478 um), is about 100 ps. The four banks are one hardened block and their trees
-are equal, and the skew across banks is the spread of their clock-pin arrivals
-plus OCV on the divergent part. The south banks' pins lie 150 um of trunk nearer
-to the root and are delayed to match the north banks', to keep that spread well
-under 100 ps. The SRAM clock pins are clocked a few tens of ps early (section
-4.2). Insertion and skew are measured from the first clock tree.
+Insertion is the latest clock arrival at a register, inside the banks too, from
+the clock pin. It leaves 14.5 ps to the limit and was not measured on routed
+wires, since the top's detailed route has not closed (section 12.1). Skew across
+banks compares the arrivals at the four banks' clock pins.
 
 11 Power
 ========
 
-Each level has M1 and M2 rails and M5 and M6 straps, and a bank's supply pins are
-its M6 straps. M6 and M8 are both horizontal, so the top joins them with narrow
-vertical M7 straps (VDD and VSS), which also cross the top's M8 straps. M9
-straps run over the whole die and are fed at the bump sites. An M7 strap sits
-between two reserved tracks, whose centres are 256 nm apart. A wire of 32 nm on
-each reserved track with 32 nm of spacing leaves 256 - 32 - 64 = 160 nm, so the
-straps are at most 0.16 um wide.
+Each level has M1 and M2 rails and M5 and M6 straps at a pitch of 5.4 um, and a
+bank's supply pins are its M6 straps. M6 and M8 are both horizontal, so the top
+joins them with narrow vertical M7 straps (VDD and VSS), which also cross the
+top's M8 straps. M8 and M9 straps of 1.6 um at a pitch of 20 um run over the
+whole die, and the top's supply pins are its M9 straps. An M7 strap sits between
+two reserved tracks, whose centres are 256 nm apart. A wire of 32 nm on each
+reserved track with 32 nm of spacing leaves 256 - 32 - 64 = 160 nm, so the
+straps are 0.16 um wide, one VDD and one VSS strap every 10.24 um. The first VDD
+strap stands clear of the clock and reset pins in the south-west corner.
 
 The static IR drop limit is 2% of the supply per rail across both levels, and
 their drops add. The following table gives the split and the macro power that
@@ -702,18 +939,18 @@ die    2%     14 mV         167  four banks and the top
 =====  =====  =======  ========  ===================================================
 
 The bank's drop is local, from M6 pins spread over the whole bank through short
-straps to the rails. The top carries the current of all four banks from the
-bumps and takes the larger share. The macros alone draw 51 mA a bank at 0.7 V.
-If the M7 straps run as a VDD and VSS pair every 10.8 um (estimate), each net
-crosses a bank's M6 straps (5.4 um pitch) at about 400 points, and single V6
-cuts (8.2 Ohm) drop about 1.0 mV there. The logic's share comes from the
-activity of the workload run.
+straps to the rails. The top carries the current of all four banks from the M9
+pins and takes the larger share. The macros alone draw 51 mA a bank at 0.7 V.
+With an M7 pair every 10.24 um, each net crosses a bank's M6 straps (5.4 um
+pitch) at about 450 points, and single V6 cuts (8.2 Ohm) drop about 0.9 mV there
+(estimate). The logic's share comes from the activity of the workload run. No
+IR check has yet run on a routed database.
 
 12 Timing and rules
 ===================
 
-12.1 Timing targets
--------------------
+12.1 Timing targets and results
+-------------------------------
 
 Setup is timed at SS, 0.63 V, 100 C and hold at FF and SS, with 5% OCV on cells
 and nets. The SRAM macros have typical views only, and their delays take a 10%
@@ -735,11 +972,29 @@ shift, every port           50% of 10 ns          4,962 ps
 ==========================  ====================  ===================
 
 The budgets are external delays against the mean clock arrival at the
-registers. The first synthesis and every placement are timed at the slow corner
-with scan flops, clock gates, derates and uncertainty in. Long paths are fixed in
-the RTL until the placed slow-corner worst slack is no worse than about -60 ps
-(5% of the period). SLVT cells are at most 25% of the cells of each level and
-are left for paths that the other threshold voltages cannot meet.
+registers. The flow's own constraints leave scan free, and they time scan_en
+against the APB clock with a core period into the core domain. The functional
+and shift modes hold scan_en and scan_mode at 0 and 1. SLVT cells are at most
+25% of the cells of each level and are left for paths that the other threshold
+voltages cannot meet. Synthesis used none.
+
+The following table gives the latest result of each level at the slow corner
+under the flow's constraints, with hold the worst over both corners.
+
+=========  ==============  ========  ========  ==========  =================
+level      stage           WNS       hold      violations  run
+=========  ==============  ========  ========  ==========  =================
+mtu_bank   detailed route  +56 ps    +7.8 ps   0           bank_route_latest
+mtu_top    global route    -65.7 ps  +5.1 ps   1,689       top_route_latest
+=========  ==============  ========  ========  ==========  =================
+
+The bank's figures use the flow's own extraction. The top's detailed route
+stopped after 15 minutes with 1,689 violations, nearly all over and between the
+node SRAMs and at the north edge above the second pair, so its figures are those
+of the global route and no routed timing of the top exists. The worst setup
+path of the top runs from the metadata port's address register to its pin.
+Sign-off's extraction and its functional and shift modes have not been run on
+either level.
 
 12.2 Manufacturability rules
 ----------------------------
@@ -755,8 +1010,10 @@ clock trunks above the leaf buffers        M5-M6 in the banks, M6-M7 at the top,
                                            width and spacing
 one site of padding on each side of        placement padding on each cell found with
 cells with five or more input pins         five or more input pins
-one M7 track in four reserved              routing blockage on every fourth M7 track
-                                           across the whole outline, power included
+one M7 track in four reserved              routing blockage on the M7 tracks at
+                                           x = 0.016 + 0.256 m um across the whole
+                                           die, banks and power included; the banks
+                                           route no higher than M6
 =========================================  ============================================
 
 12.3 Sign-off
@@ -767,28 +1024,59 @@ flat timing across the hierarchy, skew across banks and insertion from the
 corner pin, utilisation, the SLVT share, scan shift through every chain, the
 four-state reset check, and the report of section 12.2. The findings of the
 review of this plan, their fixes and the tests that cover them are listed in the
-Gittern-MTU design review.
+Gittern-MTU design review. Two checks are open: the top's cell count is over
+its ceiling (section 2.2), and seven inputs of the routed bank reach logic
+without an input buffer.
 
-13 Risks
-========
+13 Risks and known weaknesses
+=============================
 
 The following table lists the known risks and the answer to each.
 
 =================================================  ===================================================
 risk                                               answer
 =================================================  ===================================================
-trunk to the far bank within 595 ps on layers      double-width M6/M7 trunk in the free tracks, 480 to
-that give a quarter of M7 away                     530 ps (estimate), measured from the first clock tree
+trunk to the far bank within 595 ps on layers      hand-built M6/M7 trunk, 580.5 ps on global routes
+that give a quarter of M7 away                     (top_route_latest), not yet measured routed
 512-bit buses through 12 um channels               no bus runs along a channel, 256-bit beats over the
                                                    north banks on M7 (43% of the free tracks)
 ancestor match against 16 walks each cycle         XOR and group test per walk, a second stage if
                                                    placed timing asks for it
-tag compare and way select in the tag SRAM's       one way per tag macro, the compare beside the tag
-read cycle                                         macros, 292 ps of margin (estimate)
+tag correction, compare and way select in the      met on the routed bank, +56 ps (bank_route_latest)
+tag SRAM's read cycle
 typical-only SRAM views                            10% derate on macro delays, and figures that rest
                                                    on them marked as estimates
-top above its planned 16,000 cells                 the strip holds 30,000 cells at 41% (estimate)
+top at 3.5 times its planned 16,000 cells          open; the strip was raised to 105 um, and the
+                                                   failing paths in the walker, write-back and root
+                                                   counters are for the RTL
+top detailed route not closed                      open; violations over the node SRAMs, causes not
+                                                   yet confirmed (top_route_latest)
 hold buffers on about 1,400 SRAM inputs a bank     early SRAM clocks, MISS_BUFFERS checked after the
                                                    first clock tree and hold repair
 via drop from M8 to the banks' M6 pins             M7 straps at each crossing, IR check at the top
+=================================================  ===================================================
+
+The following table lists the weaknesses of the design as built, found by
+reasoning over the RTL. None is covered by a test.
+
+=================================================  ===================================================
+weakness                                           effect
+=================================================  ===================================================
+double error in the counter tag of a dirty leaf    the way reads invalid and is refilled without a
+                                                   write-back and without report; the leaf comes back
+                                                   from DRAM as of its last write-back, so counters
+                                                   handed out since then can be handed out again
+no scrubbing of the SECDED tags                    a corrected single error stays in the macro, and
+                                                   a second upset in the word makes a double error
+abandoned write-back (verify failure or read       the dirty leaf is lost and the tree in DRAM no
+error during a write-back)                         longer matches its counters; one integrity event
+                                                   is raised, and software must treat the tree as
+                                                   broken and start a new one
+page key invalidation                              clears both ways of the page's set, so another
+                                                   page's entry is read again (cost only)
+write-backs one at a time                          10 writes and 9 signs each, so a run of dirty
+                                                   evictions is bounded by the metadata and verify
+                                                   ports
+no flush of dirty leaves                           a core reset loses them, and the roots read back
+                                                   before it cover only written-back leaves
 =================================================  ===================================================

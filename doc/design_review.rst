@@ -66,7 +66,12 @@ The following table lists the faults found in the first version of the plan.
        together, one of them delayed by a same-cycle read, do the same.
      - high
      - Each port's merge serves conflict-free hits first (at most one a cycle
-       a port). Miss answers and delayed responses wait in the bank.
+       a port). They spend no response credit, and a six-entry fixed buffer
+       a port holds those that meet a stalled port, so a request is sent as
+       conflict-free only while its port is open. Miss answers and delayed
+       responses take the free output cycles. The first top-level runs still
+       showed hits 51 cycles late, because delayed responses used up the
+       credits; that led to this scheme.
      - test=latency, test=workload (maximum latency of conflict-free hits)
    * - 5
      - Leaves 7 and 8 first differ in bit 3. The rule "agree above bit 3k"
@@ -99,10 +104,12 @@ The following table lists the faults found in the first version of the plan.
        the node macros take 64% of the strip's east half, too little room for
        the port logic and its routing.
      - high
-     - The strip is 90 um tall. The pins use a third of the M4 and M6 tracks
-       of its east edge and the macros 43% of its east half, and the node
-       macros are kept off the path from the DRAM pins to the port logic. The
-       die becomes 332 x 402 um.
+     - The strip was planned at 90 um, where the pins use a third of the M4
+       and M6 tracks of its east edge. At 90 um the first placement
+       overflowed on 8,120 edges, from about 2,850 nets crossing the strip
+       over the SRAM row, so the strip is 105 um and the die 336.3 x 424.2 um
+       (runs top_strip_90, top_strip_105, top_route_latest). The node macros
+       are kept off the path from the DRAM pins to the port logic.
      - first placement (pin density, congestion, utilisation of the strip)
    * - 9
      - Minors bumped only in the counter cache are lost with a core reset, and
@@ -137,7 +144,9 @@ The following table lists the faults found in the first version of the plan.
      - medium
      - MISS_BUFFERS is set at the first synthesis and checked against the
        placed count after the first clock tree and hold repair. The SRAMs are
-       clocked a little early.
+       clocked a little early. The bank took about 2,500 hold buffers, most
+       on scan inputs (bank_route_latest), and MISS_BUFFERS is still under
+       review.
      - placed cell count after the first clock tree
    * - 13
      - The shipped fakeram models OR a write into the array. An initialisation
@@ -157,7 +166,9 @@ The following table lists the faults found in the first version of the plan.
      - The trunk to the north banks (478 um) and a bank's own tree give
        480 to 530 ps of insertion, not the 450 ps first estimated.
      - medium
-     - The estimate is 480 to 530 ps against the 595 ps limit.
+     - The estimate is 480 to 530 ps against the 595 ps limit. The first
+       top clock tree measured 580.5 ps at the slow corner on global routes
+       (top_route_latest), within the limit by 14.5 ps.
      - first clock tree run
 
 2 Review of the tree unit

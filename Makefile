@@ -30,13 +30,18 @@ include formal/model.mk
 # equivalence of that netlist, early sign-off of every level and the
 # floorplan targets. The top's early run has no bank views yet.
 .PHONY: ci ci-function ci-early
-ci: ci-function synth ci-place eqcheck-layout-mtu_bank ci-early check-floorplan-mtu_bank
+ci: ci-function xcheck synth ci-place eqcheck-layout-mtu_bank ci-early check-floorplan-mtu_bank
 
+# Both levels side by side, since each is mostly the testbench's mutant runs
 ci-function:
-	signoff run signoff/mtu_top.toml -j $(THREADS) --only lock,design,bench,mutants \
-	  --out $(BUILD)/signoff/ci_mtu_top
-	signoff run signoff/mtu_bank.toml -j $(THREADS) --only lock,design,bench,mutants \
-	  --out $(BUILD)/signoff/ci_mtu_bank
+	mkdir -p $(BUILD)
+	signoff run signoff/mtu_top.toml -j 7 --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/ci_mtu_top > $(BUILD)/ci_mtu_top.log 2>&1 & top=$$!; \
+	signoff run signoff/mtu_bank.toml -j 7 --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/ci_mtu_bank > $(BUILD)/ci_mtu_bank.log 2>&1; bank=$$?; \
+	wait $$top; top=$$?; \
+	cat $(BUILD)/ci_mtu_top.log $(BUILD)/ci_mtu_bank.log; \
+	[ $$top -eq 0 ] && [ $$bank -eq 0 ]
 
 ci-early: ci-place
 	signoff run signoff/mtu_bank.toml -j $(THREADS) --early $(call latest_def,mtu_bank) \

@@ -112,11 +112,14 @@ module mtu_line_install
   // --------------------------------------------------------------------------
   logic [3:0]           way_page_busy;
   logic [3:0]           way_usable;
+  logic [3:0]           way_clean;
   logic [3:0][PAGE_BITS-1:0] way_page;
   logic                 any_invalid;
   logic [1:0]           first_invalid;
   logic                 any_usable;
   logic [1:0]           first_usable;
+  logic                 any_clean;
+  logic [1:0]           first_clean;
   logic [1:0]           chosen;
   logic                 chosen_dirty;
 
@@ -133,13 +136,19 @@ module mtu_line_install
                            || (s4_valid && (s4_page == way_page[w]))
                            || (s5_valid && (s5_page == way_page[w]));
     assign way_usable[w]    = way_valid[w] && !way_page_busy[w];
+    assign way_clean[w]     = way_usable[w] && !victim_dirty[w];
   end
 
+  // A clean way goes before a dirty PLRU victim. A dirty eviction holds the
+  // install until the tree grants one of its two shared write-back buffers,
+  // which can take a whole write-back to the root.
   always_comb begin
     any_invalid   = 1'b0;
     first_invalid = '0;
     any_usable    = 1'b0;
     first_usable  = '0;
+    any_clean     = 1'b0;
+    first_clean   = '0;
     for (int w = 3; w >= 0; w--) begin
       if (!way_valid[w]) begin
         any_invalid   = 1'b1;
@@ -149,9 +158,19 @@ module mtu_line_install
         any_usable   = 1'b1;
         first_usable = 2'(w);
       end
+      if (way_clean[w]) begin
+        any_clean   = 1'b1;
+        first_clean = 2'(w);
+      end
     end
     if (any_invalid) begin
       chosen = first_invalid;
+    end
+    else if (way_clean[victim_way]) begin
+      chosen = victim_way;
+    end
+    else if (any_clean) begin
+      chosen = first_clean;
     end
     else if (way_usable[victim_way]) begin
       chosen = victim_way;

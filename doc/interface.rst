@@ -602,7 +602,10 @@ Writing KID_CMD starts an invalidation of the key entry of the page in
 KID_PAGE (bit 0) or of every key entry (bit 1). When both bits are set, bit 1
 wins, and a write with neither bit set does nothing. STATUS bit 2 is 1 until
 the invalidation has finished. After it has finished no lookup uses a key
-entry, or a key table line, read before the command was written. Key table
+entry, or a key table line, read before the command was written. A one-page
+invalidation also removes the entry of any other page cached in the same
+key-ID set (pages whose indices agree in bits 9:2), and leaves every other
+key entry cached. Key table
 reads in flight when it starts are repeated. An invalidation of every entry
 holds the lookups of each bank for 256 cycles.
 

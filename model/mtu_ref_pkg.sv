@@ -229,6 +229,7 @@ package mtu_ref_pkg;
     int          write_backs;
     int          leaf_reads;
     int          meta_reads;
+    int          line_reads [bit [31:0]];
 
     // Lookups
     int unsigned seq;
@@ -281,6 +282,10 @@ package mtu_ref_pkg;
       if (store.exists(addr)) return store[addr];
       if (addr[31:28] == REGION_KEY) return '0;
       return {16{addr ^ 32'ha5c3_5a3c}};
+    endfunction
+
+    function int reads_of(bit [31:0] addr);
+      return line_reads.exists(addr) ? line_reads[addr] : 0;
     endfunction
 
     function void put_line(bit [31:0] addr, line_t data);
@@ -397,6 +402,8 @@ package mtu_ref_pkg;
     function line_t meta_read(bit [31:0] addr);
       meta_reads++;
       if (addr[31:28] == REGION_LEAF) leaf_reads++;
+      if (line_reads.exists(addr)) line_reads[addr]++;
+      else line_reads[addr] = 1;
       return read_line(addr);
     endfunction
 

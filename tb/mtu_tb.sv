@@ -1111,6 +1111,7 @@ module mtu_tb;
   task automatic test_walks();
     bit [27:0] pool [$];
     bit [27:0] stalled [16];
+    bit [27:0] spread [16];
     bit [27:0] mirror_pages [$];
     longint    responses;
 
@@ -1135,6 +1136,10 @@ module mtu_tb;
     for (int k = 0; k < 16; k++) begin
       stalled[k] = 28'h0004_0000 + 28'((k / 4) * 28'h9248) + 28'(k % 4) + 28'(k / 4 * 28'h10_0000);
       add_page(stalled[k], k % 4 != 3);
+    end
+    for (int k = 0; k < 16; k++) begin
+      spread[k] = 28'h0006_0000 + 28'(k * 28'h41);
+      add_page(spread[k], 1);
     end
     start_test();
 
@@ -1185,6 +1190,18 @@ module mtu_tb;
     for (int k = 0; k < 16; k++) issue(1 - k % 2, stalled[k], k + 1);
     wait_idle();
 
+    // Sixteen walks under sixteen L1 nodes, every one fetching its own line
+    responses = model.responses;
+    u_vfy.hold_ready = 1;
+    for (int k = 0; k < 16; k++) issue(k % 2, spread[k], k);
+    wait_cycles(500);
+    if (model.responses != responses)
+      model.fail($sformatf("%0d lookups answered while the verify port was stalled", model.responses - responses));
+    u_vfy.hold_ready = 0;
+    wait_idle();
+    for (int k = 0; k < 16; k++) issue(1 - k % 2, spread[k], k);
+    wait_idle();
+
     // Pages whose index bits 5:0 equal bits 8:3, page 0 among them
     mirror_pages.push_back(0);
     hold_offers = 1;
@@ -1196,6 +1213,7 @@ module mtu_tb;
 
     foreach (mirror_pages[i]) pool.push_back(mirror_pages[i]);
     foreach (stalled[i]) pool.push_back(stalled[i]);
+    foreach (spread[i]) pool.push_back(spread[i]);
     random_traffic(pool, 400, 40, 3);
     finish_test();
   endtask
@@ -1295,6 +1313,8 @@ module mtu_tb;
     add_page(r, 1, 0);
     add_page(t, 1, 5);
     add_page(28'h0000_0a1, 1, 7);
+    add_page(28'h0000_0a4, 1, 50);
+    add_page(28'h0000_0a3, 1, 20);
     start_test();
 
     // Overflow on a cold page with reads of other lines merged behind it
@@ -1329,6 +1349,25 @@ module mtu_tb;
     issue(0, 28'h0000_0a1, 8);
     wait_idle();
     expect_delta(overflows, model.overflows, 1, "overflows in bank 1");
+
+    // Banks 1, 0 and 3: every line read under its old counter, then rewritten
+    begin
+      bit [27:0] others [3] = '{28'h0000_0a1, 28'h0000_0a4, 28'h0000_0a3};
+      int        hot [3]    = '{7, 50, 20};
+      for (int i = 1; i < 3; i++) begin
+        overflows = model.overflows;
+        issue(1, others[i], hot[i]);
+        wait_idle();
+        expect_delta(overflows, model.overflows, 1, $sformatf("overflows of page 0x%0h", others[i]));
+      end
+      for (int i = 0; i < 3; i++) begin
+        for (int j = 0; j < 64; j++) issue(0, others[i], j);
+        wait_idle();
+        frees = model.entry_frees;
+        rewrite_page(others[i], hot[i]);
+        expect_delta(frees, model.entry_frees, 1, $sformatf("entry frees of page 0x%0h", others[i]));
+      end
+    end
 
     // Rewrite P line by line until the entry frees, then Q takes it
     frees = model.entry_frees;
@@ -1377,6 +1416,7 @@ module mtu_tb;
     bit [27:0] d;
     bit [27:0] d2;
     bit [27:0] f [5];
+    bit [27:0] spread [16];
     bit [27:0] leaves [$];
     longint    errors;
 
@@ -1393,6 +1433,10 @@ module mtu_tb;
     for (int k = 0; k < 5; k++) begin
       f[k] = crowd_page(28'h0000_0c5, k);
       add_page(f[k], k == 0);
+    end
+    for (int k = 0; k < 16; k++) begin
+      spread[k] = 28'h0007_0000 + 28'(k * 28'h41);
+      add_page(spread[k], 1);
     end
     start_test();
     irq_allowed = 1;
@@ -1463,6 +1507,28 @@ module mtu_tb;
     leaves = '{c};
     check_integrity_episode(leaves);
     issue(0, c, 1);
+    wait_idle();
+
+    // Sixteen leaves verified together and three of them rejected, so that
+    // error fills meet the two beats of good fills
+    errors = model.integrity_responses;
+    leaves.delete();
+    for (int k = 1; k < 16; k += 5) begin
+      leaves.push_back(spread[k]);
+      u_vfy.reject_next.push_back({4'd0, spread[k]});
+      model.allow_integrity(0, spread[k]);
+    end
+    u_vfy.hold_ready = 1;
+    for (int k = 0; k < 16; k++) begin
+      issue(k % 2, spread[k], k);
+      issue(1 - k % 2, spread[k], k + 16);
+    end
+    wait_cycles(500);
+    u_vfy.hold_ready = 0;
+    wait_idle();
+    expect_delta(errors, model.integrity_responses, 2 * leaves.size(), "integrity errors of the rejected leaves");
+    check_integrity_episode(leaves);
+    for (int k = 0; k < 16; k++) issue(k % 2, spread[k], k + 32);
     wait_idle();
 
     // Replay: write page F back twice, then serve its first write-back again
@@ -1559,10 +1625,13 @@ module mtu_tb;
   task automatic test_apb();
     bit [27:0] pool [$];
     bit [27:0] keyed [4];
+    bit [27:0] invalid [4];
+    bit [27:0] bystander [4];
     bit [31:0] data;
     bit [31:0] kid_page;
     bit        error;
     bit        aborted;
+    longint    faults;
 
     for (int i = 0; i < 10; i++) begin
       add_page(28'h0000_700 + 28'(i * 5), i % 2);
@@ -1571,6 +1640,12 @@ module mtu_tb;
     for (int k = 0; k < 4; k++) begin
       keyed[k] = 28'h0000_900 + 28'(k);
       add_page(keyed[k], k % 2);
+    end
+    for (int b = 0; b < 4; b++) begin
+      invalid[b]   = 28'h0000_980 + 28'(b);
+      bystander[b] = 28'h0000_9c0 + 28'(b);
+      add_page(invalid[b], b % 2, -1, 0);
+      add_page(bystander[b], b % 2);
     end
     start_test();
 
@@ -1624,6 +1699,39 @@ module mtu_tb;
     apb_expect(REG_ROOT + 8 * 3 + 4, 32'h00ff_ffff, "ROOT_HI 3");
     write_root(3, model.root[3]);
     set_enable(1);
+
+    // Key faults in every bank, each asked twice so that the second finds
+    // the entry cached
+    faults = model.key_fault_responses;
+    for (int round = 0; round < 2; round++) begin
+      for (int b = 0; b < 4; b++) begin
+        issue(0, invalid[b], b);
+        issue(1, invalid[b], b + 4);
+        issue_raw(round, line_addr(bystander[b], 3), tenant_of(bystander[b]) ^ 12'h100);
+      end
+      wait_idle();
+    end
+    expect_delta(faults, model.key_fault_responses, 24, "key faults on invalid entries and foreign tenants");
+
+    // A one-page invalidation leaves the other entries of its bank cached
+    for (int b = 0; b < 4; b++) issue(0, bystander[b], 5);
+    wait_idle();
+    for (int b = 0; b < 4; b++) begin
+      int key_reads;
+      key_reads = model.reads_of(meta_addr(REGION_KEY, bystander[b] >> 4));
+      kid_page  = {4'd0, invalid[b]};
+      apb_write(REG_KID_PAGE, kid_page);
+      apb_write(REG_KID_CMD, 1);
+      wait_status(2, 0);
+      model.key_invalidation_done(0, invalid[b]);
+      issue(0, bystander[b], 6);
+      issue(1, bystander[b], 7);
+      issue(0, invalid[b], 8);
+      wait_idle();
+      if (model.reads_of(meta_addr(REGION_KEY, bystander[b] >> 4)) != key_reads)
+        model.fail($sformatf("key table line of page 0x%0h read again after the invalidation of page 0x%0h",
+                             bystander[b], invalid[b]));
+    end
 
     // Invalidation of one page after its key entry changed
     issue(0, keyed[0], 0);

@@ -8,15 +8,34 @@ source $::env(FLOW_DIR)/open.tcl
 # The guides are not kept in the database, so the nets are routed globally
 # again on the same placement
 global_route -allow_congestion
-detailed_route \
-  -output_drc $layout_dir/reports/route_drc.rpt \
-  -droute_time_limit $route_time_limit
+
+proc route_violations {file} {
+  set report [open $file]
+  set count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  return $count
+}
+
+set drc_report $layout_dir/reports/route_drc.rpt
+detailed_route -output_drc $drc_report -droute_time_limit $route_time_limit
+set violations [route_violations $drc_report]
+
+# The router stops when its count no longer falls, and a further call goes
+# on from the wires that it left. It is called again while the count falls:
+# on the top, the first call stopped at 92 violations.
+for {set call 2} {$call <= 4 && $violations > 0} {incr call} {
+  detailed_route -output_drc $drc_report -droute_time_limit $route_time_limit
+  set left [route_violations $drc_report]
+  puts "detailed route, call $call: $violations to $left violations"
+  set falling [expr {$left < $violations}]
+  set violations $left
+  if {!$falling} {
+    break
+  }
+}
 
 # A route left with violations is saved for a look and then stops the
 # stage, since extraction refuses shorts
-set report [open $layout_dir/reports/route_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
 if {$violations} {
   write_db $layout_dir/$::env(STAGE_FILE).odb
   write_def $layout_dir/$::env(STAGE_FILE).def

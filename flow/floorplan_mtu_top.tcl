@@ -171,6 +171,7 @@ puts [format "node SRAMs: %d pins a macro, pair channel %.2f um" $node_pins $pai
 set node_y [expr {$strip_y + $strip_band_below}]
 set x [expr {$core_lx + $node_start * $core_width}]
 set x [expr {round($x / $site_width) * $site_width}]
+set pair_gaps {}
 foreach way {0 1} {
   set first  [lindex $data_srams [expr {2 * $way}]]
   set second [lindex $data_srams [expr {2 * $way + 1}]]
@@ -179,9 +180,32 @@ foreach way {0 1} {
     [expr {$node_y + $node_height + $macro_gap}] MY
   set x [expr {$x + $node_width + $pair_channel}]
   place_fixed $second $x $node_y R0
+  if {$way == 0} {
+    lappend pair_gaps [expr {$x + $node_width}] [expr {$x + $node_width + $pair_space}]
+  }
   set x [expr {$x + $node_width + $pair_space}]
 }
 set port_logic_x $x
+
+# The gap between the two pairs is kept free of rows. Cells in it can leave
+# only on M6 over the SRAMs on both sides, and the repair buffers that were
+# legalised into it shorted there in detailed routing.
+cut_rows -halo_width_x $halo_other -halo_width_y $halo_other
+set y1 [expr {round(($node_y - $halo_other) * $dbu)}]
+set y2 [expr {round(($node_y + $node_height + $halo_other) * $dbu)}]
+set removed 0
+foreach {gap_x1 gap_x2} $pair_gaps {
+  set x1 [expr {round(($gap_x1 - $halo_other) * $dbu)}]
+  set x2 [expr {round(($gap_x2 + $halo_other) * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+}
+puts "pair gap: $removed rows removed"
 
 # ----------------------------------------------------------------------------
 # Reserved M7 tracks

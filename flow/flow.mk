@@ -7,7 +7,7 @@
 LAYOUT_TOOL  ?= openroad
 PICTURE_TOOL ?= openroad
 LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch repair_design \
-  detail_place cts repair_timing global_route detail_route
+  detail_place cts repair_timing global_route detail_route final
 SIDE_STAGES   := place_check picture
 
 # Stage whose database the bank's abstract and timing views are written from
@@ -51,3 +51,19 @@ $(foreach level,$(LEVELS),$(eval place-$(level): picture-$(level)))
 ci-place: $(BUILD)/mtu_bank/synth/netlist.v
 	BUILD=$(abspath $(BUILD)) THREADS=4 LAYOUT_TOOL="$(LAYOUT_TOOL)" \
 	  tclsh flow/run_stage.tcl mtu_bank place_check
+
+# ----------------------------------------------------------------------------
+# Trunk layers, wide-cell padding and reserved M7 tracks
+# ----------------------------------------------------------------------------
+# On the level's final database, or on DB=FILE
+define manufacturability
+.PHONY: manufacturability-$(1)
+manufacturability-$(1):
+	LEVEL=$(1) DB=$$(or $$(DB),$(abspath $(BUILD))/$(1)/layout/final.odb) \
+	  REPORT=$$(or $$(REPORT),$(abspath $(BUILD))/$(1)/layout/reports/manufacturability.rpt) \
+	  $(LAYOUT_TOOL) -exit -no_init scripts/check_manufacturability.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call manufacturability,$(level))))
+
+.PHONY: manufacturability
+manufacturability: $(addprefix manufacturability-,$(LEVELS))

@@ -38,6 +38,12 @@ set clock_layers  M5-M6
 # Power grid
 # ----------------------------------------------------------------------------
 set pdn_pin_layers {M6}
+
+# Rails on M1 and M2. With M1 alone, the first via of each stack from a rail
+# to an M5 strap had no M2 end-cap, and broke the deck's corner spacing of
+# V1 (V1.S.3) against signal vias beside it.
+set rail_layers    {M1 M2}
+
 set m5_strap {width 0.12  spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
@@ -45,6 +51,7 @@ set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density 0.62
+set port_buffer   BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree

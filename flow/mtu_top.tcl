@@ -67,6 +67,12 @@ set clock_layers  M6-M7
 # Power grid
 # ----------------------------------------------------------------------------
 set pdn_pin_layers {M9}
+
+# Rails on M1 and M2. With M1 alone, each crossing of an M5 strap and a
+# rail took a stack of vias with pads on M2 to M4, and over 90% of the
+# detailed routing violations left in the strip lay within 1 um of one.
+set rail_layers    {M1 M2}
+
 set m5_strap {width 0.12  spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
@@ -86,6 +92,7 @@ set cut_pitch_m8_m9 0.114
 # Placement
 # ----------------------------------------------------------------------------
 set place_density 0.60
+set port_buffer   BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree

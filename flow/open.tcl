@@ -21,7 +21,7 @@ set_thread_count $::env(THREADS)
 # is repaired at the fast corner too. A block's view is written from one
 # corner a session.
 set corners {slow}
-if {$stage in {cts repair_timing global_route detail_route}} {
+if {$stage in {cts repair_timing global_route detail_route final}} {
   set corners {slow fast}
 }
 if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {

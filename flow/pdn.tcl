@@ -1,6 +1,6 @@
 # ============================================================================
 # pdn.tcl
-# Power grid: M1 rails, M5 and M6 straps, SRAM connections
+# Power grid: rails, M5 and M6 straps, SRAM connections
 # ============================================================================
 
 source $::env(FLOW_DIR)/open.tcl
@@ -18,7 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layers
 
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+foreach layer $rail_layers {
+  add_pdn_stripe -grid core -layer $layer -width 0.018 -followpins
+}
 add_pdn_stripe -grid core -layer M5 \
   -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
   -pitch [dict get $m5_strap pitch] -offset [dict get $m5_strap offset]
@@ -26,7 +28,10 @@ add_pdn_stripe -grid core -layer M6 \
   -width [dict get $m6_strap width] -spacing [dict get $m6_strap spacing] \
   -pitch [dict get $m6_strap pitch] -offset [dict get $m6_strap offset]
 
-add_pdn_connect -grid core -layers {M1 M5}
+if {[llength $rail_layers] > 1} {
+  add_pdn_connect -grid core -layers {M1 M2}
+}
+add_pdn_connect -grid core -layers [list [lindex $rail_layers end] M5]
 add_pdn_connect -grid core -layers {M5 M6}
 
 # ----------------------------------------------------------------------------

@@ -43,6 +43,15 @@ proc cell_libs {corner} {
 # only ever put in by the scan and clock steps.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Filler and decap cells of every flavour, since a gap takes the flavour of
+# its neighbours. The decaps cut the count of fillers by about five.
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
+  }
+}
+
 # ----------------------------------------------------------------------------
 # SRAM macros
 # ----------------------------------------------------------------------------
@@ -51,6 +60,9 @@ proc macro_lefs {names} {
   global platform_dir
   return [lmap name $names { string cat $platform_dir/lef/$name.lef }]
 }
+
+# Masters that may stay empty in the GDS, black boxes to the decks
+set gds_allow_empty {fakeram.*}
 
 proc macro_libs {names} {
   global lib_dir

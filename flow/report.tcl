@@ -3,8 +3,16 @@
 # Stage figures: area, slack, congestion, cell counts
 # ============================================================================
 
+# The final stage has no number and comes last
+proc stage_order {row} {
+  if {[scan $row %d number] == 1} {
+    return $number
+  }
+  return 1000
+}
+
 proc compare_stage_rows {first second} {
-  return [expr {[scan $first %d] - [scan $second %d]}]
+  return [expr {[stage_order $first] - [stage_order $second]}]
 }
 
 proc report_stage {file {congestion 0}} {
@@ -32,6 +40,9 @@ proc report_stage {file {congestion 0}} {
     if {[$master isBlock]} {
       incr macros
       set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[regexp {^(FILLER|DECAP)} $name]} {
       continue
     }
     if {[string match TAPCELL* $name]} {

@@ -27,6 +27,7 @@ set stages {
   repair_timing  9_repair_timing
   global_route   10_global_route
   detail_route   11_detail_route
+  final          final
 }
 
 # Side stages read the result of a main stage and write no database of
@@ -77,10 +78,16 @@ proc stage_inputs {stage previous} {
       lappend inputs $extra
     }
   }
+  if {$stage eq "final"} {
+    lappend inputs $flow_dir/stream_gds.py
+  }
   if {$level eq "mtu_top"} {
     lappend inputs $build_dir/mtu_bank/layout/mtu_bank.lef
     foreach corner $corners {
       lappend inputs $build_dir/mtu_bank/layout/mtu_bank_$corner.lib
+    }
+    if {$stage eq "final"} {
+      lappend inputs $build_dir/mtu_bank/layout/final.gds
     }
   }
   if {$previous eq ""} {
@@ -110,7 +117,7 @@ proc run_stage {stage file previous sessions} {
   set print  [fingerprint [stage_inputs $stage $previous]]
   set record $layout_dir/$file.inputs
   set result $layout_dir/$file.odb
-  if {![string match {[0-9]*} $file]} {
+  if {![dict exists $::stages $stage]} {
     set result $layout_dir/$file.done
   }
 
@@ -157,7 +164,7 @@ proc run_stage {stage file previous sessions} {
       exit 1
     }
   }
-  if {![string match {[0-9]*} $file]} {
+  if {![dict exists $::stages $stage]} {
     close [open $result w]
   }
   set out [open $record w]

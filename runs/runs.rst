@@ -30,6 +30,10 @@ top_tree_listed_nets   mtu_top   cts            -697      -63           --      
 top_trunk              mtu_top   repair_timing  +13       0             --        +7.6     --     81.4 %
 bank_route_latest      mtu_bank  detail_route   +56       0             0         +7.8     0      58.3 %
 top_route_latest       mtu_top   detail_route   -66       -0.27         192       +5.1     1,689  --
+bank_port_buffers      mtu_bank  final          +53       0             0         +6.0     0      58.1 %
+top_pair_gap           mtu_top   detail_route   +10       0             0         +10.3    1,157  --
+bank_m2_rails          mtu_bank  final          +50       0             0         +7.9     0      58.1 %
+top_m2_rails           mtu_top   detail_route   +34       0             0         +10.1    TOPDRC --
 =====================  ========  =============  ========  ============  ========  =======  =====  ===========
 
 The first top run stopped in detailed placement, and its overflow is that
@@ -39,7 +43,10 @@ script on the RTL as it stood before the bank and top bodies were complete
 gate was first run on an official bank netlist of 25,428 cells. The runs
 from top_strip_90 to top_trunk use the official netlists of the bank
 (22,911 cells, 6,214 registers) and of the top (50,113 cells, 12,255
-registers), and the last two the netlists that followed (the bank of 29,631
+registers), and the later runs the netlists that followed (the bank of 29,631
 cells and 8,940 registers, the top of 56,046 cells and 13,718 registers).
 The slack, hold and overflow of top_route_latest are those of its global
 route, since its detailed route did not close (record top_clock_trunk).
+The same holds for top_pair_gap and top_m2_rails (record top_route_straps).
+From bank_port_buffers on, the bank netlist has 8,944 registers, and the
+bank's runs end with the filler and GDS stage (record bank_handoff).

@@ -1,0 +1,59 @@
+# ============================================================================
+# final.tcl
+# Filler cells, hand-off database and GDS
+# ============================================================================
+
+source $::env(FLOW_DIR)/open.tcl
+
+# ----------------------------------------------------------------------------
+# Filler
+# ----------------------------------------------------------------------------
+# Every gap of every row is filled, taps left in place, since the kit's DRC
+# deck judges the wells and implants of complete rows
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+set placed_fill 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} {
+    incr placed_fill
+  }
+}
+puts "filler cells: $placed_fill"
+
+# ----------------------------------------------------------------------------
+# Timing on the routed wires
+# ----------------------------------------------------------------------------
+# The SPEF of detailed routing serves, since fillers change no net
+set spef $layout_dir/11_detail_route.spef
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    read_spef -corner $corner $spef
+  } else {
+    read_spef $spef
+  }
+}
+set ::parasitics_set 1
+
+save_stage
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# Cell layouts from the kit, then those of the hardened blocks. The SRAMs
+# have no layout in the kit and stay empty cells, black boxes to the decks.
+set gds_files [lmap vt {R L SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+foreach lef $block_lefs {
+  lappend gds_files [file join [file dirname $lef] final.gds]
+}
+set lef_files [concat [list $tech_lef] $cell_lefs [macro_lefs $sram_masters] $block_lefs]
+
+exec klayout -zz \
+  -rd design_def=$layout_dir/final.def \
+  -rd out=$layout_dir/final.gds \
+  -rd lyt=$platform_dir/KLayout/asap7.lyt \
+  -rd lefs=[join $lef_files] \
+  -rd gds=[join $gds_files] \
+  -rd empty=$gds_allow_empty \
+  -r $flow_dir/stream_gds.py >@ stdout 2>@ stderr

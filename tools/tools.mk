@@ -60,3 +60,7 @@ eqcheck-layout-$(1):
 	  $(BUILD)/$(1)/eqcheck_layout/run $(THREADS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_layout,$(level))))
+
+# Equivalence of the bank's latest layout, as continuous integration runs it
+.PHONY: ci-equivalence
+ci-equivalence: eqcheck-layout-mtu_bank

@@ -30,7 +30,7 @@ include formal/model.mk
 # equivalence of that netlist, early sign-off of every level and the
 # floorplan targets. The top's early run has no bank views yet.
 .PHONY: ci ci-function ci-early
-ci: ci-function xcheck synth ci-place eqcheck-layout-mtu_bank ci-early check-floorplan-mtu_bank
+ci: ci-function xcheck synth ci-place ci-equivalence ci-early check-floorplan-mtu_bank
 
 # Both levels side by side, since each is mostly the testbench's mutant runs
 ci-function:

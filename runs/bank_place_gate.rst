@@ -94,4 +94,4 @@ was made with a net of its own.
 
 The gate reads the flow's SDC alone, not the functional and shift mode
 files, which sign-off's early run holds to their limits. It does not run
-eqcheck on the placed netlist.
+the equivalence check on the placed netlist.

@@ -64,8 +64,9 @@ from the power grid with no router violation.
 4 Results
 =========
 
-The following table gives the routed bank before the change, with the port
-buffers and M1 rails, and with M2 rails. The netlist differs between the
+The following table gives the routed bank before the change (run
+bank_route_latest), with the port buffers and M1 rails (run
+bank_port_buffers), and with M2 rails (run bank_m2_rails). The netlist differs between the
 first two: the make target synthesized the bank again from the RTL of the
 working tree at the time (8,944 registers, against 8,940).
 

@@ -37,7 +37,7 @@ M7 grid, so its reserved tracks are taken from the platform's track plan.
 2 Runs
 ======
 
-On the bank's final database (run bank_handoff) the check passed::
+On the bank's final database of run bank_port_buffers the check passed::
 
     mtu_bank: trunk nets 121 (0 wires off M5-M6), wide cells 9026 (0 unpadded), M7 shapes 0 (0 in reserved tracks)
     manufacturability: pass
@@ -60,10 +60,11 @@ The second held the bank's final database to the top's trunk layers
     FAIL clk                       M5 wire (157.296, 152.799) to (157.320, 152.812)
     manufacturability: FAIL (801 violations)
 
-On the routed top of run top_m2_rails (the first call of the router, with
-92 router violations left) the check failed on the trunk layers alone::
+On the routed top of run top_m2_rails (``11_detail_route.odb``, with 8
+router violations left) the check failed on the trunk layers alone, with
+the same 133 wires as after the router's first call::
 
-    mtu_top: trunk nets 179 (133 wires off M6-M7), wide cells 17972 (0 unpadded), M7 shapes 85317 (0 in reserved tracks)
+    mtu_top: trunk nets 179 (133 wires off M6-M7), wide cells 17972 (0 unpadded), M7 shapes 85244 (0 in reserved tracks)
 
 The top's trunk nets carry 4,400 um of M6 and 4,492 um of M7, and 441 um
 of M5 and 247 um of M4. Most of the wires off M6-M7 belong to the strip

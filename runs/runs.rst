@@ -33,7 +33,7 @@ top_route_latest       mtu_top   detail_route   -66       -0.27         192     
 bank_port_buffers      mtu_bank  final          +53       0             0         +6.0     0      58.1 %
 top_pair_gap           mtu_top   detail_route   +10       0             0         +10.3    1,157  --
 bank_m2_rails          mtu_bank  final          +50       0             0         +7.9     0      58.1 %
-top_m2_rails           mtu_top   detail_route   +34       0             0         +10.1    TOPDRC --
+top_m2_rails           mtu_top   detail_route   +34       0             0         +10.1    8      --
 =====================  ========  =============  ========  ============  ========  =======  =====  ===========
 
 The first top run stopped in detailed placement, and its overflow is that

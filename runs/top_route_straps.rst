@@ -5,7 +5,7 @@ Top: detailed routing around the node SRAMs and straps
 The top's detailed route of run top_route_latest stopped with 1,689
 violations. This record takes it through two changes of the floorplan and
 the power grid. Both runs use the top netlist of 56,046 cells and the bank
-views of run bank_handoff, and route on two threads.
+views of run bank_port_buffers, and route on two threads.
 
 1 Diagnosis
 ===========
@@ -94,9 +94,42 @@ setup WNS, flow SDC            -65.7 ps          +10.1 ps          +34.3 ps
 hold WNS                       +5.1 ps           +10.3 ps          +10.1 ps
 insertion, slow corner         580.5 ps          --                577.6 ps
 skew across banks, slow        22.3 ps           --                20.6 ps
-router violations              1,689             1,157             92
-router time, threads           15 min, 4         7 min, 2          28 min, 2
+router violations              1,689             1,157             8
+router time, threads           15 min, 4         7 min, 2          46 min, 2
 =============================  ================  ================  ================
 
-The detailed route stage now calls the router again, on the wires that it
-left, while the count of violations falls (at most four calls).
+5 Further calls of the router
+=============================
+
+A second call of the router on the saved wires of top_m2_rails, in a
+session of its own, took them from 92 to 62 violations in 4 minutes (48 at
+the lowest). The detailed route stage now calls the router again, on the
+wires that it left, while the count of violations falls (at most four
+calls)::
+
+    detailed route, call 2: 92 to 62 violations
+
+The third call took them to 8 and the fourth left 8, so the stage stopped
+with the routed database saved::
+
+    detailed route, call 3: 62 to 8 violations
+    detailed route, call 4: 8 to 8 violations
+
+All 8 are M6 spacings between a side pin and an M6 strap at the die edge,
+seven on the east edge (metadata port, such as ``mdp_req_wdata[330]``
+against VDD at y = 346.9 um) and one on the west edge
+(``cxl_rd_req_tag[0]`` against VSS). The power grid stage moves a pin clear
+of the straps by the layer's least spacing, while a strap of 0.288 um needs
+the wider spacing of the layer's table. The crossing and the south edge,
+where the 62 of the second call lay, are clean.
+
+6 Open
+======
+
+The top was routed on the bank views of run bank_port_buffers. The bank's
+views were written again from the bank with M2 rails (run bank_m2_rails)
+after the top's run had started, so the next build routes the top again
+from its floorplan. The pin mover of ``flow/pdn.tcl`` should keep a pin
+from a strap by the spacing that the strap's width asks for. The
+trunk-layer check fails on the routed top (record manufacturability_check).
+No routed timing of the top was extracted.

@@ -6,7 +6,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # Layout target that a whole run needs first, as LAYOUT_TARGET-LEVEL
-SIGNOFF_LAYOUT ?= place
+SIGNOFF_LAYOUT ?= final
 
 # The latest DEF of a level's layout, else its synthesized netlist
 latest_def  = $(shell ls -v $(BUILD)/$(1)/layout/*.def 2>/dev/null | tail -n 1)

@@ -85,14 +85,15 @@ dominate the top. The failing placed paths of the top start in the same units
 ----------------
 
 MISS_BUFFERS is the area lever of the bank, and it may be set between 2 and 6.
-It is set at 4 in the RTL, under review, because 2 is nearest the planned
-24,000 cells. At 2 the testbench's evict run first timed out, since installs
-waited for the tree's write-back buffers while a clean way was free; with
-clean ways replaced first, all twelve runs pass at every value from 2 to 6,
-with the evict run's longest busy stretch at 17,505 cycles against its
-20,000-cycle limit at 2 and 14,330 at 4. The change to 2 waits for the next
-layout runs, so that the recorded runs stay those of the RTL. The following table gives the bank's synthesis at each value on
-the RTL of the latest bank runs. The sweep has no run record of its own.
+It is set at 2, the value nearest the planned 24,000 cells. At 2 the
+testbench's evict run first timed out, since installs waited for the tree's
+write-back buffers while a clean way was free. With clean ways replaced
+first, all twelve runs pass at every value from 2 to 6, with the evict run's
+longest busy stretch at 17,505 cycles against its 20,000-cycle limit at 2 and
+14,330 at 4. The following table gives the bank's synthesis at each value, on
+the RTL before the change to 2. The sweep has no run record of its own. At 2
+the committed RTL gives 25,926 cells at synthesis and 33,405 after routing
+(layout run bank_miss_buffers_2).
 
 =============  ========  =========
 MISS_BUFFERS   cells     registers

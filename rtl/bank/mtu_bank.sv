@@ -6,7 +6,7 @@
 module mtu_bank
   import mtu_pkg::*;
 #(
-  parameter int MISS_BUFFERS = 4
+  parameter int MISS_BUFFERS = 2
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

@@ -12,7 +12,7 @@
 module mtu_line_install
   import mtu_pkg::*;
 #(
-  parameter int MISS_BUFFERS = 4
+  parameter int MISS_BUFFERS = 2
 ) (
   input  logic                                      clk,
   input  logic                                      rst_n,

@@ -11,7 +11,7 @@
 module mtu_lookup_pipe
   import mtu_pkg::*;
 #(
-  parameter int MISS_BUFFERS = 4,
+  parameter int MISS_BUFFERS = 2,
   parameter int RSP_DEPTH    = 4,
   parameter int WRITE_LINES  = 4
 ) (

@@ -10,7 +10,7 @@
 module mtu_miss_buffers
   import mtu_pkg::*;
 #(
-  parameter int MISS_BUFFERS = 4
+  parameter int MISS_BUFFERS = 2
 ) (
   input  logic                                      clk,
   input  logic                                      rst_n,

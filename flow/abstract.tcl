@@ -23,6 +23,9 @@ source $::env(FLOW_DIR)/open.tcl
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
+# The routed stage's own SPEF serves every corner, since the kit has one set
+# of extraction rules
+set spef [file rootname $::env(INPUT_DB)].spef
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -30,7 +33,9 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+if {$routed && [file exists $spef]} {
+  read_spef $spef
+} elseif {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set spef $layout_dir/abstract_$corner.spef
   write_spef $spef

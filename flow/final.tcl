@@ -39,6 +39,13 @@ set ::parasitics_set 1
 save_stage
 
 # ----------------------------------------------------------------------------
+# Hand-off netlist and parasitics
+# ----------------------------------------------------------------------------
+# Fillers, decaps and taps carry no signal and stay out of the netlist
+write_verilog -remove_cells [concat $fill_masters [list $tap_master]] $layout_dir/final.v
+file copy -force $spef $layout_dir/final.spef
+
+# ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 # Cell layouts from the kit, then those of the hardened blocks. The SRAMs

@@ -10,7 +10,7 @@ LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch repair_design 
   detail_place cts repair_timing global_route detail_route final
 SIDE_STAGES   := place_check picture
 
-# Stage whose database the bank's abstract and timing views are written from
+# Stage whose database a level's abstract and timing views are written from
 ABSTRACT_STAGE ?= detail_route
 
 export FLOW_HOME ABSTRACT_STAGE PICTURE_STAGE PLACE_CHECK_STAGE
@@ -31,9 +31,39 @@ endef
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES) $(SIDE_STAGES),\
   $(eval $(call layout_stage,$(stage),$(level)))))
 
-.PHONY: abstract-mtu_bank
-abstract-mtu_bank: $(BUILD)/mtu_bank/synth/netlist.v
+# The bank's final stage runs first, so that the two never share a stage
+.PHONY: abstract-mtu_bank abstract-mtu_top
+abstract-mtu_bank: final-mtu_bank
 	$(call layout_run,mtu_bank,abstract)
+
+abstract-mtu_top: final-mtu_top
+	$(call layout_run,mtu_top,abstract)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of each level
+# ----------------------------------------------------------------------------
+# GDS, abstract, timing views by corner, netlist, parasitics and the
+# constraints of each mode
+HANDOFF := $(BUILD)/handoff
+
+define handoff
+.PHONY: handoff-$(1)
+handoff-$(1): abstract-$(1)
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/layout/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(BUILD)/$(1)/layout/final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(BUILD)/$(1)/layout/$(1)$(view)) \
+	  $(HANDOFF)/$(1)/
+	cp sdc/$(1).sdc sdc/$(1)_func.sdc sdc/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
+	ls -l $(HANDOFF)/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff,$(level))))
+
+.PHONY: handoff
+handoff: $(addprefix handoff-,$(LEVELS))
 
 # ----------------------------------------------------------------------------
 # Placement of both levels

@@ -5,7 +5,7 @@
 
 set sram_masters {fakeram_256x64 fakeram7_64x256 fakeram_32x46}
 set block_lefs   {}
-set block_libs   {slow {} fast {}}
+set block_libs   {slow {} typical {} fast {}}
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -8,8 +8,9 @@ set bank_master  mtu_bank
 set bank_views   $::env(BUILD_DIR)/mtu_bank/layout
 set block_lefs   [list $bank_views/mtu_bank.lef]
 set block_libs   [dict create \
-  slow [list $bank_views/mtu_bank_slow.lib] \
-  fast [list $bank_views/mtu_bank_fast.lib]]
+  slow    [list $bank_views/mtu_bank_slow.lib] \
+  typical [list $bank_views/mtu_bank_typical.lib] \
+  fast    [list $bank_views/mtu_bank_fast.lib]]
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -100,15 +100,22 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-proc blocked {shapes layer x1 y1 x2 y2 name keep} {
-  if {![dict exists $shapes $layer]} {
+# A wide strap needs the wider spacing of the layer's table, which
+# getSpacing gives for the wider shape and the run along the pin
+proc blocked {shapes layer x1 y1 x2 y2 name} {
+  set layer_name [$layer getName]
+  if {![dict exists $shapes $layer_name]} {
     return 0
   }
-  foreach shape [dict get $shapes $layer] {
+  set run [expr {max($x2 - $x1, $y2 - $y1)}]
+  set pin_width [expr {min($x2 - $x1, $y2 - $y1)}]
+  foreach shape [dict get $shapes $layer_name] {
     lassign $shape a b c d owner
     if {$owner eq $name} {
       continue
     }
+    set width [expr {max($pin_width, min($c - $a, $d - $b))}]
+    set keep [$layer getSpacing $width $run]
     if {$x1 - $keep < $c && $a < $x2 + $keep && $y1 - $keep < $d && $b < $y2 + $keep} {
       return 1
     }
@@ -130,8 +137,7 @@ foreach bterm [$block getBTerms] {
   }
   foreach entry $boxes {
     lassign $entry layer x1 y1 x2 y2
-    set keep [$layer getSpacing]
-    if {![blocked $shapes [$layer getName] $x1 $y1 $x2 $y2 $name $keep]} {
+    if {![blocked $shapes $layer $x1 $y1 $x2 $y2 $name]} {
       continue
     }
     set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
@@ -151,7 +157,7 @@ foreach bterm [$block getBTerms] {
         } else {
           set candidate [list [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2]
         }
-        if {[blocked $shapes [$layer getName] {*}$candidate $name $keep]} {
+        if {[blocked $shapes $layer {*}$candidate $name]} {
           continue
         }
         lassign $candidate a b c d
@@ -161,7 +167,7 @@ foreach bterm [$block getBTerms] {
           -force_to_die_boundary
         set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
         set actual [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        if {![blocked $shapes [$layer getName] {*}$actual $name $keep]} {
+        if {![blocked $shapes $layer {*}$actual $name]} {
           dict lappend shapes [$layer getName] [list {*}$actual $name]
           set placed 1
           break

@@ -21,8 +21,8 @@ set tap_master TAPCELL_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 # Timing views by corner
 # ----------------------------------------------------------------------------
-# slow: SS, 0.63 V, 100 C; fast: FF, 0.77 V, 0 C
-set corner_codes {slow SS fast FF}
+# slow: SS, 0.63 V, 100 C; typical: TT, 0.70 V, 25 C; fast: FF, 0.77 V, 0 C
+set corner_codes {slow SS typical TT fast FF}
 
 proc cell_libs {corner} {
   global lib_dir corner_codes

@@ -60,7 +60,7 @@ set sdc [expr {[info exists env(SDC)] && $env(SDC) ne "" \
   ? $env(SDC) : "$root_dir/sdc/$level.sdc"}]
 
 # Timing views of a hardened block, one per corner
-set corners {slow fast}
+set corners {slow typical fast}
 
 # ----------------------------------------------------------------------------
 # Inputs of a stage

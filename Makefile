@@ -19,8 +19,10 @@ help:
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/scan.mk
 include flow/flow.mk
 include signoff/signoff.mk
+include scripts/timing.mk
 include formal/model.mk
 
 # ----------------------------------------------------------------------------

@@ -5,9 +5,6 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-# Layout target that a whole run needs first, as LAYOUT_TARGET-LEVEL
-SIGNOFF_LAYOUT ?= final
-
 # The latest DEF of a level's layout, else its synthesized netlist
 latest_def  = $(shell ls -v $(BUILD)/$(1)/layout/*.def 2>/dev/null | tail -n 1)
 early_input = $(or $(call latest_def,$(1)),$(BUILD)/$(1)/synth/netlist.v)
@@ -41,16 +38,25 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_quick,$(level))))
 signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 
 # ----------------------------------------------------------------------------
-# Whole runs, the bank before the top
+# Whole runs, the bank before the top, then the project's own checks
 # ----------------------------------------------------------------------------
-# Both levels run even where the bank fails, and the target fails if either does
-.PHONY: signoff
-signoff: $(foreach level,$(LEVELS),$(SIGNOFF_LAYOUT)-$(level))
+# Every run and check goes on where an earlier one fails, and the target
+# fails if any did. The hand-off views are built first, which builds both
+# levels to GDS.
+OWN_CHECKS := xcheck $(addprefix check-floorplan-,$(LEVELS)) \
+  $(addprefix manufacturability-,$(LEVELS)) $(addprefix check-cells-,$(LEVELS)) \
+  $(addprefix scan-shift-,$(LEVELS)) flat-timing
+
+.PHONY: signoff own-checks
+signoff: handoff
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+own-checks: $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets, on the latest DEF of each level

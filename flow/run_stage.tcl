@@ -105,7 +105,12 @@ proc fingerprint {files} {
       exit 1
     }
   }
-  return [exec sha256sum {*}$files]
+  # Digests alone, so that a build folder can move without a rerun
+  set digests {}
+  foreach line [split [exec sha256sum {*}$files] \n] {
+    lappend digests [lindex $line 0]
+  }
+  return [join $digests \n]
 }
 
 # ----------------------------------------------------------------------------

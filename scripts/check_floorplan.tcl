@@ -26,7 +26,9 @@ proc pass {text} {
 # ----------------------------------------------------------------------------
 set start_utilisation 0.52
 set utilisation_band  {-0.01 0.08}
-set bank_channel_max  12.0
+# Channels of 12 um, rounded up to the row height and to the M5 track phase
+# of the mirrored bank column
+set bank_channel_band {12.0 12.5}
 set corner_reach      20.0
 set plan_top_layers   {mtu_bank M6 mtu_top M7}
 set plan_clock_layers {mtu_bank {M5 M6} mtu_top {M6 M7}}
@@ -81,10 +83,15 @@ proc overlaps {a b} {
   return [expr {$ax1 < $bx2 - 1e-6 && $bx1 < $ax2 - 1e-6 && $ay1 < $by2 - 1e-6 && $by1 < $ay2 - 1e-6}]
 }
 
+# The core is the die less the flow's margins, since the rows that a DEF
+# carries leave out the channels and the ground under the banks
 set die  [box_of [$block getDieArea]]
-set core [box_of [$block getCoreArea]]
 lassign $die die_x1 die_y1 die_x2 die_y2
-lassign $core core_x1 core_y1 core_x2 core_y2
+lassign $core_margin margin_bottom margin_top margin_left margin_right
+set core_x1 [expr {$die_x1 + $margin_left}]
+set core_y1 [expr {$die_y1 + $margin_bottom}]
+set core_x2 [expr {$die_x2 - $margin_right}]
+set core_y2 [expr {$die_y2 - $margin_top}]
 
 set macros {}
 set cells  {}
@@ -272,10 +279,25 @@ if {$level eq "mtu_top"} {
       }
     }
   }
-  if {$widest > $bank_channel_max + 1e-6} {
-    miss [format "channels: %.3f um between banks, over %.1f" $widest $bank_channel_max]
+  set narrowest Inf
+  foreach a $banks {
+    foreach b $banks {
+      lassign $a ax1 ay1 ax2 ay2
+      lassign $b bx1 by1 bx2 by2
+      if {$bx1 >= $ax2 && $by1 < $ay2 && $ay1 < $by2} {
+        set narrowest [expr {min($narrowest, $bx1 - $ax2)}]
+      }
+      if {$by1 >= $ay2 && $bx1 < $ax2 && $ax1 < $bx2} {
+        set narrowest [expr {min($narrowest, $by1 - $ay2)}]
+      }
+    }
+  }
+  lassign $bank_channel_band channel_min channel_max
+  if {$widest > $channel_max + 1e-6 || $narrowest < $channel_min - 1e-6} {
+    miss [format "channels: %.3f to %.3f um between banks, outside %.1f to %.1f" \
+      $narrowest $widest $channel_min $channel_max]
   } else {
-    pass [format "channels: at most %.3f um between banks" $widest]
+    pass [format "channels: %.3f to %.3f um between banks" $narrowest $widest]
   }
 }
 

@@ -258,8 +258,24 @@ if {"timing" in $checks} {
   } elseif {[string trim $text] ne ""} {
     fail_now $report "unparsed check_setup output: [lindex [split $text \n] 0]"
   }
-  figure $report unconstrained_endpoints $unconstrained endpoints $unconstrained_limit max \
-    [lrange $names 0 3]
+  # An input port that drives nothing starts no path, so it is counted apart
+  set unread {}
+  set endpoints {}
+  foreach name $names {
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+      lappend unread $name
+    } else {
+      lappend endpoints $name
+    }
+  }
+  if {[llength $names] != $unconstrained} {
+    fail_now $report "check_setup counted $unconstrained unconstrained endpoints and listed [llength $names]"
+  }
+  figure $report unread_inputs [llength $unread] ports none max [lrange $unread 0 3]
+  figure $report unconstrained_endpoints [llength $endpoints] endpoints $unconstrained_limit max \
+    [lrange $endpoints 0 3]
 }
 
 # ----------------------------------------------------------------------------

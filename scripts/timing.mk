@@ -34,7 +34,7 @@ flat_checks = $(if $(filter typical,$(2)),clock,timing clock)
 
 FLAT_TIMING_FIGURES := \
   setup_wns setup_tns hold_wns hold_tns port_reference_mean setup_failing_endpoints \
-  hold_failing_endpoints setup_path_1 hold_path_1 unconstrained_endpoints
+  hold_failing_endpoints setup_path_1 hold_path_1 unread_inputs unconstrained_endpoints
 FLAT_CLOCK_FIGURES := registers_top registers_u_bank_0 registers_u_bank_1 \
   registers_u_bank_2 registers_u_bank_3 registers_unclocked insertion_max insertion_min \
   bank_pin_skew bank_register_skew bank_mean_spread top_bank_mean_gap top_bank_spread \
@@ -134,7 +134,7 @@ define check_cells
 check-cells-$(1):
 	mkdir -p $(FLAT)
 	rm -f $(FLAT)/cells_$(1).rpt
-	LEVEL=$(1) DB=$(FLAT_DB_$(1)) REPORT=$(FLAT)/cells_$(1).rpt \
+	@LEVEL=$(1) DB=$(FLAT_DB_$(1)) REPORT=$(FLAT)/cells_$(1).rpt \
 	  $(LAYOUT_TOOL) -exit -no_init scripts/check_cells.tcl > $(FLAT)/cells_$(1).log 2>&1; \
 	  status=$$$$?; \
 	  cat $(FLAT)/cells_$(1).rpt 2>/dev/null || tail -n 20 $(FLAT)/cells_$(1).log; \

@@ -25,8 +25,8 @@ puts "filler cells: $placed_fill"
 # ----------------------------------------------------------------------------
 # Timing on the routed wires
 # ----------------------------------------------------------------------------
-# The SPEF of detailed routing serves, since fillers change no net
-set spef $layout_dir/11_detail_route.spef
+# The SPEF of the routed stage serves, since fillers change no net
+set spef [file rootname $::env(INPUT_DB)].spef
 foreach corner $corners {
   if {[llength $corners] > 1} {
     read_spef -corner $corner $spef

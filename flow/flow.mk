@@ -7,11 +7,11 @@
 LAYOUT_TOOL  ?= openroad
 PICTURE_TOOL ?= openroad
 LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch repair_design \
-  detail_place cts repair_timing global_route detail_route final
+  detail_place cts repair_timing global_route detail_route eco final
 SIDE_STAGES   := place_check picture
 
 # Stage whose database a level's abstract and timing views are written from
-ABSTRACT_STAGE ?= detail_route
+ABSTRACT_STAGE ?= eco
 
 export FLOW_HOME ABSTRACT_STAGE PICTURE_STAGE PLACE_CHECK_STAGE
 export QT_QPA_PLATFORM := offscreen

@@ -44,7 +44,11 @@ set pdn_pin_layers {M6}
 # V1 (V1.S.3) against signal vias beside it.
 set rail_layers    {M1 M2}
 
-set m5_strap {width 0.12  spacing 0.072 pitch 5.4 offset 0.3}
+# M5 straps at a quarter of the M6 pitch. Sign-off's drop analysis feeds an
+# SRAM at the middle of its M4 supply stripes, so the drop grows with the
+# distance from there to the nearest M5 strap. At 5.4 um the counter tags at
+# the east edge dropped 1.65% and at 2.7 um 0.75%, against the 0.5% limit.
+set m5_strap {width 0.12  spacing 0.072 pitch 1.35 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # ----------------------------------------------------------------------------

@@ -27,6 +27,7 @@ set stages {
   repair_timing  9_repair_timing
   global_route   10_global_route
   detail_route   11_detail_route
+  eco            12_eco
   final          final
 }
 
@@ -34,7 +35,7 @@ set stages {
 # their own. The stage they read can be moved by an environment variable.
 set side_stages [dict create \
   place_check [list detail_place PLACE_CHECK_STAGE] \
-  abstract    [list detail_route ABSTRACT_STAGE] \
+  abstract    [list eco ABSTRACT_STAGE] \
   picture     [list detail_place PICTURE_STAGE]]
 
 if {![dict exists $stages $target] && ![dict exists $side_stages $target]} {

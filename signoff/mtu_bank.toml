@@ -7,14 +7,16 @@ include  = "signoff/mtu_bank.limits.toml"
 design   = "designs/mtu_bank.json"
 patience = 2
 
-# Layout stage that the run reads; -D layout=NAME picks an earlier one
+# Layout stage that the run reads (-D layout=NAME picks an earlier one), and
+# the build folder (-D build=DIR)
 [vars]
 layout = "final"
+build  = "build"
 
 [files]
-synth = "build/mtu_bank/synth/netlist.v"
-def   = "build/mtu_bank/layout/$layout.def"
-gds   = "build/mtu_bank/layout/$layout.gds"
+synth = "$build/mtu_bank/synth/netlist.v"
+def   = "$build/mtu_bank/layout/$layout.def"
+gds   = "$build/mtu_bank/layout/$layout.gds"
 
 # ----------------------------------------------------------------------------
 # SRAM macros, simulated by the project's own models

@@ -7,16 +7,17 @@ include  = "signoff/mtu_top.limits.toml"
 design   = "designs/mtu_top.json"
 patience = 3
 
-# Layout stage that the run reads (-D layout=NAME picks an earlier one), and
-# the folder of the bank's views
+# Layout stage that the run reads (-D layout=NAME picks an earlier one), the
+# build folder (-D build=DIR) and the folder of the bank's views
 [vars]
 layout     = "final"
+build      = "build"
 bank_views = "build/mtu_bank/layout"
 
 [files]
-synth = "build/mtu_top/synth/netlist.v"
-def   = "build/mtu_top/layout/$layout.def"
-gds   = "build/mtu_top/layout/$layout.gds"
+synth = "$build/mtu_top/synth/netlist.v"
+def   = "$build/mtu_top/layout/$layout.def"
+gds   = "$build/mtu_top/layout/$layout.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -1,0 +1,144 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed database, routed again
+# ============================================================================
+
+# open.tcl loads both corners for the routing stages, which the ECO is one of
+set ::env(STAGE) detail_route
+source $::env(FLOW_DIR)/open.tcl
+set ::env(STAGE) eco
+source $flow_dir/eco_$level.tcl
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics of the routed wires
+# ----------------------------------------------------------------------------
+set spef [file rootname $::env(INPUT_DB)].spef
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    read_spef -corner $corner $spef
+  } else {
+    read_spef $spef
+  }
+}
+set ::parasitics_set 1
+
+report_checks -path_delay min_max -group_path_count 5 -digits 1 \
+  > $layout_dir/reports/eco_before.paths
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Pins and places before the repair, so that the nets it touches can be told
+# apart afterwards
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc inst_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+set pins_before [net_pins]
+set places_before [inst_places]
+
+# The routed database keeps no guides, so the nets are routed globally again
+# on the same placement before the incremental session starts
+global_route -allow_congestion
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement -verbose
+
+# Wires of every net whose pins changed or whose cells moved are taken out,
+# and routed again with the new nets
+set moved {}
+dict for {name place} [inst_places] {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $pins_before $name]}]
+  if {!$touched} {
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [[$iterm getInst] getName]
+      lappend names $inst/[[$iterm getMTerm] getName]
+      if {[dict exists $moved $inst]} {
+        set touched 1
+      }
+    }
+    if {[lsort $names] ne [dict get $pins_before $name]} {
+      set touched 1
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: [dict size $moved] cells moved or added, $rerouted routed nets opened"
+global_route -end_incremental -allow_congestion
+
+# ----------------------------------------------------------------------------
+# Detailed route of the opened and new nets
+# ----------------------------------------------------------------------------
+proc route_violations {file} {
+  set report [open $file]
+  set count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  return $count
+}
+
+set drc_report $layout_dir/reports/eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_time_limit $route_time_limit
+set violations [route_violations $drc_report]
+for {set call 2} {$call <= 4 && $violations > 0} {incr call} {
+  detailed_route -output_drc $drc_report -droute_time_limit $route_time_limit
+  set left [route_violations $drc_report]
+  puts "eco detailed route, call $call: $violations to $left violations"
+  set falling [expr {$left < $violations}]
+  set violations $left
+  if {!$falling} {
+    break
+  }
+}
+if {$violations} {
+  write_db $layout_dir/$::env(STAGE_FILE).odb
+  write_def $layout_dir/$::env(STAGE_FILE).def
+  error "the ECO's detailed route left $violations violations"
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $layout_dir/$::env(STAGE_FILE).spef
+write_spef $spef
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    read_spef -corner $corner $spef
+  } else {
+    read_spef $spef
+  }
+}
+
+save_stage

@@ -1,0 +1,8 @@
+# ============================================================================
+# eco_mtu_bank.tcl
+# ECO margins of the bank
+# ============================================================================
+
+# The routed bank meets setup and hold with room, so its ECO changes nothing
+set eco_setup_margin 0
+set eco_hold_margin  0

@@ -230,6 +230,12 @@ package mtu_ref_pkg;
     int          leaf_reads;
     int          meta_reads;
     int          line_reads [bit [31:0]];
+    int          line_writes [bit [31:0]];
+    longint      read_cycle [bit [31:0]];
+    longint      write_cycle [bit [31:0]];
+    longint      sign_cycle [bit [31:0]];
+    bit          since_start [bit [31:0]];
+    bit [70:0]   handed_out [bit [33:0]];
 
     // Lookups
     int unsigned seq;
@@ -241,6 +247,8 @@ package mtu_ref_pkg;
     key_alternative key_alternatives [bit [27:0]][$];
     fault_scope  faults [$];
     bit [70:0]   last_write_counter [bit [33:0]];
+    bit          log_lookups;
+    lookup       lookup_log [$];
 
     // Statistics since the last core reset
     longint      responses;
@@ -289,8 +297,13 @@ package mtu_ref_pkg;
     endfunction
 
     function void put_line(bit [31:0] addr, line_t data);
-      store[addr]   = data;
-      written[addr] = 1;
+      store[addr]       = data;
+      written[addr]     = 1;
+      since_start[addr] = 1;
+    endfunction
+
+    function int writes_of(bit [31:0] addr);
+      return line_writes.exists(addr) ? line_writes[addr] : 0;
     endfunction
 
     function bit [31:0] key_entry(bit [27:0] page);
@@ -404,7 +417,31 @@ package mtu_ref_pkg;
       if (addr[31:28] == REGION_LEAF) leaf_reads++;
       if (line_reads.exists(addr)) line_reads[addr]++;
       else line_reads[addr] = 1;
+      read_cycle[addr] = cycle;
+      if (addr[31:28] <= 9 && !since_start.exists(addr))
+        fail($sformatf("metadata read of region %0d index 0x%0h, a line not written since the tree was started",
+                       addr[31:28], addr[27:0]));
+      if (addr[31:28] == REGION_LEAF) check_leaf_current(addr[27:0]);
       return read_line(addr);
+    endfunction
+
+    // A leaf read must see every counter already handed out for its lines,
+    // so it may not overtake the page's write-back
+    function void check_leaf_current(bit [27:0] page);
+      line_t leaf;
+      if (integrity_allowed(page)) return;
+      leaf = read_line(meta_addr(REGION_LEAF, page));
+      for (int j = 0; j < 64; j++) begin
+        bit [33:0] key;
+        bit [70:0] stored;
+        key    = {page, 6'(j)};
+        stored = {leaf_major(leaf), leaf_minor(leaf, j)};
+        if (handed_out.exists(key) && stored < handed_out[key]) begin
+          fail($sformatf("leaf 0x%0h read with line %0d at {0x%0h, %0d} in DRAM after {0x%0h, %0d} was handed out",
+                         page, j, stored[70:7], stored[6:0], handed_out[key][70:7], handed_out[key][6:0]));
+          break;
+        end
+      end
     endfunction
 
     // A replayed leaf comes back with its MAC from before its last write-back
@@ -426,6 +463,9 @@ package mtu_ref_pkg;
       bit [27:0] index;
       region = addr[31:28];
       index  = addr[27:0];
+      if (line_writes.exists(addr)) line_writes[addr]++;
+      else line_writes[addr] = 1;
+      write_cycle[addr] = cycle;
 
       if (region == REGION_KEY || (region > 9)) begin
         fail($sformatf("metadata write to region %0d index 0x%0h", region, index));
@@ -585,6 +625,8 @@ package mtu_ref_pkg;
       key_alternatives.delete();
       faults.delete();
       last_write_counter.delete();
+      since_start.delete();
+      handed_out.delete();
       enabled             = 0;
       root                = '{default: 0};
       chain_step          = 0;
@@ -658,6 +700,12 @@ package mtu_ref_pkg;
       if (status == STATUS_RETRY) retry_responses++;
       if (status == STATUS_KEY_FAULT) key_fault_responses++;
       if (status > 4) fail($sformatf("status %0d for %s", status, request.describe()));
+      if (write && status == STATUS_OK && request.in_range) begin
+        bit [33:0] key;
+        key = {request.page, 6'(request.line)};
+        if (!handed_out.exists(key) || {major, minor} > handed_out[key]) handed_out[key] = {major, minor};
+      end
+      if (log_lookups) lookup_log.push_back(request);
 
       if (cycle - request.accept_cycle > response_latency_max)
         response_latency_max = int'(cycle - request.accept_cycle);

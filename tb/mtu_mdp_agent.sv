@@ -39,11 +39,15 @@ module mtu_mdp_agent
   bit [31:0] fail_next [$];
   bit [27:0] replay_next [$];
 
+  // Reads of these lines are answered only once they leave the list
+  bit [31:0] hold_lines [$];
+
   // ==========================================================================
   // State
   // ==========================================================================
   typedef struct {
     bit [5:0] id;
+    bit [31:0] addr;
     line_t    data;
     bit       error;
     longint   due;
@@ -85,6 +89,11 @@ module mtu_mdp_agent
   function automatic int find_fault(bit [31:0] addr);
     foreach (fail_next[i]) if (fail_next[i] == addr) return i;
     return -1;
+  endfunction
+
+  function automatic bit held(bit [31:0] addr);
+    foreach (hold_lines[i]) if (hold_lines[i] == addr) return 1;
+    return 0;
   endfunction
 
   function automatic int find_replay(bit [27:0] page);
@@ -136,6 +145,7 @@ module mtu_mdp_agent
           if (id_busy[req_id]) model.fail($sformatf("metadata read ID %0d reused while outstanding", req_id));
           id_busy[req_id] = 1;
           read.id    = req_id;
+          read.addr  = req_addr;
           read.data  = model.meta_read(req_addr);
           read.error = 0;
           read.due   = model.cycle + source.range(read_delay_min, read_delay_max);
@@ -189,7 +199,7 @@ module mtu_mdp_agent
       if (!hold_responses && reads.size() > 0) begin
         int ready [$];
         ready.delete();
-        foreach (reads[i]) if (reads[i].due <= model.cycle) ready.push_back(i);
+        foreach (reads[i]) if (reads[i].due <= model.cycle && !held(reads[i].addr)) ready.push_back(i);
         if (ready.size() > 0) begin
           int pick;
           pick = ready[source.range(0, ready.size() - 1)];

@@ -707,7 +707,12 @@ module mtu_tb;
   endtask
 
   // Both resets from the start of simulation, then the sweep
+  // The design's own assertions are judged only once a reset has reached
+  // every register. Before that its state is arbitrary, and from a start
+  // with every bit at one the reset synchronisers release the core a clock
+  // after the testbench's reset, since they see no falling edge.
   task automatic power_on(bit unknown_start = 0);
+    $assertoff;
     if (unknown_start) begin
       rst_n       = 1;
       apb_presetn = 1;
@@ -725,6 +730,7 @@ module mtu_tb;
     end
     rst_n       = 1;
     apb_presetn = 1;
+    $asserton;
     wait_core_live();
   endtask
 
@@ -948,6 +954,14 @@ module mtu_tb;
     release_together();
     wait_idle();
 
+    // Every request slot of a bank, once with tags of each parity
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) issue(0, warm, 0);
+      add_new_page(28'h0000_4a0 + 28'(4 * round));
+      for (int j = 0; j < 16; j++) issue(0, 28'h0000_4a0 + 28'(4 * round), j);
+      wait_idle();
+    end
+
     // Sequential writes over a cold page, one a cycle
     for (int j = 0; j < 16; j++) issue(1, cold[2], j);
     for (int j = 0; j < 16; j++) issue(0, cold[2], j, j == 0 ? 20 : 0);
@@ -1106,6 +1120,230 @@ module mtu_tb;
   endtask
 
   // ==========================================================================
+  // Counter-cache sets followed by the bench
+  // ==========================================================================
+  // Exact only while every access to the set is made alone: invalid way
+  // first, then the PLRU way if clean, a clean way, and the PLRU way last.
+  class set_tracker;
+    bit [27:0] page [4];
+    bit        valid [4];
+    bit        dirty [4];
+    bit [2:0]  plru;
+
+    function int find(bit [27:0] target);
+      for (int w = 0; w < 4; w++) if (valid[w] && page[w] == target) return w;
+      return -1;
+    endfunction
+
+    function void touch(int w);
+      plru[0] = !w[1];
+      if (w[1]) plru[2] = !w[0];
+      else plru[1] = !w[0];
+    endfunction
+
+    function int plru_way();
+      return plru[0] ? 2 + int'(plru[2]) : int'(plru[1]);
+    endfunction
+
+    function int choose();
+      for (int w = 0; w < 4; w++) if (!valid[w]) return w;
+      if (!dirty[plru_way()]) return plru_way();
+      for (int w = 0; w < 4; w++) if (!dirty[w]) return w;
+      return plru_way();
+    endfunction
+
+    function bit access(bit [27:0] target, bit write, output bit [27:0] evicted, output bit evicted_dirty);
+      int w;
+      bit replaced;
+      w = find(target);
+      replaced = 0;
+      if (w < 0) begin
+        w = choose();
+        replaced      = valid[w];
+        evicted       = page[w];
+        evicted_dirty = valid[w] && dirty[w];
+        page[w]  = target;
+        valid[w] = 1;
+        dirty[w] = 0;
+      end
+      touch(w);
+      if (write) dirty[w] = 1;
+      return replaced;
+    endfunction
+  endclass
+
+  set_tracker trackers [bit [6:0]];
+
+  function automatic set_tracker tracker_of(bit [27:0] page);
+    bit [6:0] key;
+    key = {page[1:0], page[6:2]};
+    if (!trackers.exists(key)) trackers[key] = new();
+    return trackers[key];
+  endfunction
+
+  function automatic bit [31:0] leaf_addr(bit [27:0] page);
+    return meta_addr(REGION_LEAF, page);
+  endfunction
+
+  function automatic void add_new_page(bit [27:0] page);
+    foreach (known_pages[i]) if (known_pages[i] == page) return;
+    add_page(page);
+  endfunction
+
+  // Wait for a leaf write-back beyond a count taken before
+  task automatic wait_write_back(bit [27:0] page, int count_before, int limit, output bit seen);
+    int waited;
+    waited = 0;
+    while (model.writes_of(leaf_addr(page)) <= count_before && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    seen = model.writes_of(leaf_addr(page)) > count_before;
+  endtask
+
+  // One lookup alone, followed in the set's tracker. A dirty victim that the
+  // tracker names must be written back.
+  task automatic lone_access(bit write, bit [27:0] page, int line = 0);
+    set_tracker tracker;
+    bit [27:0]  evicted;
+    bit         evicted_dirty;
+    int         count_before;
+    bit         seen;
+    tracker = tracker_of(page);
+    add_new_page(page);
+    if (!tracker.access(page, write, evicted, evicted_dirty)) evicted_dirty = 0;
+    count_before = model.writes_of(leaf_addr(evicted));
+    issue(write, page, line);
+    wait_idle();
+    if (evicted_dirty) begin
+      wait_write_back(evicted, count_before, 4000, seen);
+      if (!seen)
+        model.fail($sformatf("page 0x%0h, the PLRU victim for page 0x%0h, was not written back", evicted, page));
+    end
+  endtask
+
+  // Hits that point the PLRU bits of a full set at one page
+  task automatic aim_plru(bit [27:0] page, bit write);
+    set_tracker tracker;
+    int w;
+    tracker = tracker_of(page);
+    w = tracker.find(page);
+    if (w < 0 || !tracker.valid[w ^ 1] || !tracker.valid[w ^ 2]) begin
+      model.fail($sformatf("page 0x%0h cannot be made the PLRU victim of its set", page));
+      return;
+    end
+    lone_access(write, tracker.page[w ^ 1]);
+    lone_access(write, tracker.page[w ^ 2]);
+    if (tracker.plru_way() != w) model.fail("PLRU aim missed its way");
+  endtask
+
+  // Fresh pages of the set written until the page's leaf is written back
+  task automatic force_write_back(bit [27:0] page);
+    int count_before;
+    bit seen;
+    count_before = model.writes_of(leaf_addr(page));
+    seen   = 0;
+    for (int k = 1; k <= 12 && !seen; k++) begin
+      add_new_page(page + 28'(128 * k));
+      issue(1, page + 28'(128 * k), 0);
+      wait_idle();
+      wait_write_back(page, count_before, 1500, seen);
+    end
+    if (!seen) model.fail($sformatf("page 0x%0h was never written back", page));
+  endtask
+
+  function automatic lookup last_lookup(bit write, bit [27:0] page);
+    for (int i = model.lookup_log.size() - 1; i >= 0; i--)
+      if (model.lookup_log[i].write == write && model.lookup_log[i].page == page) return model.lookup_log[i];
+    return null;
+  endfunction
+
+  // ==========================================================================
+  // Counterexample 2: a walk holding a copied counter across a write-back
+  // ==========================================================================
+  // Pages base, base + 64, base + 128 and base + 192 land their leaves in the
+  // node-cache set of base's L1 node, and base + 1 shares that node
+  task automatic cex_walk_copy_across_write_back(bit [27:0] base);
+    bit [27:0] pool [$];
+    bit [31:0] held [2];
+    int        reads_before [2];
+    int        failures;
+    int        waited;
+    failures = model.failures;
+
+    // Root counter non-zero from a first write-back of base + 1, which is
+    // then read back so that its L1 node and leaf-MAC line are held
+    issue(1, base + 1, 0);
+    wait_idle();
+    force_write_back(base + 1);
+    issue(0, base + 1, 0);
+    wait_idle();
+
+    // Two leaf landings held in the set, then a walk that must wait for a way
+    held[0] = leaf_addr(base + 64);
+    held[1] = leaf_addr(base + 128);
+    foreach (held[i]) begin
+      reads_before[i] = model.reads_of(held[i]);
+      u_mdp.hold_lines.push_back(held[i]);
+    end
+    issue(0, base + 64, 1);
+    issue(0, base + 128, 2);
+    // Held at most 200 cycles, since a write-back may need the set as well
+    waited = 0;
+    while ((model.reads_of(held[0]) == reads_before[0] || model.reads_of(held[1]) == reads_before[1]) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    issue(0, base, 3);
+    wait_cycles(60);
+
+    // A second write-back of base + 1 while the walk waits, then the held
+    // responses one at a time and another landing in the set
+    issue(1, base + 1, 4);
+    fork
+      force_write_back(base + 1);
+      begin
+        wait_cycles(60);
+        u_mdp.hold_lines.delete(0);
+        wait_cycles(40);
+        u_mdp.hold_lines.delete();
+        issue(0, base + 192, 5);
+      end
+    join
+    wait_idle();
+    settle();
+    issue(0, base, 3);
+    issue(1, base + 1, 4);
+    issue(0, base + 64, 1);
+    wait_idle();
+
+    // Stress: random misses of the four pages and dirty evictions of base + 1
+    for (int k = 0; k < 5; k++) begin
+      add_new_page(base + 28'(128 * k));
+      add_new_page(base + 64 + 28'(128 * k));
+      add_new_page(base + 1 + 28'(128 * k));
+      pool.push_back(base + 28'(128 * k));
+      pool.push_back(base + 64 + 28'(128 * k));
+      pool.push_back(base + 1 + 28'(128 * k));
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      u_mdp.read_delay_min = 20;
+      u_mdp.read_delay_max = 80 + 120 * phase;
+      u_vfy.delay_max      = 10 + 30 * phase;
+      u_vfy.ready_percent  = 90 - 30 * phase;
+      random_traffic(pool, 120, 50, 4, 6, 8);
+      wait_idle();
+    end
+    u_mdp.read_delay_min = 3;
+    u_mdp.read_delay_max = 24;
+    u_vfy.delay_max      = 12;
+    u_vfy.ready_percent  = 80;
+    settle();
+    if (model.failures == failures)
+      $display("CEX 2 passed: no walk verifies with a counter copied before a write-back bumped it");
+  endtask
+
+  // ==========================================================================
   // Run 3: walks with shared ancestors and stalled verification
   // ==========================================================================
   task automatic test_walks();
@@ -1113,6 +1351,7 @@ module mtu_tb;
     bit [27:0] stalled [16];
     bit [27:0] spread [16];
     bit [27:0] mirror_pages [$];
+    bit [27:0] copy_pages [5] = '{0, 1, 64, 128, 192};
     longint    responses;
 
     add_page(0, 1);
@@ -1141,6 +1380,7 @@ module mtu_tb;
       spread[k] = 28'h0006_0000 + 28'(k * 28'h41);
       add_page(spread[k], 1);
     end
+    foreach (copy_pages[i]) add_page(28'h0200_0000 + copy_pages[i], 1);
     start_test();
 
     // Leaves 0, 7, 8 and 64 missing together
@@ -1215,7 +1455,252 @@ module mtu_tb;
     foreach (stalled[i]) pool.push_back(stalled[i]);
     foreach (spread[i]) pool.push_back(spread[i]);
     random_traffic(pool, 400, 40, 3);
+    wait_idle();
+
+    // Eight walks at once, each up to its own zero root
+    for (int round = 0; round < 2; round++) begin
+      hold_offers = 1;
+      for (int r = 8; r < 16; r++) begin
+        add_new_page({4'(r), 22'd0, 2'(r)});
+        issue(r % 2, {4'(r), 22'd0, 2'(r)}, round);
+      end
+      release_together();
+      wait_idle();
+    end
+
+    cex_walk_copy_across_write_back(28'h0200_0000);
     finish_test();
+  endtask
+
+  // ==========================================================================
+  // Model-check counterexamples and replacement order, run 4
+  // ==========================================================================
+  // First write-back under a zero root: the leaf-MAC line and the nodes are
+  // taken as zeros and written, never read
+  task automatic cex_first_write_back();
+    bit [27:0] page;
+    int        failures;
+    failures = model.failures;
+    page = 28'h100_0001;
+    lone_access(1, page);
+    for (int k = 1; k <= 4; k++) lone_access(1, page + 28'(128 * k));
+    settle();
+    if (model.reads_of(meta_addr(REGION_LEAF_MAC, page >> 3)) != 0 || model.writes_of(meta_addr(REGION_LEAF_MAC, page >> 3)) == 0)
+      model.fail("first write-back: leaf-MAC line read, or never written");
+    for (int k = 1; k <= 8; k++) begin
+      bit [31:0] node;
+      node = meta_addr(k + 1, page >> (3 * k));
+      if (model.reads_of(node) != 0 || model.writes_of(node) == 0)
+        model.fail($sformatf("first write-back: L%0d node read, or never written", k));
+    end
+
+    // A sibling under the same L1 node, whose counters are now non-zero
+    lone_access(1, page + 4);
+    for (int k = 1; k <= 4; k++) lone_access(1, page + 4 + 28'(128 * k));
+    lone_access(0, page, 0);
+    lone_access(0, page + 4, 0);
+    settle();
+    if (model.failures == failures)
+      $display("CEX 3 passed: first write-back on a fresh tree reads no line before its first write");
+  endtask
+
+  // A read of the page behind the write that evicts it, swept across the
+  // write-back window, with sign responses held 1 to 50 cycles
+  task automatic cex_miss_behind_write_back();
+    int     raced [2];
+    int     failures;
+    failures = model.failures;
+    model.log_lookups = 1;
+    u_mdp.read_delay_min = 2;
+    u_mdp.read_delay_max = 6;
+    u_vfy.delay_max      = 3;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 12; i++) begin
+        bit [27:0] victim;
+        bit [27:0] last;
+        int        count_before;
+        int        gap;
+        int        sign;
+        lookup     read;
+        lookup     evicting;
+        victim = 28'h100_0000 + 28'(2 * round) + 28'(4 * i);
+        sign   = 1 + (17 * i + 5 * round) % 50;
+        u_vfy.sign_delay = sign;
+        if (round == 0) begin
+          // Zero counters: four ways filled in order leave way 0 the victim
+          lone_access(1, victim);
+          for (int k = 1; k <= 3; k++) lone_access(1, victim + 28'(128 * k));
+          last = victim + 28'(128 * 4);
+        end else begin
+          // Non-zero counters: written back once, read back, written again
+          lone_access(1, victim);
+          for (int k = 1; k <= 4; k++) lone_access(1, victim + 28'(128 * k));
+          lone_access(0, victim);
+          lone_access(1, victim);
+          aim_plru(victim, 1);
+          last = victim + 28'(128 * 5);
+        end
+        add_new_page(last);
+        // The fifth page's write answers once the victim's tag is dropped
+        gap = 8 * (i % 4) + (i / 4);
+        count_before = model.writes_of(leaf_addr(victim));
+        issue(1, last, 0);
+        wait_idle();
+        issue(0, victim, 0, gap);
+        wait_idle();
+        issue(1, victim, 0);
+        wait_idle();
+        settle();
+        read     = last_lookup(0, victim);
+        evicting = last_lookup(1, last);
+        if (model.writes_of(leaf_addr(victim)) > count_before && read != null && evicting != null) begin
+          if (read.response_cycle - read.accept_cycle > 20 && read.accept_cycle < model.write_cycle[leaf_addr(victim)])
+            raced[round]++;
+        end
+        trackers.delete({victim[1:0], victim[6:2]});
+        model.lookup_log.delete();
+      end
+    end
+    model.log_lookups = 0;
+    u_vfy.sign_delay  = -1;
+    u_mdp.read_delay_min = 3;
+    u_mdp.read_delay_max = 24;
+    u_vfy.delay_max      = 12;
+    for (int round = 0; round < 2; round++)
+      if (raced[round] < 3)
+        model.fail($sformatf("only %0d reads missed while their page was being written back (%s counters)",
+                             raced[round], round ? "non-zero" : "zero"));
+    if (model.failures == failures)
+      $display("CEX 1 passed: a miss waits for its own write-back (%0d and %0d of 12 reads in the window, zero and non-zero counters)",
+               raced[0], raced[1]);
+  endtask
+
+  // A read miss of one page swept across the write-back of another page under
+  // the same L1 node, whose leaf lands in the node's set
+  task automatic cex_bump_against_reservation(bit [27:0] near, bit [27:0] dirty_page);
+    int     failures;
+    int     next_near;
+    int     next_dirty;
+    longint delta;
+    longint delta_first;
+    longint delta_low;
+    longint delta_high;
+    int     close;
+    failures   = model.failures;
+    close      = 0;
+    delta_low  = 1 << 30;
+    delta_high = -(1 << 30);
+    u_mdp.read_delay_min = 8;
+    u_mdp.read_delay_max = 8;
+    u_vfy.delay_min      = 4;
+    u_vfy.delay_max      = 4;
+    u_vfy.ready_percent  = 100;
+    lone_access(0, near);
+    lone_access(1, dirty_page);
+    for (int k = 1; k <= 3; k++) begin
+      lone_access(0, near + 28'(128 * k));
+      lone_access(1, dirty_page + 28'(128 * k));
+    end
+    next_near  = 4;
+    next_dirty = 4;
+    for (int j = 0; j < 32; j++) begin
+      bit [27:0] crowd;
+      bit [27:0] evicted;
+      bit        evicted_dirty;
+      int        need;
+      int        reads_before;
+      int        writes_before;
+      bit        seen;
+
+      // Near page out of its bank, the dirty page next in line for eviction
+      aim_plru(near, 0);
+      lone_access(0, near + 28'(128 * next_near++));
+      if (tracker_of(near).find(near) >= 0) model.fail("near page still cached before its sweep step");
+      lone_access(1, dirty_page);
+      aim_plru(dirty_page, 1);
+
+      // Eviction and read, offset so that the leaf read meets the leaf sign
+      crowd = dirty_page + 28'(128 * next_dirty++);
+      add_new_page(crowd);
+      void'(tracker_of(crowd).access(crowd, 1, evicted, evicted_dirty));
+      if (evicted != dirty_page) model.fail("dirty page not the PLRU victim before its sweep step");
+      void'(tracker_of(near).access(near, 0, evicted, evicted_dirty));
+      need = (j == 0) ? 0 : int'(-30 + 2 * j - delta_first);
+      reads_before  = model.reads_of(leaf_addr(near));
+      writes_before = model.writes_of(leaf_addr(dirty_page));
+      issue(1, crowd, 0, need < 0 ? -need : 0);
+      issue(0, near, j % 64, need > 0 ? need : 0);
+      wait_idle();
+      wait_write_back(dirty_page, writes_before, 4000, seen);
+      if (!seen) model.fail($sformatf("page 0x%0h not written back in sweep step %0d", dirty_page, j));
+      if (model.reads_of(leaf_addr(near)) == reads_before) begin
+        model.fail($sformatf("page 0x%0h did not miss in sweep step %0d", near, j));
+      end else begin
+        delta = model.read_cycle[leaf_addr(near)] - model.sign_cycle[{4'd0, dirty_page}];
+        if (j == 0) delta_first = delta;
+        if (delta >= -10 && delta <= 10) close++;
+        if (delta < delta_low) delta_low = delta;
+        if (delta > delta_high) delta_high = delta;
+      end
+      settle();
+
+      // Both pages read again
+      lone_access(0, near, j % 64);
+      lone_access(0, dirty_page, j % 64);
+    end
+    u_mdp.read_delay_min = 3;
+    u_mdp.read_delay_max = 24;
+    u_vfy.delay_min      = 1;
+    u_vfy.delay_max      = 12;
+    u_vfy.ready_percent  = 80;
+    if (delta_low > -10 || delta_high < 10 || close < 2)
+      model.fail($sformatf("leaf read %0d to %0d cycles from the other leaf's sign, %0d steps within 10 cycles",
+                           delta_low, delta_high, close));
+    if (model.failures == failures)
+      $display("CEX 4 passed: a bump never takes a fresh reservation (leaf read %0d to %0d cycles from the other leaf's sign, %0d steps within 10)",
+               delta_low, delta_high, close);
+  endtask
+
+  // Key-ID cache: three pages of each of eight sets, in an order that tells
+  // LRU apart and hits both ways
+  task automatic key_lru_order();
+    bit [27:0] pages [8][3];
+    bit [27:0] way_page [8][2];
+    bit        way_valid [8][2];
+    bit        replace [8];
+    int        order [12] = '{0, 1, 1, 0, 2, 2, 0, 1, 2, 1, 0, 0};
+    int        reads [8];
+    for (int s = 0; s < 8; s++) begin
+      replace[s]   = 0;
+      way_valid[s] = '{0, 0};
+      for (int i = 0; i < 3; i++) begin
+        pages[s][i] = 28'h400_0003 + 28'((4 + 32 * s) << 2) + 28'(1024 * i);
+        add_new_page(pages[s][i]);
+      end
+    end
+    foreach (order[n]) begin
+      for (int s = 0; s < 8; s++) begin
+        reads[s] = model.reads_of(meta_addr(REGION_KEY, pages[s][order[n]] >> 4));
+        issue(s % 2, pages[s][order[n]], n);
+      end
+      wait_idle();
+      for (int s = 0; s < 8; s++) begin
+        bit [27:0] page;
+        int        way;
+        page = pages[s][order[n]];
+        way  = -1;
+        for (int w = 0; w < 2; w++) if (way_valid[s][w] && way_page[s][w] == page) way = w;
+        if ((model.reads_of(meta_addr(REGION_KEY, page >> 4)) != reads[s]) != (way < 0))
+          model.fail($sformatf("key entry of page 0x%0h %s at step %0d, LRU order says %s", page,
+                               way < 0 ? "hit" : "read again", n, way < 0 ? "miss" : "hit"));
+        if (way < 0) begin
+          way = replace[s];
+          way_page[s][way]  = page;
+          way_valid[s][way] = 1;
+        end
+        replace[s] = !way[0];
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1241,6 +1726,8 @@ module mtu_tb;
       node_set[k] = 28'h0000_0003 + 28'(512 * k);
       add_page(node_set[k], k % 2);
     end
+    add_page(28'h0300_0049, 1);
+    add_page(28'h0300_0048, 1);
     start_test();
 
     // One page at a time, each waiting for the one before
@@ -1281,6 +1768,12 @@ module mtu_tb;
     for (int k = 0; k < 5; k++) for (int j = 0; j < 64; j += 3) issue(0, counter_set[k], j);
     for (int k = 0; k < 8; k++) for (int j = 0; j < 24; j++) issue(1 - (j % 2), node_set[k], j);
     wait_idle();
+
+    // Counterexamples of the model check, and the key-ID replacement order
+    key_lru_order();
+    cex_first_write_back();
+    cex_miss_behind_write_back();
+    cex_bump_against_reservation(28'h0300_0049, 28'h0300_0048);
     finish_test();
   endtask
 
@@ -2032,7 +2525,8 @@ module mtu_tb;
   // ==========================================================================
   initial begin
     longint limit_ns;
-    limit_ns = 250_000;
+    #0.1;
+    limit_ns = (test == "evict") ? 1_000_000 : 250_000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns);
     model.fail($sformatf("watchdog: run %s did not finish in %0d ns", test, limit_ns));

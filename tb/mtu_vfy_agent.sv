@@ -31,6 +31,7 @@ module mtu_vfy_agent
   int ready_percent = 80;
   int delay_min     = 1;
   int delay_max     = 12;
+  int sign_delay    = -1;
   bit hold_ready    = 0;
   bit trace         = 0;
 
@@ -138,6 +139,8 @@ module mtu_vfy_agent
         entry.mac = 64'(source.next64());
         if (req_op) begin
           signs++;
+          model.sign_cycle[{level[3:0], req_addr}] = model.cycle;
+          if (sign_delay >= 0) entry.due = model.cycle + sign_delay;
           if (req_mac != 0) model.fail("sign request with a non-zero MAC");
           entry.pass = source.chance(50);
           entry.mac  = mac;

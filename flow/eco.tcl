@@ -57,14 +57,105 @@ set places_before [inst_places]
 # on the same placement before the incremental session starts
 global_route -allow_congestion
 global_route -start_incremental -allow_congestion
+# Slew: the driver of each net with a pin over its limit is sized up, one
+# step a round. The placement repair, run here, added 2,579 buffers for long
+# wires to the routed top and left 50 shorts over the node SRAMs.
+proc stronger_master {name} {
+  if {![regexp {^(.*)x([0-9]+)(f?)(_ASAP7_75t_\w+)$} $name -> base drive suffix flavour]} {
+    return ""
+  }
+  foreach step {2 3 4 5 6 8 10 12 16 20 24} {
+    if {$step <= $drive} {
+      continue
+    }
+    foreach candidate [list ${base}x$step$flavour ${base}x${step}f$flavour] {
+      set master [[ord::get_db] findMaster $candidate]
+      if {$master ne "NULL" && ![string match *xp* $candidate]} {
+        return $master
+      }
+    }
+  }
+  return ""
+}
+
+# A cell sized here keeps its place but not its pins, so its nets are
+# routed again like those of a moved cell
+set sized_cells {}
+for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set sized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isFixed]} {
+      continue
+    }
+    set master [stronger_master [[$inst getMaster] getName]]
+    if {$master ne ""} {
+      $inst swapMaster $master
+      dict set sized_cells $name 1
+      incr sized
+    }
+  }
+  puts "eco: slew round $round, [dict size $drivers] drivers of failing nets, $sized sized up"
+  if {$sized == 0} {
+    break
+  }
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Every port meets a buffer. Repair can take out the buffer of a port or
+# drive it from a gate, so each port is checked again after it.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {!$eco_port_buffers || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+      lappend cells [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  set gates 0
+  foreach cell $cells {
+    if {![regexp {^(BUF|INV|HB)} $cell]} {
+      incr gates
+    }
+  }
+  if {$gates > 0} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+      -buffer_name eco_port_buffer -net_name [$bterm getName]_eco
+    incr port_buffers
+  }
+}
+puts "eco: $port_buffers port buffers added"
 detailed_placement
 check_placement -verbose
 
 # Wires of every net whose pins changed or whose cells moved are taken out,
 # and routed again with the new nets
-set moved {}
+set moved $sized_cells
 dict for {name place} [inst_places] {
   if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
     dict set moved $name 1

@@ -16,7 +16,12 @@ ABSTRACT_STAGE ?= eco
 export FLOW_HOME ABSTRACT_STAGE PICTURE_STAGE PLACE_CHECK_STAGE
 export QT_QPA_PLATFORM := offscreen
 
-layout_run = BUILD=$(abspath $(BUILD)) THREADS=$(THREADS) \
+# Each level's layout runs on a fixed number of threads, since the tools
+# repeat a result exactly only at the same count
+LAYOUT_THREADS_mtu_bank ?= 6
+LAYOUT_THREADS_mtu_top  ?= 8
+
+layout_run = BUILD=$(abspath $(BUILD)) THREADS=$(LAYOUT_THREADS_$(1)) \
   LAYOUT_TOOL="$(LAYOUT_TOOL)" PICTURE_TOOL="$(PICTURE_TOOL)" \
   tclsh flow/run_stage.tcl $(1) $(2)
 

@@ -284,6 +284,26 @@ fault  model           error                                      steps  states
 Each fault was reproduced on the final model with only its own fix taken
 out.
 
+The following table gives the testbench test of each fault. Each prints
+``CEX n passed`` in its run, and the reference model fails any run in which a
+metadata line is read before its first write since the tree started, or a
+leaf read returns counters older than those already handed out.
+
+=====  ======  ==============================================================
+fault  run     test
+=====  ======  ==============================================================
+6.1    evict   a read of a page sent 0 to 27 cycles after the write that
+               evicts it, with zero and with nonzero counters and sign delays
+               of 1 to 50 cycles
+6.2    walks   leaf reads of pages under one root held while a sibling page
+               is written back twice, then 240 random requests with slow
+               DRAM reads and signs
+6.3    evict   the first write-back under a zero root and then a sibling's,
+               with no node or leaf-MAC line read before its first write
+6.4    evict   the offset between a read miss and a dirty write-back of a
+               page under the same L1 node, swept over 32 steps
+=====  ======  ==============================================================
+
 6.1 Miss overtakes its own write-back
 -------------------------------------
 

@@ -45,7 +45,7 @@ model = ["sim/fakeram_32x46.v"]
 [[macro]]
 name = "mtu_bank"
 lef  = "$bank_views/mtu_bank.lef"
-gds  = "$bank_views/mtu_bank.gds"
+gds  = "$bank_views/final.gds"
 lib  = { slow = "$bank_views/mtu_bank_slow.lib", typical = "$bank_views/mtu_bank_typical.lib", fast = "$bank_views/mtu_bank_fast.lib" }
 
 # ----------------------------------------------------------------------------
@@ -73,6 +73,27 @@ output_pct = [0.0, 50.0]
 [[timing.port]]
 name   = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cxl_rd_req_addr[0]", "cxl_rd_req_addr[1]", "cxl_rd_req_addr[2]",
+          "cxl_rd_req_addr[3]", "cxl_rd_req_addr[4]", "cxl_rd_req_addr[5]",
+          "cxl_wr_req_addr[0]", "cxl_wr_req_addr[1]", "cxl_wr_req_addr[2]",
+          "cxl_wr_req_addr[3]", "cxl_wr_req_addr[4]", "cxl_wr_req_addr[5]"]
+reason = "byte offset within the 64-byte line, which the lookup ignores (interface specification, section 2.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte offset within a 32-bit register, ignored as the interface specification states (section 2.6)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the access starts in the setup phase on psel; its answer crosses to the core and back, at least four APB cycles, so pready never rises before the access phase"
 
 # ----------------------------------------------------------------------------
 # Scan

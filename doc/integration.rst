@@ -20,8 +20,8 @@ specification, and the design in the Gittern-MTU specification.
 2.1 Outline
 -----------
 
-The block is a rectangle of 336.3 x 424.2 um on the latest netlists (layout
-run top_route_latest). The four banks fill the south part as a 2x2 array, and
+The block is a rectangle of 329.0 x 416.6 um on the latest netlists (layout
+run top_eco). The four banks fill the south part as a 2x2 array, and
 a strip of 105 um across the north side holds the top's logic and its six
 SRAMs. The outline follows the netlists, and it is fixed only with the last
 layout run before hand-off. The block routes signals on M2 to M7 and carries
@@ -279,23 +279,24 @@ treat the tree as broken, reset the core and start a new tree.
 9 Hand-off views
 ================
 
-The following table lists the views of each level and their state as of the
-latest layout runs. Liberty views are written at the slow and fast corners.
-The SRAM macros inside have typical views only, which serve every corner.
+The following table lists the views of each level, which ``make handoff``
+collects in ``build/handoff/LEVEL`` with their checksums. They come from the
+layout runs bank_miss_buffers_2 and top_eco. The SRAM macros inside have
+typical views only, which serve every corner.
 
-==================  ==================================  ======================================
-view                mtu_bank                            mtu_top
-==================  ==================================  ======================================
-netlist             synthesized and scan-stitched       synthesized and scan-stitched
-LEF abstract        written                             not yet
-Liberty             slow and fast                       not yet
-SPEF                slow and fast, flow extraction      not yet, detailed route not closed
-GDS                 not yet                             not yet
-SDC                 functional and shift modes          functional and shift modes
-==================  ==================================  ======================================
-
-The GDS of each level comes from the flow's final stage, which has not yet
-run on either level. The bank's views are taken from its detailed route.
+==================  ==========================================================
+view                both levels
+==================  ==========================================================
+netlist             final, scan-stitched, without filler, decap or tap cells
+LEF abstract        from the routed database after the ECO
+Liberty             slow, typical and fast, each written in a session of its
+                    own from constraints without a driving cell
+SPEF                the flow's extraction of the routed database (one set of
+                    extraction rules serves every corner)
+GDS                 the final stage's stream, filled, the top with the bank's
+                    GDS merged in; the SRAMs stay empty cells
+SDC                 the level's constraints and its functional and shift modes
+==================  ==========================================================
 
 10 Known limits
 ===============
@@ -305,11 +306,10 @@ The following table lists the limits that the chip team must plan around.
 ===============================================  ===========================================
 limit                                            state
 ===============================================  ===========================================
-top's detailed route not closed                  1,689 violations over the node SRAMs, no
-                                                 routed timing, insertion or IR of the top
-top's size                                       56,046 cells of its own, 3.5 times the
-                                                 plan; sign-off's cell check is open
-clock insertion                                  580.5 ps on global routes against 595 ps
+top's size                                       55,156 cells of its own in sign-off, 3.5
+                                                 times the plan; sign-off's cell check is open
+clock insertion                                  537.1 ps at the slow corner against 595 ps
+                                                 (flat timing of both routed levels)
 SRAM timing                                      typical views with a 10% derate
 no flush of dirty leaves                         a core reset loses them (section 8.1)
 double error in a dirty counter tag              leaf lost without report, counters can be

@@ -62,21 +62,21 @@ miss buffers            bank   MISS_BUFFERS lines and a pool of 16 request slots
 ------------------------
 
 The following table gives the sizes of the netlists that the latest layout
-runs (bank_route_latest and top_route_latest) were made from. Cells exclude
+runs (bank_miss_buffers_2 and top_eco) were made from. Cells exclude
 the SRAM macros, and the top's figures exclude the banks, which synthesis
 reads as a black box.
 
 =====================  ========  =========  ===========  =====================
 level                  cells     registers  clock gates  plan
 =====================  ========  =========  ===========  =====================
-mtu_bank               29,631    8,940      30           24,000 (estimate)
-mtu_top, own logic     56,046    13,718     41           16,000 (estimate)
+mtu_bank               25,926    7,778      30           24,000 (estimate)
+mtu_top, own logic     55,220    13,846     55           16,000 (estimate)
 =====================  ========  =========  ===========  =====================
 
-The bank is about 24% above its plan and the top 3.5 times. Sign-off counts
-55,988 logic cells at the top against its locked ceiling of 48,000 (1.5 times
+The bank is about 8% above its plan and the top 3.5 times. Sign-off counts
+55,156 logic cells at the top against its locked ceiling of 48,000 (1.5 times
 the 32,000 of its limits), and that check is open. The top's registers alone
-were estimated at 10,600 flops, and 13,718 were synthesized. The walks and the
+were estimated at 10,600 flops, and 13,846 were synthesized. The walks and the
 walker, the response merge, the write-back buffers and the root counters
 dominate the top. The failing placed paths of the top start in the same units
 (layout run top_column_channel).
@@ -763,8 +763,8 @@ cells                                                         4,600     estimate
 core at 52%: (7,901 + 4,600) / 0.52                          24,040     estimate
 ===========================================================  ========  ========
 
-On the latest netlist the bank is 162.1 x 153.1 um, 51.9% full at the floorplan
-and 58.3% after routing (layout run bank_route_latest). The four counter data
+On the latest netlist the bank is 158.3 x 149.3 um, 52.0% full at the floorplan
+and 57.8% after routing (layout run bank_miss_buffers_2). The four counter data
 macros stand in two columns at the west and east edges with their tags between
 them, and the two key-ID macros back to back on the south edge. The macros have
 all their pins on one vertical edge, on M4, and each macro is moved by less
@@ -777,20 +777,22 @@ its inner (east) end. The padding of section 12.2 takes about two sites
 -----------------
 
 The banks form a 2x2 array in the south part of the die with a row channel of
-12.15 um and a column channel of 12.10 um. A strip of 105.0 um runs across the
-north side and holds all of the top's logic and its six SRAMs. On the latest
-netlists the die is 336.3 x 424.2 um, an aspect of 1.26 against the limit of
-1.3 (layout run top_route_latest). The following table lists the placement of
+12.15 um and a column channel of 12.31 um. Each channel is 12 um rounded up,
+the row channel to the row height and the column channel to the place where
+the mirrored column's M5 pins meet the top's M5 tracks. A strip of 105.0 um
+runs across the north side and holds all of the top's logic and its six
+SRAMs. On the latest netlists the die is 329.0 x 416.6 um, an aspect of 1.27
+against the limit of 1.3 (layout run top_eco). The following table lists the placement of
 the banks. The east column is mirrored (MY), which puts each bank's clock pin
 at the inner end of its north edge, next to the column channel.
 
 =========  ======  ==============  ================  ===========
 instance   corner  origin um       facing            orientation
 =========  ======  ==============  ================  ===========
-u_bank_0   NW      0, 165.51       strip             R0
-u_bank_1   NE      174.20, 165.51  strip             MY
+u_bank_0   NW      0, 161.73       strip             R0
+u_bank_1   NE      170.64, 161.73  strip             MY
 u_bank_2   SW      0, 0.27         row channel       R0
-u_bank_3   SE      174.20, 0.27    row channel       MY
+u_bank_3   SE      170.64, 0.27    row channel       MY
 =========  ======  ==============  ================  ===========
 
 The strip's height is set by the buses that run along it. At 90 um the first
@@ -901,29 +903,33 @@ strip's tree is built below its buffer, with the gated branches and the strip's
 registers balanced against the banks' clock pins plus the tree inside each
 bank. Inside a bank the tree reaches the registers in 239 to 254 ps at the slow
 corner with placement estimates (layout run bank_sram_clocks). The following
-table gives the clock figures of the top on the global routes after setup and
-hold repair (layout run top_route_latest).
+table gives the clock figures of the routed design, measured by the flat
+timing of both levels' final netlists and extracted parasitics
+(``make flat-timing``, on the views of layout run top_eco).
 
-==========================  =============  ========
-figure                      measured       limit
-==========================  =============  ========
-insertion, slow corner      580.5 ps       595 ps
-insertion, fast corner      382.7 ps
-skew across banks, slow     22.3 ps
-skew across banks, fast     20.6 ps
-bank clock pin arrival      216 to 239 ps
-==========================  =============  ========
+================================  ========  ========  ========  ========
+figure                            slow      typical   fast      limit
+================================  ========  ========  ========  ========
+insertion, latest register        537.1 ps  414.2 ps  345.4 ps  595 ps
+insertion, earliest register      357.4 ps  271.4 ps  223.0 ps
+spread of the banks' clock pins   34.6 ps   32.9 ps   31.4 ps   100 ps
+spread over all bank registers    106.0 ps  91.1 ps   82.9 ps   100 ps
+worst clock pin slew              65.0 ps   43.4 ps   32.2 ps   60 ps
+================================  ========  ========  ========  ========
 
-Insertion is the latest clock arrival at a register, inside the banks too, from
-the clock pin. It leaves 14.5 ps to the limit and was not measured on routed
-wires, since the top's detailed route has not closed (section 12.1). Skew across
-banks compares the arrivals at the four banks' clock pins.
+Insertion is the clock arrival at a register, inside the banks too, from the
+clock pin. Skew across banks is held to its limit in two ways: at the four
+banks' clock pins, and over every register of the four banks, which adds the
+spread of the tree inside a bank (about 70 ps). The second misses by 6 ps at
+the slow corner, because the north banks' pins are reached 35 ps after the
+south banks'. The clock slew limit applies at the typical corner.
 
 11 Power
 ========
 
-Each level has M1 and M2 rails and M5 and M6 straps at a pitch of 5.4 um, and a
-bank's supply pins are its M6 straps. M6 and M8 are both horizontal, so the top
+Each level has M1 and M2 rails, M6 straps at a pitch of 5.4 um, and M5 straps
+at a pitch of 1.35 um in the bank and 5.4 um at the top. A bank's supply pins
+are its M6 straps. M6 and M8 are both horizontal, so the top
 joins them with narrow vertical M7 straps (VDD and VSS), which also cross the
 top's M8 straps. M8 and M9 straps of 1.6 um at a pitch of 20 um run over the
 whole die, and the top's supply pins are its M9 straps. An M7 strap sits between
@@ -949,8 +955,16 @@ straps to the rails. The top carries the current of all four banks from the M9
 pins and takes the larger share. The macros alone draw 51 mA a bank at 0.7 V.
 With an M7 pair every 10.24 um, each net crosses a bank's M6 straps (5.4 um
 pitch) at about 450 points, and single V6 cuts (8.2 Ohm) drop about 0.9 mV there
-(estimate). The logic's share comes from the activity of the workload run. No
-IR check has yet run on a routed database.
+(estimate). The logic's share comes from the activity of the workload run.
+
+Sign-off's static drop analysis feeds an SRAM at the middle of its M4 supply
+stripes, so an SRAM's drop follows the distance from there to the nearest M5
+strap. The bank's drop was 1.65% with M5 straps every 5.4 um and 0.42% with
+straps every 1.35 um (layout run bank_miss_buffers_2). The top, still at
+5.4 um, drops 2.43% (VDD) and 2.88% (VSS) at its node tag SRAMs against its
+1.5%, and 13.8 to 17.0 mV at the banks' supply pins, and its logic at most
+9.7 mV (layout run top_eco). The top needs the denser M5 straps and wider M7
+feeds to the banks, which take a new top layout.
 
 12 Timing and rules
 ===================
@@ -985,22 +999,21 @@ and shift modes hold scan_en and scan_mode at 0 and 1. SLVT cells are at most
 voltages cannot meet. Synthesis used none.
 
 The following table gives the latest result of each level at the slow corner
-under the flow's constraints, with hold the worst over both corners.
+under the flow's constraints, with hold the worst over both corners, in the
+flow's own extraction of the routed database.
 
-=========  ==============  ========  ========  ==========  =================
+=========  ==============  ========  ========  ==========  ==================
 level      stage           WNS       hold      violations  run
-=========  ==============  ========  ========  ==========  =================
-mtu_bank   detailed route  +56 ps    +7.8 ps   0           bank_route_latest
-mtu_top    global route    -65.7 ps  +5.1 ps   1,689       top_route_latest
-=========  ==============  ========  ========  ==========  =================
+=========  ==============  ========  ========  ==========  ==================
+mtu_bank   ECO             +43.2 ps  +9.8 ps   0           bank_miss_buffers_2
+mtu_top    detailed route  -99.5 ps  -30.1 ps  0           top_eco
+mtu_top    ECO             +8.9 ps   +11.7 ps  0           top_eco
+=========  ==============  ========  ========  ==========  ==================
 
-The bank's figures use the flow's own extraction. The top's detailed route
-stopped after 15 minutes with 1,689 violations, nearly all over and between the
-node SRAMs and at the north edge above the second pair, so its figures are those
-of the global route and no routed timing of the top exists. The worst setup
-path of the top runs from the metadata port's address register to its pin.
-Sign-off's extraction and its functional and shift modes have not been run on
-either level.
+Sign-off's own extraction, in both modes at every corner, gives the figures of
+section 12.3. The worst setup paths of the top run from the south-west bank's
+write-back data pins to the write-back buffers in the strip, about 450 um
+away.
 
 12.2 Manufacturability rules
 ----------------------------
@@ -1030,9 +1043,64 @@ flat timing across the hierarchy, skew across banks and insertion from the
 corner pin, utilisation, the SLVT share, scan shift through every chain, the
 four-state reset check, and the report of section 12.2. The findings of the
 review of this plan, their fixes and the tests that cover them are listed in the
-Gittern-MTU design review. Two checks are open: the top's cell count is over
-its ceiling (section 2.2), and seven inputs of the routed bank reach logic
-without an input buffer.
+Gittern-MTU design review. The following table gives the whole sign-off run of
+each level and the project's own checks on the same databases.
+
+=========================  ==============================  ==============================
+check                      mtu_bank                        mtu_top
+=========================  ==============================  ==============================
+verdict                    OPEN                            FAIL (ir and electrical,
+                                                           listed as pending after it)
+bench, coverage            pass; 98.4% lines, 97.0%        pass; 97.9% lines, 95.5%
+                           branches                        branches
+mutants                    open: 22 of 30, control 16/20   open: 24 of 30, control 15/20
+gate-level bench           pass, synthesized and final     pass, synthesized and final
+size                       pass, 25,911 cells              open: 55,156 cells, 48,000
+equivalence, RTL match     pass                            pass
+structure, crossings       pass                            pass
+placement, macros, grid    pass                            pass
+routing, DRC, LVS          pass                            pass
+power                      64.2 mW                         308.0 mW
+static IR drop             0.42%, limit 0.5%               open: 2.43% VDD, 2.88% VSS,
+                                                           limit 1.5%
+setup, hold slack          +50.6 ps, +9.5 ps               +9.4 ps, +10.8 ps
+electrical                 pass                            fail: slew over 320 ps at 89
+                                                           pins, up to 427 ps
+clocks, constraints        pass                            pass
+=========================  ==============================  ==============================
+
+The following table gives the project's own checks on the same databases.
+
+=============================  ==========================================  ========
+check                          result                                      verdict
+=============================  ==========================================  ========
+four-state reset               every control output known after reset      pass
+floorplan and scan targets     both levels                                 pass
+scan shift flush               4 bank chains, 20 top chains, no wrong bit  pass
+utilisation, SLVT share        bank 57.8%, SLVT 3.3% and 6.3%              pass
+flat timing, slow corner       setup +12.8 ps, hold +36.2 ps               pass
+flat timing, fast corner       hold -6.2 ps at 345 input-port endpoints    miss
+insertion from the clock pin   537.1 ps slow, 345.4 ps fast (limit 595)    pass
+skew across banks              34.6 ps at the pins, 106.0 ps over every    miss
+                               bank register (limit 100)
+clock pin slew, typical        43.4 ps (limit 60)                          pass
+manufacturability              bank 2, top 87 clock wires off the trunk    miss
+                               layers; padding and reserved tracks clean
+=============================  ==========================================  ========
+
+In flat timing the port budgets count from the mean clock arrival over every
+register, the banks' included, which lies about 45 ps earlier than over the
+top's own registers, so the input ports' hold misses there and not in the
+top's own run.
+
+12.4 RTL freeze
+---------------
+
+The RTL of both levels is frozen at commit 311cb49, which set MISS_BUFFERS to
+2. Every layout and sign-off figure of this document that names run
+bank_miss_buffers_2 or top_eco is made from it. From this commit on, an RTL
+change needs a reason from a report, a review finding or a failing test, and
+is recorded in the layout runs.
 
 13 Risks and known weaknesses
 =============================
@@ -1042,24 +1110,28 @@ The following table lists the known risks and the answer to each.
 =================================================  ===================================================
 risk                                               answer
 =================================================  ===================================================
-trunk to the far bank within 595 ps on layers      hand-built M6/M7 trunk, 580.5 ps on global routes
-that give a quarter of M7 away                     (top_route_latest), not yet measured routed
+trunk to the far bank within 595 ps on layers      hand-built M6/M7 trunk, 537.1 ps at the slow corner
+that give a quarter of M7 away                     in flat timing of the routed levels (top_eco)
 512-bit buses through 12 um channels               no bus runs along a channel, 256-bit beats over the
                                                    north banks on M7 (43% of the free tracks)
 ancestor match against 16 walks each cycle         XOR and group test per walk, a second stage if
                                                    placed timing asks for it
-tag correction, compare and way select in the      met on the routed bank, +56 ps (bank_route_latest)
+tag correction, compare and way select in the      met on the routed bank, +50.6 ps in sign-off
+                                                   (bank_miss_buffers_2)
 tag SRAM's read cycle
 typical-only SRAM views                            10% derate on macro delays, and figures that rest
                                                    on them marked as estimates
 top at 3.5 times its planned 16,000 cells          open; the strip was raised to 105 um, and the
                                                    failing paths in the walker, write-back and root
                                                    counters are for the RTL
-top detailed route not closed                      open; violations over the node SRAMs, causes not
-                                                   yet confirmed (top_route_latest)
+top detailed route                                 closed with no violation after M2 rails, pin
+                                                   spacing to straps and an incremental global route;
+                                                   the last setup and hold misses are repaired by an
+                                                   ECO stage on the routed database (top_eco)
 hold buffers on about 1,400 SRAM inputs a bank     early SRAM clocks, MISS_BUFFERS checked after the
                                                    first clock tree and hold repair
-via drop from M8 to the banks' M6 pins             M7 straps at each crossing, IR check at the top
+via drop from M8 to the banks' M6 pins             open: 13.8 to 17.0 mV at the banks in the top's
+                                                   drop analysis (top_eco), section 11
 =================================================  ===================================================
 
 The following table lists the weaknesses of the design as built, found by
@@ -1085,4 +1157,7 @@ write-backs one at a time                          10 writes and 9 signs each, s
                                                    ports
 no flush of dirty leaves                           a core reset loses them, and the roots read back
                                                    before it cover only written-back leaves
+walks 8 to 15 idle with two miss buffers a bank    at most 8 leaf misses are in flight and walks are
+                                                   taken lowest first, so half of the walk registers
+                                                   never start and cost area only
 =================================================  ===================================================

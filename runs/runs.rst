@@ -34,6 +34,11 @@ bank_port_buffers      mtu_bank  final          +53       0             0       
 top_pair_gap           mtu_top   detail_route   +10       0             0         +10.3    1,157  --
 bank_m2_rails          mtu_bank  final          +50       0             0         +7.9     0      58.1 %
 top_m2_rails           mtu_top   detail_route   +34       0             0         +10.1    8      --
+bank_miss_buffers_2    mtu_bank  final          +67       0             0         +7.9     0      57.8 %
+top_full_route         mtu_top   global_route   -370      -14.19        2         +8.1     --     44.5 %
+top_incremental_route  mtu_top   final          +12       0             0         -5.4     0      44.5 %
+bank_m5_straps         mtu_bank  eco            +43       0             0         +9.8     0      57.8 %
+top_eco                mtu_top   eco            +9        0             0         +11.7    0      44.5 %
 =====================  ========  =============  ========  ============  ========  =======  =====  ===========
 
 The first top run stopped in detailed placement, and its overflow is that
@@ -50,3 +55,9 @@ route, since its detailed route did not close (record top_clock_trunk).
 The same holds for top_pair_gap and top_m2_rails (record top_route_straps).
 From bank_port_buffers on, the bank netlist has 8,944 registers, and the
 bank's runs end with the filler and GDS stage (record bank_handoff).
+From bank_miss_buffers_2 on, the bank has MISS_BUFFERS = 2 (25,926 cells and
+7,778 registers at synthesis) and the top netlist has 55,220 cells and 13,846
+registers. The top's utilisation from these runs on counts its own cells
+outside the banks. top_full_route and top_incremental_route are recorded in
+top_eco, and bank_m5_straps in bank_miss_buffers_2. The last two rows are the
+databases of the whole sign-off runs.

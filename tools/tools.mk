@@ -7,6 +7,9 @@
 LAYOUT_TOOL  := laypnr
 PICTURE_TOOL := openroad
 
+# Steps that use the layout tool's own commands
+LAYOUT_HOOKS := $(abspath tools/hooks)
+
 SYNTH_RTL := $(wildcard rtl/*/*.sv)
 
 # ----------------------------------------------------------------------------

@@ -242,3 +242,33 @@ reviewed. All are taken into the design.
      - KID_PAGE and KID_CMD invalidate one page's entry or all entries. Key
        table reads in flight when the command starts are repeated.
      - test=apb
+
+3 Review of the floorplan
+=========================
+
+The following finding came from checking the top's floorplan against the
+requirements' channel rule after the first whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The requirements allow plain channels of at most 12 um between
+       partitions. The row channel was 12.15 um (12 um rounded up to whole
+       rows) and the column channel 12.31 um (rounded up to the next place
+       where the mirrored column's M5 pins meet the top's M5 tracks), and the
+       floorplan check had been widened to a band of 12.0 to 12.5 um, so it
+       passed a floorplan that breaks the rule.
+     - medium
+     - Both channels are rounded down: the row channel to 44 rows (11.88 um),
+       the column channel to the widest place at or under 12 um where the M5
+       pins meet the tracks on the site grid (11.88 um). The check is set back
+       to at most 12.0 um; on the old floorplan it fails with "channels:
+       12.150 to 12.312 um between banks, over 12.0 um".
+     - make check-floorplan-mtu_top

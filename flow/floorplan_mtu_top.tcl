@@ -48,17 +48,23 @@ lassign [master_size fakeram7_64x28]  tag_width  tag_height
 # The east column is mirrored, so its banks' M5 pins land on the top's M5
 # tracks only if its x origin is congruent to (2 offset - width) modulo the
 # pitch. It must also stay on the site grid, so that the core ends at the
-# bank's east edge. The column channel widens to the first such place.
+# bank's east edge. The column channel narrows to the widest such place
+# within the channel limit.
 set m5_pitch  [track_pitch M5]
 set m5_offset 0.012
 set phase  [expr {2 * $m5_offset - $bank_width}]
-set east_x [expr {ceil(($bank_width + $channel) / $site_width - 1e-6) * $site_width}]
+set east_x [expr {floor(($bank_width + $channel) / $site_width + 1e-6) * $site_width}]
+set found 0
 for {set step 0} {$step < 100} {incr step} {
   set error [expr {fmod($east_x - $phase, $m5_pitch)}]
   if {$error < 1e-6 || $m5_pitch - $error < 1e-6} {
+    set found 1
     break
   }
-  set east_x [expr {$east_x + $site_width}]
+  set east_x [expr {$east_x - $site_width}]
+}
+if {!$found} {
+  error "no column channel within $channel um puts the east banks' M5 pins on tracks"
 }
 set column_channel [expr {$east_x - $bank_width}]
 
@@ -73,7 +79,7 @@ lassign $core_margin margin_bottom margin_top margin_left margin_right
 set core_lx $margin_left
 set core_ly $margin_bottom
 set core_width  [expr {2 * $bank_width + $column_channel}]
-set row_channel [expr {ceil($channel / $row_height) * $row_height}]
+set row_channel [expr {floor($channel / $row_height + 1e-6) * $row_height}]
 set strip_y [expr {$core_ly + 2 * $bank_height + $row_channel}]
 set strip_y [expr {$core_ly + ceil(($strip_y - $core_ly) / $row_height) * $row_height}]
 set core_ux [expr {$core_lx + $core_width}]

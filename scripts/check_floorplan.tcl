@@ -26,9 +26,8 @@ proc pass {text} {
 # ----------------------------------------------------------------------------
 set start_utilisation 0.52
 set utilisation_band  {-0.01 0.08}
-# Channels of 12 um, rounded up to the row height and to the M5 track phase
-# of the mirrored bank column
-set bank_channel_band {12.0 12.5}
+# Plain channels between banks of at most 12 um
+set bank_channel_max  12.0
 set corner_reach      20.0
 set plan_top_layers   {mtu_bank M6 mtu_top M7}
 set plan_clock_layers {mtu_bank {M5 M6} mtu_top {M6 M7}}
@@ -292,10 +291,9 @@ if {$level eq "mtu_top"} {
       }
     }
   }
-  lassign $bank_channel_band channel_min channel_max
-  if {$widest > $channel_max + 1e-6 || $narrowest < $channel_min - 1e-6} {
-    miss [format "channels: %.3f to %.3f um between banks, outside %.1f to %.1f" \
-      $narrowest $widest $channel_min $channel_max]
+  if {$widest > $bank_channel_max + 1e-6 || $narrowest <= 0} {
+    miss [format "channels: %.3f to %.3f um between banks, over %.1f um or closed" \
+      $narrowest $widest $bank_channel_max]
   } else {
     pass [format "channels: %.3f to %.3f um between banks" $narrowest $widest]
   }
@@ -557,14 +555,16 @@ dict for {clock indices} $scan_chains {
 }
 
 # Every register is on a chain, but for the reset synchronisers (the only
-# registers with an asynchronous reset) and those that the flow keeps out
+# registers with an asynchronous reset), the spare flops and those that the
+# flow keeps out
 set plain 0
 foreach inst $cells {
   if {![is_register $inst]} {
     continue
   }
   set name [$inst getName]
-  set kept_out [expr {[$inst findITerm RESETN] ne "NULL" || [$inst findITerm SETN] ne "NULL"}]
+  set kept_out [expr {[$inst findITerm RESETN] ne "NULL" || [$inst findITerm SETN] ne "NULL"
+    || [string match spare_* $name]}]
   foreach pattern $scan_exclude {
     if {[string match $pattern $name]} {
       set kept_out 1

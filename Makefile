@@ -34,12 +34,13 @@ include formal/model.mk
 .PHONY: ci ci-function ci-early
 ci: ci-function xcheck synth ci-place ci-equivalence ci-early check-floorplan-mtu_bank
 
-# Both levels side by side, since each is mostly the testbench's mutant runs
+# Both levels side by side, since each is mostly the testbench's mutant runs.
+# Coverage is judged here too, since the RTL is frozen.
 ci-function:
 	mkdir -p $(BUILD)
-	signoff run signoff/mtu_top.toml -j 7 --only lock,design,bench,mutants \
+	signoff run signoff/mtu_top.toml -j 7 --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci_mtu_top > $(BUILD)/ci_mtu_top.log 2>&1 & top=$$!; \
-	signoff run signoff/mtu_bank.toml -j 7 --only lock,design,bench,mutants \
+	signoff run signoff/mtu_bank.toml -j 7 --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci_mtu_bank > $(BUILD)/ci_mtu_bank.log 2>&1; bank=$$?; \
 	wait $$top; top=$$?; \
 	cat $(BUILD)/ci_mtu_top.log $(BUILD)/ci_mtu_bank.log; \

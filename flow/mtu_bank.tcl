@@ -57,6 +57,18 @@ set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set place_density 0.62
 set port_buffer   BUFx2_ASAP7_75t_R
 
+# Spare cells, a group at each grid point clear of the macros
+set spare_pitch 30.0
+set spare_clock clk
+set spare_tie   TIELOx1_ASAP7_75t_R
+set spare_cells {
+  INVx2_ASAP7_75t_R   INVx2_ASAP7_75t_R
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+  NOR2x1_ASAP7_75t_R  NOR2x1_ASAP7_75t_R
+  BUFx2_ASAP7_75t_R   BUFx2_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_R
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -101,6 +101,10 @@ proc tree_nets {root} {
     if {[$net getSigType] ne "CLOCK" || [gate_root $net] ne $root} {
       continue
     }
+    # The top's hand-built trunk and bank branches are no place for an SRAM
+    if {[string match clock_* [$net getName]]} {
+      continue
+    }
     set arrival ""
     set points {}
     foreach iterm [$net getITerms] {

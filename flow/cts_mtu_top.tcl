@@ -115,3 +115,87 @@ clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_span \
   -max_skew $cts_max_skew
+
+# ----------------------------------------------------------------------------
+# Bank clock pins against the strip's registers
+# ----------------------------------------------------------------------------
+# The banks' registers should see the clock when the strip's registers do,
+# so that the port budgets, which count from the mean over all registers,
+# suit both, and the north and south banks agree. The bank's final layout
+# reports its registers' mean latency behind its clock pin. Each branch gets
+# a chain of mid-sized buffers after its trunk buffer, one stage at least,
+# and more while its pins come before the strip's mean less that latency. The ECO stage sizes the chains again on the routed wires
+# (clock_chains.tcl), so a mid size leaves room both ways.
+source $flow_dir/clock_chains.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc move_bank_clocks {banks net} {
+  foreach name $banks {
+    set pin [[[ord::get_db_block] findInst $name] findITerm clk]
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+set strip_mean [strip_register_mean]
+set target [expr {$strip_mean - [bank_latency $bank_views/reports/register_latency.rpt]}]
+puts [format "clock chains: strip register mean %.1f ps, pin target %.1f ps" $strip_mean $target]
+
+# The branch nets are dont_touch, which bars new connections, until the
+# chains are built
+dict for {branch banks} $clock_pin_branches {
+  [$block findNet clock_banks_$branch] setDoNotTouch 0
+}
+
+set delay_cells {}
+set step_master [lindex $clock_pin_buffers $clock_pin_chain_size]
+dict for {branch banks} $clock_pin_branches {
+  set last_net [$block findNet clock_banks_$branch]
+  set location [[$block findInst clock_$branch] getLocation]
+  set arrival [pin_arrival $banks]
+  puts [format "clock chains: %s %.1f ps before" $branch $arrival]
+  set stage 0
+  while {($stage == 0 || $target - $arrival > $clock_pin_tolerance) && $stage < $clock_pin_stages} {
+    set net [new_net clock_banks_${branch}_$stage]
+    set inst [new_buffer clock_${branch}_delay_$stage $step_master \
+      [lindex $location 0] [lindex $location 1] $last_net $net]
+    move_bank_clocks $banks $net
+    estimate_parasitics -placement
+    set trial [pin_arrival $banks]
+
+    # A stage that overshoots by more than it closes is taken out again,
+    # but for the first, which the ECO needs in order to size the branch
+    if {$stage > 0 && $trial - $target > $target - $arrival} {
+      move_bank_clocks $banks $last_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      puts [format "clock chains: %s stage %d would overshoot to %.1f ps" $branch $stage $trial]
+      break
+    }
+    lappend delay_cells $inst
+    set arrival $trial
+    puts [format "clock chains: %s stage %d, %.1f ps" $branch $stage $arrival]
+    set last_net $net
+    incr stage
+  }
+  if {$target - $arrival > $clock_pin_tolerance} {
+    puts [format "clock chains: WARNING %s stops %.1f ps before its target after %d stages" \
+      $branch [expr {$target - $arrival}] $stage]
+  }
+}
+detailed_placement
+foreach inst $delay_cells {
+  $inst setPlacementStatus FIRM
+  assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+}
+set_dont_touch [lmap branch [dict keys $clock_pin_branches] { string cat clock_banks_ $branch }]
+if {[llength $delay_cells]} {
+  set_dont_touch [lmap inst $delay_cells { $inst getName }]
+  set_dont_touch [lmap inst $delay_cells { [[$inst findITerm Y] getNet] getName }]
+}
+estimate_parasitics -placement
+dict for {branch banks} $clock_pin_branches {
+  puts [format "clock chains: %s %.1f ps after, target %.1f ps" $branch [pin_arrival $banks] $target]
+}

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/open.tcl
 
 # The guides are not kept in the database, so the nets are routed globally
 # again on the same placement
+layout_hook trunk_layers
 global_route -allow_congestion
 
 proc route_violations {file} {

@@ -55,8 +55,27 @@ set places_before [inst_places]
 
 # The routed database keeps no guides, so the nets are routed globally again
 # on the same placement before the incremental session starts
+layout_hook trunk_layers
 global_route -allow_congestion
 global_route -start_incremental -allow_congestion
+# Bank clock chains sized on the extracted wires. Their cells are fixed
+# in place, so they are let move only while legalised.
+set sized_cells {}
+set chain_cells {}
+if {[info exists clock_pin_branches]} {
+  source $flow_dir/clock_chains.tcl
+  set target [expr {[strip_register_mean] - [bank_latency $bank_views/reports/register_latency.rpt]}]
+  foreach inst [balance_chains $clock_pin_branches $clock_pin_buffers $target] {
+    dict set sized_cells [$inst getName] 1
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clock_*_delay_* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+      lappend chain_cells $inst
+    }
+  }
+}
+
 # Slew: the driver of each net with a pin over its limit is sized up, one
 # step a round. The placement repair, run here, added 2,579 buffers for long
 # wires to the routed top and left 50 shorts over the node SRAMs.
@@ -80,7 +99,6 @@ proc stronger_master {name} {
 
 # A cell sized here keeps its place but not its pins, so its nets are
 # routed again like those of a moved cell
-set sized_cells {}
 for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
   tee -quiet -variable text {report_check_types -max_slew -violators}
   set drivers {}
@@ -113,6 +131,13 @@ for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
   if {$sized == 0} {
     break
   }
+}
+# Slew and capacitance on the extracted wires. Estimates before routing put
+# the slew of long nets in the strip at a quarter to a half of what
+# extraction finds, so only here are those nets known. Only nets over a
+# limit get buffers or a larger driver.
+if {$eco_design_repair} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 }
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -152,6 +177,9 @@ foreach bterm [$block getBTerms] {
 puts "eco: $port_buffers port buffers added"
 detailed_placement
 check_placement -verbose
+foreach inst $chain_cells {
+  $inst setPlacementStatus FIRM
+}
 
 # Wires of every net whose pins changed or whose cells moved are taken out,
 # and routed again with the new nets

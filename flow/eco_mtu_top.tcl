@@ -12,3 +12,9 @@ set eco_hold_margin  3
 # the router with 70 violations below the node SRAMs, so it is left out.
 set eco_slew_rounds 0
 set eco_port_buffers  1
+
+# Slew and capacitance repair on the extracted wires. On the routed top it
+# buffered about 1,850 nets, and the ECO's detailed route then ended with
+# 43 to 100 violations, so it is left out.
+set eco_design_repair 0
+set eco_slew_margin   0

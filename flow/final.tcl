@@ -39,6 +39,42 @@ set ::parasitics_set 1
 save_stage
 
 # ----------------------------------------------------------------------------
+# Register clock latency, for the level above
+# ----------------------------------------------------------------------------
+# Mean clock arrival at the registers of clk, at the slow corner on the
+# routed wires, counted from the loads of the clock port, so that the
+# driving cell of the constraints is left out. The top balances the banks'
+# clock pins by it.
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [list $count [expr {$count ? $total / $count : 0.0}]]
+}
+
+set registers {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {![get_property [get_property $pin instance] is_macro]} {
+    lappend registers $pin
+  }
+}
+set port_loads [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
+lassign [mean_arrival $registers] count register_mean
+lassign [mean_arrival $port_loads] loads port_mean
+if {$count == 0 || $loads == 0} {
+  error "register latency: $count registers and $loads clock port loads with an arrival"
+}
+set out [open $layout_dir/reports/register_latency.rpt w]
+puts $out [format "registers %d mean_latency_slow_ps %.1f" $count [expr {$register_mean - $port_mean}]]
+close $out
+
+# ----------------------------------------------------------------------------
 # Hand-off netlist and parasitics
 # ----------------------------------------------------------------------------
 # Fillers, decaps and taps carry no signal and stay out of the netlist

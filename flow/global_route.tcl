@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/open.tcl
 
+layout_hook trunk_layers
 global_route -allow_congestion
 
 # ----------------------------------------------------------------------------

@@ -77,11 +77,23 @@ set rail_layers    {M1 M2}
 set m5_strap {width 0.12  spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
+# Node SRAMs carry M5 straps of their own, over the macros alone, so that
+# the strip's logic keeps the core grid's M5 tracks. A tag macro is 6 um
+# tall and may meet a single M6 strap of a net, so its straps stand twice
+# as close as over the data macros.
+set sram_m5_straps {
+  fakeram7_64x256 {width 0.12 spacing 0.072 pitch 1.35  offset 0.3}
+  fakeram7_64x28  {width 0.12 spacing 0.072 pitch 0.675 offset 0.3}
+}
+
 # M7 straps stand halfway between two reserved tracks, at the widest that
-# keeps spacing to both (0.256 - 2 x 0.048), VSS half a pitch after VDD.
+# keeps spacing to both (0.256 - 2 x 0.048), VDD and VSS in turn: in every
+# fifth gap outside the banks, in every twentieth over them (pdn_mtu_top.tcl).
+# M8 straps keep the deck's 1 um spacing for wide metal.
 set m7_strap_width 0.16
-set m7_strap_pitch 10.24
-set m8_strap {width 1.6 spacing 8.4 pitch 20.0 offset 5.0}
+set m7_strap_pitch 2.56
+set m7_bank_pitch  10.24
+set m8_strap {width 1.6 spacing 1.0 pitch 5.2 offset 1.0}
 set m9_strap {width 1.6 spacing 8.4 pitch 20.0 offset 5.0}
 
 # Via cut pitches for the deck's spacing rules above M6
@@ -95,6 +107,18 @@ set cut_pitch_m8_m9 0.114
 set place_density 0.60
 set port_buffer   BUFx2_ASAP7_75t_R
 
+# Spare cells, a group at each grid point clear of the macros
+set spare_pitch 30.0
+set spare_clock clk
+set spare_tie   TIELOx1_ASAP7_75t_R
+set spare_cells {
+  INVx2_ASAP7_75t_R   INVx2_ASAP7_75t_R
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+  NOR2x1_ASAP7_75t_R  NOR2x1_ASAP7_75t_R
+  BUFx2_ASAP7_75t_R   BUFx2_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_R
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -104,6 +128,19 @@ set port_buffer   BUFx2_ASAP7_75t_R
 set trunk_buffer      BUFx24_ASAP7_75t_L
 set trunk_layers      M6:M7
 set trunk_rule        {*2 *2}
+
+# Bank branches of the trunk and their pins. Chains that bring the pins to
+# the strip's registers are built of the middle one of these buffers, at
+# most so many stages a branch, and sized among all of them by the ECO.
+# BUFx4 is the smallest, for the slew at the bank pins.
+set clock_pin_branches {south {u_bank_2 u_bank_3} north {u_bank_0 u_bank_1}}
+set clock_pin_buffers {
+  BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L   BUFx4_ASAP7_75t_L
+}
+set clock_pin_chain_size 2
+set clock_pin_tolerance  5.0
+set clock_pin_stages     4
 
 set cts_root_buffer   BUFx16f_ASAP7_75t_L
 set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

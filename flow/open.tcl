@@ -14,6 +14,16 @@ source $flow_dir/report.tcl
 
 set_thread_count $::env(THREADS)
 
+# Steps that only the chosen layout tool offers are sourced from its hook
+# folder, and skipped by a tool without one
+proc layout_hook {name} {
+  if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""
+      && [file exists $::env(LAYOUT_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(LAYOUT_HOOKS)/$name.tcl]
+  }
+}
+
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------

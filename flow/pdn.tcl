@@ -38,10 +38,28 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAMs
 # ----------------------------------------------------------------------------
 # The M5 straps of the core grid run over the SRAMs, whose supply pins are
-# M4 stripes, and join them where they cross.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
-  -halo [list $halo_other $halo_other $halo_other $halo_other]
-add_pdn_connect -grid sram -layers {M4 M5}
+# M4 stripes, and join them where they cross. A kind to which the level
+# gives M5 straps of its own (sram_m5_straps) has a grid of its own, named
+# after the kind, and the level's script adds the straps to it.
+set own_grids {}
+if {[info exists sram_m5_straps]} {
+  set own_grids [dict keys $sram_m5_straps]
+}
+set shared_masters {}
+foreach master $sram_masters {
+  if {$master in $own_grids} {
+    define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master \
+      -halo [list $halo_other $halo_other $halo_other $halo_other]
+    add_pdn_connect -grid $master -layers {M4 M5}
+  } else {
+    lappend shared_masters $master
+  }
+}
+if {[llength $shared_masters]} {
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells $shared_masters \
+    -halo [list $halo_other $halo_other $halo_other $halo_other]
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
 
 # ----------------------------------------------------------------------------
 # Upper grid of the level

@@ -1,7 +1,17 @@
 # ============================================================================
 # pdn_mtu_top.tcl
-# Top grid above M6: M7 straps between reserved tracks, M8, M9, banks
+# Top grid: node SRAM straps, M7 to M9, banks
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Node SRAMs
+# ----------------------------------------------------------------------------
+dict for {master strap} $sram_m5_straps {
+  add_pdn_stripe -grid $master -layer M5 \
+    -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+  add_pdn_connect -grid $master -layers {M5 M6}
+}
 
 # ----------------------------------------------------------------------------
 # M7 straps
@@ -34,8 +44,30 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # ----------------------------------------------------------------------------
 # Banks
 # ----------------------------------------------------------------------------
-# A bank's supply pins are its M6 straps; the M7 straps pass over it and
-# join them where they cross.
-define_pdn_grid -name bank -voltage_domains CORE -macro -cells $bank_master \
-  -halo [list $halo_other $halo_other $halo_other $halo_other]
-add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+# A bank's supply pins are its M6 straps. Each bank column has a grid of its
+# own whose M7 straps stand at the sparser bank pitch, on the same gaps as
+# the core's, and the core's straps stop at the banks' halo. Over a bank M7
+# is the only layer that the top's wires have, and at the strip's pitch the
+# detailed router left thousands of shorts there. A macro grid counts its
+# offset from the bank's edge, so each column gets its own.
+set bank_half_pitch [expr {$m7_bank_pitch / 2}]
+foreach column {0 1} {
+  set banks {}
+  dict for {name place} $bank_places {
+    if {[lindex $place 0] == $column} {
+      lappend banks $name
+    }
+  }
+  set bank_x [expr {[[[$block findInst [lindex $banks 0]] getBBox] xMin] \
+    / double([$block getDbUnitsPerMicron])}]
+  set steps [expr {int(ceil(($bank_x - $m7_vdd_centre) / $bank_half_pitch))}]
+  set first_net [expr {$steps % 2 ? "GROUND" : "POWER"}]
+  set grid bank_$column
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $banks \
+    -halo [list $halo_other $halo_other $halo_other $halo_other]
+  add_pdn_stripe -grid $grid -layer M7 -width $m7_strap_width \
+    -spacing [expr {$bank_half_pitch - $m7_strap_width}] -pitch $m7_bank_pitch \
+    -offset [expr {$m7_vdd_centre + $steps * $bank_half_pitch - $bank_x}] -starts_with $first_net
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+}

@@ -74,6 +74,16 @@ proc stage_inputs {stage previous} {
   if {[info exists env(SIGNOFF_HELPER)]} {
     lappend inputs $env(SIGNOFF_HELPER)
   }
+  if {[info exists env(LAYOUT_HOOKS)] && $env(LAYOUT_HOOKS) ne ""} {
+    lappend inputs {*}[lsort [glob -nocomplain $env(LAYOUT_HOOKS)/*.tcl]]
+  }
+  # Files that only some stages source
+  set sourced {detail_place spares.tcl cts clock_chains.tcl eco clock_chains.tcl}
+  foreach {user file} $sourced {
+    if {$stage eq $user} {
+      lappend inputs $flow_dir/$file
+    }
+  }
   foreach extra [list $flow_dir/${stage}_$level.tcl $flow_dir/scale_$stage.py] {
     if {[file exists $extra]} {
       lappend inputs $extra
@@ -89,6 +99,9 @@ proc stage_inputs {stage previous} {
     }
     if {$stage eq "final"} {
       lappend inputs $build_dir/mtu_bank/layout/final.gds
+    }
+    if {$stage eq "cts"} {
+      lappend inputs $build_dir/mtu_bank/layout/reports/register_latency.rpt
     }
   }
   if {$previous eq ""} {

@@ -17,40 +17,48 @@ specification, and the design in the Gittern-MTU specification.
 2 Outline and pins
 ==================
 
-2.1 Outline
------------
+2.1 Outline and placement
+-------------------------
 
-The block is a rectangle of 329.0 x 416.6 um on the latest netlists (layout
-run top_eco). The four banks fill the south part as a 2x2 array, and
-a strip of 105 um across the north side holds the top's logic and its six
-SRAMs. The outline follows the netlists, and it is fixed only with the last
-layout run before hand-off. The block routes signals on M2 to M7 and carries
-power straps on M8 and M9 over its whole outline, so no chip wire can cross it.
+The block is a rectangle of 328.968 x 416.610 um (the abstract of layout run
+top_eco). The four banks fill its south part as a 2x2 array, and a strip of
+105 um across the north side holds the top's logic and its six SRAMs. The
+outline follows the netlists, and it is fixed only with the last layout run
+before hand-off. The block routes signals on M2 to M7 and carries power
+straps on M8 and M9 over its whole outline, so no chip wire can cross it.
+
+The block must be placed in the R0 or MX orientation, at an x origin that
+is a multiple of 0.256 um on a chip grid whose M7 tracks have the block's
+offset (section 2.3). Its pins then face the partners as follows: the crypto
+engine to the north, the DRAM scheduler to the east, the transaction layer
+to the west and north, and the APB bus and the scan controller to the south.
+MX swaps the north and south edges, and the partners must then be placed to
+match.
 
 2.2 Pins
 --------
 
-The following table gives the pins by edge. The west and east pins lie within
-the strip, from y = 318.6 um to the top of the core at 423.6 um. Positions are
-given as fractions of the block's width or in um from its south-west corner.
+The following table gives the 2,282 signal pins by edge and layer, from the
+block's abstract. Positions are in um from the south-west corner of the
+outline, along the edge.
 
-===========  =====  ==============================  ========  ============================
-edge         pins   ports                           layers    stretch
-===========  =====  ==============================  ========  ============================
-west         152    cxl_rd_req\_, cxl_wr_req\_      M4, M6    the strip
-north        186    cxl_rd_rsp\_, cxl_wr_rsp\_      M5, M7    0.08 to 0.32 of the width
-north        743    vfy\_                           M5, M7    0.32 to 0.78 of the width
-east         1,073  mdp\_                           M4, M6    the strip
-south        126    apb\_, scan\_                   M5, M7    x = 162.6 to 173.7 um
-south        2      clk, rst_n                      M7        x = 0.400 and 0.656 um
-===========  =====  ==============================  ========  ============================
+===========  ===========================  =====  =====  =====  =====  =================
+edge         ports                        M4     M5     M6     M7     stretch (um)
+===========  ===========================  =====  =====  =====  =====  =================
+west         cxl_rd_req\_, cxl_wr_req\_   102           50            y = 311.2 to 415.8
+north        cxl_rd_rsp\_, cxl_wr_rsp\_          111           75     x = 36.9 to 80.5
+north        vfy\_                               429           314    x = 143.2 to 256.6
+east         mdp\_                        615           458           y = 318.3 to 400.1
+south        apb\_, scan\_                       75            51     x = 158.8 to 170.1
+south        clk                                               1      x = 0.400
+south        rst_n                                             1      x = 0.656
+===========  ===========================  =====  =====  =====  =====  =================
 
-The placement of the crypto engine north of the block, the DRAM scheduler east
-of it and the transaction layer west and north of it follows from this
-table. The APB and scan pins sit at the foot of the column channel between the
-banks. The clock and reset pins sit at the south-west corner, each on the first
-free M7 track after a reserved one, for the trunk that runs north along the
-west edge.
+The west and east pins lie within the strip, which starts at y = 311.0 um.
+The APB and scan pins sit at the foot of the column channel between the
+banks. The clock and reset pins sit at the south-west corner, each on the
+first free M7 track after a reserved one, for the trunk that runs north
+along the west edge.
 
 2.3 Reserved M7 tracks
 ----------------------
@@ -59,8 +67,8 @@ One M7 track in four is reserved across the whole outline, at x = 0.016 +
 0.256 m um for every m, and the block's layout carries them as routing
 obstructions. The block's M7 power straps (0.16 um wide) stand between them.
 The chip's own reserved tracks continue the block's when the block is placed
-at an x origin that is a multiple of 0.256 um on a chip grid with the same
-offset, and in the R0 or MX orientation.
+as section 2.1 gives. The handover report (section 9.2) finds none of the
+block's 100,772 M7 shapes in a reserved track.
 
 3 Clocks and resets
 ===================
@@ -77,27 +85,70 @@ clk       800 MHz     100 MHz   setup uncertainty 38 ps and hold 10 ps assumed
 apb_pclk  100 MHz     100 MHz   asynchronous to clk, same uncertainty
 ========  ==========  ========  ====================================================
 
-The block's trunk and trees start at its clock pin. On the global routes of
-layout run top_route_latest the latest register is clocked 580.5 ps after the
-pin at the slow corner and 382.7 ps at the fast one, against a limit of 595 ps,
-with 22.3 ps of skew across the banks. The routed figure is not yet known. The
-port budgets of section 6.1 count from the mean clock arrival at the block's
-registers, so the chip's clock for the partners must be balanced against this
-insertion. Both clocks must run whenever either reset is asserted.
+Both clocks must run whenever either reset is asserted.
 
-3.2 Resets
+3.2 Clock insertion
+-------------------
+
+The block's trunk and trees start at its clock pin. The following table
+gives the clock arrival from the pin at each corner, from flat timing of
+both levels' final netlists and extracted parasitics (``make flat-timing``
+on layout runs bank_miss_buffers_2 and top_eco). The means are taken midway
+between early and late arrival, as the constraints take them, and the mean
+over the top's own registers is the reference of the port budgets in the
+block's own timing and in its Liberty views (section 6.1).
+
+======================================  ========  ========  ========  ========
+figure                                  slow      typical   fast      limit
+======================================  ========  ========  ========  ========
+latest register                         537.1 ps  414.2 ps  345.4 ps  595 ps
+earliest register                       357.4 ps  271.4 ps  223.0 ps
+mean over the top's own registers       479.3 ps  370.5 ps  309.5 ps
+mean over every register, banks too     453.7 ps  347.9 ps  288.7 ps
+======================================  ========  ========  ========  ========
+
+The following table gives the latency that each bank sees, at its clock pin
+and as the mean over its registers, at the same corners.
+
+========  ======  ===================================  ===================================
+bank      place   clock pin (slow, typical, fast)      registers (slow, typical, fast)
+========  ======  ===================================  ===================================
+u_bank_0  NW      241.0, 192.8, 165.6 ps               492.0, 378.4, 314.6 ps
+u_bank_1  NE      241.3, 193.1, 165.9 ps               492.5, 378.8, 315.0 ps
+u_bank_2  SW      207.5, 161.0, 135.3 ps               458.5, 346.7, 284.4 ps
+u_bank_3  SE      206.7, 160.3, 134.5 ps               457.4, 345.7, 283.4 ps
+========  ======  ===================================  ===================================
+
+The north banks' pins are reached about 34 ps after the south banks',
+which puts the spread over all bank registers at 106.0 ps at the slow
+corner against its limit of 100 ps (section 11). The chip's clock for the
+partners must be balanced against the mean insertion, because the port
+budgets count from it. The worst slew at a clock pin is 43.4 ps at the
+typical corner, against 60 ps.
+
+3.3 Resets
 ----------
 
-rst_n (core) and apb_presetn (APB) are active low. Each is asserted
-asynchronously and released inside the block through a two-flop synchroniser
-of its own clock, so the chip may release them at any time. Each must be held
-low for at least 40 ns with both clocks running. The 40 ns cover the three
-apb_pclk edges (30 ns) that the APB half takes to see a core reset and drop a
-request in flight, so that the core never leaves reset with a stale request
-pending. The APB half likewise drops a request within one apb_pclk edge of an
-APB reset, and the core its acknowledge about four clk cycles later. Both
-reset wires are timed to their synchronisers within one core period, and
-removal is not checked.
+The following table gives the resets. Both are active low, asserted
+asynchronously and released inside the block through a two-flop
+synchroniser of their own clock, so the chip may release them at any time.
+
+===========  ========  ===========  ==========================================
+reset        clock     held low     clears
+===========  ========  ===========  ==========================================
+rst_n        clk       40 ns        the core domain, the banks and the core
+                                    half of the APB crossing, with every
+                                    cached entry, dirty leaf and root counter
+apb_presetn  apb_pclk  40 ns        the APB half of the crossing only
+===========  ========  ===========  ==========================================
+
+Each minimum holds with both clocks running. The 40 ns cover the three
+apb_pclk edges (30 ns) that the APB half takes to see a core reset and drop
+a request in flight, so that the core never leaves reset with a stale
+request pending. The APB half likewise drops a request within one apb_pclk
+edge of an APB reset, and the core its acknowledge about four clk cycles
+later. Both reset wires are timed to their synchronisers within one core
+period, and removal is not checked.
 
 The core reset drops cxl_rd_req_ready, cxl_wr_req_ready, cxl_rd_rsp_valid,
 cxl_wr_rsp_valid, vfy_req_valid and mdp_req_valid at once, and the APB reset
@@ -108,15 +159,42 @@ section 5.
 4 Power
 =======
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at the
-slow corner. Its supply pins are its M9 straps, 1.6 um wide at a pitch of
-20 um, which run over the whole outline. The chip's grid must feed them from
-above or at their ends. The block's own static IR limit of 2% of the supply is
-shared 1.5% by the top and 0.5% by each bank, measured from the M9 pins, so the
-chip's drop to those pins is outside it. The SRAM macros alone draw about
-167 mW at the typical corner (estimate). The logic's share comes from the
-activity of the workload run, and no IR check has yet run on a routed
-database of the top.
+4.1 Supply pins
+---------------
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at
+the slow corner. Its supply pins are its M9 straps, 1.6 um wide at a pitch
+of 20 um, which run north to south over the whole outline (y = 0.261 to
+416.079 um). The VDD straps are centred at x = 15 + 20 k um (16 straps) and
+the VSS straps at x = 5 + 20 k um (17 straps). Below them, M8 straps of the
+same width and pitch run east to west and end at the east and west edges.
+
+The chip's grid must join every M9 strap along its length, or continue each
+strap past the north and south edges at the same x. Inside the block,
+narrow M7 straps carry the supply from the M8 straps down to the banks' M6
+supply pins.
+
+4.2 IR drop
+-----------
+
+The block's static IR drop limit is 2% of the supply per rail, measured from
+its M9 pins, so the chip's drop to those pins is outside it. The following
+table gives the share of each level and the figure of its latest sign-off
+run, at the typical corner (0.7 V) on the workload's activity.
+
+=====  =======  =========  =======================================  ========
+level  share    limit      measured                                 verdict
+=====  =======  =========  =======================================  ========
+bank   0.5 %    3.5 mV     0.42 % (bank_miss_buffers_2)             pass
+top    1.5 %    10.5 mV    2.43 % VDD, 2.88 % VSS (top_eco)         open
+block  2 %      14 mV      the two added                            open
+=====  =======  =========  =======================================  ========
+
+The top's drop is largest at its node tag SRAMs and reaches 13.8 to 17.0 mV
+at the banks' supply pins. The fix (denser M5 straps and wider M7 feeds to
+the banks) needs a new top layout. The SRAM macros alone draw about 167 mW
+at the typical corner (estimate). Sign-off gives 308.0 mW for the top's run
+and 64.2 mW for the bank's, on the workload.
 
 5 Partners
 ==========
@@ -177,8 +255,9 @@ while the core is in reset or initialising.
 ----------------
 
 The following table gives the delay that the block allows outside each port
-group, from or to the mean clock arrival at its registers. The block's inputs
-are timed with a BUFx4 driver and its outputs with a 10 fF load.
+group, from or to the mean clock arrival at its registers (section 3.2). The
+block's inputs are timed with a BUFx4 driver and its outputs with a 10 fF
+load.
 
 ==========================  ====================  =====================
 ports                       functional mode       shift mode
@@ -202,25 +281,96 @@ The paths between the two clock domains end on synchronisers or on registers
 qualified by a synchronised handshake, and they are bounded to one core period
 with no hold check. The chip must treat clk and apb_pclk as asynchronous.
 
+The constraints set the port budgets through the procedure
+``at_mean_arrival``, which returns the clock and the register clock pin whose
+arrival lies nearest the mean. The sign-off environment supplies it, and a
+chip flow that reads the block's SDC must supply its own.
+
+6.3 Bank views against flat timing
+----------------------------------
+
+The top is timed through the bank's Liberty view, so its own timing and its
+views leave out the paths inside the banks. ``make compare-views`` times the
+top at each corner twice in the functional mode, once through the bank's
+Liberty of that corner and once flat with the bank's netlist, both on the
+same parasitics (layout runs bank_miss_buffers_2 and top_eco). The
+following table gives the worst slack of each view and the difference, flat
+minus Liberty.
+
+=======  ========  ========  =======  ========  ========  =======  =========
+corner   setup     setup     diff     hold      hold      diff     port
+         Liberty   flat                Liberty   flat               reference
+=======  ========  ========  =======  ========  ========  =======  =========
+slow     +8.4      +12.8     +4.4     +37.2     +36.2     -1.0     -25.6
+typical  +163.1    +173.8    +10.7    +22.4     +10.6     -11.8    -22.6
+fast     +240.5    +238.0    -2.5     +11.7     -6.2      -17.9    -20.8
+=======  ========  ========  =======  ========  ========  =======  =========
+
+All figures are in ps. The worst slack differs through the port budgets, not
+through the banks. Flat, the mean clock arrival that the budgets count from
+takes in the bank registers and lies 21 to 26 ps earlier (last column), so
+every port path moves by that much. The worst setup endpoint of the
+Liberty view at the slow and typical corners is the metadata port's credit
+counter (u_tree.u_mdp.credits), whose slack moves with the reference (+163.1
+ps in the Liberty view and +185.5 ps flat at the typical corner). The worst
+flat hold endpoints at the fast corner take the metadata and verify
+responses from the input ports, the flat timing miss of section 11. The
+paths between registers agree, such as the node cache's write data at +12.8
+ps in both views at the slow corner.
+
+The following table gives the paths that cross the bank boundary. Into a
+bank the Liberty view ends on the bank's pin and the flat one on its
+register, so only the worst slack is compared. Out of a bank both views end
+on the same 3,118 registers and clock gates of the top for each bank, and
+the arrival and slack differences are taken endpoint by endpoint over all
+12,472 of them.
+
+=======  =====  ==========  ==========  ===========================  ==============
+corner   check  into banks  out of      arrival difference           slack
+                            banks       min, mean, max               difference
+=======  =====  ==========  ==========  ===========================  ==============
+slow     setup  -0.3        +1.0        -19.5, -0.7, +17.2           -0.5 to +3.2
+slow     hold   +0.3        -0.3        -2.4, -0.5, +20.9            -2.4 to +0.7
+typical  setup  -0.3        +0.9        -10.7, -0.8, +8.8            -0.5 to +2.7
+typical  hold   +0.3        -0.3        -16.4, -0.3, +15.5           -2.1 to +1.1
+fast     setup  -0.2        +0.4        -7.5, -0.4, +6.4             -1.3 to +2.2
+fast     hold   +0.1        -0.1        -10.4, -0.2, +11.6           -1.8 to +1.2
+=======  =====  ==========  ==========  ===========================  ==============
+
+Through the boundary the Liberty view is within 1.0 ps of flat timing in
+worst slack at every corner. Where an arrival differs by more than a few ps
+(22 endpoints of 12,472 by more than 5 ps at the slow corner), the required
+time moves with it, and no slack differs by more than 3.2 ps. The following
+table gives the worst setup endpoint of each bank at the slow corner.
+
+========  =========================================================  =========  =========  ========
+bank      endpoint                                                   arrival    arrival    slack
+                                                                     Liberty    flat       diff
+========  =========================================================  =========  =========  ========
+u_bank_0  u_rsp_merge.g_out[0].fields_q[61]                          1,483.8    1,483.0    +0.7
+u_bank_1  u_rsp_merge.g_out[1].fields_q[50]                          1,565.0    1,564.0    +1.0
+u_bank_2  u_tree.u_writeback.g_buffer[0].g_half[0].half_data[56]     1,455.3    1,454.4    +1.0
+u_bank_3  u_rsp_merge.hold_count_q[4]                                1,468.7    1,468.0    +0.8
+========  =========================================================  =========  =========  ========
+
 7 Scan
 ======
 
 The block has 20 scan chains, all stitched in layout. The following table
-lists them as stitched in the latest layout runs (bank_route_latest and
-top_route_latest).
+lists them as stitched in layout runs bank_miss_buffers_2 and top_eco.
 
-======  ========  ===============================  ==========
+======  ========  ===============================  ==============
 chains  clock     registers                        flops each
-======  ========  ===============================  ==========
-0-15    clk       chains 4b to 4b+3 in bank b      2,235
-16-18   clk       top, core domain                 4,541 to 4,542
+======  ========  ===============================  ==============
+0-15    clk       chains 4b to 4b+3 in bank b      1,944 to 1,945
+16-18   clk       top, core domain                 4,583 to 4,584
 19      apb_pclk  top, APB domain                  86
-======  ========  ===============================  ==========
+======  ========  ===============================  ==============
 
 scan_en selects the scan inputs of every flop. scan_mode holds both resets and
 the bank resets inactive and opens every clock gate, so shifting never resets
 a domain. The reset synchronisers and the bank reset registers are left out of
-the chains. At 100 MHz the longest chain shifts in about 45 us. In functional
+the chains. At 100 MHz the longest chain shifts in about 46 us. In functional
 use the chip ties scan_en and scan_mode to 0. No test patterns have been
 generated for the block, and its fault coverage is not known.
 
@@ -231,24 +381,30 @@ generated for the block, and its fault coverage is not known.
 ------------
 
 After a core reset the block answers every lookup with status uninitialised
-until a tree is started. Software starts it as follows.
+until a tree is started. The chip and software start it as follows.
 
-1. Wait until an APB read of STATUS completes without pslverr and shows bit 0
-   (ready) set. Every access fails before that.
-2. Write the key table in DRAM for the pages in use, 16 entries of 32 bits a
+1. With clk and apb_pclk running, hold rst_n and apb_presetn low for at
+   least 40 ns, then release them in any order.
+2. The banks sweep their tags. The request ready outputs rise 256 to 310
+   clk cycles after the release of rst_n, and STATUS bit 0 (ready) then
+   reads 1. Every APB access fails with pslverr before that.
+3. Wait until an APB read of STATUS completes without pslverr and shows
+   bit 0 set.
+4. Write the key table in DRAM for the pages in use, 16 entries of 32 bits a
    line (the Gittern-MTU interface specification, section 6.2).
-3. With CTRL.enable at 0, write each of the 16 root counters, ROOT_LO first
+5. With CTRL.enable at 0, write each of the 16 root counters, ROOT_LO first
    and then ROOT_HI of the same root. Zero roots start a new tree, which needs
    no line in DRAM. Root writes fail while CTRL.enable is 1.
-4. Set IRQ_ENABLE bit 0 to receive integrity events.
-5. Set CTRL.enable.
+6. Set IRQ_ENABLE bit 0 to receive integrity events.
+7. Set CTRL.enable.
 
-Clearing CTRL.enable makes every later lookup answer uninitialised and drops
-the verified tree lines that the block holds, so that new roots can be
-written. It does not write back the dirty leaves that the banks hold, and a
-core reset loses them. The roots read back while the block runs cover only the
-leaves already written back, so the block offers no way to save a tree that
-stays consistent across a reset.
+The key table lives in DRAM and may equally be written before the reset is
+released. Clearing CTRL.enable makes every later lookup answer uninitialised
+and drops the verified tree lines that the block holds, so that new roots
+can be written. It does not write back the dirty leaves that the banks
+hold, and a core reset loses them. The roots read back while the block runs
+cover only the leaves already written back, so the block offers no way to
+save a tree that stays consistent across a reset.
 
 8.2 Key table changes
 ---------------------
@@ -279,44 +435,114 @@ treat the tree as broken, reset the core and start a new tree.
 9 Hand-off views
 ================
 
+9.1 Views
+---------
+
 The following table lists the views of each level, which ``make handoff``
-collects in ``build/handoff/LEVEL`` with their checksums. They come from the
-layout runs bank_miss_buffers_2 and top_eco. The SRAM macros inside have
-typical views only, which serve every corner.
+collects in ``build/handoff/LEVEL`` with their checksums (``SHA256SUMS``).
+They come from layout runs bank_miss_buffers_2 and top_eco. The SRAM macros
+inside have typical views only, which serve every corner.
 
-==================  ==========================================================
-view                both levels
-==================  ==========================================================
-netlist             final, scan-stitched, without filler, decap or tap cells
-LEF abstract        from the routed database after the ECO
-Liberty             slow, typical and fast, each written in a session of its
-                    own from constraints without a driving cell
-SPEF                the flow's extraction of the routed database (one set of
-                    extraction rules serves every corner)
-GDS                 the final stage's stream, filled, the top with the bank's
-                    GDS merged in; the SRAMs stay empty cells
-SDC                 the level's constraints and its functional and shift modes
-==================  ==========================================================
+==================  ==================================  ==================================
+view                files                               contents
+==================  ==================================  ==================================
+routed database     LEVEL.odb                           the final stage's database, with
+                                                        filler
+GDS                 LEVEL.gds                           the final stage's stream, the top
+                                                        with the bank's GDS merged in; the
+                                                        SRAMs stay empty cells
+LEF abstract        LEVEL.lef                           from the routed database after the
+                                                        ECO
+Liberty             LEVEL_slow.lib, LEVEL_typical.lib,  each written in a session of its
+                    LEVEL_fast.lib                      own, from the level's constraints
+                                                        without driving cells
+netlist             LEVEL.v                             final, scan-stitched, without
+                                                        filler, decap or tap cells
+SPEF                LEVEL_slow.spef,                    one extraction of the routed
+                    LEVEL_typical.spef,                 database under each corner's name
+                    LEVEL_fast.spef
+SDC                 LEVEL.sdc, LEVEL_func.sdc,          the level's constraints and its
+                    LEVEL_shift.sdc                     functional and shift modes
+==================  ==================================  ==================================
 
-10 Known limits
-===============
+The kit has one set of extraction rules, so the three SPEF files of a level
+are the same extraction, linked under three names, and their checksums are
+equal. Corner differences in wire delay are therefore not modelled, and only
+the cells' views differ by corner. The SDC files need the procedure of
+section 6.2.
+
+9.2 Handover report
+-------------------
+
+``make handover`` checks the routed database of each level for the product
+line's manufacturability rules (the Gittern-MTU specification, section
+12.2) and fails if a rule is broken or the report lacks a section. The
+following table gives its result on the hand-off databases.
+
+==================  =================================  =================================
+section             mtu_bank                           mtu_top
+==================  =================================  =================================
+trunk layers        97 trunk nets, 2 wires off M5-M6   229 trunk nets, 87 wires off
+                    (M4 jogs of 0.12 um)               M6-M7
+padding             6,970 wide cells, all padded       17,414 wide cells, all padded
+reserved M7 tracks  no M7 shape                        100,772 M7 shapes, none in a
+                                                       reserved track
+==================  =================================  =================================
+
+The trunk wires are being moved to their layers in the layout, and until
+then the report fails at both levels.
+
+10 Spare cells
+==============
+
+A small set of spare cells is being added to the top, and their number,
+kinds and places will be given here.
+
+11 Known limits and weaknesses
+==============================
 
 The following table lists the limits that the chip team must plan around.
 
 ===============================================  ===========================================
 limit                                            state
 ===============================================  ===========================================
-top's size                                       55,156 cells of its own in sign-off, 3.5
-                                                 times the plan; sign-off's cell check is open
+static IR drop of the top                        2.88% against its 1.5% share; needs a new
+                                                 top layout (section 4.2)
+slew at long nets of the top                     89 pins over 320 ps, up to 427 ps, in the
+                                                 top's sign-off run
+clock spread over all bank registers             106.0 ps at the slow corner against 100 ps
+                                                 (section 3.2)
+flat hold at the fast corner                     -6.2 ps at input ports of the metadata and
+                                                 verify responses, where the budgets count
+                                                 from the mean over every register
+clock trunk layers                               wires off their layers at both levels
+                                                 (section 9.2)
 clock insertion                                  537.1 ps at the slow corner against 595 ps
-                                                 (flat timing of both routed levels)
 SRAM timing                                      typical views with a 10% derate
-no flush of dirty leaves                         a core reset loses them (section 8.1)
-double error in a dirty counter tag              leaf lost without report, counters can be
-                                                 used again (Gittern-MTU specification,
-                                                 section 13)
-abandoned write-back                             the tree must be rebuilt (section 8.3)
 conflict-free latency                            8 cycles only while the response port's
                                                  ready stays high
 scan                                             no patterns, coverage unknown
 ===============================================  ===========================================
+
+The following table lists the weaknesses of the design as built, from the
+Gittern-MTU specification, section 13. None is covered by a test.
+
+=================================================  ===================================================
+weakness                                           effect
+=================================================  ===================================================
+double error in the counter tag of a dirty leaf    the way reads invalid and is refilled without a
+                                                   write-back and without report; counters handed
+                                                   out since the leaf's last write-back can be
+                                                   handed out again
+no scrubbing of the SECDED tags                    a corrected single error stays in the macro, and
+                                                   a second upset in the word makes a double error
+abandoned write-back (verify failure or read       the tree in DRAM no longer matches its counters;
+error during a write-back)                         software must start a new tree (section 8.3)
+page key invalidation                              clears both ways of the page's set, so another
+                                                   page's entry is read again (cost only)
+write-backs one at a time                          a run of dirty evictions is bounded by the
+                                                   metadata and verify ports
+no flush of dirty leaves                           a core reset loses them (section 8.1)
+walks 8 to 15 idle with two miss buffers a bank    half of the walk registers never start and cost
+                                                   area only
+=================================================  ===================================================

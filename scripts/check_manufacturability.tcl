@@ -30,6 +30,8 @@ set pin_reach [expr {round(2.0 * $dbu)}]
 
 set out [open $report w]
 set failures 0
+puts $out "level $level"
+puts $out "database [file normalize $database]\n"
 
 proc um {value} {
   return [format %.3f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]]

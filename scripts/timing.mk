@@ -144,3 +144,33 @@ $(foreach level,$(LEVELS),$(eval $(call check_cells,$(level))))
 
 .PHONY: check-cells
 check-cells: $(addprefix check-cells-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Bank views against flat timing: make compare-views
+# ----------------------------------------------------------------------------
+# At each corner the top is timed once through the bank's Liberty of that
+# corner and once flat with the bank's netlist, both in the functional mode
+# on the same parasitics. The two sessions of a corner run side by side.
+COMPARE := $(BUILD)/compare
+COMPARE_CORNERS := slow typical fast
+
+compare_inputs = $(BUILD)/mtu_bank/layout/mtu_bank_$(1).lib $(call flat_inputs,$(1))
+
+compare_run = VIEW=$(1) CORNER=$(2) THREADS=$(FLAT_THREADS) \
+  TOP_NETLIST=$(FLAT_NETLIST_mtu_top) BANK_NETLIST=$(FLAT_NETLIST_mtu_bank) \
+  TOP_SPEF=$(call flat_spef,mtu_top,$(2)) BANK_SPEF=$(call flat_spef,mtu_bank,$(2)) \
+  BANK_LIB=$(BUILD)/mtu_bank/layout/mtu_bank_$(2).lib FIGURES=$(COMPARE)/$(1)_$(2).fig \
+  BUILD_DIR=$(abspath $(BUILD)) \
+  $(LAYOUT_TOOL) -exit -no_init -threads $(FLAT_THREADS) scripts/compare_views.tcl \
+  > $(COMPARE)/$(1)_$(2).log 2>&1 || tail -n 5 $(COMPARE)/$(1)_$(2).log
+
+.PHONY: compare-views
+compare-views: $(foreach corner,$(COMPARE_CORNERS),$(call compare_inputs,$(corner)))
+	rm -rf $(COMPARE)
+	mkdir -p $(COMPARE)
+	@echo "compare views: $(FLAT_JOBS) sessions at a time, $(FLAT_THREADS) threads each"
+	@$(foreach corner,$(COMPARE_CORNERS),\
+	  ( $(call compare_run,liberty,$(corner)) ) & $(if $(filter 1,$(FLAT_JOBS)),wait;) \
+	  ( $(call compare_run,flat,$(corner)) ) & wait;)
+	@VIEW=compare OUT_DIR=$(COMPARE) CORNERS="$(COMPARE_CORNERS)" tclsh scripts/compare_views.tcl
+	@cat $(COMPARE)/compare.rpt

@@ -12,6 +12,10 @@ LAYOUT_HOOKS := $(abspath tools/hooks)
 
 SYNTH_RTL := $(wildcard rtl/*/*.sv)
 
+# Synthesis runs on a fixed number of threads, whatever THREADS says, so that
+# every build gives the netlist that the layouts were made from
+SYNTH_THREADS := 4
+
 # ----------------------------------------------------------------------------
 # Synthesis: build/LEVEL/synth/netlist.v and its reports
 # ----------------------------------------------------------------------------
@@ -21,7 +25,7 @@ synth-$(1): $(BUILD)/$(1)/synth/netlist.v
 
 $(BUILD)/$(1)/synth/netlist.v: tools/synth.tcl sdc/$(1).sdc $(SYNTH_RTL)
 	mkdir -p $(BUILD)/$(1)/synth
-	gatesyn tools/synth.tcl $(1) $(BUILD)/$(1)/synth $(THREADS) \
+	gatesyn tools/synth.tcl $(1) $(BUILD)/$(1)/synth $(SYNTH_THREADS) \
 	  > $(BUILD)/$(1)/synth.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(BUILD)/$(1)/synth.log
 	cat $(BUILD)/$(1)/synth/cell_summary.txt

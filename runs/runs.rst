@@ -10,36 +10,39 @@ after global routing the global routes, and after detailed routing the
 flow's own extraction. Hold is the worst hold slack over the slow and fast
 corners. Overflow is the global router's total overflow on the last
 placement or route of the run, and utilisation counts cells, taps and
-macros (the banks too, at the top) over the core. A record of each run that
-decided something is kept in this folder under the name of its subject.
+macros (the banks too, at the top) over the core. Area is that of the die.
+A record of each run that decided something is kept in this folder under
+the name of its subject.
 
-=====================  ========  =============  ========  ============  ========  =======  =====  ===========
-run                    level     stage          WNS (ps)  TNS (ns)      overflow  hold     DRC    utilisation
-=====================  ========  =============  ========  ============  ========  =======  =====  ===========
-bank_first_place       mtu_bank  detail_place   +67       0             0         --       --     55.0 %
-top_channel_logic      mtu_top   repair         -700      -490          45,642    --       --     84.3 %
-top_soft_blockages     mtu_top   detail_place   -511      -1,305        21,958    --       --     84.4 %
-top_column_channel     mtu_top   detail_place   -635      -1,946        2,094     --       --     84.5 %
-bank_place_gate        mtu_bank  detail_place   +64       0             0         --       --     55.0 %
-top_strip_90           mtu_top   detail_place   -523      -1,405        8,120     --       --     84.3 %
-top_strip_105          mtu_top   detail_place   -490      -1,627        0         --       --     81.3 %
-bank_sram_clocks       mtu_bank  cts            +11       0             --        -53.9    --     55.2 %
-bank_hold_margin_5     mtu_bank  detail_route   +58       0             0         -8.5     0      56.1 %
-bank_route             mtu_bank  detail_route   +59       0             0         +4.6     0      56.7 %
-top_tree_listed_nets   mtu_top   cts            -697      -63           --        -206.5   --     81.4 %
-top_trunk              mtu_top   repair_timing  +13       0             --        +7.6     --     81.4 %
-bank_route_latest      mtu_bank  detail_route   +56       0             0         +7.8     0      58.3 %
-top_route_latest       mtu_top   detail_route   -66       -0.27         192       +5.1     1,689  --
-bank_port_buffers      mtu_bank  final          +53       0             0         +6.0     0      58.1 %
-top_pair_gap           mtu_top   detail_route   +10       0             0         +10.3    1,157  --
-bank_m2_rails          mtu_bank  final          +50       0             0         +7.9     0      58.1 %
-top_m2_rails           mtu_top   detail_route   +34       0             0         +10.1    8      --
-bank_miss_buffers_2    mtu_bank  final          +67       0             0         +7.9     0      57.8 %
-top_full_route         mtu_top   global_route   -370      -14.19        2         +8.1     --     44.5 %
-top_incremental_route  mtu_top   final          +12       0             0         -5.4     0      44.5 %
-bank_m5_straps         mtu_bank  eco            +43       0             0         +9.8     0      57.8 %
-top_eco                mtu_top   eco            +9        0             0         +11.7    0      44.5 %
-=====================  ========  =============  ========  ============  ========  =======  =====  ===========
+=====================  ========  =============  ========  ============  ========  =======  =====  ===========  =========
+run                    level     stage          WNS (ps)  TNS (ns)      overflow  hold     DRC    utilisation  area um2
+=====================  ========  =============  ========  ============  ========  =======  =====  ===========  =========
+bank_first_place       mtu_bank  detail_place   +67       0             0         --       --     55.0 %       --
+top_channel_logic      mtu_top   repair         -700      -490          45,642    --       --     84.3 %       --
+top_soft_blockages     mtu_top   detail_place   -511      -1,305        21,958    --       --     84.4 %       --
+top_column_channel     mtu_top   detail_place   -635      -1,946        2,094     --       --     84.5 %       --
+bank_place_gate        mtu_bank  detail_place   +64       0             0         --       --     55.0 %       --
+top_strip_90           mtu_top   detail_place   -523      -1,405        8,120     --       --     84.3 %       --
+top_strip_105          mtu_top   detail_place   -490      -1,627        0         --       --     81.3 %       --
+bank_sram_clocks       mtu_bank  cts            +11       0             --        -53.9    --     55.2 %       --
+bank_hold_margin_5     mtu_bank  detail_route   +58       0             0         -8.5     0      56.1 %       --
+bank_route             mtu_bank  detail_route   +59       0             0         +4.6     0      56.7 %       --
+top_tree_listed_nets   mtu_top   cts            -697      -63           --        -206.5   --     81.4 %       --
+top_trunk              mtu_top   repair_timing  +13       0             --        +7.6     --     81.4 %       --
+bank_route_latest      mtu_bank  detail_route   +56       0             0         +7.8     0      58.3 %       --
+top_route_latest       mtu_top   detail_route   -66       -0.27         192       +5.1     1,689  --           --
+bank_port_buffers      mtu_bank  final          +53       0             0         +6.0     0      58.1 %       --
+top_pair_gap           mtu_top   detail_route   +10       0             0         +10.3    1,157  --           --
+bank_m2_rails          mtu_bank  final          +50       0             0         +7.9     0      58.1 %       --
+top_m2_rails           mtu_top   detail_route   +34       0             0         +10.1    8      --           --
+bank_miss_buffers_2    mtu_bank  final          +67       0             0         +7.9     0      57.8 %       23,640
+top_full_route         mtu_top   global_route   -370      -14.19        2         +8.1     --     44.5 %       137,054
+top_incremental_route  mtu_top   final          +12       0             0         -5.4     0      44.5 %       137,054
+bank_m5_straps         mtu_bank  eco            +43       0             0         +9.8     0      57.8 %       23,640
+top_eco                mtu_top   eco            +9        0             0         +11.7    0      44.5 %       137,054
+bank_spares            mtu_bank  final          +49       0             0         +9.7     0      58.1 %       23,640
+top_grid_chains        mtu_top   final          +7        0             0         +10.9    0      45.1 %       136,783
+=====================  ========  =============  ========  ============  ========  =======  =====  ===========  =========
 
 The first top run stopped in detailed placement, and its overflow is that
 of global placement. The first four runs used netlists from the synthesis
@@ -59,5 +62,11 @@ From bank_miss_buffers_2 on, the bank has MISS_BUFFERS = 2 (25,926 cells and
 7,778 registers at synthesis) and the top netlist has 55,220 cells and 13,846
 registers. The top's utilisation from these runs on counts its own cells
 outside the banks. top_full_route and top_incremental_route are recorded in
-top_eco, and bank_m5_straps in bank_miss_buffers_2. The last two rows are the
-databases of the whole sign-off runs.
+top_eco, and bank_m5_straps in bank_miss_buffers_2. The die area was not
+recorded for the runs before bank_miss_buffers_2, whose outlines followed
+earlier netlists. bank_spares (record bank_spares) adds the spare cells and
+the trunk layer rule to the bank, and top_grid_chains (records
+top_channels, top_power_grid, top_clock_balance and top_slew) lays the top
+out again on the narrower channels with the new grid, the spare cells and
+the clock chains; top_grid_chains runs on 4 threads. These last two rows are
+the databases of the latest whole sign-off runs.

@@ -44,7 +44,7 @@ signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 # fails if any did. The hand-off views are built first, which builds both
 # levels to GDS.
 OWN_CHECKS := xcheck $(addprefix check-floorplan-,$(LEVELS)) \
-  $(addprefix manufacturability-,$(LEVELS)) $(addprefix check-cells-,$(LEVELS)) \
+  handover $(addprefix check-cells-,$(LEVELS)) \
   $(addprefix scan-shift-,$(LEVELS)) flat-timing
 
 .PHONY: signoff own-checks

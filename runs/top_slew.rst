@@ -1,0 +1,73 @@
+=====================================================
+Top: slew on long nets to the south banks
+=====================================================
+
+The electrical check of the top's whole run on layout run top_eco found 89
+pins over Liberty's 320 ps slew limit at the slow corner, up to 427 ps, all
+on long nets to and across the strip. This record lists what was tried and
+what is left. The class is not closed.
+
+1 Reports
+=========
+
+Sign-off's electrical check on top_eco::
+
+    slew/func/SS  89 pins over; worst load_slew20005/A 0.4274 ns (at most 0.32),
+                  rebuffer12783/A 0.4156 ns (at most 0.32)
+
+The same analysis on the routed database of this run (top_grid_chains, slow
+corner, extracted wires) gives 149 pins over the limit, the worst at 1,197 ps::
+
+    rebuffer5011/A       320.00 1197.08 -877.08 (VIOLATED)
+    load_slew19131/A     320.00 1179.97 -859.97 (VIOLATED)
+    load_slew17392/A     320.00 1029.34 -709.34 (VIOLATED)
+
+2 Diagnosis
+===========
+
+The worst nets run between a buffer in the strip's lower band and one in
+the row channel below u_bank_1, about 155 um apart across the north-east
+bank. Over a bank M7 is the top's only layer, and the router took these nets
+the long way: net5015 (rebuffer5015 at 248, 312 um to rebuffer5011 at 271,
+158 um) has 184 um of M5, which runs only in the column channel, 72 um of M2
+and 40 um of M7. The small buffers in the row channel then see slews of 1 to
+1.2 ns. Placement estimates put such nets at 99 to 190 ps and global-route
+estimates at 166 to 276 ps, against 370 to 424 ps after routing on top_eco,
+so no repair before routing sees them.
+
+3 Attempts
+==========
+
+The following table lists the attempts. Each was judged at global route or
+at the ECO, on top runs that also carried the new floorplan, spare cells and
+clock chains.
+
+==  ==================================================  ==========================================
+#   change                                              result
+==  ==================================================  ==========================================
+1   wire estimates from the kit's extraction rules,     repair put 11,648 buffers in at placement;
+    placement repair with 20% slew margin and at most   global route -186 ps, overflow 547
+    60 um of wire between repeaters
+1b  as 1, without the length limit                      global route +13.8 ps, no overflow, but the
+                                                        detailed route stalled at 6,000 to 10,000
+                                                        violations (M7 shorts over the north banks)
+1c  as 1, at most 160 or 175 um of wire                 global route -115 ps (plain estimates) and
+                                                        -11.9 ps (rule estimates), 27,000 to 30,600
+                                                        buffers
+2   slew and capacitance repair on the extracted        595 pins found, 2,411 to 2,493 buffers in
+    wires in the ECO stage (margins 10% and 0%)         1,650 to 1,860 nets; the ECO's detailed route
+                                                        ended with 43 and over 100 violations
+3   the layout tool's own repair on routed wires, in    143 pins to 121, route clean, setup +44 ps;
+    a trial session on the routed top                   not taken into the flow
+==  ==================================================  ==========================================
+
+None of these is in the flow. The top's layout repairs slew only at
+placement, as before, and the ECO repairs setup and hold.
+
+4 Next steps
+============
+
+The nets that cross a north bank should be routed on M7 over it, with a
+strong repeater on each side: a routing rule for those nets like that of the
+clock trunks, and a driver sized for about 160 um of M7, at the repair stage.
+Neither was run.

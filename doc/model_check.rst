@@ -298,6 +298,9 @@ fault  run     test
 6.2    walks   leaf reads of pages under one root held while a sibling page
                is written back twice, then 240 random requests with slow
                DRAM reads and signs
+6.2    evict   walk 2 (walks 0 and 1 held) reserving an L7 node while a
+               write-back bumps an L7 counter, over 8 steps of one cycle,
+               where the walk must drop the way and copy its counter again
 6.3    evict   the first write-back under a zero root and then a sibling's,
                with no node or leaf-MAC line read before its first write
 6.4    evict   the offset between a read miss and a dirty write-back of a

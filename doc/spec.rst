@@ -1272,6 +1272,18 @@ bank_miss_buffers_2 or top_eco is made from it. From this commit on, an RTL
 change needs a reason from a report, a review finding or a failing test, and
 is recorded in the layout runs.
 
+12.5 Testbench
+--------------
+
+Errors in the SECDED words of the key-ID and counter tag macros are made by
+the macros' behavioural models, which flip the bits that the testbench names
+in the first stored word at a given set, in any bank and way, whose data bits
+match the entry that the testbench expects there. The request list is empty
+unless a test fills it, so only the upset tests of the integrity run see a
+changed word. A single error must leave the lookup a hit on its schedule with
+no metadata read, and a double error must cost exactly one read of the key
+table line or the leaf.
+
 13 Risks and known weaknesses
 =============================
 
@@ -1329,4 +1341,7 @@ no flush of dirty leaves                           a core reset loses them, and 
 walks 8 to 15 idle with two miss buffers a bank    at most 8 leaf misses are in flight and walks are
                                                    taken lowest first, so half of the walk registers
                                                    never start and cost area only
+double error in the counter tag of a leaf that a   the replay finds no leaf (an assertion fires in
+miss buffer holds for its replay                   simulation) and the replayed response carries
+                                                   wrong data; found by reading the RTL, not run
 =================================================  ===================================================

@@ -1661,6 +1661,212 @@ module mtu_tb;
                delta_low, delta_high, close);
   endtask
 
+  // The victim of a dirty eviction loses its key entry while its leaf stays
+  // cached, and a read of it is swept across the cycles in which the install
+  // engine drops its tag. A read that saw the old tag and allocates its miss
+  // buffer after the drop must fetch the leaf behind its write-back. The
+  // crowding page's leaf read is held and released at a known cycle with
+  // every delay fixed, so each step repeats one schedule with the read a
+  // cycle later.
+  task automatic race_eviction_key_miss(bit [27:0] crowd_pages [$], int first_offset);
+    int failures;
+    int met;
+    failures = model.failures;
+    met      = 0;
+    u_mdp.read_delay_min   = 6;
+    u_mdp.read_delay_max   = 6;
+    u_mdp.credit_delay_min = 2;
+    u_mdp.credit_delay_max = 2;
+    u_vfy.delay_min        = 3;
+    u_vfy.delay_max        = 3;
+    u_vfy.ready_percent    = 100;
+    foreach (crowd_pages[j]) begin
+      bit [27:0] crowd;
+      bit [27:0] victim;
+      bit [27:0] evicted;
+      bit        evicted_dirty;
+      int        key_reads;
+      int        victim_writes;
+      int        crowd_reads;
+      int        waited;
+      lookup     read;
+      crowd  = crowd_pages[j];
+      victim = crowd - 28'(512);
+
+      // Victim dirty, PLRU-aimed, key entry dropped
+      lone_access(1, victim);
+      for (int k = 1; k <= 3; k++) lone_access(1, victim + 28'(128 * k));
+      aim_plru(victim, 1);
+      apb_write(REG_KID_PAGE, {4'd0, victim});
+      apb_write(REG_KID_CMD, 1);
+      wait_status(2, 0);
+      settle();
+
+      // Crowding write, held at its leaf read
+      void'(tracker_of(crowd).access(crowd, 1, evicted, evicted_dirty));
+      if (evicted != victim) model.fail($sformatf("page 0x%0h not the PLRU victim of race step %0d", victim, j));
+      key_reads     = model.reads_of(meta_addr(REGION_KEY, victim >> 4));
+      victim_writes = model.writes_of(leaf_addr(victim));
+      crowd_reads   = model.reads_of(leaf_addr(crowd));
+      u_mdp.hold_lines.push_back(leaf_addr(crowd));
+      issue(1, crowd, 0);
+      waited = 0;
+      while (model.reads_of(leaf_addr(crowd)) == crowd_reads && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(40);
+      model.log_lookups = 1;
+      u_mdp.hold_lines.delete();
+      wait_cycles(first_offset + j);
+      issue(0, victim, j);
+      wait_idle();
+      settle();
+      model.log_lookups = 0;
+
+      // The victim was written back, its read missed the key and came back
+      // after the write-back's leaf write
+      read = last_lookup(0, victim);
+      model.lookup_log.delete();
+      if (model.reads_of(meta_addr(REGION_KEY, victim >> 4)) == key_reads)
+        model.fail($sformatf("page 0x%0h found its invalidated key entry in race step %0d", victim, j));
+      if (read != null && model.writes_of(leaf_addr(victim)) > victim_writes &&
+          read.accept_cycle < model.write_cycle[leaf_addr(victim)])
+        met++;
+      trackers.delete({victim[1:0], victim[6:2]});
+    end
+    u_mdp.read_delay_min   = 3;
+    u_mdp.read_delay_max   = 24;
+    u_mdp.credit_delay_min = 1;
+    u_mdp.credit_delay_max = 6;
+    u_vfy.delay_min        = 1;
+    u_vfy.delay_max        = 12;
+    u_vfy.ready_percent    = 80;
+    if (met < crowd_pages.size() / 2)
+      model.fail($sformatf("only %0d of %0d race steps read the victim before its write-back", met, crowd_pages.size()));
+    if (model.failures == failures)
+      $display("Eviction race passed: %0d of %0d victim reads with a key miss accepted before the victim's leaf write",
+               met, crowd_pages.size());
+  endtask
+
+  // Everything offered has been accepted, and all but a few lookups answered
+  task automatic wait_answered(int left, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!(drivers_idle() && model.outstanding_count() <= left) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // A write-back bumps one counter at each level on its way up, and a walk
+  // that has copied a counter of that level while it reserves the line below
+  // must drop the reservation and copy the counter again. Walks 0 and 1 are
+  // held at their leaf reads so that the walk under test is walk 2. It reads
+  // the L8 node of a root that nothing else uses, and that read is held
+  // until the write-back has written its L5 node. The release moves by one
+  // cycle a step, so that the walk's lookup of its L7 node meets the bump of
+  // an L7 counter in some steps. A walk that drops its reservation reads its
+  // L7 node later than one that does not.
+  task automatic bump_against_walk_2(bit [27:0] dirty_pages [$], bit [27:0] walk_pages [$],
+                                     bit [27:0] hold_pages [$], int first_offset);
+    int     failures;
+    longint delays [$];
+    longint shortest;
+    int     dropped;
+    failures = model.failures;
+    u_mdp.read_delay_min   = 6;
+    u_mdp.read_delay_max   = 6;
+    u_mdp.credit_delay_min = 2;
+    u_mdp.credit_delay_max = 2;
+    u_vfy.delay_min        = 3;
+    u_vfy.delay_max        = 3;
+    u_vfy.ready_percent    = 100;
+    foreach (dirty_pages[j]) begin
+      bit [27:0] dirty;
+      bit [27:0] crowd;
+      bit [27:0] walker;
+      bit [27:0] evicted;
+      bit        evicted_dirty;
+      bit [31:0] held [3];
+      bit [31:0] trigger;
+      bit [31:0] below;
+      int        reads [3];
+      int        writes;
+      int        waited;
+      longint    released;
+      dirty   = dirty_pages[j];
+      crowd   = dirty + 28'(512);
+      walker  = walk_pages[j];
+      trigger = meta_addr(6, dirty >> 15);
+      below   = meta_addr(8, walker >> 21);
+
+      lone_access(1, dirty);
+      for (int k = 1; k <= 3; k++) lone_access(1, dirty + 28'(128 * k));
+      aim_plru(dirty, 1);
+      settle();
+      void'(tracker_of(crowd).access(crowd, 1, evicted, evicted_dirty));
+      add_new_page(crowd);
+
+      // Walks 0 and 1 held, then the crowding write evicts the dirty page
+      held[0] = leaf_addr(hold_pages[2 * j]);
+      held[1] = leaf_addr(hold_pages[2 * j + 1]);
+      held[2] = meta_addr(9, walker >> 24);
+      foreach (held[i]) begin
+        reads[i] = model.reads_of(held[i]);
+        u_mdp.hold_lines.push_back(held[i]);
+      end
+      writes = model.writes_of(trigger);
+      issue(0, hold_pages[2 * j], 0);
+      issue(1, hold_pages[2 * j + 1], 0);
+      for (int i = 0; i < 2; i++) begin
+        waited = 0;
+        while (model.reads_of(held[i]) == reads[i] && waited < 3000) begin
+          @(posedge clk);
+          waited++;
+        end
+      end
+      issue(1, crowd, 0);
+      wait_answered(2);
+
+      // Walk 2 waits at its L8 node until the L5 node has been written
+      issue(0, walker, j);
+      waited = 0;
+      while ((model.reads_of(held[2]) == reads[2] || model.writes_of(trigger) == writes) && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (model.writes_of(trigger) == writes || model.reads_of(held[2]) == reads[2])
+        model.fail($sformatf("walk of page 0x%0h never met the write-back of page 0x%0h", walker, dirty));
+      wait_cycles(first_offset + j);
+      u_mdp.hold_lines.delete(2);
+      released = cycle;
+      wait_answered(2);
+      u_mdp.hold_lines.delete();
+      wait_idle();
+      settle();
+      if (model.read_cycle.exists(below) && model.read_cycle[below] > released)
+        delays.push_back(model.read_cycle[below] - released);
+      else
+        model.fail($sformatf("walk of page 0x%0h read no L7 node after its release", walker));
+      trackers.delete({dirty[1:0], dirty[6:2]});
+    end
+    u_mdp.read_delay_min   = 3;
+    u_mdp.read_delay_max   = 24;
+    u_mdp.credit_delay_min = 1;
+    u_mdp.credit_delay_max = 6;
+    u_vfy.delay_min        = 1;
+    u_vfy.delay_max        = 12;
+    u_vfy.ready_percent    = 80;
+    shortest = delays.size() > 0 ? delays.min()[0] : 0;
+    dropped  = 0;
+    foreach (delays[j]) if (delays[j] >= shortest + 4) dropped++;
+    if (dropped == 0)
+      model.fail($sformatf("no walk dropped a reservation for a bumped counter (L7 read %0d cycles after release)", shortest));
+    if (model.failures == failures)
+      $display("CEX 2 passed as walk 2: %0d of %0d walks copied their L7 counter again after a bump", dropped, delays.size());
+  endtask
+
   // Key-ID cache: three pages of each of eight sets, in an order that tells
   // LRU apart and hits both ways
   task automatic key_lru_order();
@@ -1715,6 +1921,10 @@ module mtu_tb;
   task automatic test_evict();
     bit [27:0] counter_set [5];
     bit [27:0] node_set [8];
+    bit [27:0] race_pages [$];
+    bit [27:0] bump_dirty [$];
+    bit [27:0] bump_walk [$];
+    bit [27:0] bump_hold [$];
     int        write_backs;
     int        leaf_reads;
 
@@ -1728,6 +1938,20 @@ module mtu_tb;
     end
     add_page(28'h0300_0049, 1);
     add_page(28'h0300_0048, 1);
+    for (int j = 0; j < 10; j++) begin
+      race_pages.push_back(28'h0500_0054 + 28'(4 * j) + 28'(512));
+      add_page(race_pages[j], 1);
+    end
+    for (int j = 0; j < 8; j++) begin
+      bump_dirty.push_back(28'h0600_0009 + 28'(4 * j));
+      add_page(bump_dirty[j] + 28'(512), 1);
+      bump_walk.push_back(28'h0800_0003 + 28'(j << 24));
+      add_page(bump_walk[j], 1);
+      bump_hold.push_back(28'h0700_002a + 28'(64 * j));
+      bump_hold.push_back(28'h0700_0037 + 28'(64 * j));
+      add_page(bump_hold[2 * j], 1);
+      add_page(bump_hold[2 * j + 1], 1);
+    end
     start_test();
 
     // One page at a time, each waiting for the one before
@@ -1774,6 +1998,8 @@ module mtu_tb;
     cex_first_write_back();
     cex_miss_behind_write_back();
     cex_bump_against_reservation(28'h0300_0049, 28'h0300_0048);
+    race_eviction_key_miss(race_pages, 24);
+    bump_against_walk_2(bump_dirty, bump_walk, bump_hold, 16);
     finish_test();
   endtask
 
@@ -1900,6 +2126,207 @@ module mtu_tb;
   endtask
 
   // ==========================================================================
+  // Upsets in the bank's SECDED tag words, run 6
+  // ==========================================================================
+  // The SRAM models flip bits of a stored word that matches the data bits
+  // the bench knows. Bits already in error are left out of the match, so an
+  // error can be moved within a word. A refill rewrites the word whole.
+  bit [44:0] key_errors [bit [27:0]];
+  bit [27:0] tag_errors [bit [27:0]];
+
+  function automatic bit [37:0] key_data(bit [27:0] page);
+    bit [31:0] entry;
+    entry = model.key_entry(page);
+    return {page[27:10], entry[17:12], entry[11:0], entry[18], 1'b1};
+  endfunction
+
+  // Any bank and way can answer an upset, so every other page whose word can
+  // sit at the same address must differ in at least four data bits: one
+  // error in that word and two in the target still leave them apart.
+  function automatic void check_upset_target(bit [27:0] page, bit key);
+    foreach (known_pages[i]) begin
+      bit [27:0] other;
+      other = known_pages[i];
+      if (other == page) continue;
+      if (key && other[9:2] == page[9:2] && $countones(key_data(other) ^ key_data(page)) < 4)
+        model.fail($sformatf("key-ID words of pages 0x%0h and 0x%0h too close for an upset", page, other));
+      if (!key && other[6:2] == page[6:2] && $countones(other[27:7] ^ page[27:7]) < 4)
+        model.fail($sformatf("counter tag words of pages 0x%0h and 0x%0h too close for an upset", page, other));
+    end
+  endfunction
+
+  // Key-ID word: data 37:0, check 43:38, parity 44. Leaves exactly the bits
+  // of errors wrong.
+  task automatic upset_key(bit [27:0] page, bit [44:0] errors);
+    fakeram_256x64_upsets::upset_t upset;
+    int unsigned applied;
+    bit [44:0]   earlier;
+    bit [37:0]   mask;
+    check_upset_target(page, 1);
+    earlier       = key_errors.exists(page) ? key_errors[page] : '0;
+    mask          = ~earlier[37:0];
+    upset.address = page[9:2];
+    upset.mask    = 64'(mask);
+    upset.value   = 64'(key_data(page) & mask);
+    upset.flip    = 64'(earlier ^ errors);
+    applied = fakeram_256x64_upsets::applied;
+    fakeram_256x64_upsets::pending.push_back(upset);
+    wait_cycles(2);
+    if (fakeram_256x64_upsets::applied == applied) begin
+      fakeram_256x64_upsets::pending.delete();
+      model.fail($sformatf("no key-ID word of page 0x%0h to upset", page));
+    end
+    key_errors[page] = errors;
+  endtask
+
+  // Counter tag word: data 21:0 ({page[27:7], valid}), check 26:22, parity 27
+  task automatic upset_tag(bit [27:0] page, bit [27:0] errors);
+    fakeram_32x46_upsets::upset_t upset;
+    int unsigned applied;
+    bit [27:0]   earlier;
+    bit [21:0]   mask;
+    check_upset_target(page, 0);
+    earlier       = tag_errors.exists(page) ? tag_errors[page] : '0;
+    mask          = ~earlier[21:0];
+    upset.address = page[6:2];
+    upset.mask    = 46'(mask);
+    upset.value   = 46'({page[27:7], 1'b1} & mask);
+    upset.flip    = 46'(earlier ^ errors);
+    applied = fakeram_32x46_upsets::applied;
+    fakeram_32x46_upsets::pending.push_back(upset);
+    wait_cycles(2);
+    if (fakeram_32x46_upsets::applied == applied) begin
+      fakeram_32x46_upsets::pending.delete();
+      model.fail($sformatf("no counter tag word of page 0x%0h to upset", page));
+    end
+    tag_errors[page] = errors;
+  endtask
+
+  // A single error is corrected before the compare: the lookup hits on its
+  // schedule and nothing is read again
+  task automatic expect_corrected(bit [27:0] page, int line, bit write, string what);
+    int leaf_reads;
+    int key_reads;
+    leaf_reads = model.reads_of(leaf_addr(page));
+    key_reads  = model.reads_of(meta_addr(REGION_KEY, page >> 4));
+    issue(write, page, line, 0, 1);
+    wait_idle();
+    if (model.reads_of(leaf_addr(page)) != leaf_reads || model.reads_of(meta_addr(REGION_KEY, page >> 4)) != key_reads)
+      model.fail($sformatf("page 0x%0h fetched again after a single error in its %s", page, what));
+  endtask
+
+  // A double error reads as an invalid way: one fetch, then hits again
+  task automatic expect_refetch(bit [27:0] page, bit [31:0] line_addr, string what);
+    int reads;
+    reads = model.reads_of(line_addr);
+    issue(0, page, 1);
+    wait_idle();
+    if (model.reads_of(line_addr) != reads + 1)
+      model.fail($sformatf("page 0x%0h read its line %0d times after a double error in its %s, expected once",
+                           page, model.reads_of(line_addr) - reads, what));
+    issue(0, page, 2, 0, 1);
+    wait_idle();
+    if (model.reads_of(line_addr) != reads + 1)
+      model.fail($sformatf("page 0x%0h missed again after its %s was refilled", page, what));
+  endtask
+
+  // Four leaves fill the ways of one counter tag set in order, since an
+  // invalid way is taken first. Two key entries of one key-ID set take its
+  // ways 0 and 1, and the further pages each take way 0 of a set of their own.
+  task automatic sram_upsets(bit [27:0] leaf_pages [4], bit [27:0] key_pages [2], bit [27:0] key_more [$]);
+    bit [31:0] misses_before;
+    bit [31:0] misses_after;
+    int        double_errors;
+    int        tag_pairs [4][4][2] = '{'{'{3, 17}, '{0, 27}, '{23, 27}, '{22, 26}},
+                                       '{'{1, 20}, '{9, 27}, '{22, 27}, '{24, 25}},
+                                       '{'{0, 21}, '{14, 27}, '{26, 27}, '{22, 23}},
+                                       '{'{6, 11}, '{21, 27}, '{25, 27}, '{23, 26}}};
+    int        key_pairs [4][2]    = '{'{5, 30}, '{1, 44}, '{40, 44}, '{38, 43}};
+    int        tag_ends [5]        = '{0, 21, 22, 26, 27};
+    int        key_ends [7]        = '{0, 1, 13, 19, 37, 40, 44};
+    int        failures;
+
+    failures = model.failures;
+
+    foreach (leaf_pages[w]) begin
+      issue(0, leaf_pages[w], 0);
+      wait_idle();
+    end
+    foreach (key_pages[w]) begin
+      issue(0, key_pages[w], 0);
+      wait_idle();
+    end
+    foreach (key_more[k]) issue(k % 2, key_more[k], k);
+    wait_idle();
+
+    // Counter tags: double errors in every way, on clean leaves only, since
+    // a dirty one would come back from DRAM as of its last write-back
+    apb_read(REG_MISSES, misses_before);
+    double_errors = 0;
+    for (int w = 0; w < 4; w++) begin
+      for (int p = 0; p < 4; p++) begin
+        upset_tag(leaf_pages[w], (28'd1 << tag_pairs[w][p][0]) | (28'd1 << tag_pairs[w][p][1]));
+        expect_refetch(leaf_pages[w], leaf_addr(leaf_pages[w]), "counter tag");
+        tag_errors.delete(leaf_pages[w]);
+        double_errors++;
+      end
+    end
+    apb_read(REG_MISSES, misses_after);
+    expect_delta(misses_before, misses_after, double_errors, "MISSES over the counter tag double errors");
+
+    // Single errors at every bit of way 0, and at the ends of the data,
+    // check and parity fields in the other ways
+    misses_before = misses_after;
+    for (int b = 0; b < 28; b++) begin
+      upset_tag(leaf_pages[0], 28'd1 << b);
+      expect_corrected(leaf_pages[0], b, 0, "counter tag");
+      expect_corrected(leaf_pages[0], b, 1, "counter tag");
+    end
+    for (int w = 1; w < 4; w++) begin
+      foreach (tag_ends[i]) begin
+        upset_tag(leaf_pages[w], 28'd1 << tag_ends[i]);
+        expect_corrected(leaf_pages[w], 2 * i + w, i % 2, "counter tag");
+      end
+    end
+    apb_read(REG_MISSES, misses_after);
+    expect_delta(misses_before, misses_after, 0, "MISSES over the counter tag single errors");
+
+    // Key-ID words: single errors at every bit of way 0, some of way 1, and
+    // one data bit in way 0 of each further set
+    for (int b = 0; b < 45; b++) begin
+      upset_key(key_pages[0], 45'd1 << b);
+      expect_corrected(key_pages[0], b, b % 2, "key-ID entry");
+    end
+    foreach (key_ends[i]) begin
+      upset_key(key_pages[1], 45'd1 << key_ends[i]);
+      expect_corrected(key_pages[1], i, 0, "key-ID entry");
+    end
+    foreach (key_more[k]) begin
+      upset_key(key_more[k], 45'd1 << (2 + 5 * k));
+      expect_corrected(key_more[k], k, 1, "key-ID entry");
+    end
+
+    // Key-ID double errors. A refill goes to the LRU way and may take the
+    // other page's entry, so each page is looked up first.
+    for (int p = 0; p < 4; p++) begin
+      for (int w = 0; w < 2; w++) begin
+        int key_reads;
+        key_reads = model.reads_of(meta_addr(REGION_KEY, key_pages[w] >> 4));
+        issue(0, key_pages[w], 3);
+        wait_idle();
+        if (model.reads_of(meta_addr(REGION_KEY, key_pages[w] >> 4)) != key_reads) key_errors.delete(key_pages[w]);
+        upset_key(key_pages[w], (45'd1 << key_pairs[p][0]) | (45'd1 << key_pairs[p][1]));
+        expect_refetch(key_pages[w], meta_addr(REGION_KEY, key_pages[w] >> 4), "key-ID entry");
+        key_errors.delete(key_pages[w]);
+      end
+    end
+    apb_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after the SRAM upsets");
+    if (model.failures == failures)
+      $display("SRAM upsets passed: %0d double and %0d single errors in counter tags, %0d double and %0d single in key-ID words",
+               double_errors, 28 + 3 * $size(tag_ends), 8, 45 + $size(key_ends) + key_more.size());
+  endtask
+
+  // ==========================================================================
   // Run 6: verify failures, metadata errors and a replayed leaf
   // ==========================================================================
   task automatic test_integrity();
@@ -1911,6 +2338,9 @@ module mtu_tb;
     bit [27:0] f [5];
     bit [27:0] spread [16];
     bit [27:0] leaves [$];
+    bit [27:0] leaf_pages [4];
+    bit [27:0] key_pages [2];
+    bit [27:0] key_more [$];
     longint    errors;
 
     a  = 28'h0000_0b0;
@@ -1930,6 +2360,16 @@ module mtu_tb;
     for (int k = 0; k < 16; k++) begin
       spread[k] = 28'h0007_0000 + 28'(k * 28'h41);
       add_page(spread[k], 1);
+    end
+    leaf_pages = '{28'h0090_00d0, 28'h0090_79d0, 28'h0097_82d0, 28'h00e8_03d0};
+    foreach (leaf_pages[w]) add_page(leaf_pages[w], 1);
+    key_pages[0] = 28'h00a0_0070;
+    key_pages[1] = 28'h00a0_0470;
+    add_page(key_pages[0]);
+    add_page(key_pages[1]);
+    for (int k = 0; k < 8; k++) begin
+      key_more.push_back(28'h00b0_0000 + 28'(4 * (100 + 7 * k)));
+      add_page(key_more[k]);
     end
     start_test();
     irq_allowed = 1;
@@ -2051,6 +2491,8 @@ module mtu_tb;
     issue(1, f[0], 2);
     wait_idle();
     irq_allowed = 0;
+
+    sram_upsets(leaf_pages, key_pages, key_more);
     finish_test();
   endtask
 

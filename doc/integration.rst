@@ -20,11 +20,25 @@ specification, and the design in the Gittern-MTU specification.
 2.1 Outline and placement
 -------------------------
 
-The block is a rectangle of 328.968 x 416.610 um (the abstract of layout run
-top_eco). The four banks fill its south part as a 2x2 array, and a strip of
-105 um across the north side holds the top's logic and its six SRAMs. The
-outline follows the netlists, and it is fixed only with the last layout run
-before hand-off. The block routes signals on M2 to M7 and carries power
+The block is a rectangle of 328.536 x 416.340 um (layout run
+top_grid_chains). The four banks fill its south part as a 2x2 array with a
+row channel and a column channel of 11.88 um, and a strip of 105 um across
+the north side holds the top's logic and its six SRAMs. The following
+table gives the banks' origins in um from the south-west corner of the
+outline. The east column is mirrored, so every bank has its clock pin next
+to the column channel.
+
+========  ======  ================  ===========
+bank      place   origin            orientation
+========  ======  ================  ===========
+u_bank_0  NW      0, 161.460        R0
+u_bank_1  NE      170.208, 161.460  MY
+u_bank_2  SW      0, 0.270          R0
+u_bank_3  SE      170.208, 0.270    MY
+========  ======  ================  ===========
+
+The outline follows the netlists, and it is fixed only with the last layout
+run before hand-off. The block routes signals on M2 to M7 and carries power
 straps on M8 and M9 over its whole outline, so no chip wire can cross it.
 
 The block must be placed in the R0 or MX orientation, at an x origin that
@@ -39,36 +53,38 @@ match.
 --------
 
 The following table gives the 2,282 signal pins by edge and layer, from the
-block's abstract. Positions are in um from the south-west corner of the
-outline, along the edge.
+routed database of layout run top_grid_chains. Positions are in um from the
+south-west corner of the outline, along the edge.
 
 ===========  ===========================  =====  =====  =====  =====  =================
 edge         ports                        M4     M5     M6     M7     stretch (um)
 ===========  ===========================  =====  =====  =====  =====  =================
-west         cxl_rd_req\_, cxl_wr_req\_   102           50            y = 311.2 to 415.8
-north        cxl_rd_rsp\_, cxl_wr_rsp\_          111           75     x = 36.9 to 80.5
-north        vfy\_                               429           314    x = 143.2 to 256.6
-east         mdp\_                        615           458           y = 318.3 to 400.1
-south        apb\_, scan\_                       75            51     x = 158.8 to 170.1
+west         cxl_rd_req\_, cxl_wr_req\_   87            65            y = 310.9 to 337.5
+north        cxl_rd_rsp\_, cxl_wr_rsp\_          107           79     x = 33.9 to 78.2
+north        vfy\_                               427           316    x = 142.8 to 256.2
+east         mdp\_                        615           458           y = 318.1 to 400.3
+south        apb\_, scan\_                       70            56     x = 158.8 to 169.7
 south        clk                                               1      x = 0.400
 south        rst_n                                             1      x = 0.656
 ===========  ===========================  =====  =====  =====  =====  =================
 
-The west and east pins lie within the strip, which starts at y = 311.0 um.
-The APB and scan pins sit at the foot of the column channel between the
-banks. The clock and reset pins sit at the south-west corner, each on the
-first free M7 track after a reserved one, for the trunk that runs north
-along the west edge.
+Every port keeps its edge and layers from layout run top_eco, but the pins
+moved along their edges. The request pins on the west edge now take
+26.6 um of it instead of 104.6 um. The west and east pins lie within the
+strip, which starts at y = 310.8 um. The APB and scan pins sit at the foot
+of the column channel between the banks. The clock and reset pins sit at
+the south-west corner, each on the first free M7 track after a reserved
+one, for the trunk that runs north along the west edge.
 
 2.3 Reserved M7 tracks
 ----------------------
 
 One M7 track in four is reserved across the whole outline, at x = 0.016 +
 0.256 m um for every m, and the block's layout carries them as routing
-obstructions. The block's M7 power straps (0.16 um wide) stand between them.
-The chip's own reserved tracks continue the block's when the block is placed
-as section 2.1 gives. The handover report (section 9.2) finds none of the
-block's 100,772 M7 shapes in a reserved track.
+obstructions. The block's M7 power straps (0.16 um wide, section 4.1) stand
+between them. The chip's own reserved tracks continue the block's when the
+block is placed as section 2.1 gives. The handover report (section 9.2)
+finds none of the block's 97,070 M7 shapes in a reserved track.
 
 3 Clocks and resets
 ===================
@@ -93,38 +109,59 @@ Both clocks must run whenever either reset is asserted.
 The block's trunk and trees start at its clock pin. The following table
 gives the clock arrival from the pin at each corner, from flat timing of
 both levels' final netlists and extracted parasitics (``make flat-timing``
-on layout runs bank_miss_buffers_2 and top_eco). The means are taken midway
-between early and late arrival, as the constraints take them, and the mean
-over the top's own registers is the reference of the port budgets in the
-block's own timing and in its Liberty views (section 6.1).
+on layout runs bank_spares and top_grid_chains). The last two rows are the
+references of the port budgets. They are taken midway between early and
+late arrival, as the constraints take them. The mean over the top's own
+registers is the reference in the block's own timing and in its Liberty
+views (section 6.1), and comes from ``make compare-views`` (section 6.3).
 
 ======================================  ========  ========  ========  ========
 figure                                  slow      typical   fast      limit
 ======================================  ========  ========  ========  ========
-latest register                         537.1 ps  414.2 ps  345.4 ps  595 ps
-earliest register                       357.4 ps  271.4 ps  223.0 ps
-mean over the top's own registers       479.3 ps  370.5 ps  309.5 ps
-mean over every register, banks too     453.7 ps  347.9 ps  288.7 ps
+latest register                         570.5 ps  439.5 ps  364.9 ps  595 ps
+earliest register                       411.6 ps  308.3 ps  250.7 ps
+mean over the top's own registers       508.3 ps  392.8 ps  327.3 ps
+mean over every register, banks too     510.4 ps  389.3 ps  321.3 ps
 ======================================  ========  ========  ========  ========
 
-The following table gives the latency that each bank sees, at its clock pin
-and as the mean over its registers, at the same corners.
+Each bank branch of the trunk ends in a chain of one buffer after its trunk
+buffer (BUFx12f for the north banks, BUFx4 for the south banks), sized in
+the last layout stage on the extracted wires so that the banks' registers
+see the clock about when the strip's registers do. The following table
+gives the latency that each bank sees, at its clock pin and as the mean
+over its registers, at the same corners.
 
 ========  ======  ===================================  ===================================
 bank      place   clock pin (slow, typical, fast)      registers (slow, typical, fast)
 ========  ======  ===================================  ===================================
-u_bank_0  NW      241.0, 192.8, 165.6 ps               492.0, 378.4, 314.6 ps
-u_bank_1  NE      241.3, 193.1, 165.9 ps               492.5, 378.8, 315.0 ps
-u_bank_2  SW      207.5, 161.0, 135.3 ps               458.5, 346.7, 284.4 ps
-u_bank_3  SE      206.7, 160.3, 134.5 ps               457.4, 345.7, 283.4 ps
+u_bank_0  NW      282.5, 224.1, 191.2 ps               549.3, 421.4, 349.7 ps
+u_bank_1  NE      283.3, 225.0, 192.1 ps               550.4, 422.6, 350.8 ps
+u_bank_2  SW      271.6, 206.6, 170.4 ps               546.6, 408.4, 331.5 ps
+u_bank_3  SE      270.9, 205.9, 169.7 ps               545.8, 407.6, 330.7 ps
 ========  ======  ===================================  ===================================
 
-The north banks' pins are reached about 34 ps after the south banks',
-which puts the spread over all bank registers at 106.0 ps at the slow
-corner against its limit of 100 ps (section 11). The chip's clock for the
-partners must be balanced against the mean insertion, because the port
-budgets count from it. The worst slew at a clock pin is 43.4 ps at the
-typical corner, against 60 ps.
+The following table gives the balance figures of the same runs. Register
+means here are taken at late arrival, as flat timing reports them.
+
+======================================  ========  ========  ========  ========
+figure                                  slow      typical   fast      limit
+======================================  ========  ========  ========  ========
+spread of the banks' clock pins         12.4 ps   19.0 ps   22.3 ps   100 ps
+spread over all bank registers          104.7 ps  88.9 ps   79.7 ps   100 ps
+top's register mean less the banks'     -4.2 ps   4.7 ps    8.7 ps
+worst clock pin slew                    64.0 ps   42.6 ps   31.3 ps   60 ps
+======================================  ========  ========  ========  ========
+
+The north banks' pins are reached about 12 ps after the south banks' at the
+slow corner, and inside a bank the SRAM clock pins lead the flip-flops by
+45 to 80 ps. Together they put the spread over all bank registers at
+104.7 ps at the slow corner against its limit of 100 ps (section 11). The
+chains are balanced at the slow corner. The top's tree scales less towards
+the fast corner than the chains do, so the top's registers come 8.7 ps after
+the banks' there. The chip's clock for the partners must be balanced
+against the mean insertion, because the port budgets count from it. The
+clock slew limit applies at the typical corner, where the worst clock pin
+(a node tag SRAM) sees 42.6 ps.
 
 3.3 Resets
 ----------
@@ -165,36 +202,55 @@ section 5.
 The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at
 the slow corner. Its supply pins are its M9 straps, 1.6 um wide at a pitch
 of 20 um, which run north to south over the whole outline (y = 0.261 to
-416.079 um). The VDD straps are centred at x = 15 + 20 k um (16 straps) and
-the VSS straps at x = 5 + 20 k um (17 straps). Below them, M8 straps of the
-same width and pitch run east to west and end at the east and west edges.
+415.809 um). The VDD straps are centred at x = 15 + 20 k um (16 straps) and
+the VSS straps at x = 5 + 20 k um (17 straps).
 
-The chip's grid must join every M9 strap along its length, or continue each
-strap past the north and south edges at the same x. Inside the block,
-narrow M7 straps carry the supply from the M8 straps down to the banks' M6
-supply pins.
+The following table gives the grid below the pins, from layout run
+top_grid_chains. Pitches are those of one net, and VDD and VSS alternate.
+
+======  ===========  ==========  ===========  ==========================================
+layer   direction    width um    pitch um     extent
+======  ===========  ==========  ===========  ==========================================
+M9      north-south  1.6         20           the whole outline, the supply pins
+M8      east-west    1.6         5.2          the whole outline, to the east and west
+                                              edges (80 straps a net)
+M7      north-south  0.16        2.56         outside the banks
+M7      north-south  0.16        10.24        over the banks, down to their M6 supply
+                                              pins
+M6      east-west    0.288       5.4          outside the banks
+======  ===========  ==========  ===========  ==========================================
+
+The block's drop (section 4.2) is measured with every M9 strap held at the
+supply along its whole length, as sign-off's drop analysis feeds it, and the
+new grid keeps M9 at 20 um for that reason. The chip's grid must therefore
+join every M9 strap along its length from the layer above. A strap fed only
+at its north and south ends adds the drop along its 416 um, which is not in
+the block's share.
 
 4.2 IR drop
 -----------
 
 The block's static IR drop limit is 2% of the supply per rail, measured from
 its M9 pins, so the chip's drop to those pins is outside it. The following
-table gives the share of each level and the figure of its latest sign-off
-run, at the typical corner (0.7 V) on the workload's activity.
+table gives the share of each level and the figure of its latest whole
+sign-off run, at the typical corner (0.7 V) on the workload's activity.
 
-=====  =======  =========  =======================================  ========
-level  share    limit      measured                                 verdict
-=====  =======  =========  =======================================  ========
-bank   0.5 %    3.5 mV     0.42 % (bank_miss_buffers_2)             pass
-top    1.5 %    10.5 mV    2.43 % VDD, 2.88 % VSS (top_eco)         open
-block  2 %      14 mV      the two added                            open
-=====  =======  =========  =======================================  ========
+=====  =======  =========  ==========================================  ========
+level  share    limit      measured                                    verdict
+=====  =======  =========  ==========================================  ========
+bank   0.5 %    3.5 mV     0.418 % VDD, 0.362 % VSS (bank_spares)      pass
+top    1.5 %    10.5 mV    in the whole run of top_grid_chains         open
+block  2 %      14 mV      the two added                               open
+=====  =======  =========  ==========================================  ========
 
-The top's drop is largest at its node tag SRAMs and reaches 13.8 to 17.0 mV
-at the banks' supply pins. The fix (denser M5 straps and wider M7 feeds to
-the banks) needs a new top layout. The SRAM macros alone draw about 167 mW
-at the typical corner (estimate). Sign-off gives 308.0 mW for the top's run
-and 64.2 mW for the bank's, on the workload.
+The top's grid was redrawn for layout run top_grid_chains, after the former
+grid dropped 2.43% (VDD) and 2.88% (VSS) at the node tag SRAMs in layout
+run top_eco. On the placed top the same analysis estimates 8.5 mV (1.21%)
+at the tag SRAMs and 3.9 mV at the banks' supply pins with the new grid
+(the Gittern-MTU specification, section 11.1). Sign-off's figure on the
+routed top will replace these estimates. The SRAM macros alone draw about
+167 mW at the typical corner (estimate). Sign-off gives 64.3 mW for the
+bank on the workload.
 
 5 Partners
 ==========
@@ -255,9 +311,11 @@ while the core is in reset or initialising.
 ----------------
 
 The following table gives the delay that the block allows outside each port
-group, from or to the mean clock arrival at its registers (section 3.2). The
-block's inputs are timed with a BUFx4 driver and its outputs with a 10 fF
-load.
+group, from or to the mean clock arrival at its registers (section 3.2). On
+layout runs bank_spares and top_grid_chains that arrival is 508.3 ps at the
+slow corner, 392.8 ps at the typical corner and 327.3 ps at the fast corner.
+The block's inputs are timed with a BUFx4 driver and its outputs with a
+10 fF load.
 
 ==========================  ====================  =====================
 ports                       functional mode       shift mode
@@ -293,7 +351,7 @@ The top is timed through the bank's Liberty view, so its own timing and its
 views leave out the paths inside the banks. ``make compare-views`` times the
 top at each corner twice in the functional mode, once through the bank's
 Liberty of that corner and once flat with the bank's netlist, both on the
-same parasitics (layout runs bank_miss_buffers_2 and top_eco). The
+same parasitics (layout runs bank_spares and top_grid_chains). The
 following table gives the worst slack of each view and the difference, flat
 minus Liberty.
 
@@ -301,22 +359,26 @@ minus Liberty.
 corner   setup     setup     diff     hold      hold      diff     port
          Liberty   flat                Liberty   flat               reference
 =======  ========  ========  =======  ========  ========  =======  =========
-slow     +8.4      +12.8     +4.4     +37.2     +36.2     -1.0     -25.6
-typical  +163.1    +173.8    +10.7    +22.4     +10.6     -11.8    -22.6
-fast     +240.5    +238.0    -2.5     +11.7     -6.2      -17.9    -20.8
+slow     +6.7      +6.7      +0.0     +36.0     +32.2     -3.8     +2.1
+typical  +186.4    +182.8    -3.6     +21.5     +21.5     +0.0     -3.5
+fast     +259.3    +262.1    +2.8     +10.9     +9.7      -1.2     -6.0
 =======  ========  ========  =======  ========  ========  =======  =========
 
-All figures are in ps. The worst slack differs through the port budgets, not
-through the banks. Flat, the mean clock arrival that the budgets count from
-takes in the bank registers and lies 21 to 26 ps earlier (last column), so
-every port path moves by that much. The worst setup endpoint of the
-Liberty view at the slow and typical corners is the metadata port's credit
-counter (u_tree.u_mdp.credits), whose slack moves with the reference (+163.1
-ps in the Liberty view and +185.5 ps flat at the typical corner). The worst
-flat hold endpoints at the fast corner take the metadata and verify
-responses from the input ports, the flat timing miss of section 11. The
-paths between registers agree, such as the node cache's write data at +12.8
-ps in both views at the slow corner.
+All figures are in ps. With the clock chains the mean arrival over every
+register lies within 6 ps of the mean over the top's own registers (last
+column), against 21 to 26 ps on layout runs bank_miss_buffers_2 and top_eco,
+so the port paths now move by little between the views. The worst setup
+path at the slow corner is the same in both views, the node cache's write
+data into its first data SRAM (u_tree.u_node_cache.g_data[0]). At the
+typical and fast corners the worst Liberty endpoint is the metadata port's
+credit counter (u_tree.u_mdp.credits[3]), whose slack rises with the earlier
+flat reference (+186.4 to +190.1 ps at the typical corner). The worst flat
+endpoint there is the output mdp_req_id[0], which falls from +199.9 to
++182.8 ps at the typical corner and from +276.3 to +262.1 ps at the fast
+corner. The worst flat hold endpoints at the slow and fast corners are scan
+inputs of bank registers, which the Liberty view does not see (+32.2 and
++9.7 ps, against +32.1 and +9.4 ps in the bank's own sign-off run). Every
+figure passes in both views.
 
 The following table gives the paths that cross the bank boundary. Into a
 bank the Liberty view ends on the bank's pin and the flat one on its
@@ -329,35 +391,39 @@ the arrival and slack differences are taken endpoint by endpoint over all
 corner   check  into banks  out of      arrival difference           slack
                             banks       min, mean, max               difference
 =======  =====  ==========  ==========  ===========================  ==============
-slow     setup  -0.3        +1.0        -19.5, -0.7, +17.2           -0.5 to +3.2
-slow     hold   +0.3        -0.3        -2.4, -0.5, +20.9            -2.4 to +0.7
-typical  setup  -0.3        +0.9        -10.7, -0.8, +8.8            -0.5 to +2.7
-typical  hold   +0.3        -0.3        -16.4, -0.3, +15.5           -2.1 to +1.1
-fast     setup  -0.2        +0.4        -7.5, -0.4, +6.4             -1.3 to +2.2
-fast     hold   +0.1        -0.1        -10.4, -0.2, +11.6           -1.8 to +1.2
+slow     setup  -0.5        +0.8        -17.8, -1.1, +11.2           +0.3 to +2.7
+slow     hold   +0.8        -0.7        -2.2, -0.7, +20.3            -2.2 to +0.9
+typical  setup  -0.5        +1.2        -11.3, -1.2, +8.2            -0.1 to +2.3
+typical  hold   +0.8        -0.7        -14.4, -0.7, +15.4           -1.6 to +0.9
+fast     setup  -0.5        +0.9        -7.7, -0.9, +5.9             -0.9 to +1.9
+fast     hold   +0.6        -0.5        -11.7, -0.5, +11.3           -1.5 to +1.3
 =======  =====  ==========  ==========  ===========================  ==============
 
-Through the boundary the Liberty view is within 1.0 ps of flat timing in
+Through the boundary the Liberty view is within 1.2 ps of flat timing in
 worst slack at every corner. Where an arrival differs by more than a few ps
-(22 endpoints of 12,472 by more than 5 ps at the slow corner), the required
-time moves with it, and no slack differs by more than 3.2 ps. The following
-table gives the worst setup endpoint of each bank at the slow corner.
+(27 endpoints of 12,472 by more than 5 ps in setup at the slow corner), the
+required time moves with it, and no slack differs by more than 2.7 ps. The
+following table gives the worst setup endpoint of each bank at the slow
+corner.
 
 ========  =========================================================  =========  =========  ========
 bank      endpoint                                                   arrival    arrival    slack
                                                                      Liberty    flat       diff
 ========  =========================================================  =========  =========  ========
-u_bank_0  u_rsp_merge.g_out[0].fields_q[61]                          1,483.8    1,483.0    +0.7
-u_bank_1  u_rsp_merge.g_out[1].fields_q[50]                          1,565.0    1,564.0    +1.0
-u_bank_2  u_tree.u_writeback.g_buffer[0].g_half[0].half_data[56]     1,455.3    1,454.4    +1.0
-u_bank_3  u_rsp_merge.hold_count_q[4]                                1,468.7    1,468.0    +0.8
+u_bank_0  u_tree.u_writeback.g_buffer[0].g_half[1].u_gate.u_icg      1,313.3    1,311.8    +1.6
+u_bank_1  u_rsp_merge.g_out[1].fields_q[21]                          1,548.4    1,547.1    +1.3
+u_bank_2  u_tree.u_writeback.g_buffer[1].g_half[1].half_data[197]    1,633.4    1,632.5    +0.8
+u_bank_3  u_rsp_merge.g_out[0].fields_q[53]                          1,534.9    1,533.7    +1.2
 ========  =========================================================  =========  =========  ========
+
+The worst of them, from u_bank_2 into the write-back buffers, has +15.9 ps
+in the Liberty view and +16.7 ps flat.
 
 7 Scan
 ======
 
 The block has 20 scan chains, all stitched in layout. The following table
-lists them as stitched in layout runs bank_miss_buffers_2 and top_eco.
+lists them as stitched in layout runs bank_spares and top_grid_chains.
 
 ======  ========  ===============================  ==============
 chains  clock     registers                        flops each
@@ -370,7 +436,8 @@ chains  clock     registers                        flops each
 scan_en selects the scan inputs of every flop. scan_mode holds both resets and
 the bank resets inactive and opens every clock gate, so shifting never resets
 a domain. The reset synchronisers and the bank reset registers are left out of
-the chains. At 100 MHz the longest chain shifts in about 46 us. In functional
+the chains, and so are the spare flops (section 10). At 100 MHz the longest
+chain shifts in about 46 us. In functional
 use the chip ties scan_en and scan_mode to 0. No test patterns have been
 generated for the block, and its fault coverage is not known.
 
@@ -440,7 +507,7 @@ treat the tree as broken, reset the core and start a new tree.
 
 The following table lists the views of each level, which ``make handoff``
 collects in ``build/handoff/LEVEL`` with their checksums (``SHA256SUMS``).
-They come from layout runs bank_miss_buffers_2 and top_eco. The SRAM macros
+They come from layout runs bank_spares and top_grid_chains. The SRAM macros
 inside have typical views only, which serve every corner.
 
 ==================  ==================================  ==================================
@@ -477,26 +544,53 @@ section 6.2.
 ``make handover`` checks the routed database of each level for the product
 line's manufacturability rules (the Gittern-MTU specification, section
 12.2) and fails if a rule is broken or the report lacks a section. The
-following table gives its result on the hand-off databases.
+following table gives its result on the hand-off databases (layout runs
+bank_spares and top_grid_chains).
 
 ==================  =================================  =================================
 section             mtu_bank                           mtu_top
 ==================  =================================  =================================
-trunk layers        97 trunk nets, 2 wires off M5-M6   229 trunk nets, 87 wires off
-                    (M4 jogs of 0.12 um)               M6-M7
-padding             6,970 wide cells, all padded       17,414 wide cells, all padded
-reserved M7 tracks  no M7 shape                        100,772 M7 shapes, none in a
+trunk layers        115 trunk nets, none off M5-M6     280 trunk nets, 19 wires off
+                                                       M6-M7
+padding             6,861 wide cells, all padded       17,409 wide cells, all padded
+reserved M7 tracks  no M7 shape                        97,070 M7 shapes, none in a
                                                        reserved track
+verdict             pass                               fail
 ==================  =================================  =================================
 
-The trunk wires are being moved to their layers in the layout, and until
-then the report fails at both levels.
+The top's 19 wires are stubs and jogs of at most 0.15 um on M4 and M5, on
+four clock nets of the strip's tree (clknet_0__016595_, clknet_0__016628_,
+clknet_0__016632_ and clknet_0__016640_) in the north half of the strip. Until they
+are moved to M6-M7 in the layout, the report fails at the top.
 
 10 Spare cells
 ==============
 
-A small set of spare cells is being added to the top, and their number,
-kinds and places will be given here.
+Both levels carry spare cells for metal-only changes. A spare group holds
+two INVx2, two NAND2x1, two NOR2x1, two BUFx2 and one DFFHQNx1 (RVT), and a
+TIELO cell of its own that holds every gate input and the flop's D input
+low. The groups stand at the points of a grid of about 30 um over the core
+that lie at least 2 um clear of every macro. The following table gives the
+spare cells of each level in layout runs bank_spares and top_grid_chains.
+
+=========  ======  =====  =============================================
+level      groups  cells  where
+=========  ======  =====  =============================================
+mtu_bank   15      150    over the bank's core, clear of its SRAMs, in
+                          each of the four banks
+mtu_top    22      220    the strip's logic: 11 groups in its lower
+                          band, 8 in its upper band and 3 beside the
+                          SRAM row at its west and east ends
+=========  ======  =====  =============================================
+
+The block thus holds 820 spare cells in 82 groups. The spare flops are
+clocked by clk and join the clock tree of their level, so a change that
+uses one needs no new clock wire. They are not on a scan chain. Gates, ties
+and tie nets are kept from repair, and the spare cells count in the
+utilisation of each level. The hand-off netlists name the cells of group G
+spare_G_0 to spare_G_7, the flop spare_G_flop_8 and the tie spare_G_tie,
+which drives the net spare_G_low. A change that uses a spare cell cuts its
+inputs from that net on metal only.
 
 11 Known limits and weaknesses
 ==============================
@@ -506,23 +600,25 @@ The following table lists the limits that the chip team must plan around.
 ===============================================  ===========================================
 limit                                            state
 ===============================================  ===========================================
-static IR drop of the top                        2.88% against its 1.5% share; needs a new
-                                                 top layout (section 4.2)
-slew at long nets of the top                     89 pins over 320 ps, up to 427 ps, in the
-                                                 top's sign-off run
-clock spread over all bank registers             106.0 ps at the slow corner against 100 ps
+static IR drop of the top                        new grid in top_grid_chains, measured in
+                                                 its whole run (section 4.2)
+slew at long nets of the top                     131 pins over 320 ps, up to 1.13 ns, at the
+                                                 slow corner in the top's whole run, the worst
+                                                 on nets across a north bank
+clock spread over all bank registers             104.7 ps at the slow corner against 100 ps
                                                  (section 3.2)
-flat hold at the fast corner                     -6.2 ps at input ports of the metadata and
-                                                 verify responses, where the budgets count
-                                                 from the mean over every register
-clock trunk layers                               wires off their layers at both levels
-                                                 (section 9.2)
-clock insertion                                  537.1 ps at the slow corner against 595 ps
+clock trunk layers                               19 short wires off M6-M7 on four clock nets
+                                                 of the top's strip (section 9.2)
+clock insertion                                  570.5 ps at the slow corner against 595 ps
 SRAM timing                                      typical views with a 10% derate
 conflict-free latency                            8 cycles only while the response port's
                                                  ready stays high
 scan                                             no patterns, coverage unknown
 ===============================================  ===========================================
+
+Flat hold at the fast corner, which missed by 6.2 ps at the input ports on
+layout runs bank_miss_buffers_2 and top_eco, now passes with +9.7 ps
+(section 6.3), and the bank's trunk wires are on their layers.
 
 The following table lists the weaknesses of the design as built, from the
 Gittern-MTU specification, section 13. None is covered by a test.

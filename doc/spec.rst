@@ -924,12 +924,13 @@ joins the tree. Gates, ties and tie nets are dont_touch, so that repair
 leaves them alone, and the groups count in the utilisation of each level.
 The following table gives the spare cells of each level.
 
-=========  ======  =====  =====================================
+=========  ======  =====  ==============================================
 level      groups  cells  where
-=========  ======  =====  =====================================
-mtu_bank   15      150    between the SRAM columns
-mtu_top    22      220    the strip's two logic bands
-=========  ======  =====  =====================================
+=========  ======  =====  ==============================================
+mtu_bank   15      150    spread over the logic, clear of the SRAMs
+mtu_top    22      220    the strip: 19 in its two logic bands and 3
+                          beside the SRAM row at its west and east ends
+=========  ======  =====  ==============================================
 
 10 Clock tree
 =============

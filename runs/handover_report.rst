@@ -15,49 +15,50 @@ it was made from.
 
 The target fails when the database is missing, when the check stops before
 it has written every section, and when any section shows a violation. On
-the databases of layout runs bank_miss_buffers_2 and top_eco it fails
-today on the clock trunk layers alone, which the layout is being changed
-to fix.
+the databases of layout runs bank_spares and top_grid_chains the bank
+passes, and the top fails on 19 short clock wires off its trunk layers.
 
 1 Current databases
 ===================
 
 Both levels were run from the current routed databases (layout runs
-bank_miss_buffers_2 and top_eco), in a build folder that links to them::
+bank_spares and top_grid_chains), with the report folder given on the
+command line (``HANDOVER=DIR``) so that the reports already made from the
+same databases stayed in place::
 
     == handover mtu_bank: .../mtu_bank/layout/final.odb
-    FAIL  trunk layers       trunk nets 97, wires off the trunk layers 2
-    pass  padding            wide cells 6970, without padding 0
+    pass  trunk layers       trunk nets 115, wires off the trunk layers 0
+    pass  padding            wide cells 6861, without padding 0
     pass  reserved M7 tracks M7 shapes 0, in reserved tracks 0
-    handover mtu_bank: FAIL
+    handover mtu_bank: pass
     == handover mtu_top: .../mtu_top/layout/final.odb
-    FAIL  trunk layers       trunk nets 229, wires off the trunk layers 87
-    pass  padding            wide cells 17414, without padding 0
-    pass  reserved M7 tracks M7 shapes 100772, in reserved tracks 0
+    FAIL  trunk layers       trunk nets 280, wires off the trunk layers 19
+    pass  padding            wide cells 17409, without padding 0
+    pass  reserved M7 tracks M7 shapes 97070, in reserved tracks 0
     handover mtu_top: FAIL
     HANDOVER FAIL
 
-The bank's two wires are jogs of 0.12 um on M4 in clock branches, more than
-2 um from every pin of their nets::
+The new reports match the earlier ones line for line, and
+``make handover-check-LEVEL REPORT=FILE`` gives the same verdicts on those.
 
-    FAIL clknet_3_6__f_clk                M4 wire (104.880, 92.352) to (105.000, 92.376)
-    FAIL clknet_0__09137_                 M4 wire (76.992, 95.904) to (77.112, 95.928)
+With the trunk layer rule of record bank_spares the bank's two M4 jogs are
+gone. The top, laid out again under the same kind of rule, has 19 wires
+left of its 87. They are stubs and jogs of at most 0.15 um on M4 and M5 in
+four clock nets of the strip's tree, in the north half of the strip, for
+example::
 
-The top's 87 lie in the strip's buffered branches and at the channel
-crossing, for example::
+    FAIL clknet_0__016595_                M4 wire (238.608, 407.376) to (238.728, 407.400)
+    FAIL clknet_0__016632_                M5 wire (295.296, 377.284) to (295.320, 377.436)
+    FAIL clknet_0__016640_                M4 wire (202.402, 409.632) to (202.417, 409.656)
 
-    FAIL clock_trunk_row                  M5 wire (161.424, 155.712) to (161.448, 158.044)
-    FAIL clock_trunk_column               M4 wire (163.041, 155.616) to (167.529, 155.640)
-    FAIL clknet_0_clock_strip             M5 wire (224.688, 350.516) to (224.712, 350.529)
-
-Below the two new header lines, the reports match line for line those that
-``make manufacturability-LEVEL`` wrote from the same databases in the main
-build folder.
+On layout runs bank_miss_buffers_2 and top_eco the report had listed 2 and
+87 such wires, and both levels failed.
 
 2 Negative tests
 ================
 
-Three bad inputs were given to the targets, and each made them fail with
+Three bad inputs were given to the targets, on the databases and reports of
+layout runs bank_miss_buffers_2 and top_eco, and each made them fail with
 make's status 2.
 
 A copy of the bank's final database had a piece of M3 of 10 um added to the
@@ -85,6 +86,6 @@ check ran::
 3 Not checked
 =============
 
-No database that passes every section was available, since both levels
-carry trunk faults today. The pass of a whole report is therefore seen only
-section by section (padding and reserved tracks at both levels).
+The bank's report of layout run bank_spares is the first that passes every
+section, so the pass of a whole report is now seen at the bank. The
+negative tests were not repeated on the new databases.

@@ -1215,28 +1215,31 @@ corner pin, utilisation, the SLVT share, scan shift through every chain, the
 four-state reset check, and the report of section 12.2. The findings of the
 review of this plan, their fixes and the tests that cover them are listed in the
 Gittern-MTU design review. The following table gives the whole sign-off run of
-each level and the project's own checks on the same databases.
+each level on the databases of layout runs bank_spares and top_grid_chains
+(commit c78bba7, from a clean checkout), with the mutation figures of the
+latest testbench beside those of the whole run.
 
 =========================  ==============================  ==============================
 check                      mtu_bank                        mtu_top
 =========================  ==============================  ==============================
-verdict                    OPEN                            FAIL (ir and electrical,
-                                                           listed as pending after it)
+verdict                    OPEN (mutants)                  OPEN (mutants, electrical,
+                                                           levels)
 bench, coverage            pass; 98.4% lines, 97.0%        pass; 97.9% lines, 95.5%
                            branches                        branches
-mutants                    open: 22 of 30, control 16/20   open: 24 of 30, control 15/20
+mutants, whole run         open: 22 of 30, control 16/20   open: 24 of 30, control 15/20
+mutants, latest bench      open: 25 of 30, control 18/20   pass: 26 of 30, control 16/20
 gate-level bench           pass, synthesized and final     pass, synthesized and final
-size                       pass, 25,911 cells              open: 55,156 cells, 48,000
+size                       pass, 25,911 cells              pass, 55,156 cells (112,000)
 equivalence, RTL match     pass                            pass
 structure, crossings       pass                            pass
 placement, macros, grid    pass                            pass
 routing, DRC, LVS          pass                            pass
-power                      64.2 mW                         308.0 mW
-static IR drop             0.42%, limit 0.5%               open: 2.43% VDD, 2.88% VSS,
-                                                           limit 1.5%
-setup, hold slack          +50.6 ps, +9.5 ps               +9.4 ps, +10.8 ps
-electrical                 pass                            fail: slew over 320 ps at 89
-                                                           pins, up to 427 ps
+power                      64.3 mW                         308.6 mW, banks included
+static IR drop             0.42%, limit 0.5%               1.21% VDD, 0.89% VSS, limit
+                                                           1.5%
+setup, hold slack          +54.3 ps, +9.4 ps               +26.0 ps, +10.5 ps
+electrical                 pass                            open: slew over 320 ps at 131
+                                                           pins, up to 1.13 ns
 clocks, constraints        pass                            pass
 =========================  ==============================  ==============================
 
@@ -1246,23 +1249,18 @@ The following table gives the project's own checks on the same databases.
 check                          result                                      verdict
 =============================  ==========================================  ========
 four-state reset               every control output known after reset      pass
-floorplan and scan targets     both levels                                 pass
+floorplan and scan targets     both levels, channels 11.88 um              pass
 scan shift flush               4 bank chains, 20 top chains, no wrong bit  pass
-utilisation, SLVT share        bank 57.8%, SLVT 3.3% and 6.3%              pass
-flat timing, slow corner       setup +12.8 ps, hold +36.2 ps               pass
-flat timing, fast corner       hold -6.2 ps at 345 input-port endpoints    miss
-insertion from the clock pin   537.1 ps slow, 345.4 ps fast (limit 595)    pass
-skew across banks              34.6 ps at the pins, 106.0 ps over every    miss
+utilisation, SLVT share        bank 58.1%, SLVT 1.8% and 6.7%              pass
+flat timing, slow corner       setup +6.7 ps, hold +32.2 ps                pass
+flat timing, fast corner       hold +9.7 ps                                pass
+insertion from the clock pin   570.5 ps slow, 364.9 ps fast (limit 595)    pass
+skew across banks              12.4 ps at the pins, 104.7 ps over every    miss
                                bank register (limit 100)
-clock pin slew, typical        43.4 ps (limit 60)                          pass
-manufacturability              bank 2, top 87 clock wires off the trunk    miss
-                               layers; padding and reserved tracks clean
+clock pin slew, typical        42.6 ps (limit 60)                          pass
+handover report                bank clean; top 19 short clock wires off    miss
+                               M6-M7; padding and reserved tracks clean
 =============================  ==========================================  ========
-
-In flat timing the port budgets count from the mean clock arrival over every
-register, the banks' included, which lies about 45 ps earlier than over the
-top's own registers, so the input ports' hold misses there and not in the
-top's own run.
 
 12.4 RTL freeze
 ---------------

@@ -148,52 +148,124 @@ proc nearest_tree_net {nets x y reach target} {
   return [list $best $best_arrival]
 }
 
+# An SRAM's clock comes through one buffer, or through a chain of them where
+# no tree net within reach arrives early enough for one (sram_clock_options:
+# first delay guess, then the chain's buffers).
+if {![info exists sram_clock_options]} {
+  set sram_clock_options [list [list $sram_clock_delay $sram_clock_buffer]]
+}
+
+proc build_sram_chain {index pin x y direction masters} {
+  set block [ord::get_db_block]
+  set step  [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set old {}
+  foreach inst [$block getInsts] {
+    if {[string match sram_clock_buffer_${index}_* [$inst getName]]
+        || [$inst getName] eq "sram_clock_buffer_$index"} {
+      lappend old $inst
+    }
+  }
+  foreach inst $old {
+    odb::dbInst_destroy $inst
+  }
+  set old {}
+  foreach net [$block getNets] {
+    if {[string match sram_clock_${index}_* [$net getName]]} {
+      lappend old $net
+    }
+  }
+  foreach net $old {
+    odb::dbNet_destroy $net
+  }
+  if {[set net [$block findNet sram_clock_$index]] eq "NULL"} {
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    $pin connect $net
+  }
+
+  # Last stage beside the pin, earlier ones a step further out
+  set count [llength $masters]
+  set output $net
+  for {set stage [expr {$count - 1}]} {$stage >= 0} {incr stage -1} {
+    set name [expr {$stage == $count - 1 ? "sram_clock_buffer_$index" : "sram_clock_buffer_${index}_$stage"}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters $stage]] $name]
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$x + ($count - 1 - $stage) * $direction * $step}] $y
+    $buffer setPlacementStatus PLACED
+    if {$stage > 0} {
+      set output [odb::dbNet_create $block sram_clock_${index}_$stage]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $output
+    }
+  }
+  return $buffer
+}
+
 set dbu    [$block getDbUnitsPerMicron]
 set reach  [expr {round($sram_clock_reach * $dbu)}]
 set step   [expr {round(2.0 * $dbu)}]
-set master [[ord::get_db] findMaster $sram_clock_buffer]
 set mean   [mean_register_arrival]
 
-set sram_buffers {}
-set roots {}
+# Each entry: pin, first buffer of its chain, chosen option, the measured
+# delay less the guessed one, the pin's location and its old net
+set sram_chains {}
 set index 0
 foreach {pin old_net} $sram_clocks {
   set inst [$pin getInst]
   lassign [$pin getAvgXY] ok x y
   set box [$inst getBBox]
   set outside [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? $x - $step : $x + $step}]
-
-  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $outside $y
-  $buffer setPlacementStatus PLACED
-  lappend sram_buffers $pin $buffer $sram_clock_delay
-  dict set roots $pin $old_net
+  set direction [expr {$outside < $x ? -1 : 1}]
+  set first [build_sram_chain $index $pin $outside $y $direction \
+    [lrange [lindex $sram_clock_options 0] 1 end]]
+  lappend sram_chains [list $pin $first 0 0.0 $outside $y $direction $old_net $index]
   incr index
 }
 global_connect
 
-foreach pass {1 2} {
-  set choices {}
-  foreach {pin buffer delay} $sram_buffers {
-    lassign [$pin getAvgXY] ok x y
-    set nets [tree_nets [dict get $roots $pin]]
-    lassign [nearest_tree_net $nets $x $y $reach [expr {$mean - $sram_clock_lead - $delay}]] net arrival
-    set input [$buffer findITerm A]
+# The SRAMs' buffers load the tree, so the mean is taken again each pass
+if {![info exists sram_clock_passes]} {
+  set sram_clock_passes 2
+}
+for {set pass 1} {$pass <= $sram_clock_passes} {incr pass} {
+  set mean [mean_register_arrival]
+  set chosen {}
+  foreach entry $sram_chains {
+    lassign $entry pin first option offset location y direction old_net index
+    lassign [$pin getAvgXY] ok x pin_y
+    set nets [tree_nets $old_net]
+    set best ""
+    set choice 0
+    foreach candidate $sram_clock_options {
+      set delay [expr {[lindex $candidate 0] + $offset}]
+      lassign [nearest_tree_net $nets $x $pin_y $reach [expr {$mean - $sram_clock_lead - $delay}]] net arrival
+      if {$net ne ""} {
+        set error [expr {abs($arrival + $delay - ($mean - $sram_clock_lead))}]
+        if {$best eq "" || $error < $best_error - 0.5} {
+          lassign [list $net $arrival $error $choice] best best_arrival best_error best_option
+        }
+      }
+      incr choice
+    }
+    if {$best_option != $option} {
+      set first [build_sram_chain $index $pin $location $y $direction \
+        [lrange [lindex $sram_clock_options $best_option] 1 end]]
+      global_connect
+    }
+    set input [$first findITerm A]
     $input disconnect
-    $input connect $net
-    lappend choices $pin $buffer $arrival
+    $input connect $best
+    lappend chosen [list $pin $first $best_option $offset $location $y $direction $old_net $index $best_arrival]
   }
   detailed_placement
   estimate_parasitics -placement
 
-  set sram_buffers {}
-  foreach {pin buffer arrival} $choices {
-    set measured [arrival_of [[$pin getInst] getName]/clk]
-    lappend sram_buffers $pin $buffer [expr {$measured - $arrival}]
+  set sram_chains {}
+  foreach entry $chosen {
+    lassign $entry pin first option offset location y direction old_net index arrival
+    set measured [expr {[arrival_of [[$pin getInst] getName]/clk] - $arrival}]
+    set offset [expr {$measured - [lindex $sram_clock_options $option 0]}]
+    lappend sram_chains [list $pin $first $option $offset $location $y $direction $old_net $index]
   }
 }
 
@@ -207,11 +279,13 @@ estimate_parasitics -placement
 set mean [mean_register_arrival]
 set out [open $layout_dir/reports/clock_tree.rpt w]
 puts $out [format "register mean arrival, slow corner: %.1f ps" $mean]
-foreach {pin buffer delay} $sram_buffers {
+foreach entry $sram_chains {
+  lassign $entry pin first option
   set name [[$pin getInst] getName]
-  set source [[[$buffer findITerm A] getNet] getName]
-  puts $out [format "%-56s lead %6.1f ps  from %s" $name \
-    [expr {$mean - [arrival_of $name/clk]}] $source]
+  set source [[[$first findITerm A] getNet] getName]
+  puts $out [format "%-56s lead %6.1f ps  from %s, %d buffers" $name \
+    [expr {$mean - [arrival_of $name/clk]}] $source \
+    [expr {[llength [lindex $sram_clock_options $option]] - 1}]]
 }
 close $out
 report_clock_skew >> $layout_dir/reports/clock_tree.rpt

@@ -82,12 +82,22 @@ set cts_max_skew      30
 set cts_wire_layer    M5
 
 # SRAM clock pins are hung on the register tree after it is built, each
-# through a buffer of its own, to lead the registers' mean arrival by about
-# this much. The delay is the first guess for the buffer and its wires.
-set sram_clock_buffer BUFx4_ASAP7_75t_L
-set sram_clock_lead   40
-set sram_clock_delay  25
-set sram_clock_reach  60
+# through a chain of one to three buffers, to lead the registers' mean
+# arrival by about this much on placement estimates. An SRAM's clock pin
+# takes 25 fF, so the last stage is strong. With a lone BUFx4 (66 ps into
+# that load) the leads ranged from 41 to 73 ps, since the tree's levels near
+# some SRAMs lie 40 to 50 ps apart, and the spread over the bank's registers
+# reached 100 ps. The delays are first guesses, measured again each pass.
+set sram_clock_buffer  BUFx4_ASAP7_75t_L
+set sram_clock_lead    30
+set sram_clock_delay   25
+set sram_clock_reach   60
+set sram_clock_passes  4
+set sram_clock_options {
+  {30 BUFx12f_ASAP7_75t_L}
+  {50 BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  {70 BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -14,8 +14,9 @@ set slew_corner      typical
 # Arrival and slew at every register clock pin
 # ----------------------------------------------------------------------------
 # Arrivals are those of the rising edge of clk, early and late, derates
-# included. SRAM clock pins lead the registers on purpose, so they count
-# for slew only.
+# included. SRAM clock pins count as registers, although they lead the
+# flip-flops on purpose, since their arrival bounds the skew that the
+# banks' paths see.
 proc group_of {name} {
   foreach bank $::banks {
     if {[string match $bank/* $name]} {
@@ -37,9 +38,6 @@ foreach pin [all_registers -clock_pins] {
   if {$slew > $worst_slew} {
     set worst_slew $slew
     set worst_slew_pin $name
-  }
-  if {[get_property [get_cells -of_objects $pin] is_macro]} {
-    continue
   }
   with_output_to_variable text {report_arrival -digits 3 $pin}
   if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> first last]} {

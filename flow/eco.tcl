@@ -181,45 +181,112 @@ foreach inst $chain_cells {
   $inst setPlacementStatus FIRM
 }
 
-# Wires of every net whose pins changed or whose cells moved are taken out,
-# and routed again with the new nets
-set moved $sized_cells
-dict for {name place} [inst_places] {
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-    dict set moved $name 1
+# Nets over the slew limit whose wires run far beyond their pins' box were
+# pushed round by the detailed router (on the top, through the column channel
+# and the strip, with straight M7 guides over a north bank). Their wires are
+# taken out too and routed again among the settled ones.
+proc wire_length {net} {
+  set length 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      incr length [expr {max([$shape getDX], [$shape getDY])}]
+    }
+  }
+  return $length
+}
+
+proc pin_box_length {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {$ok} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc slew_violator_nets {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set names {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin ne ""} {
+      dict set names [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $names]
+}
+
+proc is_detour {net} {
+  set box [pin_box_length $net]
+  return [expr {$::eco_detour_ratio > 0 && $box > 0 && [wire_length $net] > $::eco_detour_ratio * $box}]
+}
+
+if {![info exists eco_detour_ratio]} {
+  set eco_detour_ratio 0
+}
+set detoured {}
+foreach name [slew_violator_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [is_detour $net]} {
+    dict set detoured $name 1
   }
 }
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+puts "eco: [dict size $detoured] detoured nets over the slew limit"
+
+# Wires of every net whose pins changed or whose cells moved are taken out,
+# and routed again with the new nets
+proc open_touched_nets {pins_before places_before moved detoured} {
+  dict for {name place} [inst_places] {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+      dict set moved $name 1
+    }
   }
-  set name [$net getName]
-  set touched [expr {![dict exists $pins_before $name]}]
-  if {!$touched} {
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [[$iterm getInst] getName]
-      lappend names $inst/[[$iterm getMTerm] getName]
-      if {[dict exists $moved $inst]} {
+  set rerouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $pins_before $name] || [dict exists $detoured $name]}]
+    if {!$touched} {
+      set names {}
+      foreach iterm [$net getITerms] {
+        set inst [[$iterm getInst] getName]
+        lappend names $inst/[[$iterm getMTerm] getName]
+        if {[dict exists $moved $inst]} {
+          set touched 1
+        }
+      }
+      if {[lsort $names] ne [dict get $pins_before $name]} {
         set touched 1
       }
     }
-    if {[lsort $names] ne [dict get $pins_before $name]} {
-      set touched 1
+    if {$touched && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+  puts "eco: [dict size $moved] cells moved or added, $rerouted routed nets opened"
 }
-puts "eco: [dict size $moved] cells moved or added, $rerouted routed nets opened"
-global_route -end_incremental -allow_congestion
 
-# ----------------------------------------------------------------------------
-# Detailed route of the opened and new nets
-# ----------------------------------------------------------------------------
 proc route_violations {file} {
   set report [open $file]
   set count [regexp -all -line {^violation type:} [read $report]]
@@ -227,37 +294,91 @@ proc route_violations {file} {
   return $count
 }
 
-set drc_report $layout_dir/reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_time_limit $route_time_limit
-set violations [route_violations $drc_report]
-for {set call 2} {$call <= 4 && $violations > 0} {incr call} {
+proc route_opened_nets {} {
+  global layout_dir route_time_limit
+  set drc_report $layout_dir/reports/eco_drc.rpt
   detailed_route -output_drc $drc_report -droute_time_limit $route_time_limit
-  set left [route_violations $drc_report]
-  puts "eco detailed route, call $call: $violations to $left violations"
-  set falling [expr {$left < $violations}]
-  set violations $left
-  if {!$falling} {
-    break
+  set violations [route_violations $drc_report]
+  for {set call 2} {$call <= 4 && $violations > 0} {incr call} {
+    detailed_route -output_drc $drc_report -droute_time_limit $route_time_limit
+    set left [route_violations $drc_report]
+    puts "eco detailed route, call $call: $violations to $left violations"
+    set falling [expr {$left < $violations}]
+    set violations $left
+    if {!$falling} {
+      break
+    }
   }
-}
-if {$violations} {
-  write_db $layout_dir/$::env(STAGE_FILE).odb
-  write_def $layout_dir/$::env(STAGE_FILE).def
-  error "the ECO's detailed route left $violations violations"
+  if {$violations} {
+    write_db $layout_dir/$::env(STAGE_FILE).odb
+    write_def $layout_dir/$::env(STAGE_FILE).def
+    error "the ECO's detailed route left $violations violations"
+  }
 }
 
-# ----------------------------------------------------------------------------
-# Extracted timing
-# ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $layout_dir/$::env(STAGE_FILE).spef
-write_spef $spef
-foreach corner $corners {
-  if {[llength $corners] > 1} {
-    read_spef -corner $corner $spef
-  } else {
-    read_spef $spef
+proc extract_routes {} {
+  global layout_dir platform_dir corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $layout_dir/$::env(STAGE_FILE).spef
+  write_spef $spef
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $spef
+    } else {
+      read_spef $spef
+    }
   }
+}
+
+open_touched_nets $pins_before $places_before $sized_cells $detoured
+global_route -end_incremental -allow_congestion
+route_opened_nets
+extract_routes
+
+# ----------------------------------------------------------------------------
+# Slew touch-up on the new extraction
+# ----------------------------------------------------------------------------
+# Nets still over the slew limit are routed again if they took a detour, and
+# otherwise get their driver one size up
+if {![info exists eco_touchup_rounds]} {
+  set eco_touchup_rounds 0
+}
+for {set round 1} {$round <= $eco_touchup_rounds} {incr round} {
+  set nets [slew_violator_nets]
+  if {![llength $nets]} {
+    break
+  }
+  set pins_before [net_pins]
+  set places_before [inst_places]
+  global_route -start_incremental -allow_congestion
+  set detoured {}
+  set sized_cells {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[is_detour $net]} {
+      dict set detoured $name 1
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isFixed]} {
+      continue
+    }
+    set master [stronger_master [[[$driver getInst] getMaster] getName]]
+    if {$master ne ""} {
+      [$driver getInst] swapMaster $master
+      dict set sized_cells [[$driver getInst] getName] 1
+    }
+  }
+  puts "eco: touch-up $round, [llength $nets] nets over the slew limit,\
+    [dict size $detoured] routed again, [dict size $sized_cells] drivers sized up"
+  detailed_placement
+  open_touched_nets $pins_before $places_before $sized_cells $detoured
+  global_route -end_incremental -allow_congestion
+  route_opened_nets
+  extract_routes
 }
 
 save_stage

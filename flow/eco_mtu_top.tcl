@@ -18,3 +18,10 @@ set eco_port_buffers  1
 # 43 to 100 violations, so it is left out.
 set eco_design_repair 0
 set eco_slew_margin   0
+
+# Nets over the slew limit whose wires run more than this many times the
+# length of their pins' box are routed again. After the first route, up to
+# this many rounds route such nets again and size up the drivers of the
+# other nets still over the limit.
+set eco_detour_ratio   1.5
+set eco_touchup_rounds 3

@@ -5,7 +5,7 @@ Top: slew on long nets to the south banks
 The electrical check of the top's whole run on layout run top_eco found 89
 pins over Liberty's 320 ps slew limit at the slow corner, up to 427 ps, all
 on long nets to and across the strip. This record lists what was tried and
-what is left. The class is not closed.
+what closed it.
 
 1 Reports
 =========
@@ -35,6 +35,15 @@ and 40 um of M7. The small buffers in the row channel then see slews of 1 to
 estimates at 166 to 276 ps, against 370 to 424 ps after routing on top_eco,
 so no repair before routing sees them.
 
+The global routes of these nets are straight: net16587 has 151 um of M7
+guides and net16800 152 um, against a pin span of about 160 um. Over the
+middle of the north-east bank about 50 M7 wires cross every 10 um, against
+about 110 free tracks, and the bank's abstract has no M7 obstruction. The
+detailed router left the guides during its repair passes: net16800 went
+west along the row channel, up the column channel on M7 and back east along
+the strip at y = 385 um, 450 um of wire in all, which a BUFx10 drives to
+766 ps at its load. The detours are thus the router's, not a lack of tracks.
+
 3 Attempts
 ==========
 
@@ -59,15 +68,19 @@ clock chains.
                                                         ended with 43 and over 100 violations
 3   the layout tool's own repair on routed wires, in    143 pins to 121, route clean, setup +44 ps;
     a trial session on the routed top                   not taken into the flow
+4   in the ECO, nets over the limit whose wires run     142 nets routed again: 149 pins to 5
+    more than 1.5 times their pins' box are routed      (worst 381 ps), route clean; one round of
+    again among the settled wires                       touch-up: 3 pins (worst 332 ps)
 ==  ==================================================  ==========================================
 
-None of these is in the flow. The top's layout repairs slew only at
-placement, as before, and the ECO repairs setup and hold.
+Attempt 4 was run on the routed database of top_grid_chains. It is in the
+flow: the ECO routes such nets again, then in up to three touch-up rounds on
+the new extraction routes the detoured ones again and sizes up the drivers
+of the others. The slew figures above are the flow's own extraction at the
+slow corner.
 
-4 Next steps
-============
+4 Results
+=========
 
-The nets that cross a north bank should be routed on M7 over it, with a
-strong repeater on each side: a routing rule for those nets like that of the
-clock trunks, and a driver sized for about 160 um of M7, at the repair stage.
-Neither was run.
+The results of layout run top_slew_reroute, on the bank of
+bank_sram_chains, are given in the README with the whole run.

@@ -336,16 +336,29 @@ route_opened_nets
 extract_routes
 
 # ----------------------------------------------------------------------------
-# Slew touch-up on the new extraction
+# Touch-up on the new extraction
 # ----------------------------------------------------------------------------
 # Nets still over the slew limit are routed again if they took a detour, and
-# otherwise get their driver one size up
+# otherwise get their driver one size up. Setup and hold are repaired again
+# on the extracted wires, since the first repair saw its new nets only as
+# global routes: on the top a chain of seven buffers that it added from a
+# node SRAM came out 54 ps slower once routed.
 if {![info exists eco_touchup_rounds]} {
   set eco_touchup_rounds 0
 }
+proc worst_slack {kind} {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 1]
+  if {![llength $paths]} {
+    return 0
+  }
+  return [get_property [lindex $paths 0] slack]
+}
 for {set round 1} {$round <= $eco_touchup_rounds} {incr round} {
   set nets [slew_violator_nets]
-  if {![llength $nets]} {
+  set setup [worst_slack max]
+  set hold [worst_slack min]
+  puts "eco: touch-up $round starts with setup $setup, hold $hold, [llength $nets] nets over the slew limit"
+  if {![llength $nets] && $setup >= 0 && $hold >= 0} {
     break
   }
   set pins_before [net_pins]
@@ -374,6 +387,12 @@ for {set round 1} {$round <= $eco_touchup_rounds} {incr round} {
   }
   puts "eco: touch-up $round, [llength $nets] nets over the slew limit,\
     [dict size $detoured] routed again, [dict size $sized_cells] drivers sized up"
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
   detailed_placement
   open_touched_nets $pins_before $places_before $sized_cells $detoured
   global_route -end_incremental -allow_congestion

@@ -47,11 +47,15 @@ OWN_CHECKS := xcheck $(addprefix check-floorplan-,$(LEVELS)) \
   handover $(addprefix check-cells-,$(LEVELS)) \
   $(addprefix scan-shift-,$(LEVELS)) flat-timing
 
+# SIGNOFF_FLAGS passes options to the whole runs: --record renews
+# runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff own-checks
 signoff: handoff
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status

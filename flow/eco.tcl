@@ -347,11 +347,11 @@ if {![info exists eco_touchup_rounds]} {
   set eco_touchup_rounds 0
 }
 proc worst_slack {kind} {
-  set paths [find_timing_paths -path_delay $kind -group_path_count 1]
-  if {![llength $paths]} {
-    return 0
+  set worst 0
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] {
+    set worst [expr {min($worst, [get_property $path slack])}]
   }
-  return [get_property [lindex $paths 0] slack]
+  return $worst
 }
 for {set round 1} {$round <= $eco_touchup_rounds} {incr round} {
   set nets [slew_violator_nets]

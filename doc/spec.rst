@@ -1283,6 +1283,30 @@ changed word. A single error must leave the lookup a hit on its schedule with
 no metadata read, and a double error must cost exactly one read of the key
 table line or the leaf.
 
+The evict run checks the victim rule of section 5.3 beside a pinned leaf. A
+set of the counter cache is filled in way order, its PLRU bits are pointed at
+one page, and that page's key entry is invalidated. A lookup of the page then
+holds a miss buffer, and with it the page's leaf, while the testbench
+withholds the key table line. A fifth page of the set is installed
+meanwhile. Afterwards the pinned page and every page that was not replaced
+must hit, so MISSES rises by the fifth page's walk alone. The following table
+gives the cases and the outcome required of each.
+
+====  ===  ==========  ==========  ==================================================
+bank  set  pinned way  dirty ways  outcome
+====  ===  ==========  ==========  ==================================================
+0     12   0           1, 3        way 2 replaced, no write-back
+1     20   3           0, 2        way 1 replaced, no write-back
+2     14   1           2, 3        way 0 replaced, no write-back
+3     22   0           1 to 3      exactly one of ways 1 to 3 written back
+0     15   2           0 to 3      exactly one of ways 0, 1 and 3 written back
+1     27   0           0 to 3      exactly one of ways 1 to 3 written back
+====  ===  ==========  ==========  ==================================================
+
+Section 5.3 does not say which dirty way is taken when the PLRU way is
+pinned, so the last three cases accept any of them. The RTL takes the lowest
+usable way, and a fault that picks another dirty way is not detected.
+
 13 Risks and known weaknesses
 =============================
 

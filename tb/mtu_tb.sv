@@ -1867,6 +1867,132 @@ module mtu_tb;
       $display("CEX 2 passed as walk 2: %0d of %0d walks copied their L7 counter again after a bump", dropped, delays.size());
   endtask
 
+  // ==========================================================================
+  // Victims beside a pinned leaf
+  // ==========================================================================
+  // The PLRU way of a full set holds a page whose miss buffer waits for its
+  // key table line, and a fifth page of the set is installed meanwhile. The
+  // pinned page must stay. A lone clean way must go without a write-back,
+  // and with no clean way left exactly one of the other dirty pages is
+  // written back. Which dirty way goes is not fixed, so the tracker learns
+  // it from the write-back.
+  task automatic pinned_victims();
+    int        set_bank [6]     = '{0, 1, 2, 3, 0, 1};
+    int        set_index [6]    = '{12, 20, 14, 22, 15, 27};
+    int        pinned_way [6]   = '{0, 3, 1, 0, 2, 0};
+    bit [3:0]  dirty_ways [6]   = '{4'b1010, 4'b0101, 4'b1100, 4'b1110, 4'b1111, 4'b1111};
+    bit        pinned_write [6] = '{0, 0, 1, 0, 1, 1};
+    bit        crowd_write [6]  = '{0, 1, 0, 1, 0, 1};
+    int        failures;
+    int        clean_cases;
+    int        dirty_cases;
+    failures    = model.failures;
+    clean_cases = 0;
+    dirty_cases = 0;
+    foreach (set_bank[v]) begin
+      bit [27:0]  base;
+      bit [27:0]  pinned;
+      bit [27:0]  crowd;
+      bit [31:0]  key_line;
+      set_tracker tracker;
+      int         pin;
+      int         key_reads;
+      int         write_backs;
+      int         leaf_writes [4];
+      int         clean [$];
+      int         written [$];
+      int         victim;
+      int         waited;
+      bit [31:0]  misses_before;
+      bit [31:0]  misses_after;
+      base    = 28'h0a0_0000 + 28'(set_bank[v]) + 28'(set_index[v] << 2);
+      crowd   = crowd_page(base, 4);
+      tracker = tracker_of(base);
+
+      // Ways 0 to 3 filled in order, PLRU bits aimed at the pinned way
+      for (int k = 0; k < 4; k++) lone_access(dirty_ways[v][k], crowd_page(base, k));
+      pin    = pinned_way[v];
+      pinned = tracker.page[pin];
+      aim_plru(pinned, 0);
+      apb_write(REG_KID_PAGE, {4'd0, pinned});
+      apb_write(REG_KID_CMD, 1);
+      wait_status(2, 0);
+      settle();
+
+      // Pinned page held at its key table read
+      key_line  = meta_addr(REGION_KEY, pinned >> 4);
+      key_reads = model.reads_of(key_line);
+      u_mdp.hold_lines.push_back(key_line);
+      issue(pinned_write[v], pinned, 2 * v);
+      waited = 0;
+      while (model.reads_of(key_line) == key_reads && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (model.reads_of(key_line) == key_reads)
+        model.fail($sformatf("page 0x%0h never read its key table line after the invalidation", pinned));
+
+      // Fifth page installed while the PLRU way is pinned
+      write_backs = model.write_backs;
+      for (int w = 0; w < 4; w++) leaf_writes[w] = model.writes_of(leaf_addr(tracker.page[w]));
+      apb_read(REG_MISSES, misses_before);
+      add_new_page(crowd);
+      issue(crowd_write[v], crowd, v);
+      wait_answered(1);
+      if (model.outstanding_count() != 1)
+        model.fail($sformatf("page 0x%0h not answered while page 0x%0h was pinned", crowd, pinned));
+      u_mdp.hold_lines.delete();
+      wait_idle();
+      settle();
+
+      // Victim: the lone clean way, else the one dirty page written back
+      clean.delete();
+      written.delete();
+      for (int w = 0; w < 4; w++) begin
+        if (w != pin && !tracker.dirty[w]) clean.push_back(w);
+        if (model.writes_of(leaf_addr(tracker.page[w])) != leaf_writes[w]) written.push_back(w);
+      end
+      foreach (written[i])
+        if (written[i] == pin)
+          model.fail($sformatf("pinned page 0x%0h written back by the install of page 0x%0h", pinned, crowd));
+      if (clean.size() == 1) begin
+        victim = clean[0];
+        clean_cases++;
+        if (model.write_backs != write_backs)
+          model.fail($sformatf("install of page 0x%0h wrote back a dirty leaf while way %0d was clean",
+                               crowd, victim));
+      end else begin
+        victim = written.size() > 0 ? written[0] : -1;
+        dirty_cases++;
+        if (model.write_backs - write_backs != 1 || written.size() != 1 || victim == pin)
+          model.fail($sformatf("install of page 0x%0h beside pinned page 0x%0h: %0d write-backs, %0d leaves written",
+                               crowd, pinned, model.write_backs - write_backs, written.size()));
+      end
+      if (victim < 0) begin
+        trackers.delete({base[1:0], base[6:2]});
+        continue;
+      end
+
+      // Install, then the pinned page's replay, in the tracker
+      tracker.page[victim]  = crowd;
+      tracker.valid[victim] = 1;
+      tracker.dirty[victim] = crowd_write[v];
+      tracker.touch(victim);
+      tracker.touch(pin);
+      if (pinned_write[v]) tracker.dirty[pin] = 1;
+
+      // Every page left in the set hits
+      for (int w = 0; w < 4; w++) lone_access(0, tracker.page[w], v);
+      apb_read(REG_MISSES, misses_after);
+      expect_delta(misses_before, misses_after, 1,
+                   $sformatf("leaf walks around the install of page 0x%0h", crowd));
+      trackers.delete({base[1:0], base[6:2]});
+    end
+    if (model.failures == failures)
+      $display("Pinned victims passed: %0d lone clean ways taken, %0d dirty victims beside the pinned PLRU way",
+               clean_cases, dirty_cases);
+  endtask
+
   // Key-ID cache: three pages of each of eight sets, in an order that tells
   // LRU apart and hits both ways
   task automatic key_lru_order();
@@ -1993,13 +2119,14 @@ module mtu_tb;
     for (int k = 0; k < 8; k++) for (int j = 0; j < 24; j++) issue(1 - (j % 2), node_set[k], j);
     wait_idle();
 
-    // Counterexamples of the model check, and the key-ID replacement order
+    // Counterexamples of the model check, replacement orders, pinned victims
     key_lru_order();
     cex_first_write_back();
     cex_miss_behind_write_back();
     cex_bump_against_reservation(28'h0300_0049, 28'h0300_0048);
     race_eviction_key_miss(race_pages, 24);
     bump_against_walk_2(bump_dirty, bump_walk, bump_hold, 16);
+    pinned_victims();
     finish_test();
   endtask
 

@@ -346,7 +346,7 @@ extract_routes
 if {![info exists eco_touchup_rounds]} {
   set eco_touchup_rounds 0
 }
-proc worst_slack {kind} {
+proc eco_worst_slack {kind} {
   set worst 0
   foreach path [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] {
     set worst [expr {min($worst, [get_property $path slack])}]
@@ -355,8 +355,8 @@ proc worst_slack {kind} {
 }
 for {set round 1} {$round <= $eco_touchup_rounds} {incr round} {
   set nets [slew_violator_nets]
-  set setup [worst_slack max]
-  set hold [worst_slack min]
+  set setup [eco_worst_slack max]
+  set hold [eco_worst_slack min]
   puts "eco: touch-up $round starts with setup $setup, hold $hold, [llength $nets] nets over the slew limit"
   if {![llength $nets] && $setup >= 0 && $hold >= 0} {
     break
@@ -387,8 +387,11 @@ for {set round 1} {$round <= $eco_touchup_rounds} {incr round} {
   }
   puts "eco: touch-up $round, [llength $nets] nets over the slew limit,\
     [dict size $detoured] routed again, [dict size $sized_cells] drivers sized up"
+  # Same footprints only, with no buffer and no move: a full repair here
+  # moved 2,228 cells on the top, and the route then kept 46 shorts on M6
   if {$setup < 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -match_cell_footprint \
+      -skip_buffering -skip_buffer_removal -skip_cell_moves
   }
   if {$hold < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin

@@ -89,3 +89,14 @@ check ran::
 The bank's report of layout run bank_spares is the first that passes every
 section, so the pass of a whole report is now seen at the bank. The
 negative tests were not repeated on the new databases.
+
+4 Clock jumpers
+===============
+
+The bank of layout run bank_sram_chains, whose only change is the SRAM
+clock chains (record bank_sram_chains), has one jumper of 0.12 um on M4 in
+the tree net clknet_1_0__f_clk at (83.0, 115.1) um, far from its pins. As a
+second attempt at this class, the ECO took out the wires of every trunk net
+with such a jumper and routed them again among the settled wires. The router
+put the same jumper back at the same place, so this step is not in the flow.
+The jumpers of the top's strip tree were not tried this way.

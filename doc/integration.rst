@@ -109,7 +109,7 @@ Both clocks must run whenever either reset is asserted.
 The block's trunk and trees start at its clock pin. The following table
 gives the clock arrival from the pin at each corner, from flat timing of
 both levels' final netlists and extracted parasitics (``make flat-timing``
-on layout runs bank_spares and top_grid_chains). The last two rows are the
+on layout runs bank_sram_chains and top_slew_reroute). The last two rows are the
 references of the port budgets. They are taken midway between early and
 late arrival, as the constraints take them. The mean over the top's own
 registers is the reference in the block's own timing and in its Liberty
@@ -118,10 +118,10 @@ views (section 6.1), and comes from ``make compare-views`` (section 6.3).
 ======================================  ========  ========  ========  ========
 figure                                  slow      typical   fast      limit
 ======================================  ========  ========  ========  ========
-latest register                         570.5 ps  439.5 ps  364.9 ps  595 ps
-earliest register                       411.6 ps  308.3 ps  250.7 ps
-mean over the top's own registers       508.3 ps  392.8 ps  327.3 ps
-mean over every register, banks too     510.4 ps  389.3 ps  321.3 ps
+latest register                         563.8 ps  433.0 ps  360.4 ps  595 ps
+earliest register                       404.6 ps  314.2 ps  263.0 ps
+mean over the top's own registers       487.9 ps  376.7 ps  314.0 ps
+mean over every register, banks too     504.7 ps  384.9 ps  317.8 ps
 ======================================  ========  ========  ========  ========
 
 Each bank branch of the trunk ends in a chain of one buffer after its trunk
@@ -134,10 +134,10 @@ over its registers, at the same corners.
 ========  ======  ===================================  ===================================
 bank      place   clock pin (slow, typical, fast)      registers (slow, typical, fast)
 ========  ======  ===================================  ===================================
-u_bank_0  NW      282.5, 224.1, 191.2 ps               549.3, 421.4, 349.7 ps
-u_bank_1  NE      283.3, 225.0, 192.1 ps               550.4, 422.6, 350.8 ps
-u_bank_2  SW      271.6, 206.6, 170.4 ps               546.6, 408.4, 331.5 ps
-u_bank_3  SE      270.9, 205.9, 169.7 ps               545.8, 407.6, 330.7 ps
+u_bank_0  NW      283.1, 224.9, 192.1 ps               550.6, 422.8, 351.2 ps
+u_bank_1  NE      283.8, 225.5, 192.8 ps               551.5, 423.7, 352.0 ps
+u_bank_2  SW      272.2, 207.1, 170.9 ps               547.4, 409.1, 332.3 ps
+u_bank_3  SE      271.3, 206.3, 170.1 ps               546.4, 408.2, 331.4 ps
 ========  ======  ===================================  ===================================
 
 The following table gives the balance figures of the same runs. Register
@@ -146,22 +146,23 @@ means here are taken at late arrival, as flat timing reports them.
 ======================================  ========  ========  ========  ========
 figure                                  slow      typical   fast      limit
 ======================================  ========  ========  ========  ========
-spread of the banks' clock pins         12.4 ps   19.0 ps   22.3 ps   100 ps
-spread over all bank registers          104.7 ps  88.9 ps   79.7 ps   100 ps
-top's register mean less the banks'     -4.2 ps   4.7 ps    8.7 ps
-worst clock pin slew                    64.0 ps   42.6 ps   31.3 ps   60 ps
+spread of the banks' clock pins         12.5 ps   19.2 ps   22.6 ps   100 ps
+spread over all bank registers          60.2 ps   52.6 ps   49.1 ps   100 ps
+top's register mean less the banks'     -26.9 ps  -13.3 ps  -6.3 ps
+worst clock pin slew                    64.4 ps   43.0 ps   31.8 ps   60 ps
 ======================================  ========  ========  ========  ========
 
 The north banks' pins are reached about 12 ps after the south banks' at the
 slow corner, and inside a bank the SRAM clock pins lead the flip-flops by
-45 to 80 ps. Together they put the spread over all bank registers at
-104.7 ps at the slow corner against its limit of 100 ps (section 11). The
-chains are balanced at the slow corner. The top's tree scales less towards
-the fast corner than the chains do, so the top's registers come 8.7 ps after
-the banks' there. The chip's clock for the partners must be balanced
+10 to 43 ps, through buffer chains sized for the SRAMs' 25 fF clock pins.
+Together they put the spread over all bank registers at 60.2 ps at the slow
+corner, against its limit of 100 ps. The chains aim the banks' registers at
+the strip's, but their shortest form (one BUFx4 after the trunk buffer)
+already reaches the bank pins at 269 ps, so the strip's registers come 6 to
+27 ps before the banks' on average. The chip's clock for the partners must be balanced
 against the mean insertion, because the port budgets count from it. The
 clock slew limit applies at the typical corner, where the worst clock pin
-(a node tag SRAM) sees 42.6 ps.
+(a node tag SRAM) sees 43.0 ps.
 
 3.3 Resets
 ----------
@@ -312,8 +313,9 @@ while the core is in reset or initialising.
 
 The following table gives the delay that the block allows outside each port
 group, from or to the mean clock arrival at its registers (section 3.2). On
-layout runs bank_spares and top_grid_chains that arrival is 508.3 ps at the
-slow corner, 392.8 ps at the typical corner and 327.3 ps at the fast corner.
+layout runs bank_sram_chains and top_slew_reroute that arrival is 487.9 ps at
+the slow corner, 376.7 ps at the typical corner and 314.0 ps at the fast
+corner.
 The block's inputs are timed with a BUFx4 driver and its outputs with a
 10 fF load.
 
@@ -351,7 +353,7 @@ The top is timed through the bank's Liberty view, so its own timing and its
 views leave out the paths inside the banks. ``make compare-views`` times the
 top at each corner twice in the functional mode, once through the bank's
 Liberty of that corner and once flat with the bank's netlist, both on the
-same parasitics (layout runs bank_spares and top_grid_chains). The
+same parasitics (layout runs bank_sram_chains and top_slew_reroute). The
 following table gives the worst slack of each view and the difference, flat
 minus Liberty.
 
@@ -359,26 +361,21 @@ minus Liberty.
 corner   setup     setup     diff     hold      hold      diff     port
          Liberty   flat                Liberty   flat               reference
 =======  ========  ========  =======  ========  ========  =======  =========
-slow     +6.7      +6.7      +0.0     +36.0     +32.2     -3.8     +2.1
-typical  +186.4    +182.8    -3.6     +21.5     +21.5     +0.0     -3.5
-fast     +259.3    +262.1    +2.8     +10.9     +9.7      -1.2     -6.0
+slow     +14.3     +14.3     +0.0     +43.1     +35.1     -8.0     +16.8
+typical  +197.4    +205.3    +7.9     +24.2     +22.3     -1.9     +8.2
+fast     +286.1    +281.6    -4.5     +9.0      +9.7      +0.7     +3.8
 =======  ========  ========  =======  ========  ========  =======  =========
 
-All figures are in ps. With the clock chains the mean arrival over every
-register lies within 6 ps of the mean over the top's own registers (last
-column), against 21 to 26 ps on layout runs bank_miss_buffers_2 and top_eco,
-so the port paths now move by little between the views. The worst setup
-path at the slow corner is the same in both views, the node cache's write
-data into its first data SRAM (u_tree.u_node_cache.g_data[0]). At the
-typical and fast corners the worst Liberty endpoint is the metadata port's
-credit counter (u_tree.u_mdp.credits[3]), whose slack rises with the earlier
-flat reference (+186.4 to +190.1 ps at the typical corner). The worst flat
-endpoint there is the output mdp_req_id[0], which falls from +199.9 to
-+182.8 ps at the typical corner and from +276.3 to +262.1 ps at the fast
-corner. The worst flat hold endpoints at the slow and fast corners are scan
-inputs of bank registers, which the Liberty view does not see (+32.2 and
-+9.7 ps, against +32.1 and +9.4 ps in the bank's own sign-off run). Every
-figure passes in both views.
+All figures are in ps. The mean arrival over every register lies 4 to 17 ps
+after the mean over the top's own registers (last column), since the banks'
+registers come after the strip's (section 3.2). The worst setup path at the
+slow corner is the same in both views, from the node cache's first data SRAM
+(u_tree.u_node_cache.g_data[0]) to the walker's register notice_zero. At the
+typical corner the worst endpoint of both views is the output
+mdp_req_addr[28], and at the fast corner the metadata port's credit counter
+(u_tree.u_mdp.credits[3]). The worst flat hold endpoints at the slow and fast
+corners are scan inputs of bank registers, which the Liberty view does not
+see (+35.1 and +9.7 ps). Every figure passes in both views.
 
 The following table gives the paths that cross the bank boundary. Into a
 bank the Liberty view ends on the bank's pin and the flat one on its
@@ -391,39 +388,38 @@ the arrival and slack differences are taken endpoint by endpoint over all
 corner   check  into banks  out of      arrival difference           slack
                             banks       min, mean, max               difference
 =======  =====  ==========  ==========  ===========================  ==============
-slow     setup  -0.5        +0.8        -17.8, -1.1, +11.2           +0.3 to +2.7
-slow     hold   +0.8        -0.7        -2.2, -0.7, +20.3            -2.2 to +0.9
-typical  setup  -0.5        +1.2        -11.3, -1.2, +8.2            -0.1 to +2.3
-typical  hold   +0.8        -0.7        -14.4, -0.7, +15.4           -1.6 to +0.9
-fast     setup  -0.5        +0.9        -7.7, -0.9, +5.9             -0.9 to +1.9
-fast     hold   +0.6        -0.5        -11.7, -0.5, +11.3           -1.5 to +1.3
+slow     setup  -0.7        +1.8        -18.4, -1.5, +10.4           +0.8 to +4.0
+slow     hold   +1.2        -1.0        -21.8, -1.0, +19.8           -3.0 to +0.1
+typical  setup  -0.9        +1.5        -11.5, -1.4, +7.6            +0.4 to +3.0
+typical  hold   +1.2        -1.0        -2.3, -0.9, +12.4            -2.3 to +0.6
+fast     setup  -0.9        +1.1        -8.2, -1.2, +6.1             +0.3 to +2.4
+fast     hold   +0.9        -0.6        -12.1, -0.8, +10.6           -1.9 to +0.7
 =======  =====  ==========  ==========  ===========================  ==============
 
-Through the boundary the Liberty view is within 1.2 ps of flat timing in
-worst slack at every corner. Where an arrival differs by more than a few ps
-(27 endpoints of 12,472 by more than 5 ps in setup at the slow corner), the
-required time moves with it, and no slack differs by more than 2.7 ps. The
-following table gives the worst setup endpoint of each bank at the slow
+Through the boundary the Liberty view is within 1.8 ps of flat timing in
+worst slack at every corner. Where an arrival differs by more than a few ps,
+the required time moves with it, and no slack differs by more than 4.0 ps.
+The following table gives the worst setup endpoint of each bank at the slow
 corner.
 
 ========  =========================================================  =========  =========  ========
 bank      endpoint                                                   arrival    arrival    slack
                                                                      Liberty    flat       diff
 ========  =========================================================  =========  =========  ========
-u_bank_0  u_tree.u_writeback.g_buffer[0].g_half[1].u_gate.u_icg      1,313.3    1,311.8    +1.6
-u_bank_1  u_rsp_merge.g_out[1].fields_q[21]                          1,548.4    1,547.1    +1.3
-u_bank_2  u_tree.u_writeback.g_buffer[1].g_half[1].half_data[197]    1,633.4    1,632.5    +0.8
-u_bank_3  u_rsp_merge.g_out[0].fields_q[53]                          1,534.9    1,533.7    +1.2
+u_bank_0  u_rsp_merge.slot_fields_q[110]                             1,477.8    1,476.2    +1.7
+u_bank_1  u_rsp_merge.g_out[1].fields_q[11]                          1,571.7    1,569.8    +1.8
+u_bank_2  u_tree.u_writeback.g_buffer[1].g_half[1].half_data[9]      1,478.4    1,477.0    +1.4
+u_bank_3  u_rsp_merge.hold_count_q[5]                                1,524.5    1,523.1    +1.4
 ========  =========================================================  =========  =========  ========
 
-The worst of them, from u_bank_2 into the write-back buffers, has +15.9 ps
-in the Liberty view and +16.7 ps flat.
+The worst of them, from u_bank_1 into the response merge, has +81.1 ps in
+the Liberty view and +82.9 ps flat.
 
 7 Scan
 ======
 
 The block has 20 scan chains, all stitched in layout. The following table
-lists them as stitched in layout runs bank_spares and top_grid_chains.
+lists them as stitched in layout runs bank_sram_chains and top_slew_reroute.
 
 ======  ========  ===============================  ==============
 chains  clock     registers                        flops each
@@ -507,7 +503,7 @@ treat the tree as broken, reset the core and start a new tree.
 
 The following table lists the views of each level, which ``make handoff``
 collects in ``build/handoff/LEVEL`` with their checksums (``SHA256SUMS``).
-They come from layout runs bank_spares and top_grid_chains. The SRAM macros
+They come from layout runs bank_sram_chains and top_slew_reroute. The SRAM macros
 inside have typical views only, which serve every corner.
 
 ==================  ==================================  ==================================
@@ -545,23 +541,24 @@ section 6.2.
 line's manufacturability rules (the Gittern-MTU specification, section
 12.2) and fails if a rule is broken or the report lacks a section. The
 following table gives its result on the hand-off databases (layout runs
-bank_spares and top_grid_chains).
+bank_sram_chains and top_slew_reroute).
 
 ==================  =================================  =================================
 section             mtu_bank                           mtu_top
 ==================  =================================  =================================
-trunk layers        115 trunk nets, none off M5-M6     280 trunk nets, 19 wires off
+trunk layers        128 trunk nets, 1 wire off M5-M6   191 trunk nets, 7 wires off
                                                        M6-M7
-padding             6,861 wide cells, all padded       17,409 wide cells, all padded
-reserved M7 tracks  no M7 shape                        97,070 M7 shapes, none in a
+padding             7,019 wide cells, all padded       17,329 wide cells, all padded
+reserved M7 tracks  no M7 shape                        99,950 M7 shapes, none in a
                                                        reserved track
-verdict             pass                               fail
+verdict             fail                               fail
 ==================  =================================  =================================
 
-The top's 19 wires are stubs and jogs of at most 0.15 um on M4 and M5, on
-four clock nets of the strip's tree (clknet_0__016595_, clknet_0__016628_,
-clknet_0__016632_ and clknet_0__016640_) in the north half of the strip. Until they
-are moved to M6-M7 in the layout, the report fails at the top.
+The wires off the trunk layers are jumpers of at most 0.15 um on M4 and M5
+where a trunk net changes between two neighbouring M6 tracks (at the top
+beside an M7 power strap): one in the bank's net clknet_1_0__f_clk and two
+in the top's nets clknet_0__016628_ and clknet_0__016629_. Until they are
+moved to the trunk layers in the layout, the report fails at both levels.
 
 10 Spare cells
 ==============
@@ -571,7 +568,8 @@ two INVx2, two NAND2x1, two NOR2x1, two BUFx2 and one DFFHQNx1 (RVT), and a
 TIELO cell of its own that holds every gate input and the flop's D input
 low. The groups stand at the points of a grid of about 30 um over the core
 that lie at least 2 um clear of every macro. The following table gives the
-spare cells of each level in layout runs bank_spares and top_grid_chains.
+spare cells of each level in layout runs bank_sram_chains and
+top_slew_reroute.
 
 =========  ======  =====  =============================================
 level      groups  cells  where
@@ -600,25 +598,21 @@ The following table lists the limits that the chip team must plan around.
 ===============================================  ===========================================
 limit                                            state
 ===============================================  ===========================================
-static IR drop of the top                        new grid in top_grid_chains, measured in
-                                                 its whole run (section 4.2)
-slew at long nets of the top                     131 pins over 320 ps, up to 1.13 ns, at the
-                                                 slow corner in the top's whole run, the worst
-                                                 on nets across a north bank
-clock spread over all bank registers             104.7 ps at the slow corner against 100 ps
-                                                 (section 3.2)
-clock trunk layers                               19 short wires off M6-M7 on four clock nets
-                                                 of the top's strip (section 9.2)
-clock insertion                                  570.5 ps at the slow corner against 595 ps
+clock trunk layers                               jumpers of at most 0.15 um off the trunk
+                                                 layers, one in the bank and two in the top's
+                                                 strip (section 9.2)
+clock insertion                                  563.8 ps at the slow corner against 595 ps
 SRAM timing                                      typical views with a 10% derate
 conflict-free latency                            8 cycles only while the response port's
                                                  ready stays high
 scan                                             no patterns, coverage unknown
 ===============================================  ===========================================
 
-Flat hold at the fast corner, which missed by 6.2 ps at the input ports on
-layout runs bank_miss_buffers_2 and top_eco, now passes with +9.7 ps
-(section 6.3), and the bank's trunk wires are on their layers.
+Flat hold at the fast corner passes with +9.7 ps (section 6.3). The slew
+of long nets across a north bank, which reached 1.13 ns on layout run
+top_grid_chains, is within its limit since the ECO routes those nets again
+(layout run top_slew_reroute), and the spread over all bank registers is
+60.2 ps since the SRAM clock chains (layout run bank_sram_chains).
 
 The following table lists the weaknesses of the design as built, from the
 Gittern-MTU specification, section 13. None is covered by a test.

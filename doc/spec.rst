@@ -342,11 +342,10 @@ margin                                                      292     estimate
 The tag is corrected before it is compared, which puts about 16 gate levels
 between the SRAMs. The bank as routed meets setup with 56 ps of slack and hold
 with 7.8 ps under the flow's own extraction (layout run bank_route_latest), so
-the correction stays in the tag cycle. The SRAM clock pins lead the registers'
-mean arrival by 36 to 72 ps at the slow corner with placement estimates, which
-saves hold buffers on their inputs (layout run bank_sram_clocks). Both ends of
-the tag path are SRAMs, and the lead cancels. The leads were not measured on
-the routed bank.
+the correction stays in the tag cycle. The SRAM clock pins lead the
+flip-flops' mean arrival by 10 to 43 ps at the slow corner on the routed bank,
+which saves hold buffers on their inputs (layout run bank_sram_chains). Both
+ends of the tag path are SRAMs, and the lead cancels.
 
 4.3 Response merge
 ------------------
@@ -968,7 +967,7 @@ registers came 38 ps after the banks' registers on average. Each bank branch
 therefore ends in a chain of buffers after its trunk buffer that brings the
 bank pins to the strip's mean register arrival less the bank's own mean
 register latency behind its pin, which the bank's final layout reports
-(269.0 ps at the slow corner). The tree stage builds the chains of BUFx6f
+(269.5 ps at the slow corner). The tree stage builds the chains of BUFx6f
 stages on placement estimates, and the ECO stage sizes each stage again on the
 extracted wires (BUFx12f to BUFx4) so that both branches come nearest one
 common arrival. The following table gives the clock figures of the routed
@@ -979,25 +978,28 @@ parasitics (``make flat-timing``, databases of the whole run named in section
 ================================  ========  ========  ========  ========
 figure                            slow      typical   fast      limit
 ================================  ========  ========  ========  ========
-insertion, latest register        570.5 ps  439.5 ps  364.9 ps  595 ps
-insertion, earliest register      411.6 ps  308.3 ps  250.7 ps
-spread of the banks' clock pins   12.4 ps   19.0 ps   22.3 ps   100 ps
-spread over all bank registers    104.7 ps  88.9 ps   79.7 ps   100 ps
-strip mean less banks' mean       -4.2 ps   4.7 ps    8.7 ps
-worst clock pin slew              64.0 ps   42.6 ps   31.3 ps   60 ps
+insertion, latest register        563.8 ps  433.0 ps  360.4 ps  595 ps
+insertion, earliest register      404.6 ps  314.2 ps  263.0 ps
+spread of the banks' clock pins   12.5 ps   19.2 ps   22.6 ps   100 ps
+spread over all bank registers    60.2 ps   52.6 ps   49.1 ps   100 ps
+strip mean less banks' mean       -26.9 ps  -13.3 ps  -6.3 ps
+worst clock pin slew              64.4 ps   43.0 ps   31.8 ps   60 ps
 ================================  ========  ========  ========  ========
 
 Insertion is the clock arrival at a register, inside the banks too, from the
 clock pin. Skew across banks is held to its limit in two ways: at the four
 banks' clock pins, and over every register of the four banks, SRAM clock pins
-included. Inside a bank the flip-flops span about 37 ps, and the SRAMs' clock
-pins, which the tree stage hangs on the register tree to lead the registers
-by about 40 ps on placement estimates, come 45 to 80 ps before the flip-flops'
-mean on the routed bank. With the bank pins 12.4 ps apart this makes
-104.7 ps at the slow corner, which misses the limit by 4.7 ps (section 13).
-The clock slew limit applies at the typical corner. The chains are balanced at
-the slow corner, and the strip's tree, which scales less from slow to fast
-than a chain of buffers does, comes 8.7 ps after the banks at the fast corner.
+included. Inside a bank the flip-flops span about 26 ps. The tree stage
+hangs each SRAM clock pin on the register tree through a chain of one to
+three buffers, the last a BUFx12f, since the pin takes 25 fF, and chooses the
+tree net and chain length whose arrival comes nearest to a lead of 30 ps on
+placement estimates, measuring again over four passes. On the routed bank the
+SRAMs lead the flip-flops' mean by 10 to 43 ps, and with the bank pins
+12.5 ps apart the spread over all bank registers is 60.2 ps at the slow
+corner. With a single BUFx4 a pin (66 ps into the SRAM's load) the leads had
+been 48 to 80 ps and the spread 104.7 ps. The clock slew limit applies at the
+typical corner. The chains are balanced at the slow corner, and the strip's
+registers come 6 to 27 ps before the banks' on average.
 
 11 Power
 ========

@@ -60,14 +60,15 @@ figure                          bank_spares      bank_sram_chains
 flip-flop arrivals (ps)         272.7 to 307.8   276.1 to 302.3
 SRAM arrivals (ps)              207.7 to 239.7   247.3 to 280.1
 spread, SRAMs included (ps)     100.1            55.0
-setup WNS, flow's SDC (ps)      +54.3            +40.7
-hold WNS (ps)                   +9.4             +9.7
+setup WNS, flow's SDC (ps)      +49.2            +40.7
+hold WNS (ps)                   +9.7             +9.7
 placed cells                    33,883           33,857
+SLVT share                      1.8 %            4.0 %
 ==============================  ===============  ==================
 
-The setup slack fell by 14 ps, since the paths from the tag SRAMs' read
-data to the PLRU and held-entry registers now start later. They remain the
-bank's worst paths.
+The setup slack fell by 8.5 ps, since the paths from the tag SRAMs' read
+data to the PLRU and held-entry registers now start later, and repair took
+more SLVT cells. Those paths remain the bank's worst.
 
 5 Unchecked
 ===========

@@ -42,6 +42,8 @@ bank_m5_straps         mtu_bank  eco            +43       0             0       
 top_eco                mtu_top   eco            +9        0             0         +11.7    0      44.5 %       137,054
 bank_spares            mtu_bank  final          +49       0             0         +9.7     0      58.1 %       23,640
 top_grid_chains        mtu_top   final          +7        0             0         +10.9    0      45.1 %       136,783
+bank_sram_chains       mtu_bank  final          +41       0             0         +9.7     0      57.9 %       23,640
+top_slew_reroute       mtu_top   final          +14       0             1         +11.7    0      45.7 %       136,783
 =====================  ========  =============  ========  ============  ========  =======  =====  ===========  =========
 
 The first top run stopped in detailed placement, and its overflow is that
@@ -68,5 +70,8 @@ earlier netlists. bank_spares (record bank_spares) adds the spare cells and
 the trunk layer rule to the bank, and top_grid_chains (records
 top_channels, top_power_grid, top_clock_balance and top_slew) lays the top
 out again on the narrower channels with the new grid, the spare cells and
-the clock chains; top_grid_chains runs on 4 threads. These last two rows are
-the databases of the latest whole sign-off runs.
+the clock chains; top_grid_chains runs on 4 threads. bank_sram_chains
+(record bank_sram_chains) feeds the bank's SRAM clocks through buffer
+chains, and top_slew_reroute (record top_slew) lays the top out on that bank
+with the ECO's second route of detoured nets and its touch-up rounds. These
+last two rows are the databases of the latest whole sign-off runs.

@@ -5,7 +5,7 @@ Top: slew on long nets to the south banks
 The electrical check of the top's whole run on layout run top_eco found 89
 pins over Liberty's 320 ps slew limit at the slow corner, up to 427 ps, all
 on long nets to and across the strip. This record lists what was tried and
-what closed it.
+what brought it to a few pins.
 
 1 Reports
 =========
@@ -82,5 +82,46 @@ slow corner.
 4 Results
 =========
 
-The results of layout run top_slew_reroute, on the bank of
-bank_sram_chains, are given in the README with the whole run.
+Layout run top_slew_reroute lays the top out again on the bank of
+bank_sram_chains with this ECO. The ECO's first repair added 736 buffers
+and 852 hold buffers, and 139 detoured nets over the limit were routed
+again with the nets that the repair touched (the route closed on its fourth
+call, 50 to 0 violations). The touch-up rounds then found the following.
+
+=====  ==============  =================  ===============================
+round  setup at start  nets over limit    action
+=====  ==============  =================  ===============================
+1      -53.2 ps        11                 8 routed again, 3 drivers sized
+                                          up, setup repaired by sizes
+                                          and threshold swaps
+2      met             5                  5 routed again
+3      met             2                  2 routed again
+=====  ==============  =================  ===============================
+
+The first round's setup miss came from a chain of seven buffers that the
+first repair had added from a node SRAM's read data, which came out 54 ps
+slower once routed than the repair had estimated. A full repair in that
+round moved 2,228 cells, and the route then kept 46 shorts on M6, so the
+round only swaps cells of the same footprint. The routed top then has no
+pin over the slew limit in the flow's extraction at the slow corner, and
+setup +14.3 ps and hold +11.7 ps under the flow's constraints. The whole
+run's electrical check is given in the README.
+
+Sign-off's own extraction, run on this database with ``--only
+parasitics,electrical``, still finds 7 pins over the limit at the slow
+corner (worst 384 ps, rebuffer12115/A) and 2 at the typical and fast
+corners, on two nets from the row channel across the north-east bank. The
+flow's extraction gives the worst of them 309 ps, so sign-off's reads 25 to
+33% more slew on these nets.
+
+A fifth attempt looked for detours among the nets over 240 ps instead of
+320 ps. The ECO then routed 334 nets again instead of 139, and the touch-up
+rounds found 26, 13 and 16 nets over the limit in the flow's extraction,
+with 88, 67 and 89 detoured nets near it, so it did not converge and was
+left out.
+
+5 Unchecked
+===========
+
+Only nets over the slew limit are looked at for detours. A detoured net
+within the limit is left as routed, even on a failing setup path.

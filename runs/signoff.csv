@@ -2,31 +2,31 @@ name,figure,value
 mtu_bank,bench_cycles,2400
 mtu_bank,bench_hit_latency_max_cycles,7
 mtu_bank,bench_lookups_per_cycle,1.999
-mtu_bank,cell_area_um2,5615.18
+mtu_bank,cell_area_um2,5646.91
 mtu_bank,core_area_um2,23511.7
 mtu_bank,die_area_um2,23640
 mtu_bank,excepted_endpoints,0
 mtu_bank,exceptions,4
-mtu_bank,hold_slack_ns,0.009512
+mtu_bank,hold_slack_ns,0.009156
 mtu_bank,period_ns,1.25
-mtu_bank,power_mw,64.2171
-mtu_bank,setup_slack_ns,0.050645
+mtu_bank,power_mw,64.3573
+mtu_bank,setup_slack_ns,0.045834
 mtu_bank,synth_cells,25916
 mtu_bank,timed_endpoints,34614
-mtu_bank,wire_length_um,429378
+mtu_bank,wire_length_um,429050
 mtu_top,bench_cycles,2400
 mtu_top,bench_hit_latency_max_cycles,7
 mtu_top,bench_lookups_per_cycle,1.999
-mtu_top,cell_area_um2,12275.7
-mtu_top,core_area_um2,87311.4
-mtu_top,die_area_um2,137051
+mtu_top,cell_area_um2,12653.2
+mtu_top,core_area_um2,87108
+mtu_top,die_area_um2,136783
 mtu_top,excepted_endpoints,342
 mtu_top,exceptions,10
-mtu_top,hold_slack_ns,0.010792
+mtu_top,hold_slack_ns,0.006891
 mtu_top,max_delays_ns,1.25
 mtu_top,period_ns,1.25
-mtu_top,power_mw,307.971
-mtu_top,setup_slack_ns,0.00935
+mtu_top,power_mw,308.472
+mtu_top,setup_slack_ns,0.037169
 mtu_top,synth_cells,55210
 mtu_top,timed_endpoints,63531
-mtu_top,wire_length_um,1.71082e+06
+mtu_top,wire_length_um,1.68099e+06

@@ -239,19 +239,19 @@ sign-off run, at the typical corner (0.7 V) on the workload's activity.
 =====  =======  =========  ==========================================  ========
 level  share    limit      measured                                    verdict
 =====  =======  =========  ==========================================  ========
-bank   0.5 %    3.5 mV     0.418 % VDD, 0.362 % VSS (bank_spares)      pass
-top    1.5 %    10.5 mV    in the whole run of top_grid_chains         open
-block  2 %      14 mV      the two added                               open
+bank   0.5 %    3.5 mV     0.418 % VDD (bank_sram_chains)              pass
+top    1.5 %    10.5 mV    1.209 % VDD (top_slew_reroute)              pass
+block  2 %      14 mV      1.63 %, the two added                       pass
 =====  =======  =========  ==========================================  ========
 
 The top's grid was redrawn for layout run top_grid_chains, after the former
 grid dropped 2.43% (VDD) and 2.88% (VSS) at the node tag SRAMs in layout
-run top_eco. On the placed top the same analysis estimates 8.5 mV (1.21%)
-at the tag SRAMs and 3.9 mV at the banks' supply pins with the new grid
-(the Gittern-MTU specification, section 11.1). Sign-off's figure on the
-routed top will replace these estimates. The SRAM macros alone draw about
-167 mW at the typical corner (estimate). Sign-off gives 64.3 mW for the
-bank on the workload.
+run top_eco (the Gittern-MTU specification, section 11.1). The worst drop of
+the top is at the node tag SRAMs, and that of the bank at a counter tag
+SRAM. Sign-off's drop analysis takes the banks' supply pins as ideal at the
+top, so the two figures are added for the block. The SRAM macros alone draw
+about 167 mW at the typical corner (estimate). Sign-off gives 64.4 mW for a
+bank and 308.5 mW for the block, banks included, on the workload.
 
 5 Partners
 ==========
@@ -554,7 +554,7 @@ reserved M7 tracks  no M7 shape                        99,950 M7 shapes, none in
 verdict             fail                               fail
 ==================  =================================  =================================
 
-The wires off the trunk layers are jumpers of at most 0.15 um on M4 and M5
+The wires off the trunk layers are jumpers of at most 0.41 um on M4 and M5
 where a trunk net changes between two neighbouring M6 tracks (at the top
 beside an M7 power strap): one in the bank's net clknet_1_0__f_clk and two
 in the top's nets clknet_0__016628_ and clknet_0__016629_. Until they are
@@ -598,7 +598,10 @@ The following table lists the limits that the chip team must plan around.
 ===============================================  ===========================================
 limit                                            state
 ===============================================  ===========================================
-clock trunk layers                               jumpers of at most 0.15 um off the trunk
+slew at long nets of the top                     7 pins over 320 ps, up to 384 ps, at the
+                                                 slow corner in the top's whole run, on two
+                                                 nets across the north-east bank
+clock trunk layers                               jumpers of at most 0.41 um off the trunk
                                                  layers, one in the bank and two in the top's
                                                  strip (section 9.2)
 clock insertion                                  563.8 ps at the slow corner against 595 ps
@@ -609,10 +612,11 @@ scan                                             no patterns, coverage unknown
 ===============================================  ===========================================
 
 Flat hold at the fast corner passes with +9.7 ps (section 6.3). The slew
-of long nets across a north bank, which reached 1.13 ns on layout run
-top_grid_chains, is within its limit since the ECO routes those nets again
-(layout run top_slew_reroute), and the spread over all bank registers is
-60.2 ps since the SRAM clock chains (layout run bank_sram_chains).
+of long nets across a north bank, which reached 1.13 ns at 131 pins on
+layout run top_grid_chains, is down to the 7 pins above since the ECO
+routes detoured nets again (layout run top_slew_reroute), and the spread
+over all bank registers is 60.2 ps since the SRAM clock chains (layout run
+bank_sram_chains).
 
 The following table lists the weaknesses of the design as built, from the
 Gittern-MTU specification, section 13. None is covered by a test.

@@ -1128,8 +1128,8 @@ level against the budget at the start of this section.
 =====  =======  =====  ======  ============================================
 level  drop     share  limit   run
 =====  =======  =====  ======  ============================================
-top    8.46 mV  1.21%  1.5%    tag SRAMs, VDD, top_grid_chains
-bank   2.92 mV  0.42%  0.5%    counter tag SRAM, VDD, bank_spares
+top    8.46 mV  1.21%  1.5%    tag SRAMs, VDD, top_slew_reroute
+bank   2.92 mV  0.42%  0.5%    counter tag SRAM, VDD, bank_sram_chains
 die    11.4 mV  1.63%  2%      sum of both worst drops
 =====  =======  =====  ======  ============================================
 
@@ -1217,35 +1217,33 @@ corner pin, utilisation, the SLVT share, scan shift through every chain, the
 four-state reset check, and the report of section 12.2. The findings of the
 review of this plan, their fixes and the tests that cover them are listed in the
 Gittern-MTU design review. The following table gives the whole sign-off run of
-each level on the databases of layout runs bank_spares and top_grid_chains
-(commit c78bba7, from a clean checkout), with the mutation figures of the
-latest testbench beside those of the whole run.
+each level on the databases of layout runs bank_sram_chains and
+top_slew_reroute, built from a clean checkout of commit 6419e51 (the top's
+run on commit 15d3720, which changes documents only).
 
 =========================  ==============================  ==============================
 check                      mtu_bank                        mtu_top
 =========================  ==============================  ==============================
-verdict                    OPEN (mutants)                  OPEN (mutants, electrical,
-                                                           levels)
-bench, coverage            pass; 98.4% lines, 97.0%        pass; 97.9% lines, 95.5%
+verdict                    OPEN (mutants)                  OPEN (electrical, levels)
+bench, coverage            pass; 98.4% lines, 97.0%        pass; 97.9% lines, 95.7%
                            branches                        branches
-mutants, whole run         open: 22 of 30, control 16/20   open: 24 of 30, control 15/20
-mutants, latest bench      open: 25 of 30, control 18/20   pass: 26 of 30, control 16/20
+mutants                    open: 25 of 30, control 18/20   pass: 26 of 30, control 16/20
 gate-level bench           pass, synthesized and final     pass, synthesized and final
 size                       pass, 25,911 cells              pass, 55,156 cells (112,000)
 equivalence, RTL match     pass                            pass
 structure, crossings       pass                            pass
 placement, macros, grid    pass                            pass
 routing, DRC, LVS          pass                            pass
-power                      64.3 mW                         308.6 mW, banks included
-static IR drop             0.42%, limit 0.5%               1.21% VDD, 0.89% VSS, limit
-                                                           1.5%
-setup, hold slack          +54.3 ps, +9.4 ps               +26.0 ps, +10.5 ps
-electrical                 pass                            open: slew over 320 ps at 131
-                                                           pins, up to 1.13 ns
+power                      64.4 mW                         308.5 mW, banks included
+static IR drop             0.42%, limit 0.5%               1.21%, limit 1.5%
+setup, hold slack          +45.8 ps, +9.2 ps               +37.2 ps, +6.9 ps
+electrical                 pass                            open: slew over 320 ps at 7
+                                                           pins, up to 384 ps
 clocks, constraints        pass                            pass
 =========================  ==============================  ==============================
 
-The following table gives the project's own checks on the same databases.
+The following table gives the project's own checks on the same databases,
+from the same checkout of commit 6419e51.
 
 =============================  ==========================================  ========
 check                          result                                      verdict
@@ -1253,15 +1251,16 @@ check                          result                                      verdi
 four-state reset               every control output known after reset      pass
 floorplan and scan targets     both levels, channels 11.88 um              pass
 scan shift flush               4 bank chains, 20 top chains, no wrong bit  pass
-utilisation, SLVT share        bank 58.1%, SLVT 1.8% and 6.7%              pass
-flat timing, slow corner       setup +6.7 ps, hold +32.2 ps                pass
+utilisation, SLVT share        bank 57.9%, SLVT 4.0% and 6.9%              pass
+flat timing, slow corner       setup +14.3 ps, hold +35.1 ps               pass
 flat timing, fast corner       hold +9.7 ps                                pass
-insertion from the clock pin   570.5 ps slow, 364.9 ps fast (limit 595)    pass
-skew across banks              12.4 ps at the pins, 104.7 ps over every    miss
+insertion from the clock pin   563.8 ps slow, 360.4 ps fast (limit 595)    pass
+skew across banks              12.5 ps at the pins, 60.2 ps over every     pass
                                bank register (limit 100)
-clock pin slew, typical        42.6 ps (limit 60)                          pass
-handover report                bank clean; top 19 short clock wires off    miss
-                               M6-M7; padding and reserved tracks clean
+clock pin slew, typical        43.0 ps (limit 60)                          pass
+handover report                clock jumpers off the trunk layers, 1 in    miss
+                               the bank and 7 in the top; padding and
+                               reserved tracks clean
 =============================  ==========================================  ========
 
 12.4 RTL freeze

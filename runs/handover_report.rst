@@ -15,44 +15,39 @@ it was made from.
 
 The target fails when the database is missing, when the check stops before
 it has written every section, and when any section shows a violation. On
-the databases of layout runs bank_spares and top_grid_chains the bank
-passes, and the top fails on 19 short clock wires off its trunk layers.
+the databases of layout runs bank_sram_chains and top_slew_reroute both
+levels fail, on one short clock wire off the trunk layers in the bank and
+seven in the top.
 
 1 Current databases
 ===================
 
-Both levels were run from the current routed databases (layout runs
-bank_spares and top_grid_chains), with the report folder given on the
-command line (``HANDOVER=DIR``) so that the reports already made from the
-same databases stayed in place::
+Both levels were run by ``make signoff`` on a clean checkout of commit
+6419e51 (layout runs bank_sram_chains and top_slew_reroute)::
 
     == handover mtu_bank: .../mtu_bank/layout/final.odb
-    pass  trunk layers       trunk nets 115, wires off the trunk layers 0
-    pass  padding            wide cells 6861, without padding 0
+    FAIL  trunk layers       trunk nets 128, wires off the trunk layers 1
+    pass  padding            wide cells 7019, without padding 0
     pass  reserved M7 tracks M7 shapes 0, in reserved tracks 0
-    handover mtu_bank: pass
+    handover mtu_bank: FAIL
     == handover mtu_top: .../mtu_top/layout/final.odb
-    FAIL  trunk layers       trunk nets 280, wires off the trunk layers 19
-    pass  padding            wide cells 17409, without padding 0
-    pass  reserved M7 tracks M7 shapes 97070, in reserved tracks 0
+    FAIL  trunk layers       trunk nets 191, wires off the trunk layers 7
+    pass  padding            wide cells 17329, without padding 0
+    pass  reserved M7 tracks M7 shapes 99950, in reserved tracks 0
     handover mtu_top: FAIL
     HANDOVER FAIL
 
-The new reports match the earlier ones line for line, and
-``make handover-check-LEVEL REPORT=FILE`` gives the same verdicts on those.
+The wires are jumpers of at most 0.41 um on M4 and M5 where a trunk net
+moves between two neighbouring M6 tracks::
 
-With the trunk layer rule of record bank_spares the bank's two M4 jogs are
-gone. The top, laid out again under the same kind of rule, has 19 wires
-left of its 87. They are stubs and jogs of at most 0.15 um on M4 and M5 in
-four clock nets of the strip's tree, in the north half of the strip, for
-example::
+    FAIL clknet_1_0__f_clk                M4 wire (82.992, 115.104) to (83.112, 115.128)
+    FAIL clknet_0__016629_                M4 wire (300.816, 381.696) to (300.936, 381.720)
+    FAIL clknet_0__016628_                M5 wire (293.904, 388.420) to (293.928, 388.828)
 
-    FAIL clknet_0__016595_                M4 wire (238.608, 407.376) to (238.728, 407.400)
-    FAIL clknet_0__016632_                M5 wire (295.296, 377.284) to (295.320, 377.436)
-    FAIL clknet_0__016640_                M4 wire (202.402, 409.632) to (202.417, 409.656)
-
-On layout runs bank_miss_buffers_2 and top_eco the report had listed 2 and
-87 such wires, and both levels failed.
+At the top the jumper of clknet_0__016629_ stands beside a VSS strap on M7,
+so the net could not step up to M7 there. On layout runs bank_spares and
+top_grid_chains the bank had none and the top 19 on four nets, and on
+bank_miss_buffers_2 and top_eco the report had listed 2 and 87 such wires.
 
 2 Negative tests
 ================

@@ -3,9 +3,14 @@
 # Synthesis and equivalence targets, and the tools of each step
 # ============================================================================
 
-# Place and route takes OpenROAD's command line; pictures stay with OpenROAD
+# Place and route takes OpenROAD's command line; pictures stay with OpenROAD.
+# laypnr's extraction splits long straight wires into short pieces, where
+# sign-off's extractor lumps each wire's capacitance at one end, so the top's
+# ECO reads its routed wires with OpenROAD's extractor too (309 ps of slew
+# against sign-off's 384 ps on one net across a north bank).
 LAYOUT_TOOL  := laypnr
 PICTURE_TOOL := openroad
+EXTRACT_TOOL := openroad
 
 # Steps that use the layout tool's own commands
 LAYOUT_HOOKS := $(abspath tools/hooks)

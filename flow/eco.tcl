@@ -316,11 +316,30 @@ proc route_opened_nets {} {
   }
 }
 
+if {![info exists eco_open_extraction]} {
+  set eco_open_extraction 0
+}
+
+# The layout tool's extraction splits a long straight wire into short pieces,
+# and sign-off's lumps the wire's capacitance at one end of it. On the top's
+# nets across a north bank sign-off thus read 20 to 25% more slew than the
+# ECO saw. With eco_open_extraction the open extractor, which sign-off runs,
+# reads the routed wires too, and its parasitics are the ones kept.
 proc extract_routes {} {
-  global layout_dir platform_dir corners
+  global layout_dir platform_dir corners flow_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set spef $layout_dir/$::env(STAGE_FILE).spef
   write_spef $spef
+  if {$::eco_open_extraction} {
+    set def $layout_dir/$::env(STAGE_FILE).open.def
+    write_def $def
+    set log $layout_dir/logs/$::env(STAGE_FILE).open.log
+    if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::env(EXTRACT_TOOL) -exit -no_init \
+                  -threads $::env(THREADS) $flow_dir/extract_open.tcl > $log 2>@1} message]} {
+      error "open extraction failed: $message (log $log)"
+    }
+    file delete $def
+  }
   foreach corner $corners {
     if {[llength $corners] > 1} {
       read_spef -corner $corner $spef
@@ -346,6 +365,10 @@ extract_routes
 if {![info exists eco_touchup_rounds]} {
   set eco_touchup_rounds 0
 }
+if {![info exists eco_slew_layers]} {
+  set eco_slew_layers ""
+}
+set slew_rerouted {}
 proc eco_worst_slack {kind} {
   set worst 0
   foreach path [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] {
@@ -366,14 +389,25 @@ for {set round 1} {$round <= $eco_touchup_rounds} {incr round} {
   global_route -start_incremental -allow_congestion
   set detoured {}
   set sized_cells {}
+  set slew_layer_nets {}
   foreach name $nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       continue
     }
-    if {[is_detour $net]} {
+    # A detour is routed again once; a net still over the limit after that
+    # is treated like one that runs its course
+    if {[is_detour $net] && ![dict exists $slew_rerouted $name]} {
       dict set detoured $name 1
+      dict set slew_rerouted $name 1
       continue
+    }
+    # A net that runs its course and still breaks the limit is held to the
+    # upper layers and routed again, since on the top the router had taken
+    # such a net through 40 um of steps on M2 and M3 in the strip
+    if {$eco_slew_layers ne ""} {
+      dict set detoured $name 1
+      lappend slew_layer_nets $name
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[$driver getInst] isFixed]} {
@@ -397,6 +431,9 @@ for {set round 1} {$round <= $eco_touchup_rounds} {incr round} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
   detailed_placement
+  if {[llength $slew_layer_nets]} {
+    layout_hook slew_layers
+  }
   open_touched_nets $pins_before $places_before $sized_cells $detoured
   global_route -end_incremental -allow_congestion
   route_opened_nets

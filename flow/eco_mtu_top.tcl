@@ -24,4 +24,9 @@ set eco_slew_margin   0
 # this many rounds route such nets again and size up the drivers of the
 # other nets still over the limit.
 set eco_detour_ratio   1.5
-set eco_touchup_rounds 3
+set eco_touchup_rounds 5
+
+# Touch-up rounds judge slew on the open extractor's parasitics, and nets
+# still over the limit without a detour are held to M4 to M7 and routed again
+set eco_open_extraction 1
+set eco_slew_layers     M4-M7

@@ -8,6 +8,7 @@
 LAYOUT_TOOL  ?= openroad
 LAYOUT_HOOKS ?=
 PICTURE_TOOL ?= openroad
+EXTRACT_TOOL ?= openroad
 LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch repair_design \
   detail_place cts repair_timing global_route detail_route eco final
 SIDE_STAGES   := place_check picture
@@ -24,8 +25,8 @@ LAYOUT_THREADS_mtu_bank ?= 6
 LAYOUT_THREADS_mtu_top  ?= 4
 
 layout_run = BUILD=$(abspath $(BUILD)) THREADS=$(LAYOUT_THREADS_$(1)) \
-  LAYOUT_TOOL="$(LAYOUT_TOOL)" PICTURE_TOOL="$(PICTURE_TOOL)" LAYOUT_HOOKS="$(LAYOUT_HOOKS)" \
-  tclsh flow/run_stage.tcl $(1) $(2)
+  LAYOUT_TOOL="$(LAYOUT_TOOL)" PICTURE_TOOL="$(PICTURE_TOOL)" EXTRACT_TOOL="$(EXTRACT_TOOL)" \
+  LAYOUT_HOOKS="$(LAYOUT_HOOKS)" tclsh flow/run_stage.tcl $(1) $(2)
 
 # ----------------------------------------------------------------------------
 # Stage targets: STAGE-LEVEL runs every stale stage up to STAGE

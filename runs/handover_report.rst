@@ -95,3 +95,15 @@ second attempt at this class, the ECO took out the wires of every trunk net
 with such a jumper and routed them again among the settled wires. The router
 put the same jumper back at the same place, so this step is not in the flow.
 The jumpers of the top's strip tree were not tried this way.
+
+As a third attempt, the trunk nets of each level were given to the detailed
+router as the nets to route first and to give way last, in case the signal
+nets had taken the tracks that a trunk net needed. Both levels were routed
+again from their global routes of layout runs bank_sram_chains and
+top_slew_reroute. Each detailed route came out byte for byte the same as
+before (the bank's DEF and the top's ``11_detail_route.def``), with the same
+jumpers, and the router reported four trunk nets of the top that miss their
+layer range (DRT-9860). The router thus takes the clock nets first already,
+and the jumpers come from fixed shapes beside the trunk, such as the M7 VSS
+strap beside the top's jumper, not from signal wires. The option is not in
+the flow.

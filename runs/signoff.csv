@@ -22,11 +22,11 @@ mtu_top,core_area_um2,87108
 mtu_top,die_area_um2,136783
 mtu_top,excepted_endpoints,342
 mtu_top,exceptions,10
-mtu_top,hold_slack_ns,0.006891
+mtu_top,hold_slack_ns,0.007044
 mtu_top,max_delays_ns,1.25
 mtu_top,period_ns,1.25
 mtu_top,power_mw,308.472
-mtu_top,setup_slack_ns,0.037169
+mtu_top,setup_slack_ns,0.008479
 mtu_top,synth_cells,55210
 mtu_top,timed_endpoints,63531
 mtu_top,wire_length_um,1.68099e+06

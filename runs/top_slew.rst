@@ -71,12 +71,15 @@ clock chains.
 4   in the ECO, nets over the limit whose wires run     142 nets routed again: 149 pins to 5
     more than 1.5 times their pins' box are routed      (worst 381 ps), route clean; one round of
     again among the settled wires                       touch-up: 3 pins (worst 332 ps)
+5   as 4, detours looked for among nets over 240 ps     did not converge (section 4)
+6   touch-up rounds judged on sign-off's extractor,     sign-off: 7 pins (worst 384 ps) to none,
+    nets still over the limit held to M4 to M7          setup +37.2 to +8.5 ps (section 4)
 ==  ==================================================  ==========================================
 
 Attempt 4 was run on the routed database of top_grid_chains. It is in the
-flow: the ECO routes such nets again, then in up to three touch-up rounds on
-the new extraction routes the detoured ones again and sizes up the drivers
-of the others. The slew figures above are the flow's own extraction at the
+flow: the ECO routes such nets again, then in touch-up rounds on the new
+extraction routes the detoured ones again and sizes up the drivers of the
+others. Attempt 6 is in the flow too. The slew figures above are the flow's own extraction at the
 slow corner.
 
 4 Results
@@ -120,8 +123,67 @@ rounds found 26, 13 and 16 nets over the limit in the flow's extraction,
 with 88, 67 and 89 detoured nets near it, so it did not converge and was
 left out.
 
+Sixth attempt: sign-off's extraction in the touch-up
+----------------------------------------------------
+
+The two nets were then compared in both extractions of the same routed
+database. The cut resistances are the same in both (17.2 ohm on V1, from the
+kit's wire model), and so are each net's totals: net16135 (load_slew16135 to
+rebuffer12115, 155 um of M7 across the bank and 40 um of steps on M2 and M3
+in the strip) has 4.7 kohm and 61 fF in either file. The layout tool's
+extraction splits the wire into 110 pieces of about 50 ohm, while sign-off's
+extractor keeps the straight M7 run over the bank as one resistor of
+1.9 kohm with the run's capacitance at its far end. The Elmore delay to the
+load is 115 ps in the first and 147 ps in the second, and the timer reads
+310 and 384 ps of slew. Read into the layout tool, sign-off's SPEF gives
+exactly sign-off's 384 ps, so the difference lies wholly in the extraction.
+
+The ECO's touch-up rounds now write the routed top as DEF after each route,
+extract it with the open extractor, with the cut resistances of the kit's
+wire model, and judge slew, setup and hold on that. A detour over the limit
+is routed again once. A net still over the limit after that, or one without
+a detour, is held to M4 to M7 and routed again, and its driver is sized up.
+There are now up to five rounds. The final stage's timing reads the same
+parasitics.
+
+=====  ==============  =================  ===============================
+round  setup at start  nets over limit    action
+=====  ==============  =================  ===============================
+1      -30.8 ps        15                 7 detours routed again, 8 nets
+                                          held to M4 to M7, 8 drivers
+                                          sized up
+2      met             4                  4 routed again
+3      met             1                  1 routed again
+4      met             1                  1 routed again
+5      met             1                  1 routed again
+=====  ==============  =================  ===============================
+
+With three rounds one pin was left at 322 ps (rebuffer33332/A). With five,
+the open extraction finds no pin over the limit, and sign-off's electrical
+check on this database (``--only slack,electrical``) passes at every corner
+and mode. Setup is +8.5 ps and hold +7.0 ps there, against +37.2 and +6.9 ps
+on top_slew_reroute: the first round's setup miss is repaired by
+same-footprint swaps alone, which leave less slack than before.
+
+=========================  =====================  =====================
+figure (sign-off)          top_slew_reroute       top_open_extraction
+=========================  =====================  =====================
+pins over 320 ps, slow     7 (worst 384 ps)       0
+pins over, typical, fast   2                      0
+setup slack                +37.2 ps               +8.5 ps
+hold slack                 +6.9 ps                +7.0 ps
+placed cells               88,889                 88,889
+=========================  =====================  =====================
+
+The layout run of this attempt is top_open_extraction: the ECO and final
+stages on the detailed route of top_slew_reroute, which the flow gives byte
+for byte again.
+
 5 Unchecked
 ===========
 
 Only nets over the slew limit are looked at for detours. A detoured net
-within the limit is left as routed, even on a failing setup path.
+within the limit is left as routed, even on a failing setup path. The
+touch-up stops after five rounds whatever it finds, and the last round's
+route is not judged in the flow, only by the final stage's reports and by
+sign-off.

@@ -109,7 +109,10 @@ Both clocks must run whenever either reset is asserted.
 The block's trunk and trees start at its clock pin. The following table
 gives the clock arrival from the pin at each corner, from flat timing of
 both levels' final netlists and extracted parasitics (``make flat-timing``
-on layout runs bank_sram_chains and top_slew_reroute). The last two rows are the
+on layout runs bank_sram_chains and top_open_extraction). The top's
+parasitics are those of the open extractor that sign-off runs, which reads
+the top's clock arrivals 8 to 11 ps later than the layout tool's extraction
+of the same wires (top_slew_reroute). The last two rows are the
 references of the port budgets. They are taken midway between early and
 late arrival, as the constraints take them. The mean over the top's own
 registers is the reference in the block's own timing and in its Liberty
@@ -118,10 +121,10 @@ views (section 6.1), and comes from ``make compare-views`` (section 6.3).
 ======================================  ========  ========  ========  ========
 figure                                  slow      typical   fast      limit
 ======================================  ========  ========  ========  ========
-latest register                         563.8 ps  433.0 ps  360.4 ps  595 ps
-earliest register                       404.6 ps  314.2 ps  263.0 ps
-mean over the top's own registers       487.9 ps  376.7 ps  314.0 ps
-mean over every register, banks too     504.7 ps  384.9 ps  317.8 ps
+latest register                         574.9 ps  443.2 ps  369.7 ps  595 ps
+earliest register                       412.9 ps  322.6 ps  271.0 ps
+mean over the top's own registers       495.2 ps  384.4 ps  321.4 ps
+mean over every register, banks too     513.1 ps  393.0 ps  325.3 ps
 ======================================  ========  ========  ========  ========
 
 Each bank branch of the trunk ends in a chain of one buffer after its trunk
@@ -134,10 +137,10 @@ over its registers, at the same corners.
 ========  ======  ===================================  ===================================
 bank      place   clock pin (slow, typical, fast)      registers (slow, typical, fast)
 ========  ======  ===================================  ===================================
-u_bank_0  NW      283.1, 224.9, 192.1 ps               550.6, 422.8, 351.2 ps
-u_bank_1  NE      283.8, 225.5, 192.8 ps               551.5, 423.7, 352.0 ps
-u_bank_2  SW      272.2, 207.1, 170.9 ps               547.4, 409.1, 332.3 ps
-u_bank_3  SE      271.3, 206.3, 170.1 ps               546.4, 408.2, 331.4 ps
+u_bank_0  NW      294.1, 235.0, 201.3 ps               561.6, 433.0, 360.4 ps
+u_bank_1  NE      294.8, 235.7, 202.0 ps               562.6, 433.9, 361.3 ps
+u_bank_2  SW      279.7, 214.3, 177.5 ps               554.9, 416.3, 338.9 ps
+u_bank_3  SE      278.8, 213.5, 176.6 ps               553.9, 415.4, 338.0 ps
 ========  ======  ===================================  ===================================
 
 The following table gives the balance figures of the same runs. Register
@@ -146,23 +149,23 @@ means here are taken at late arrival, as flat timing reports them.
 ======================================  ========  ========  ========  ========
 figure                                  slow      typical   fast      limit
 ======================================  ========  ========  ========  ========
-spread of the banks' clock pins         12.5 ps   19.2 ps   22.6 ps   100 ps
-spread over all bank registers          60.2 ps   52.6 ps   49.1 ps   100 ps
-top's register mean less the banks'     -26.9 ps  -13.3 ps  -6.3 ps
-worst clock pin slew                    64.4 ps   43.0 ps   31.8 ps   60 ps
+spread of the banks' clock pins         15.9 ps   22.2 ps   25.4 ps   100 ps
+spread over all bank registers          63.7 ps   55.6 ps   51.8 ps   100 ps
+top's register mean less the banks'     -28.5 ps  -13.9 ps  -6.4 ps
+worst clock pin slew                    64.4 ps   43.1 ps   31.8 ps   60 ps
 ======================================  ========  ========  ========  ========
 
-The north banks' pins are reached about 12 ps after the south banks' at the
+The north banks' pins are reached about 15 ps after the south banks' at the
 slow corner, and inside a bank the SRAM clock pins lead the flip-flops by
 10 to 43 ps, through buffer chains sized for the SRAMs' 25 fF clock pins.
-Together they put the spread over all bank registers at 60.2 ps at the slow
+Together they put the spread over all bank registers at 63.7 ps at the slow
 corner, against its limit of 100 ps. The chains aim the banks' registers at
 the strip's, but their shortest form (one BUFx4 after the trunk buffer)
-already reaches the bank pins at 269 ps, so the strip's registers come 6 to
-27 ps before the banks' on average. The chip's clock for the partners must be balanced
+already reaches the bank pins at 279 ps, so the strip's registers come 6 to
+29 ps before the banks' on average. The chip's clock for the partners must be balanced
 against the mean insertion, because the port budgets count from it. The
 clock slew limit applies at the typical corner, where the worst clock pin
-(a node tag SRAM) sees 43.0 ps.
+(a node tag SRAM) sees 43.1 ps.
 
 3.3 Resets
 ----------
@@ -240,7 +243,7 @@ sign-off run, at the typical corner (0.7 V) on the workload's activity.
 level  share    limit      measured                                    verdict
 =====  =======  =========  ==========================================  ========
 bank   0.5 %    3.5 mV     0.418 % VDD (bank_sram_chains)              pass
-top    1.5 %    10.5 mV    1.209 % VDD (top_slew_reroute)              pass
+top    1.5 %    10.5 mV    1.209 % VDD (top_open_extraction)           pass
 block  2 %      14 mV      1.63 %, the two added                       pass
 =====  =======  =========  ==========================================  ========
 
@@ -313,8 +316,8 @@ while the core is in reset or initialising.
 
 The following table gives the delay that the block allows outside each port
 group, from or to the mean clock arrival at its registers (section 3.2). On
-layout runs bank_sram_chains and top_slew_reroute that arrival is 487.9 ps at
-the slow corner, 376.7 ps at the typical corner and 314.0 ps at the fast
+layout runs bank_sram_chains and top_open_extraction that arrival is 495.2 ps
+at the slow corner, 384.4 ps at the typical corner and 321.4 ps at the fast
 corner.
 The block's inputs are timed with a BUFx4 driver and its outputs with a
 10 fF load.
@@ -353,7 +356,7 @@ The top is timed through the bank's Liberty view, so its own timing and its
 views leave out the paths inside the banks. ``make compare-views`` times the
 top at each corner twice in the functional mode, once through the bank's
 Liberty of that corner and once flat with the bank's netlist, both on the
-same parasitics (layout runs bank_sram_chains and top_slew_reroute). The
+same parasitics (layout runs bank_sram_chains and top_open_extraction). The
 following table gives the worst slack of each view and the difference, flat
 minus Liberty.
 
@@ -361,21 +364,22 @@ minus Liberty.
 corner   setup     setup     diff     hold      hold      diff     port
          Liberty   flat                Liberty   flat               reference
 =======  ========  ========  =======  ========  ========  =======  =========
-slow     +14.3     +14.3     +0.0     +43.1     +35.1     -8.0     +16.8
-typical  +197.4    +205.3    +7.9     +24.2     +22.3     -1.9     +8.2
-fast     +286.1    +281.6    -4.5     +9.0      +9.7      +0.7     +3.8
+slow     +8.5      +8.5      +0.0     +41.2     +35.1     -6.1     +17.9
+typical  +201.6    +195.9    -5.7     +21.2     +22.3     +1.1     +8.6
+fast     +264.6    +266.0    +1.4     +6.9      +9.7      +2.8     +3.9
 =======  ========  ========  =======  ========  ========  =======  =========
 
-All figures are in ps. The mean arrival over every register lies 4 to 17 ps
+All figures are in ps. The mean arrival over every register lies 4 to 18 ps
 after the mean over the top's own registers (last column), since the banks'
-registers come after the strip's (section 3.2). The worst setup path at the
-slow corner is the same in both views, from the node cache's first data SRAM
-(u_tree.u_node_cache.g_data[0]) to the walker's register notice_zero. At the
-typical corner the worst endpoint of both views is the output
-mdp_req_addr[28], and at the fast corner the metadata port's credit counter
-(u_tree.u_mdp.credits[3]). The worst flat hold endpoints at the slow and fast
-corners are scan inputs of bank registers, which the Liberty view does not
-see (+35.1 and +9.7 ps). Every figure passes in both views.
+registers come after the strip's (section 3.2). The worst setup endpoint at
+the slow corner is the same in both views, write data bit 132 of the node
+cache's second data SRAM (u_tree.u_node_cache.g_data[1]). At the typical
+corner the worst endpoint is the scan output scan_out[4] through the
+Liberty view and the output mdp_req_addr[28] flat, and at the fast corner a
+bank's scan input and a bank register's scan input. The worst flat hold
+endpoints at the slow and fast corners are scan inputs of bank registers,
+which the Liberty view does not see (+35.1 and +9.7 ps). Every figure passes
+in both views.
 
 The following table gives the paths that cross the bank boundary. Into a
 bank the Liberty view ends on the bank's pin and the flat one on its
@@ -388,12 +392,12 @@ the arrival and slack differences are taken endpoint by endpoint over all
 corner   check  into banks  out of      arrival difference           slack
                             banks       min, mean, max               difference
 =======  =====  ==========  ==========  ===========================  ==============
-slow     setup  -0.7        +1.8        -18.4, -1.5, +10.4           +0.8 to +4.0
-slow     hold   +1.2        -1.0        -21.8, -1.0, +19.8           -3.0 to +0.1
-typical  setup  -0.9        +1.5        -11.5, -1.4, +7.6            +0.4 to +3.0
-typical  hold   +1.2        -1.0        -2.3, -0.9, +12.4            -2.3 to +0.6
-fast     setup  -0.9        +1.1        -8.2, -1.2, +6.1             +0.3 to +2.4
-fast     hold   +0.9        -0.6        -12.1, -0.8, +10.6           -1.9 to +0.7
+slow     setup  -0.7        +1.8        -18.3, -1.5, +18.4           +0.8 to +4.0
+slow     hold   +1.3        -1.0        -17.1, -1.0, +19.9           -3.0 to +0.1
+typical  setup  -1.0        +1.5        -10.7, -1.5, +7.3            +0.3 to +3.0
+typical  hold   +1.2        -1.0        -16.4, -0.9, +15.0           -2.3 to +0.5
+fast     setup  -0.9        +1.0        -7.7, -1.2, +5.8             +0.2 to +2.4
+fast     hold   +0.9        -0.6        -11.7, -0.8, +11.2           -1.9 to +0.7
 =======  =====  ==========  ==========  ===========================  ==============
 
 Through the boundary the Liberty view is within 1.8 ps of flat timing in
@@ -406,20 +410,20 @@ corner.
 bank      endpoint                                                   arrival    arrival    slack
                                                                      Liberty    flat       diff
 ========  =========================================================  =========  =========  ========
-u_bank_0  u_rsp_merge.slot_fields_q[110]                             1,477.8    1,476.2    +1.7
-u_bank_1  u_rsp_merge.g_out[1].fields_q[11]                          1,571.7    1,569.8    +1.8
-u_bank_2  u_tree.u_writeback.g_buffer[1].g_half[1].half_data[9]      1,478.4    1,477.0    +1.4
-u_bank_3  u_rsp_merge.hold_count_q[5]                                1,524.5    1,523.1    +1.4
+u_bank_0  u_rsp_merge.slot_fields_q[110]                             1,472.6    1,470.9    +1.7
+u_bank_1  u_rsp_merge.g_out[1].fields_q[11]                          1,560.0    1,558.2    +1.8
+u_bank_2  u_tree.u_writeback.g_buffer[1].g_half[1].half_data[9]      1,488.9    1,487.5    +1.4
+u_bank_3  u_rsp_merge.hold_count_q[5]                                1,547.7    1,546.3    +1.4
 ========  =========================================================  =========  =========  ========
 
-The worst of them, from u_bank_1 into the response merge, has +81.1 ps in
-the Liberty view and +82.9 ps flat.
+The worst of them, from u_bank_1 into the response merge, has +101.0 ps in
+the Liberty view and +102.8 ps flat.
 
 7 Scan
 ======
 
 The block has 20 scan chains, all stitched in layout. The following table
-lists them as stitched in layout runs bank_sram_chains and top_slew_reroute.
+lists them as stitched in layout runs bank_sram_chains and top_open_extraction.
 
 ======  ========  ===============================  ==============
 chains  clock     registers                        flops each
@@ -503,7 +507,7 @@ treat the tree as broken, reset the core and start a new tree.
 
 The following table lists the views of each level, which ``make handoff``
 collects in ``build/handoff/LEVEL`` with their checksums (``SHA256SUMS``).
-They come from layout runs bank_sram_chains and top_slew_reroute. The SRAM macros
+They come from layout runs bank_sram_chains and top_open_extraction. The SRAM macros
 inside have typical views only, which serve every corner.
 
 ==================  ==================================  ==================================
@@ -541,7 +545,7 @@ section 6.2.
 line's manufacturability rules (the Gittern-MTU specification, section
 12.2) and fails if a rule is broken or the report lacks a section. The
 following table gives its result on the hand-off databases (layout runs
-bank_sram_chains and top_slew_reroute).
+bank_sram_chains and top_open_extraction).
 
 ==================  =================================  =================================
 section             mtu_bank                           mtu_top
@@ -569,7 +573,7 @@ TIELO cell of its own that holds every gate input and the flop's D input
 low. The groups stand at the points of a grid of about 30 um over the core
 that lie at least 2 um clear of every macro. The following table gives the
 spare cells of each level in layout runs bank_sram_chains and
-top_slew_reroute.
+top_open_extraction.
 
 =========  ======  =====  =============================================
 level      groups  cells  where
@@ -598,13 +602,12 @@ The following table lists the limits that the chip team must plan around.
 ===============================================  ===========================================
 limit                                            state
 ===============================================  ===========================================
-slew at long nets of the top                     7 pins over 320 ps, up to 384 ps, at the
-                                                 slow corner in the top's whole run, on two
-                                                 nets across the north-east bank
+setup margin of the top                          +8.5 ps at the slow corner, into the write
+                                                 data of a node cache data SRAM
 clock trunk layers                               jumpers of at most 0.41 um off the trunk
                                                  layers, one in the bank and two in the top's
                                                  strip (section 9.2)
-clock insertion                                  563.8 ps at the slow corner against 595 ps
+clock insertion                                  574.9 ps at the slow corner against 595 ps
 SRAM timing                                      typical views with a 10% derate
 conflict-free latency                            8 cycles only while the response port's
                                                  ready stays high
@@ -613,10 +616,10 @@ scan                                             no patterns, coverage unknown
 
 Flat hold at the fast corner passes with +9.7 ps (section 6.3). The slew
 of long nets across a north bank, which reached 1.13 ns at 131 pins on
-layout run top_grid_chains, is down to the 7 pins above since the ECO
-routes detoured nets again (layout run top_slew_reroute), and the spread
-over all bank registers is 60.2 ps since the SRAM clock chains (layout run
-bank_sram_chains).
+layout run top_grid_chains, is within the limit at every pin since the
+ECO judges it on sign-off's extractor (layout run top_open_extraction), and
+the spread over all bank registers is 63.7 ps since the SRAM clock chains
+(layout run bank_sram_chains).
 
 The following table lists the weaknesses of the design as built, from the
 Gittern-MTU specification, section 13. None is covered by a test.

@@ -978,12 +978,12 @@ parasitics (``make flat-timing``, databases of the whole run named in section
 ================================  ========  ========  ========  ========
 figure                            slow      typical   fast      limit
 ================================  ========  ========  ========  ========
-insertion, latest register        563.8 ps  433.0 ps  360.4 ps  595 ps
-insertion, earliest register      404.6 ps  314.2 ps  263.0 ps
-spread of the banks' clock pins   12.5 ps   19.2 ps   22.6 ps   100 ps
-spread over all bank registers    60.2 ps   52.6 ps   49.1 ps   100 ps
-strip mean less banks' mean       -26.9 ps  -13.3 ps  -6.3 ps
-worst clock pin slew              64.4 ps   43.0 ps   31.8 ps   60 ps
+insertion, latest register        574.9 ps  443.2 ps  369.7 ps  595 ps
+insertion, earliest register      412.9 ps  322.6 ps  271.0 ps
+spread of the banks' clock pins   15.9 ps   22.2 ps   25.4 ps   100 ps
+spread over all bank registers    63.7 ps   55.6 ps   51.8 ps   100 ps
+strip mean less banks' mean       -28.5 ps  -13.9 ps  -6.4 ps
+worst clock pin slew              64.4 ps   43.1 ps   31.8 ps   60 ps
 ================================  ========  ========  ========  ========
 
 Insertion is the clock arrival at a register, inside the banks too, from the
@@ -995,11 +995,14 @@ three buffers, the last a BUFx12f, since the pin takes 25 fF, and chooses the
 tree net and chain length whose arrival comes nearest to a lead of 30 ps on
 placement estimates, measuring again over four passes. On the routed bank the
 SRAMs lead the flip-flops' mean by 10 to 43 ps, and with the bank pins
-12.5 ps apart the spread over all bank registers is 60.2 ps at the slow
+15.9 ps apart the spread over all bank registers is 63.7 ps at the slow
 corner. With a single BUFx4 a pin (66 ps into the SRAM's load) the leads had
 been 48 to 80 ps and the spread 104.7 ps. The clock slew limit applies at the
 typical corner. The chains are balanced at the slow corner, and the strip's
-registers come 6 to 27 ps before the banks' on average.
+registers come 6 to 29 ps before the banks' on average. The top's wires are
+read here by the open extractor that sign-off runs, which puts every clock
+arrival 8 to 11 ps later than the layout tool's extraction of the same wires
+did.
 
 11 Power
 ========
@@ -1128,7 +1131,7 @@ level against the budget at the start of this section.
 =====  =======  =====  ======  ============================================
 level  drop     share  limit   run
 =====  =======  =====  ======  ============================================
-top    8.46 mV  1.21%  1.5%    tag SRAMs, VDD, top_slew_reroute
+top    8.46 mV  1.21%  1.5%    tag SRAMs, VDD, top_open_extraction
 bank   2.92 mV  0.42%  0.5%    counter tag SRAM, VDD, bank_sram_chains
 die    11.4 mV  1.63%  2%      sum of both worst drops
 =====  =======  =====  ======  ============================================
@@ -1218,13 +1221,13 @@ four-state reset check, and the report of section 12.2. The findings of the
 review of this plan, their fixes and the tests that cover them are listed in the
 Gittern-MTU design review. The following table gives the whole sign-off run of
 each level on the databases of layout runs bank_sram_chains and
-top_slew_reroute, built from a clean checkout of commit 6419e51 (the top's
-run on commit 15d3720, which changes documents only).
+top_open_extraction, built from a clean checkout of commit aaba7f4 and run
+under the release bars, under which an item on the pending list fails.
 
 =========================  ==============================  ==============================
 check                      mtu_bank                        mtu_top
 =========================  ==============================  ==============================
-verdict                    OPEN (mutants)                  OPEN (electrical, levels)
+verdict                    FAIL (mutants, pending)         FAIL (levels)
 bench, coverage            pass; 98.4% lines, 97.0%        pass; 97.9% lines, 95.7%
                            branches                        branches
 mutants                    open: 25 of 30, control 18/20   pass: 26 of 30, control 16/20
@@ -1236,14 +1239,13 @@ placement, macros, grid    pass                            pass
 routing, DRC, LVS          pass                            pass
 power                      64.4 mW                         308.5 mW, banks included
 static IR drop             0.42%, limit 0.5%               1.21%, limit 1.5%
-setup, hold slack          +45.8 ps, +9.2 ps               +37.2 ps, +6.9 ps
-electrical                 pass                            open: slew over 320 ps at 7
-                                                           pins, up to 384 ps
+setup, hold slack          +45.8 ps, +9.2 ps               +8.5 ps, +7.0 ps
+electrical                 pass                            pass
 clocks, constraints        pass                            pass
 =========================  ==============================  ==============================
 
 The following table gives the project's own checks on the same databases,
-from the same checkout of commit 6419e51.
+from the same checkout of commit aaba7f4.
 
 =============================  ==========================================  ========
 check                          result                                      verdict
@@ -1252,12 +1254,12 @@ four-state reset               every control output known after reset      pass
 floorplan and scan targets     both levels, channels 11.88 um              pass
 scan shift flush               4 bank chains, 20 top chains, no wrong bit  pass
 utilisation, SLVT share        bank 57.9%, SLVT 4.0% and 6.9%              pass
-flat timing, slow corner       setup +14.3 ps, hold +35.1 ps               pass
+flat timing, slow corner       setup +8.5 ps, hold +35.1 ps                pass
 flat timing, fast corner       hold +9.7 ps                                pass
-insertion from the clock pin   563.8 ps slow, 360.4 ps fast (limit 595)    pass
-skew across banks              12.5 ps at the pins, 60.2 ps over every     pass
+insertion from the clock pin   574.9 ps slow, 369.7 ps fast (limit 595)    pass
+skew across banks              15.9 ps at the pins, 63.7 ps over every     pass
                                bank register (limit 100)
-clock pin slew, typical        43.0 ps (limit 60)                          pass
+clock pin slew, typical        43.1 ps (limit 60)                          pass
 handover report                clock jumpers off the trunk layers, 1 in    miss
                                the bank and 7 in the top; padding and
                                reserved tracks clean

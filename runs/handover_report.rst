@@ -15,7 +15,7 @@ it was made from.
 
 The target fails when the database is missing, when the check stops before
 it has written every section, and when any section shows a violation. On
-the databases of layout runs bank_sram_chains and top_slew_reroute both
+the databases of layout runs bank_sram_chains and top_open_extraction both
 levels fail, on one short clock wire off the trunk layers in the bank and
 seven in the top.
 
@@ -23,7 +23,7 @@ seven in the top.
 ===================
 
 Both levels were run by ``make signoff`` on a clean checkout of commit
-6419e51 (layout runs bank_sram_chains and top_slew_reroute)::
+aaba7f4 (layout runs bank_sram_chains and top_open_extraction)::
 
     == handover mtu_bank: .../mtu_bank/layout/final.odb
     FAIL  trunk layers       trunk nets 128, wires off the trunk layers 1
@@ -33,7 +33,7 @@ Both levels were run by ``make signoff`` on a clean checkout of commit
     == handover mtu_top: .../mtu_top/layout/final.odb
     FAIL  trunk layers       trunk nets 191, wires off the trunk layers 7
     pass  padding            wide cells 17329, without padding 0
-    pass  reserved M7 tracks M7 shapes 99950, in reserved tracks 0
+    pass  reserved M7 tracks M7 shapes 100001, in reserved tracks 0
     handover mtu_top: FAIL
     HANDOVER FAIL
 
@@ -104,6 +104,17 @@ top_slew_reroute. Each detailed route came out byte for byte the same as
 before (the bank's DEF and the top's ``11_detail_route.def``), with the same
 jumpers, and the router reported four trunk nets of the top that miss their
 layer range (DRT-9860). The router thus takes the clock nets first already,
-and the jumpers come from fixed shapes beside the trunk, such as the M7 VSS
-strap beside the top's jumper, not from signal wires. The option is not in
-the flow.
+and the jumpers come from fixed shapes beside the trunk, not from signal
+wires. The option is not in the flow.
+
+The supply shapes around each jumper were then listed from the final
+databases of the latest whole run. The bank's jumper lies beside an M5 VDD
+strap (x = 82.78 to 82.90 um) where a via stack joins it to the M1 and M2
+rails at y = 115.0 um, and the trunk's M5 wire at x = 83.00 um steps one
+track east there. The top's jumper of clknet_0__016629_ lies on the M7 VSS
+strap at x = 300.86 to 301.02 um, at its via to the M8 VSS strap, so the net
+cannot change M6 tracks on M7 at that place. The one of clknet_0__016628_
+lies under the via stack between the M8 and M9 VDD straps at x = 294.2 to
+295.8 um. A cure would keep the trunk nets' track changes away from the
+grid's via stacks, for example by moving the trunk buffers by a few sites,
+and was not tried.

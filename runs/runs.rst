@@ -44,6 +44,7 @@ bank_spares            mtu_bank  final          +49       0             0       
 top_grid_chains        mtu_top   final          +7        0             0         +10.9    0      45.1 %       136,783
 bank_sram_chains       mtu_bank  final          +41       0             0         +9.7     0      57.9 %       23,640
 top_slew_reroute       mtu_top   final          +14       0             1         +11.7    0      45.7 %       136,783
+top_open_extraction    mtu_top   final          +8        0             1         +11.2    0      45.7 %       136,783
 =====================  ========  =============  ========  ============  ========  =======  =====  ===========  =========
 
 The first top run stopped in detailed placement, and its overflow is that
@@ -73,5 +74,9 @@ out again on the narrower channels with the new grid, the spare cells and
 the clock chains; top_grid_chains runs on 4 threads. bank_sram_chains
 (record bank_sram_chains) feeds the bank's SRAM clocks through buffer
 chains, and top_slew_reroute (record top_slew) lays the top out on that bank
-with the ECO's second route of detoured nets and its touch-up rounds. These
-last two rows are the databases of the latest whole sign-off runs.
+with the ECO's second route of detoured nets and its touch-up rounds.
+top_open_extraction (record top_slew) runs the ECO and final stages again on
+the detailed route of top_slew_reroute, with touch-up rounds judged on the
+open extractor's parasitics, which the final stage's slack reads too. The
+rows bank_sram_chains and top_open_extraction are the databases of the
+latest whole sign-off runs.

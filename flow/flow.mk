@@ -10,11 +10,11 @@ LAYOUT_HOOKS ?=
 PICTURE_TOOL ?= openroad
 EXTRACT_TOOL ?= openroad
 LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch repair_design \
-  detail_place cts repair_timing global_route detail_route eco final
+  detail_place cts repair_timing global_route detail_route eco trunk_route final
 SIDE_STAGES   := place_check picture
 
 # Stage whose database a level's abstract and timing views are written from
-ABSTRACT_STAGE ?= eco
+ABSTRACT_STAGE ?= trunk_route
 
 export FLOW_HOME ABSTRACT_STAGE PICTURE_STAGE PLACE_CHECK_STAGE
 export QT_QPA_PLATFORM := offscreen

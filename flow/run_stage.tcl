@@ -28,6 +28,7 @@ set stages {
   global_route   10_global_route
   detail_route   11_detail_route
   eco            12_eco
+  trunk_route    13_trunk_route
   final          final
 }
 
@@ -35,7 +36,7 @@ set stages {
 # their own. The stage they read can be moved by an environment variable.
 set side_stages [dict create \
   place_check [list detail_place PLACE_CHECK_STAGE] \
-  abstract    [list eco ABSTRACT_STAGE] \
+  abstract    [list trunk_route ABSTRACT_STAGE] \
   picture     [list detail_place PICTURE_STAGE]]
 
 if {![dict exists $stages $target] && ![dict exists $side_stages $target]} {
@@ -78,7 +79,8 @@ proc stage_inputs {stage previous} {
     lappend inputs {*}[lsort [glob -nocomplain $env(LAYOUT_HOOKS)/*.tcl]]
   }
   # Files that only some stages source
-  set sourced {detail_place spares.tcl cts clock_chains.tcl eco clock_chains.tcl eco extract_open.tcl}
+  set sourced {detail_place spares.tcl cts clock_chains.tcl eco clock_chains.tcl eco extract_open.tcl
+    trunk_route extract_open.tcl}
   foreach {user file} $sourced {
     if {$stage eq $user} {
       lappend inputs $flow_dir/$file

@@ -301,7 +301,8 @@ invalidation is being written into it, no merged request of the bank waits to
 be replayed, and its miss buffers, request slots and write buffer have room.
 After ready has been low, responses of conflict-free requests already in
 flight wait at the port, so they may take longer, and the port is not open
-until they have been sent. Other responses may take longer.
+until they have been sent. Other responses may take longer; section 4.5
+gives the timing of misses.
 
 With ready high on both response ports in every cycle, a port is always open
 unless a delayed response has lost it 255 times in a row, so only the first
@@ -314,6 +315,82 @@ Each port has a request queue of 4 entries. A request waits in it until its
 bank can take it; requests for other banks behind it are not held up. ready
 is low while the queue is full, while the core reset is asserted, and until
 the unit has finished initialising after it (section 9).
+
+4.5 Miss latency
+----------------
+
+The figures of this section hold under the following conditions. Every
+metadata read is answered D cycles after it was sent: mdp_rsp_valid is high
+for it in cycle r+D when mdp_req_valid carried it in cycle r. Every verify
+request is answered V cycles after it was taken, in cycle q+V for a request
+taken in cycle q. The scheduler returns each metadata credit two cycles after
+the request that spent it, vfy_req_ready and the ready of both response ports
+are high, and the request meets no bank conflict (section 4.4) in a unit that
+is otherwise idle: no other lookup, fill, eviction, write-back, key install or
+key invalidation is in progress.
+
+Two kinds of miss are timed. A cold page is one whose key entry and leaf its
+bank does not hold, whose leaf has a non-zero counter in its L1 node, and
+whose L1 node and leaf-MAC line the unit holds verified, for instance because
+another page of the same L1 node was read before. A key miss is a request
+whose leaf its bank holds but whose key entry it does not, for instance after
+a key invalidation of the page (section 8.3). The following table gives, for
+a request accepted in cycle t, the cycles in which the metadata and verify
+ports carry its requests and in which its response is valid, as formulas and
+for two pairs of delays.
+
+==============================  ===========  ===========  ===========  ===========
+event                           cold page    cold page    cold page    key miss
+                                             D=20, V=10   D=40, V=25
+==============================  ===========  ===========  ===========  ===========
+key table read sent             t+9          t+9          t+9          t+9
+leaf read sent                  t+40         t+40         t+40         none
+verify request of the leaf      t+47+D       t+67         t+87         none
+response valid                  t+73+D+V     t+103        t+138        t+22+D
+==============================  ===========  ===========  ===========  ===========
+
+A key miss is thus answered in cycle t+42 with D = 20 and in t+62 with
+D = 40. A walk that must also read tree nodes or the leaf-MAC line takes
+longer: by a read and a verification for each tree node that the unit does not
+hold, and by a read if it does not hold the leaf-MAC line.
+
+Each bank has two miss buffers, one for each page with a miss in progress. A
+cold page that finds both taken waits in the bank's input slots, and the
+requests for the bank behind it wait too (section 4.4). A buffer is free
+again in the fourth cycle after the last replay of its page has entered the
+bank's pipeline, whether or not a replay of the other buffer follows in the
+next cycle. A waiting request is taken into the pipeline in that cycle, unless
+a replay is waiting, which goes first. When the bank's earlier responses have
+left, the response of that last replay is valid three cycles later, in the
+seventh cycle after the replay entered. So if it is valid in cycle u, a
+waiting cold page has the timing of a cold page accepted in cycle u-6: its
+key table read is sent in cycle u+3, its leaf read in u+34, and its response
+is valid in u+67+D+V. This holds also when the two buffers' replays enter the
+pipeline back to back and their responses are valid in cycles u and u+1.
+
+The following table gives two examples in bank 0 with D = 20 and V = 10, all
+requests on the read port. In each, a cold page accepted in cycle t takes the
+bank's first buffer, a key miss takes the second and a third, cold page then
+waits. In the first example the key miss is accepted in t+61 and the third
+page in t+96: the key miss's key entry is installed in the cycle of the first
+page's leaf, and the first page's replay enters the pipeline first, since of
+two buffers ready together the first goes first. In the
+second example they are accepted in t+67 and t+68: the key miss's key entry is
+installed one cycle before the first page's leaf, and the key miss's replay
+enters first. In both the second replay follows in the next cycle. In the
+second example the first page is answered later than a cold page alone,
+because the waiting page holds the bank's tag memories, which the leaf and key
+installs then get only after seven cycles of waiting.
+
+======================================  ==========  ==========  ==========
+event                                   first       second      from u
+======================================  ==========  ==========  ==========
+first answer of the two buffers         t+103       t+109       u
+second answer                           t+104       t+110       u+1
+third page's key table read sent        t+106       t+112       u+3
+third page's leaf read sent             t+137       t+143       u+34
+third page answered                     t+200       t+206       u+97
+======================================  ==========  ==========  ==========
 
 5 Counters
 ==========

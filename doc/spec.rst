@@ -1310,6 +1310,33 @@ Section 5.3 does not say which dirty way is taken when the PLRU way is
 pinned, so the last three cases accept any of them. The RTL takes the lowest
 usable way, and a fault that picks another dirty way is not detected.
 
+The latency run also checks the miss timing of the Gittern-MTU interface
+specification, section 4.5, cycle for cycle: a lone cold page and a lone key
+miss with metadata answers after 20 and 40 cycles and verify answers after
+10 and 25, and a third cold page that waits for one of bank 0's two miss
+buffers while the two buffers' replays enter the pipeline back to back, in
+either order. A buffer that is freed a cycle late moves the third page's
+key table read from u+3 to u+4, which the run reports as a failure.
+
+The following table lists the four mutants of the bank's draw that the
+testbench does not catch, with the reason for each. The bar allows four.
+
+======  ==================================================================
+mutant  reason
+======  ==================================================================
+5       takes another dirty way when the PLRU way is pinned and several
+        dirty ways are usable, which section 5.3 leaves open. With two
+        miss buffers at most two ways are unusable when the install
+        engine chooses (the page pinned by the other buffer and the page
+        in S5, since the engine reads its tags only in a cycle without an
+        admission), so at least two dirty ways stay usable and no input
+        makes it choose a way that the specification forbids.
+9       logically equivalent: a state compare whose changed term is
+        already in the same condition
+16, 29  change the reset terms of a clock gate and of a held page, which
+        are always written before they are read
+======  ==================================================================
+
 13 Risks and known weaknesses
 =============================
 
@@ -1318,15 +1345,16 @@ The following table lists the known risks and the answer to each.
 =================================================  ===================================================
 risk                                               answer
 =================================================  ===================================================
-trunk to the far bank within 595 ps on layers      hand-built M6/M7 trunk, 537.1 ps at the slow corner
-that give a quarter of M7 away                     in flat timing of the routed levels (top_eco)
+trunk to the far bank within 595 ps on layers      hand-built M6/M7 trunk, @INS@ ps to the bank
+that give a quarter of M7 away                     registers at the slow corner in flat timing of the
+                                                   routed levels (@RUN@)
 512-bit buses through 12 um channels               no bus runs along a channel, 256-bit beats over the
                                                    north banks on M7 (43% of the free tracks)
 ancestor match against 16 walks each cycle         XOR and group test per walk, a second stage if
                                                    placed timing asks for it
-tag correction, compare and way select in the      met on the routed bank, +50.6 ps in sign-off
-                                                   (bank_miss_buffers_2)
-tag SRAM's read cycle
+tag correction, compare and way select in the      met on the routed bank, +55.5 ps in sign-off from
+tag SRAM's read cycle                              the counter tag SRAM; the bank's worst path, +45.8
+                                                   ps, starts at a key SRAM (@RUN@)
 typical-only SRAM views                            10% derate on macro delays, and figures that rest
                                                    on them marked as estimates
 top at 3.5 times its first estimate of 16,000      closed: the plan is corrected to 56,000 cells
@@ -1337,8 +1365,14 @@ top detailed route                                 closed with no violation afte
                                                    ECO stage on the routed database (top_eco)
 hold buffers on about 1,400 SRAM inputs a bank     early SRAM clocks, MISS_BUFFERS checked after the
                                                    first clock tree and hold repair
-via drop from M8 to the banks' M6 pins             open: 13.8 to 17.0 mV at the banks in the top's
-                                                   drop analysis (top_eco), section 11
+clock trunk wires stepping off their layers at     trunk route stage: an obstruction at each step and
+the grid's via stacks and round the strip's        the net routed again; the top's seven steps cured
+clock gates                                        with the double spacing dropped, the bank's one
+                                                   kept in release 1.0 (record handover_report)
+via drop from M8 to the banks' M6 pins             closed: 7.8 mV (VDD) and 6.7 mV (VSS) at the
+                                                   banks' pins in the estimate on the present grid
+                                                   (top_grid_chains), within the top's 10.5 mV;
+                                                   sign-off takes those pins as ideal, section 11
 =================================================  ===================================================
 
 The following table lists the weaknesses of the design as built, found by

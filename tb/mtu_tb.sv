@@ -3037,7 +3037,219 @@ module mtu_tb;
   endtask
 
   // ==========================================================================
-  // Run 11: response merge under load
+  // Miss latency, interface specification section 4.5
+  // ==========================================================================
+  // Bank 0 pages 0x4000 + 8k, each with its neighbour 0x4001 + 8k in bank 1,
+  // which shares its L1 node and leaf-MAC line (node-cache set k). Reading
+  // the neighbour first leaves both held, and neither neighbour's leaf (set
+  // 8k + 1) nor the page's own (set 8k) lands in a set of another group.
+  int miss_groups [6] = '{1, 2, 5, 6, 3, 7};
+
+  // Metadata reads and verify requests, with the cycle in which each was sent
+  bit        log_traffic;
+  longint    read_cycles [$];
+  bit [31:0] read_addrs [$];
+  longint    verify_cycles [$];
+  bit [31:0] verify_lines [$];
+
+  always @(posedge clk) begin
+    if (log_traffic && rst_n) begin
+      if (mdp_req_valid && !mdp_req_write) begin
+        read_cycles.push_back(cycle);
+        read_addrs.push_back(mdp_req_addr);
+      end
+      if (vfy_req_valid && vfy_req_ready) begin
+        verify_cycles.push_back(cycle);
+        verify_lines.push_back({vfy_req_level, vfy_req_addr});
+      end
+    end
+  end
+
+  function automatic longint read_sent(bit [31:0] addr);
+    foreach (read_addrs[i]) if (read_addrs[i] == addr) return read_cycles[i];
+    return -1;
+  endfunction
+
+  function automatic longint verify_sent(bit [3:0] level, bit [27:0] index);
+    foreach (verify_lines[i]) if (verify_lines[i] == {level, index}) return verify_cycles[i];
+    return -1;
+  endfunction
+
+  function automatic void expect_at(string what, longint got, longint base, int offset, string base_name);
+    if (got < 0)
+      model.fail($sformatf("miss latency: %s never seen, expected in cycle %s+%0d", what, base_name, offset));
+    else if (got != base + offset)
+      model.fail($sformatf("miss latency: %s in cycle %s%s%0d, expected %s+%0d", what, base_name,
+                           got >= base ? "+" : "", got - base, base_name, offset));
+  endfunction
+
+  // Partners answer after fixed delays: a metadata read sent in cycle r in
+  // cycle r+d, a verify request taken in cycle q in cycle q+v; credits come
+  // back two cycles after each request, and verify ready stays high
+  task automatic fixed_partners(int d, int v);
+    u_mdp.read_delay_min   = d - 1;
+    u_mdp.read_delay_max   = d - 1;
+    u_mdp.credit_delay_min = 1;
+    u_mdp.credit_delay_max = 1;
+    u_vfy.delay_min        = v - 1;
+    u_vfy.delay_max        = v - 1;
+    u_vfy.ready_percent    = 100;
+    wait_cycles(4);
+  endtask
+
+  // Key entry dropped, leaf left in the bank
+  task automatic drop_key(bit [27:0] page);
+    apb_write(REG_KID_PAGE, {4'd0, page});
+    apb_write(REG_KID_CMD, 1);
+    wait_status(2, 0);
+  endtask
+
+  // Neighbour read: the page's L1 node and leaf-MAC line are then held
+  task automatic warm_group(bit [27:0] page);
+    issue(0, page + 28'd1, 0);
+    wait_idle();
+  endtask
+
+  task automatic start_logging();
+    settle();
+    wait_cycles(8);
+    read_cycles.delete();
+    read_addrs.delete();
+    verify_cycles.delete();
+    verify_lines.delete();
+    log_traffic = 1;
+  endtask
+
+  // One lookup alone in an idle unit: a cold page (neither key entry nor
+  // leaf in the bank, L1 node and leaf-MAC line held) or a key miss (leaf in
+  // the bank, key entry not)
+  task automatic lone_miss(bit [27:0] page, bit cold_page, int d, int v, output int latency);
+    lookup  request;
+    longint t;
+    start_logging();
+    issue(0, page, 7);
+    wait_idle();
+    log_traffic = 0;
+    request = last_lookup(0, page);
+    t = request.accept_cycle;
+    latency = int'(request.response_cycle - t);
+    if (!request.conflict_free)
+      model.fail($sformatf("miss latency: %s met a conflict", request.describe()));
+    expect_at($sformatf("key-table read of page 0x%0h", page), read_sent(meta_addr(REGION_KEY, page >> 4)), t, 9, "t");
+    if (cold_page) begin
+      expect_at($sformatf("leaf read of page 0x%0h", page), read_sent(meta_addr(REGION_LEAF, page)), t, 40, "t");
+      expect_at($sformatf("leaf verify of page 0x%0h", page), verify_sent(0, page), t, 47 + d, "t");
+      expect_at($sformatf("response of cold page 0x%0h", page), request.response_cycle, t, 73 + d + v, "t");
+    end else begin
+      if (read_sent(meta_addr(REGION_LEAF, page)) >= 0)
+        model.fail($sformatf("miss latency: leaf of page 0x%0h read although the bank holds it", page));
+      expect_at($sformatf("response of key miss 0x%0h", page), request.response_cycle, t, 22 + d, "t");
+    end
+  endtask
+
+  // Two pages take bank 0's two miss buffers, cold_page (buffer 0) a cold
+  // page accepted in cycle t and key_page (buffer 1) a key miss accepted in
+  // t+key_at, and a third cold page accepted in t+third_at waits for a
+  // buffer. key_at places the key miss's key install beside the cold page's
+  // leaf install, so that their replays enter the pipeline back to back, in
+  // the order that key_first gives, with responses in cycles u and u+1. The
+  // buffer whose replay went first must then be free in the fourth cycle
+  // after it, while the other replay is in stage 5: the third page then has
+  // the timing of a cold page accepted in u-6.
+  task automatic third_page(bit [27:0] cold_page, bit [27:0] key_page, bit [27:0] third, int key_at,
+                            int third_at, bit key_first, int first_answer, int d, int v,
+                            output int key_offset, output int answer_offset);
+    lookup  cold_lookup;
+    lookup  key_lookup;
+    lookup  waiting;
+    longint t;
+    longint u;
+    string  order;
+    order = key_first ? "key miss first" : "cold page first";
+    key_offset    = -1;
+    answer_offset = -1;
+    start_logging();
+    hold_offers = 1;
+    issue(0, cold_page, 0);
+    issue(0, key_page, 5, key_at - 1);
+    issue(0, third, 0, third_at - key_at - 1);
+    release_together();
+    wait_idle();
+    log_traffic = 0;
+    cold_lookup = last_lookup(0, cold_page);
+    key_lookup  = last_lookup(0, key_page);
+    waiting     = last_lookup(0, third);
+    t = cold_lookup.accept_cycle;
+    if (!cold_lookup.conflict_free)
+      model.fail($sformatf("miss latency (%s): %s met a conflict", order, cold_lookup.describe()));
+    if (key_lookup.accept_cycle != t + key_at || waiting.accept_cycle != t + third_at) begin
+      model.fail($sformatf("miss latency (%s): pages accepted in cycles t, t+%0d and t+%0d, not t, t+%0d and t+%0d",
+                           order, key_lookup.accept_cycle - t, waiting.accept_cycle - t, key_at, third_at));
+      return;
+    end
+    u = key_first ? key_lookup.response_cycle : cold_lookup.response_cycle;
+    if ((key_first ? cold_lookup.response_cycle : key_lookup.response_cycle) != u + 1) begin
+      model.fail($sformatf("miss latency (%s): the two buffers answered in t+%0d (cold page) and t+%0d (key miss), not back to back in this order",
+                           order, cold_lookup.response_cycle - t, key_lookup.response_cycle - t));
+      return;
+    end
+    expect_at($sformatf("first answer of the two buffers (%s)", order), u, t, first_answer, "t");
+    // u: the first of the two answers; a buffer freed late shows here
+    expect_at($sformatf("third page's key-table read (%s)", order), read_sent(meta_addr(REGION_KEY, third >> 4)), u, 3, "u");
+    expect_at($sformatf("third page's leaf read (%s)", order), read_sent(meta_addr(REGION_LEAF, third)), u, 34, "u");
+    expect_at($sformatf("third page's response (%s)", order), waiting.response_cycle, u, 67 + d + v, "u");
+    key_offset    = int'(read_sent(meta_addr(REGION_KEY, third >> 4)) - u);
+    answer_offset = int'(waiting.response_cycle - u);
+  endtask
+
+  task automatic miss_latency(bit [27:0] cold [6]);
+    bit [27:0] page [6];
+    int        cold_near;
+    int        key_near;
+    int        cold_far;
+    int        key_far;
+    int        third_key [2];
+    int        third_answer [2];
+    int        failures_before;
+    foreach (miss_groups[i]) page[i] = 28'h0000_4000 + 28'(8 * miss_groups[i]);
+    failures_before = model.failures;
+    model.log_lookups = 1;
+
+    // Metadata reads answered after 20 cycles, verify requests after 10
+    settle();
+    fixed_partners(20, 10);
+    warm_group(page[2]);
+    lone_miss(page[2], 1, 20, 10, cold_near);
+    drop_key(cold[3]);
+    lone_miss(cold[3], 0, 20, 10, key_near);
+    // Back to back, the cold page's replay (buffer 0) first, then the key
+    // miss's first (buffer 1)
+    warm_group(page[4]);
+    warm_group(page[5]);
+    drop_key(cold[0]);
+    third_page(page[4], cold[0], page[5], 61, 96, 0, 103, 20, 10, third_key[0], third_answer[0]);
+    warm_group(page[0]);
+    warm_group(page[1]);
+    drop_key(cold[2]);
+    third_page(page[0], cold[2], page[1], 67, 68, 1, 109, 20, 10, third_key[1], third_answer[1]);
+
+    // After 40 and 25 cycles
+    settle();
+    fixed_partners(40, 25);
+    warm_group(page[3]);
+    lone_miss(page[3], 1, 40, 25, cold_far);
+    drop_key(cold[4]);
+    lone_miss(cold[4], 0, 40, 25, key_far);
+
+    model.log_lookups = 0;
+    model.lookup_log.delete();
+    if (model.failures == failures_before)
+      $display("Miss latency passed: cold page answered in t+%0d (metadata after 20, verify after 10) and t+%0d (40, 25), key miss in t+%0d and t+%0d; after back-to-back replays of the two buffers answered in u and u+1, buffer 0's or buffer 1's first, the waiting third page's key-table read in u+%0d and u+%0d, its answer in u+%0d and u+%0d",
+               cold_near, cold_far, key_near, key_far, third_key[0], third_key[1], third_answer[0], third_answer[1]);
+  endtask
+
+  // ==========================================================================
+  // Run 11: response merge under load, then the miss latency
   // ==========================================================================
   task automatic test_latency();
     bit [27:0] hot [3];
@@ -3050,6 +3262,10 @@ module mtu_tb;
     for (int i = 0; i < 6; i++) begin
       cold[i] = 28'h0000_2000 + 28'(i * 20);
       add_page(cold[i], i % 3 != 2);
+    end
+    foreach (miss_groups[i]) begin
+      add_page(28'h0000_4000 + 28'(8 * miss_groups[i]), 1);
+      add_page(28'h0000_4001 + 28'(8 * miss_groups[i]), 1);
     end
     start_test();
     foreach (hot[i]) issue(0, hot[i], 0);
@@ -3086,6 +3302,8 @@ module mtu_tb;
     end
     wait_idle();
     if (model.hit_checks < 300) model.fail($sformatf("only %0d conflict-free hits measured", model.hit_checks));
+
+    miss_latency(cold);
     finish_test();
   endtask
 

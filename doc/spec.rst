@@ -1345,16 +1345,16 @@ The following table lists the known risks and the answer to each.
 =================================================  ===================================================
 risk                                               answer
 =================================================  ===================================================
-trunk to the far bank within 595 ps on layers      hand-built M6/M7 trunk, @INS@ ps to the bank
+trunk to the far bank within 595 ps on layers      hand-built M6/M7 trunk, 574.9 ps to the bank
 that give a quarter of M7 away                     registers at the slow corner in flat timing of the
-                                                   routed levels (@RUN@)
+                                                   routed levels (top_trunk_route)
 512-bit buses through 12 um channels               no bus runs along a channel, 256-bit beats over the
                                                    north banks on M7 (43% of the free tracks)
 ancestor match against 16 walks each cycle         XOR and group test per walk, a second stage if
                                                    placed timing asks for it
 tag correction, compare and way select in the      met on the routed bank, +55.5 ps in sign-off from
 tag SRAM's read cycle                              the counter tag SRAM; the bank's worst path, +45.8
-                                                   ps, starts at a key SRAM (@RUN@)
+                                                   ps, starts at a key SRAM (bank_sram_chains)
 typical-only SRAM views                            10% derate on macro delays, and figures that rest
                                                    on them marked as estimates
 top at 3.5 times its first estimate of 16,000      closed: the plan is corrected to 56,000 cells

@@ -115,6 +115,83 @@ track east there. The top's jumper of clknet_0__016629_ lies on the M7 VSS
 strap at x = 300.86 to 301.02 um, at its via to the M8 VSS strap, so the net
 cannot change M6 tracks on M7 at that place. The one of clknet_0__016628_
 lies under the via stack between the M8 and M9 VDD straps at x = 294.2 to
-295.8 um. A cure would keep the trunk nets' track changes away from the
-grid's via stacks, for example by moving the trunk buffers by a few sites,
-and was not tried.
+295.8 um. Section 5 gives the fourth attempt at a cure.
+
+5 Fourth attempt: trunk route stage
+===================================
+
+A stage between the ECO and the final stage (``flow/trunk_route.tcl``)
+finds the steps by query on the routed database: every wire of a trunk net
+off the level's clock layers more than 2 um from the net's own pins, as the
+report counts them, with the grid's vias within 0.5 um of each step listed
+beside it. Each round puts a routing obstruction on the layer below the
+clock layers (M4 in the bank, M5 at the top) over each step, 0.6 um round
+it, opens the stepping trunk net and every net with wire or vias on that
+layer inside an obstruction, and routes them again. The obstructions of
+earlier rounds stay until the last route is done and are then removed, so
+the database keeps none. At the top a stepping net also loses the tree's
+double-spacing rule (``trunk_route_drop_rule``). The stage writes
+``reports/trunk_route.rpt``, and the layout tool's list of the held nets
+still off their layers goes to ``reports/trunk_layers.rpt`` (hook
+trunk_report). No coordinate is typed in. At most three rounds run.
+
+In the bank the single step of clknet_1_0__f_clk lay beside the VDD strap's
+via stack (VIA23, VIA34 and VIA45 at the M2 rail at y = 115.0 um). One
+round opened 29 nets, and the trunk net then changed track on M6 at y =
+115.5 um. The route closed with no violation in 11 s, the second round
+found no step, and sign-off's slack, electrical, LVS and routing checks
+passed on it with the same setup slack (+45.8 ps)::
+
+    round 1: 1 steps off M5-M6
+      clknet_1_0__f_clk  M4 (82.992, 115.104) to (83.112, 115.128), grid vias near: VDD VIA23_1_3_36_36, VDD VIA34_1_2_58_52, VDD VIA45_1_2_58_58, ...
+      1 obstructions on M4, 29 nets routed again
+    round 2: 0 steps off M5-M6
+
+The bank's timing views changed with it in the fourth decimal of some
+indices, and the top, built again from the floorplan on them, no longer
+closed its detailed route: four calls left 262, 62, 47 and 46 violations,
+shorts on M6 at the pin edges of the node data SRAMs (x = 144.0, 216.7 and
+245.3 um). Routing the 80 nets at the violations again raised the count to
+59, and a further call with wires off the tracks left 45. Release 1.0
+therefore runs the stage in the bank with no round
+(``trunk_route_mtu_bank.tcl``), so that the bank and its views stay those
+of layout run bank_sram_chains, and the bank's step stands. Taking the cure
+needs a top route with more room at those pin edges first.
+
+At the top the rounds first kept the double-spacing rule and did not
+converge. On the ECO database of layout run top_open_extraction the seven
+steps were cured, but the opened root nets of the strip's clock gates
+(clknet_0__016617_ to clknet_0__016629_) stepped again on M5 beside the new
+obstructions, mostly where no grid via is near. The router also took 28 GB
+in these routes, against 4 GB in the ECO. With the rule dropped from each
+stepping net, the same database converged in two rounds and 10 GB (layout
+run top_trunk_route)::
+
+    rule kept        round   steps   obstructions   nets routed again
+    yes              1       7       7              65
+    yes              2       14      21             116
+    yes              3       15      36             110
+    yes              4       5       41             67
+    yes              5       14      --             --
+    dropped          1       7       7              65
+    dropped          2       5       12             56
+    dropped          3       0       --             --
+
+The cause at the top is thus the crowd of gated root nets round the strip's
+clock gates, where M7 offers a double-spaced net only the tracks between
+straps and reserved tracks, and not the grid's stacks alone. The nets that
+lost the rule keep the default width and spacing of M6 and M7, and
+sign-off's slack and electrical checks pass on the result (setup +9.0 ps at
+the stage).
+
+The router's warning DRT-9860 on the top's detailed route counted four
+nets and named only the first (clknet_0__016595_), which is not among those
+left on the final database. On the final database of top_open_extraction
+the tool's list held three: clknet_0__016628_ (0.512 um off M6-M7) and
+clknet_0__016629_ (0.608 um), the two nets with the steps above, and
+clknet_2_0__f__016608_ with 0.021 um of pin hookup, which the handover
+report allows. After the trunk route stage the list holds only the last::
+
+    net layers off_layers length least greatest group verdict
+    clknet_2_0__f__016608_ M6-M7 0.021 6.825 - - - off_layers
+    1 of 199 nets miss.

@@ -45,6 +45,7 @@ top_grid_chains        mtu_top   final          +7        0             0       
 bank_sram_chains       mtu_bank  final          +41       0             0         +9.7     0      57.9 %       23,640
 top_slew_reroute       mtu_top   final          +14       0             1         +11.7    0      45.7 %       136,783
 top_open_extraction    mtu_top   final          +8        0             1         +11.2    0      45.7 %       136,783
+top_trunk_route        mtu_top   final          +9        0             1         +11.2    0      45.7 %       136,783
 =====================  ========  =============  ========  ============  ========  =======  =====  ===========  =========
 
 The first top run stopped in detailed placement, and its overflow is that
@@ -77,6 +78,10 @@ chains, and top_slew_reroute (record top_slew) lays the top out on that bank
 with the ECO's second route of detoured nets and its touch-up rounds.
 top_open_extraction (record top_slew) runs the ECO and final stages again on
 the detailed route of top_slew_reroute, with touch-up rounds judged on the
-open extractor's parasitics, which the final stage's slack reads too. The
-rows bank_sram_chains and top_open_extraction are the databases of the
+open extractor's parasitics, which the final stage's slack reads too.
+top_trunk_route (record handover_report) adds the trunk route stage after
+the ECO of top_open_extraction, whose database it starts from byte for
+byte, and routes the seven stepping trunk nets again. The bank's trunk
+route stage runs no round, so its database stays that of bank_sram_chains.
+The rows bank_sram_chains and top_trunk_route are the databases of the
 latest whole sign-off runs.

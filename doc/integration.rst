@@ -109,7 +109,7 @@ Both clocks must run whenever either reset is asserted.
 The block's trunk and trees start at its clock pin. The following table
 gives the clock arrival from the pin at each corner, from flat timing of
 both levels' final netlists and extracted parasitics (``make flat-timing``
-on layout runs bank_sram_chains and top_open_extraction). The top's
+on layout runs bank_sram_chains and top_trunk_route). The top's
 parasitics are those of the open extractor that sign-off runs, which reads
 the top's clock arrivals 8 to 11 ps later than the layout tool's extraction
 of the same wires (top_slew_reroute). The last two rows are the
@@ -151,7 +151,7 @@ figure                                  slow      typical   fast      limit
 ======================================  ========  ========  ========  ========
 spread of the banks' clock pins         15.9 ps   22.2 ps   25.4 ps   100 ps
 spread over all bank registers          63.7 ps   55.6 ps   51.8 ps   100 ps
-top's register mean less the banks'     -28.5 ps  -13.9 ps  -6.4 ps
+top's register mean less the banks'     -28.4 ps  -13.9 ps  -6.4 ps
 worst clock pin slew                    64.4 ps   43.1 ps   31.8 ps   60 ps
 ======================================  ========  ========  ========  ========
 
@@ -243,7 +243,7 @@ sign-off run, at the typical corner (0.7 V) on the workload's activity.
 level  share    limit      measured                                    verdict
 =====  =======  =========  ==========================================  ========
 bank   0.5 %    3.5 mV     0.418 % VDD (bank_sram_chains)              pass
-top    1.5 %    10.5 mV    1.209 % VDD (top_open_extraction)           pass
+top    1.5 %    10.5 mV    1.209 % VDD (top_trunk_route)               pass
 block  2 %      14 mV      1.63 %, the two added                       pass
 =====  =======  =========  ==========================================  ========
 
@@ -316,7 +316,7 @@ while the core is in reset or initialising.
 
 The following table gives the delay that the block allows outside each port
 group, from or to the mean clock arrival at its registers (section 3.2). On
-layout runs bank_sram_chains and top_open_extraction that arrival is 495.2 ps
+layout runs bank_sram_chains and top_trunk_route that arrival is 495.2 ps
 at the slow corner, 384.4 ps at the typical corner and 321.4 ps at the fast
 corner.
 The block's inputs are timed with a BUFx4 driver and its outputs with a
@@ -356,7 +356,7 @@ The top is timed through the bank's Liberty view, so its own timing and its
 views leave out the paths inside the banks. ``make compare-views`` times the
 top at each corner twice in the functional mode, once through the bank's
 Liberty of that corner and once flat with the bank's netlist, both on the
-same parasitics (layout runs bank_sram_chains and top_open_extraction). The
+same parasitics (layout runs bank_sram_chains and top_trunk_route). The
 following table gives the worst slack of each view and the difference, flat
 minus Liberty.
 
@@ -364,9 +364,9 @@ minus Liberty.
 corner   setup     setup     diff     hold      hold      diff     port
          Liberty   flat                Liberty   flat               reference
 =======  ========  ========  =======  ========  ========  =======  =========
-slow     +8.5      +8.5      +0.0     +41.2     +35.1     -6.1     +17.9
-typical  +201.6    +195.9    -5.7     +21.2     +22.3     +1.1     +8.6
-fast     +264.6    +266.0    +1.4     +6.9      +9.7      +2.8     +3.9
+slow     +9.0      +9.0      +0.0     +40.9     +35.1     -5.8     +17.9
+typical  +198.7    +197.8    -0.9     +22.7     +22.3     -0.4     +8.6
+fast     +265.8    +266.5    +0.7     +8.2      +9.7      +1.5     +3.9
 =======  ========  ========  =======  ========  ========  =======  =========
 
 All figures are in ps. The mean arrival over every register lies 4 to 18 ps
@@ -374,9 +374,9 @@ after the mean over the top's own registers (last column), since the banks'
 registers come after the strip's (section 3.2). The worst setup endpoint at
 the slow corner is the same in both views, write data bit 132 of the node
 cache's second data SRAM (u_tree.u_node_cache.g_data[1]). At the typical
-corner the worst endpoint is the scan output scan_out[4] through the
-Liberty view and the output mdp_req_addr[28] flat, and at the fast corner a
-bank's scan input and a bank register's scan input. The worst flat hold
+corner it is the output mdp_req_addr[28] in both views, and at the fast
+corner a bank's scan input through the Liberty view and a bank register's
+scan input flat. The worst flat hold
 endpoints at the slow and fast corners are scan inputs of bank registers,
 which the Liberty view does not see (+35.1 and +9.7 ps). Every figure passes
 in both views.
@@ -392,7 +392,7 @@ the arrival and slack differences are taken endpoint by endpoint over all
 corner   check  into banks  out of      arrival difference           slack
                             banks       min, mean, max               difference
 =======  =====  ==========  ==========  ===========================  ==============
-slow     setup  -0.7        +1.8        -18.3, -1.5, +18.4           +0.8 to +4.0
+slow     setup  -0.7        +1.9        -18.3, -1.5, +18.4           +0.8 to +4.0
 slow     hold   +1.3        -1.0        -17.1, -1.0, +19.9           -3.0 to +0.1
 typical  setup  -1.0        +1.5        -10.7, -1.5, +7.3            +0.3 to +3.0
 typical  hold   +1.2        -1.0        -16.4, -0.9, +15.0           -2.3 to +0.5
@@ -400,7 +400,7 @@ fast     setup  -0.9        +1.0        -7.7, -1.2, +5.8             +0.2 to +2.
 fast     hold   +0.9        -0.6        -11.7, -0.8, +11.2           -1.9 to +0.7
 =======  =====  ==========  ==========  ===========================  ==============
 
-Through the boundary the Liberty view is within 1.8 ps of flat timing in
+Through the boundary the Liberty view is within 1.9 ps of flat timing in
 worst slack at every corner. Where an arrival differs by more than a few ps,
 the required time moves with it, and no slack differs by more than 4.0 ps.
 The following table gives the worst setup endpoint of each bank at the slow
@@ -411,19 +411,19 @@ bank      endpoint                                                   arrival    
                                                                      Liberty    flat       diff
 ========  =========================================================  =========  =========  ========
 u_bank_0  u_rsp_merge.slot_fields_q[110]                             1,472.6    1,470.9    +1.7
-u_bank_1  u_rsp_merge.g_out[1].fields_q[11]                          1,560.0    1,558.2    +1.8
+u_bank_1  u_rsp_merge.g_out[1].fields_q[11]                          1,555.5    1,553.6    +1.9
 u_bank_2  u_tree.u_writeback.g_buffer[1].g_half[1].half_data[9]      1,488.9    1,487.5    +1.4
 u_bank_3  u_rsp_merge.hold_count_q[5]                                1,547.7    1,546.3    +1.4
 ========  =========================================================  =========  =========  ========
 
-The worst of them, from u_bank_1 into the response merge, has +101.0 ps in
-the Liberty view and +102.8 ps flat.
+The worst of them, from u_bank_1 into the response merge, has +105.5 ps in
+the Liberty view and +107.4 ps flat.
 
 7 Scan
 ======
 
 The block has 20 scan chains, all stitched in layout. The following table
-lists them as stitched in layout runs bank_sram_chains and top_open_extraction.
+lists them as stitched in layout runs bank_sram_chains and top_trunk_route.
 
 ======  ========  ===============================  ==============
 chains  clock     registers                        flops each
@@ -507,7 +507,7 @@ treat the tree as broken, reset the core and start a new tree.
 
 The following table lists the views of each level, which ``make handoff``
 collects in ``build/handoff/LEVEL`` with their checksums (``SHA256SUMS``).
-They come from layout runs bank_sram_chains and top_open_extraction. The SRAM macros
+They come from layout runs bank_sram_chains and top_trunk_route. The SRAM macros
 inside have typical views only, which serve every corner.
 
 ==================  ==================================  ==================================
@@ -545,24 +545,26 @@ section 6.2.
 line's manufacturability rules (the Gittern-MTU specification, section
 12.2) and fails if a rule is broken or the report lacks a section. The
 following table gives its result on the hand-off databases (layout runs
-bank_sram_chains and top_open_extraction).
+bank_sram_chains and top_trunk_route).
 
 ==================  =================================  =================================
 section             mtu_bank                           mtu_top
 ==================  =================================  =================================
-trunk layers        128 trunk nets, 1 wire off M5-M6   191 trunk nets, 7 wires off
-                                                       M6-M7
+trunk layers        128 trunk nets, 1 wire off M5-M6   191 trunk nets, none off M6-M7
 padding             7,019 wide cells, all padded       17,329 wide cells, all padded
-reserved M7 tracks  no M7 shape                        99,950 M7 shapes, none in a
+reserved M7 tracks  no M7 shape                        100,352 M7 shapes, none in a
                                                        reserved track
-verdict             fail                               fail
+verdict             fail                               pass
 ==================  =================================  =================================
 
-The wires off the trunk layers are jumpers of at most 0.41 um on M4 and M5
-where a trunk net changes between two neighbouring M6 tracks (at the top
-beside an M7 power strap): one in the bank's net clknet_1_0__f_clk and two
-in the top's nets clknet_0__016628_ and clknet_0__016629_. Until they are
-moved to the trunk layers in the layout, the report fails at both levels.
+The bank's wire off the trunk layers is a jumper of 0.12 um on M4 in the
+net clknet_1_0__f_clk, where the net steps between two M5 tracks beside a
+VDD strap's via stack. The trunk route stage of the layout routes such nets
+again around an obstruction at the step. At the top it cured all seven
+steps, and the nets that stepped lost the tree's double spacing. In the bank
+it cures the jumper too, but the changed bank's views moved the top's
+detailed route off closure, so release 1.0 keeps the bank as it was, and
+the report fails at the bank alone.
 
 10 Spare cells
 ==============
@@ -573,7 +575,7 @@ TIELO cell of its own that holds every gate input and the flop's D input
 low. The groups stand at the points of a grid of about 30 um over the core
 that lie at least 2 um clear of every macro. The following table gives the
 spare cells of each level in layout runs bank_sram_chains and
-top_open_extraction.
+top_trunk_route.
 
 =========  ======  =====  =============================================
 level      groups  cells  where
@@ -602,11 +604,10 @@ The following table lists the limits that the chip team must plan around.
 ===============================================  ===========================================
 limit                                            state
 ===============================================  ===========================================
-setup margin of the top                          +8.5 ps at the slow corner, into the write
+setup margin of the top                          +9.0 ps at the slow corner, into the write
                                                  data of a node cache data SRAM
-clock trunk layers                               jumpers of at most 0.41 um off the trunk
-                                                 layers, one in the bank and two in the top's
-                                                 strip (section 9.2)
+clock trunk layers                               one jumper of 0.12 um off the trunk layers
+                                                 in the bank (section 9.2)
 clock insertion                                  574.9 ps at the slow corner against 595 ps
 SRAM timing                                      typical views with a 10% derate
 conflict-free latency                            8 cycles only while the response port's
@@ -622,7 +623,9 @@ the spread over all bank registers is 63.7 ps since the SRAM clock chains
 (layout run bank_sram_chains).
 
 The following table lists the weaknesses of the design as built, from the
-Gittern-MTU specification, section 13. None is covered by a test.
+Gittern-MTU specification, section 13. The two double errors in the counter
+tags are run by the testbench patch of release 1.1, and fail on release
+1.0. The others are covered by no test.
 
 =================================================  ===================================================
 weakness                                           effect
@@ -642,4 +645,9 @@ write-backs one at a time                          a run of dirty evictions is b
 no flush of dirty leaves                           a core reset loses them (section 8.1)
 walks 8 to 15 idle with two miss buffers a bank    half of the walk registers never start and cost
                                                    area only
+double error in the counter tag of a leaf that a   the replayed response carries another page's
+miss buffer holds for its replay                   counter, with no error reported
+same-page request with both miss buffers busy      waits like a request for a new page, so a burst
+                                                   over a cold page stalls behind a second miss (cost
+                                                   only; read in the RTL, not run)
 =================================================  ===================================================

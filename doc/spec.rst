@@ -413,8 +413,9 @@ response ports ready and fails below 1.5.
 
 A lookup that misses its key entry or its leaf allocates a miss buffer, and
 later requests to the same page merge into that buffer through a pool of 16
-request slots a bank. A same-page request never allocates a second buffer, and
-it is admitted to merge even while every buffer is busy. When the pool or the
+request slots a bank. A same-page request never allocates a second buffer,
+but the admission test keeps a free buffer for every new request, so while
+every buffer is busy a same-page request waits too. When the pool or the
 buffers are full, other requests wait in the bank's input slots, the bank stops
 returning request credits, and the crossbar stops sending to it. Requests to
 other banks go on. Hits go on under misses while a buffer and a slot are free,
@@ -982,7 +983,7 @@ insertion, latest register        574.9 ps  443.2 ps  369.7 ps  595 ps
 insertion, earliest register      412.9 ps  322.6 ps  271.0 ps
 spread of the banks' clock pins   15.9 ps   22.2 ps   25.4 ps   100 ps
 spread over all bank registers    63.7 ps   55.6 ps   51.8 ps   100 ps
-strip mean less banks' mean       -28.5 ps  -13.9 ps  -6.4 ps
+strip mean less banks' mean       -28.4 ps  -13.9 ps  -6.4 ps
 worst clock pin slew              64.4 ps   43.1 ps   31.8 ps   60 ps
 ================================  ========  ========  ========  ========
 
@@ -1131,7 +1132,7 @@ level against the budget at the start of this section.
 =====  =======  =====  ======  ============================================
 level  drop     share  limit   run
 =====  =======  =====  ======  ============================================
-top    8.46 mV  1.21%  1.5%    tag SRAMs, VDD, top_open_extraction
+top    8.46 mV  1.21%  1.5%    tag SRAMs, VDD, top_trunk_route
 bank   2.92 mV  0.42%  0.5%    counter tag SRAM, VDD, bank_sram_chains
 die    11.4 mV  1.63%  2%      sum of both worst drops
 =====  =======  =====  ======  ============================================
@@ -1221,16 +1222,16 @@ four-state reset check, and the report of section 12.2. The findings of the
 review of this plan, their fixes and the tests that cover them are listed in the
 Gittern-MTU design review. The following table gives the whole sign-off run of
 each level on the databases of layout runs bank_sram_chains and
-top_open_extraction, built from a clean checkout of commit aaba7f4 and run
+top_trunk_route, built from a clean checkout of commit 0bb0626 and run
 under the release bars, under which an item on the pending list fails.
 
 =========================  ==============================  ==============================
 check                      mtu_bank                        mtu_top
 =========================  ==============================  ==============================
-verdict                    FAIL (mutants, pending)         FAIL (levels)
+verdict                    PASS                            PASS
 bench, coverage            pass; 98.4% lines, 97.0%        pass; 97.9% lines, 95.7%
                            branches                        branches
-mutants                    open: 25 of 30, control 18/20   pass: 26 of 30, control 16/20
+mutants                    pass: 26 of 30, control 18/20   pass: 26 of 30, control 16/20
 gate-level bench           pass, synthesized and final     pass, synthesized and final
 size                       pass, 25,911 cells              pass, 55,156 cells (112,000)
 equivalence, RTL match     pass                            pass
@@ -1239,13 +1240,13 @@ placement, macros, grid    pass                            pass
 routing, DRC, LVS          pass                            pass
 power                      64.4 mW                         308.5 mW, banks included
 static IR drop             0.42%, limit 0.5%               1.21%, limit 1.5%
-setup, hold slack          +45.8 ps, +9.2 ps               +8.5 ps, +7.0 ps
+setup, hold slack          +45.8 ps, +9.2 ps               +9.0 ps, +6.7 ps
 electrical                 pass                            pass
 clocks, constraints        pass                            pass
 =========================  ==============================  ==============================
 
 The following table gives the project's own checks on the same databases,
-from the same checkout of commit aaba7f4.
+from the same checkout of commit 0bb0626.
 
 =============================  ==========================================  ========
 check                          result                                      verdict
@@ -1254,14 +1255,14 @@ four-state reset               every control output known after reset      pass
 floorplan and scan targets     both levels, channels 11.88 um              pass
 scan shift flush               4 bank chains, 20 top chains, no wrong bit  pass
 utilisation, SLVT share        bank 57.9%, SLVT 4.0% and 6.9%              pass
-flat timing, slow corner       setup +8.5 ps, hold +35.1 ps                pass
+flat timing, slow corner       setup +9.0 ps, hold +35.1 ps                pass
 flat timing, fast corner       hold +9.7 ps                                pass
 insertion from the clock pin   574.9 ps slow, 369.7 ps fast (limit 595)    pass
 skew across banks              15.9 ps at the pins, 63.7 ps over every     pass
                                bank register (limit 100)
 clock pin slew, typical        43.1 ps (limit 60)                          pass
-handover report                clock jumpers off the trunk layers, 1 in    miss
-                               the bank and 7 in the top; padding and
+handover report                one clock jumper off the trunk layers in    miss
+                               the bank, none in the top; padding and
                                reserved tracks clean
 =============================  ==========================================  ========
 
@@ -1376,7 +1377,9 @@ via drop from M8 to the banks' M6 pins             closed: 7.8 mV (VDD) and 6.7 
 =================================================  ===================================================
 
 The following table lists the weaknesses of the design as built, found by
-reasoning over the RTL. None is covered by a test.
+reasoning over the RTL. The two double errors in the counter tags are run by
+the testbench patch of release 1.1 (``eco/``), and both runs fail on this
+release, as the table says. The others are covered by no test.
 
 =================================================  ===================================================
 weakness                                           effect
@@ -1403,5 +1406,9 @@ walks 8 to 15 idle with two miss buffers a bank    at most 8 leaf misses are in 
                                                    never start and cost area only
 double error in the counter tag of a leaf that a   the replay finds no leaf (an assertion fires in
 miss buffer holds for its replay                   simulation) and the replayed response carries
-                                                   wrong data; found by reading the RTL, not run
+                                                   another page's counter, with no error reported
+same-page request with both miss buffers busy      waits in the input slots like a new page, since
+                                                   admission keeps a free buffer for every request,
+                                                   so a burst over a cold page stalls behind a second
+                                                   miss (cost only); found by reading the RTL, not run
 =================================================  ===================================================

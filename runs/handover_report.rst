@@ -15,15 +15,14 @@ it was made from.
 
 The target fails when the database is missing, when the check stops before
 it has written every section, and when any section shows a violation. On
-the databases of layout runs bank_sram_chains and top_open_extraction both
-levels fail, on one short clock wire off the trunk layers in the bank and
-seven in the top.
+the databases of layout runs bank_sram_chains and top_trunk_route the top
+passes and the bank fails on one short clock wire off the trunk layers.
 
 1 Current databases
 ===================
 
 Both levels were run by ``make signoff`` on a clean checkout of commit
-aaba7f4 (layout runs bank_sram_chains and top_open_extraction)::
+0bb0626 (layout runs bank_sram_chains and top_trunk_route)::
 
     == handover mtu_bank: .../mtu_bank/layout/final.odb
     FAIL  trunk layers       trunk nets 128, wires off the trunk layers 1
@@ -31,14 +30,26 @@ aaba7f4 (layout runs bank_sram_chains and top_open_extraction)::
     pass  reserved M7 tracks M7 shapes 0, in reserved tracks 0
     handover mtu_bank: FAIL
     == handover mtu_top: .../mtu_top/layout/final.odb
-    FAIL  trunk layers       trunk nets 191, wires off the trunk layers 7
+    pass  trunk layers       trunk nets 191, wires off the trunk layers 0
     pass  padding            wide cells 17329, without padding 0
-    pass  reserved M7 tracks M7 shapes 100001, in reserved tracks 0
-    handover mtu_top: FAIL
+    pass  reserved M7 tracks M7 shapes 100352, in reserved tracks 0
+    handover mtu_top: pass
     HANDOVER FAIL
 
-The wires are jumpers of at most 0.41 um on M4 and M5 where a trunk net
-moves between two neighbouring M6 tracks::
+The following table gives the wires off the trunk layers before and after
+the trunk route stage (section 5), each from a whole run on a clean
+checkout.
+
+=========  ======================================  ======================================
+level      commit aaba7f4 (top_open_extraction)    commit 0bb0626 (top_trunk_route)
+=========  ======================================  ======================================
+mtu_bank   1                                       1
+mtu_top    7 on two nets                           0
+=========  ======================================  ======================================
+
+Before the stage, on commit aaba7f4, both levels failed. The wires were
+jumpers of at most 0.41 um on M4 and M5 where a trunk net moves between two
+neighbouring M6 tracks::
 
     FAIL clknet_1_0__f_clk                M4 wire (82.992, 115.104) to (83.112, 115.128)
     FAIL clknet_0__016629_                M4 wire (300.816, 381.696) to (300.936, 381.720)
@@ -150,8 +161,8 @@ passed on it with the same setup slack (+45.8 ps)::
 The bank's timing views changed with it in the fourth decimal of some
 indices, and the top, built again from the floorplan on them, no longer
 closed its detailed route: four calls left 262, 62, 47 and 46 violations,
-shorts on M6 at the pin edges of the node data SRAMs (x = 144.0, 216.7 and
-245.3 um). Routing the 80 nets at the violations again raised the count to
+mostly shorts on M6 between nets of the write and read data pins at the pin
+edges of the node data SRAMs (x = 144.0, 216.7 and 245.3 um). Routing the 80 nets at the violations again raised the count to
 59, and a further call with wires off the tracks left 45. Release 1.0
 therefore runs the stage in the bank with no round
 (``trunk_route_mtu_bank.tcl``), so that the bank and its views stay those

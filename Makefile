@@ -24,6 +24,7 @@ include flow/flow.mk
 include signoff/signoff.mk
 include scripts/timing.mk
 include formal/model.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

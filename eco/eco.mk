@@ -19,10 +19,15 @@ eco-src:
 	mkdir -p $(ECO)/stage $(ECO_SRC)
 	cp -r $(ECO_COPY) $(ECO)/stage/
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO)/stage -p1 < $$patch || exit 1; done
-	cp eco/signoff/mtu_bank.toml eco/signoff/mtu_top.toml $(ECO)/stage/signoff/
+	cp eco/signoff/mtu_bank.toml eco/signoff/mtu_top.toml eco/signoff/pending $(ECO)/stage/signoff/
 	if [ -f eco/signoff.csv ]; then cp eco/signoff.csv $(ECO)/stage/runs/signoff.csv; fi
 	rsync -rlc --delete --exclude /build $(ECO)/stage/ $(ECO_SRC)/
 	rm -rf $(ECO)/stage
+	@# The lock check finds no lock beside the copy, so the locked limits are
+	@# compared with the project's own here
+	for file in signoff/mtu_bank.limits.toml signoff/mtu_top.limits.toml; do \
+	  cmp $$file $(ECO_SRC)/$$file || exit 1; \
+	done
 
 # Synthesis of the patched RTL, by the copy's own synthesis target
 eco-synth: eco-src
@@ -37,7 +42,7 @@ eco-layout: eco-synth abstract-mtu_bank final-mtu_top
 
 # The ECO's whole sign-off runs, the bank before the top, then the project's
 # own checks on the changed bank; each goes on where an earlier one fails
-eco-signoff: eco-layout
+eco-signoff: eco-handoff
 	status=0; \
 	for level in mtu_bank mtu_top; do \
 	  (cd $(ECO_SRC) && signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
@@ -52,3 +57,31 @@ eco-own-checks:
 # Double-error runs on the patched bench and RTL
 eco-tests:
 	eco/run_tests.sh --rtl --released
+
+# Hand-off views of release 1.1, as those of release 1.0 (flow/flow.mk), from
+# the copy's build: the changed bank, and the top's 1.0 database with the
+# bank's new GDS and its own views timed through the bank's new Liberty
+ECO_HANDOFF := $(ECO)/handoff
+ECO_CORNERS := slow typical fast
+
+define eco_handoff
+.PHONY: eco-handoff-$(1)
+eco-handoff-$(1): eco-layout
+	rm -rf $(ECO_HANDOFF)/$(1)
+	mkdir -p $(ECO_HANDOFF)/$(1)
+	cd $(ECO_SRC)/build/$(1)/layout && \
+	  cp final.odb $(abspath $(ECO_HANDOFF))/$(1)/$(1).odb && \
+	  cp final.gds $(abspath $(ECO_HANDOFF))/$(1)/$(1).gds && \
+	  cp final.v $(abspath $(ECO_HANDOFF))/$(1)/$(1).v && \
+	  cp final.spef $(abspath $(ECO_HANDOFF))/$(1)/$(1)_slow.spef && \
+	  cp $(1).lef $(foreach corner,$(ECO_CORNERS),$(1)_$(corner).lib) $(abspath $(ECO_HANDOFF))/$(1)/
+	$(foreach corner,$(filter-out slow,$(ECO_CORNERS)),\
+	  ln $(ECO_HANDOFF)/$(1)/$(1)_slow.spef $(ECO_HANDOFF)/$(1)/$(1)_$(corner).spef;)
+	cp $(ECO_SRC)/sdc/$(1).sdc $(ECO_SRC)/sdc/$(1)_func.sdc $(ECO_SRC)/sdc/$(1)_shift.sdc $(ECO_HANDOFF)/$(1)/
+	cd $(ECO_HANDOFF)/$(1) && sha256sum * > SHA256SUMS
+	ls -l $(ECO_HANDOFF)/$(1)
+endef
+$(foreach level,mtu_bank mtu_top,$(eval $(call eco_handoff,$(level))))
+
+.PHONY: eco-handoff
+eco-handoff: eco-handoff-mtu_bank eco-handoff-mtu_top

@@ -16,7 +16,7 @@ set bank_dir   $build_dir/mtu_bank
 set top_dir    $build_dir/mtu_top
 set released   $release/mtu_bank/layout/final.odb
 
-file mkdir $bank_dir/layout/logs $bank_dir/layout/reports $top_dir/layout/logs $top_dir/synth
+file mkdir $bank_dir/layout/logs $bank_dir/layout/reports $top_dir/layout/logs $top_dir/layout/reports $top_dir/synth
 
 proc fingerprint {files} {
   foreach file $files {
@@ -156,4 +156,26 @@ step top $top_dir/layout/final.gds [concat $top_inputs [list $layout/final.gds $
   }
   layout_env mtu_top final final ""
   exec $env(PICTURE_TOOL) -exit -no_init $eco_dir/top_gds.tcl >& $top_dir/layout/logs/top_gds.log
+}
+
+# Top views with the changed bank's Liberty, each corner in a session of its
+# own, from the top's release 1.0 database of its abstract stage
+set top_layout $top_dir/layout
+set top_abstract {13_trunk_route.odb 13_trunk_route.spef}
+set top_view_inputs [concat [flow_inputs mtu_top] [list $flow_dir/abstract.tcl $layout/abstract.done]]
+foreach file $top_abstract {
+  lappend top_view_inputs $release/mtu_top/layout/$file
+}
+foreach corner {slow typical fast} {
+  lappend top_view_inputs $layout/mtu_bank_$corner.lib
+}
+step top_views $top_layout/abstract.done $top_view_inputs {
+  foreach file $top_abstract {
+    file copy -force $release/mtu_top/layout/$file $top_layout/$file
+  }
+  foreach corner {slow typical fast} {
+    layout_env mtu_top abstract abstract $top_layout/13_trunk_route.odb $corner
+    run_tool $env(LAYOUT_TOOL) $flow_dir/abstract.tcl $top_layout/logs/abstract_$corner.log
+  }
+  close [open $top_layout/abstract.done w]
 }

@@ -14,21 +14,27 @@ jobs=${JOBS:-2}
 excerpts=""
 released=0
 build=1
+rtl_patch=0
 
-# Runs and their plusargs
+# Runs and their plusargs. Both cases run at the end of the integrity run,
+# and alone under their own names.
 declare -A plusargs=(
+  [integrity]="+test=integrity"
+  [integrity_single]="+test=integrity +upset_bits=1"
   [double_dirty]="+test=double_dirty"
   [double_dirty_single]="+test=double_dirty +upset_bits=1"
   [double_replay]="+test=double_replay"
   [double_replay_past_assert]="+test=double_replay +verilator+error+limit+100"
   [double_replay_single]="+test=double_replay +upset_bits=1"
 )
-order=(double_dirty double_dirty_single double_replay double_replay_past_assert double_replay_single)
+order=(integrity integrity_single double_dirty double_dirty_single double_replay double_replay_past_assert
+       double_replay_single)
 declare -A new_run=()
 for run in "${order[@]}"; do new_run[$run]=1; done
 
 usage() {
-  echo "usage: eco/run_tests.sh [--released] [--no-build] [--excerpts DIR] [RUN ...]"
+  echo "usage: eco/run_tests.sh [--rtl] [--released] [--no-build] [--excerpts DIR] [RUN ...]"
+  echo "--rtl applies the release 1.1 RTL patch to the copy too"
   echo "runs: ${order[*]}"
 }
 
@@ -36,6 +42,7 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --excerpts) excerpts=$2; shift 2 ;;
     --released) released=1; shift ;;
+    --rtl)      rtl_patch=1; shift ;;
     --no-build) build=0; shift ;;
     -h|--help)  usage; exit 0 ;;
     -*)         usage >&2; exit 2 ;;
@@ -61,6 +68,9 @@ copy_sources() {
   mkdir -p "$work/src" "$work/logs"
   cp -r designs model rtl sim tb "$work/src/"
   patch -s -d "$work/src" -p1 < eco/tb_double_error.patch
+  if [ "$rtl_patch" -eq 1 ]; then
+    patch -s -d "$work/src" -p1 < eco/rtl_double_error.patch
+  fi
 }
 
 # ----------------------------------------------------------------------------
@@ -136,7 +146,13 @@ for entry in json.load(open("designs/mtu_top.json"))["bench"]["plusargs"]:
     plusargs[${line%%$'\t'*}]=${line#*$'\t'}
     released_order+=("${line%%$'\t'*}")
   done
-  order=("${released_order[@]}" "${order[@]}")
+  # The integrity run is in the list already, as test=integrity
+  rest=()
+  for run in "${order[@]}"; do
+    [ "$run" = integrity ] || rest+=("$run")
+  done
+  order=("${released_order[@]}" "${rest[@]}")
+  new_run[test=integrity]=1
 fi
 
 # As sign-off judges a run: the bench's last line is BENCH PASS, with no
@@ -150,6 +166,7 @@ judge() {
 
 passed=0
 failed=0
+released_tenths=0
 for run in "${order[@]}"; do
   log=../logs/$run.log
   command="../obj/bench +verilator+seed+1 ${plusargs[$run]} +period_ns=1.25"
@@ -160,6 +177,7 @@ for run in "${order[@]}"; do
   code=$?
   set -e
   tenths=$(( ($(date +%s%N) - start) / 100000000 ))
+  [ "$released" -eq 1 ] && [ "${run#test=}" != "$run" ] && released_tenths=$((released_tenths + tenths))
   if judge "$log" "$code"; then
     verdict=PASS
     passed=$((passed + 1))
@@ -177,9 +195,12 @@ for run in "${order[@]}"; do
       grep 'upset landed' "$log" || echo "(no upset landed)"
       echo "# last lines"
       tail -n 24 "$log"
-    } > "$excerpts/$run.txt"
+    } > "$excerpts/${run#test=}.txt"
   fi
 done
 
+if [ "$released" -eq 1 ]; then
+  printf 'sign-off runs: %d.%d s together\n' $((released_tenths / 10)) $((released_tenths % 10))
+fi
 echo "double-error runs: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

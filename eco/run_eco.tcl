@@ -94,11 +94,12 @@ set netlist $bank_dir/synth/netlist.v
 # ----------------------------------------------------------------------------
 # Released databases as the frozen check's start
 # ----------------------------------------------------------------------------
-foreach level {mtu_bank mtu_top} {
-  set start $release/$level/layout/final.def
-  step release_$level $build_dir/$level/release/final.def [list $start] {
+# The bank's routed DEF, and the top's netlist, since the top keeps its DEF
+foreach {level file} {mtu_bank final.def mtu_top final.v} {
+  set start $release/$level/layout/$file
+  step release_$level $build_dir/$level/release/$file [list $start] {
     file mkdir $build_dir/$level/release
-    file copy -force $start $build_dir/$level/release/final.def
+    file copy -force $start $build_dir/$level/release/$file
   }
 }
 

@@ -624,16 +624,17 @@ the spread over all bank registers is 63.7 ps since the SRAM clock chains
 
 The following table lists the weaknesses of the design as built, from the
 Gittern-MTU specification, section 13. The two double errors in the counter
-tags are run by the testbench patch of release 1.1, and fail on release
-1.0. The others are covered by no test.
+tags are run by the testbench of release 1.1, and fail on release 1.0. The
+others are covered by no test.
 
 =================================================  ===================================================
 weakness                                           effect
 =================================================  ===================================================
-double error in the counter tag of a dirty leaf    the way reads invalid and is refilled without a
-                                                   write-back and without report; counters handed
-                                                   out since the leaf's last write-back can be
-                                                   handed out again
+double error in the counter tag of a dirty leaf    release 1.0: the way reads invalid and is refilled
+                                                   without a write-back and without report; counters
+                                                   handed out since the leaf's last write-back can be
+                                                   handed out again; answered in release 1.1
+                                                   (section 9)
 no scrubbing of the SECDED tags                    a corrected single error stays in the macro, and
                                                    a second upset in the word makes a double error
 abandoned write-back (verify failure or read       the tree in DRAM no longer matches its counters;
@@ -645,9 +646,56 @@ write-backs one at a time                          a run of dirty evictions is b
 no flush of dirty leaves                           a core reset loses them (section 8.1)
 walks 8 to 15 idle with two miss buffers a bank    half of the walk registers never start and cost
                                                    area only
-double error in the counter tag of a leaf that a   the replayed response carries another page's
-miss buffer holds for its replay                   counter, with no error reported
+double error in the counter tag of a leaf that a   release 1.0: the replayed response carries another
+miss buffer holds for its replay                   page's counter, with no error reported; answered
+                                                   in release 1.1 (section 9)
 same-page request with both miss buffers busy      waits like a request for a new page, so a burst
                                                    over a cold page stalls behind a second miss (cost
-                                                   only; read in the RTL, not run)
+                                                   only; read in the RTL, and seen in a testbench
+                                                   draft)
 =================================================  ===================================================
+
+9 Release 1.1
+=============
+
+Release 1.1 is an ECO on the release 1.0 databases for double errors in the
+counter tags (the Gittern-MTU interface specification, section 6.6). The
+following table lists what changes for the chip.
+
+=================  ===========================================================
+item               change
+=================  ===========================================================
+ports and pins     none; the bank's pins and LEF abstract and the top's pins,
+                   outline and database are those of release 1.0
+registers          none; ERRORS also counts the integrity error responses of
+                   a lost leaf, and IRQ_STATUS and ERROR_LEAF do not record
+                   them
+behaviour          a leaf lost to a double error in its counter tag gives
+                   integrity error instead of a counter: for the requests of
+                   a miss buffer answered after the loss, and, if the leaf was
+                   dirty, for every miss in its set until a core reset
+bank views         new GDS, netlist, parasitics and Liberty of each corner; the
+                   LEF is unchanged
+top views          new GDS (the bank's new layout streamed in), Liberty of each
+                   corner timed through the bank's new Liberty; database,
+                   netlist, parasitics, LEF and constraints unchanged
+software           after an integrity error response that no interrupt
+                   explains, treat the tree as broken: reset the core and
+                   start a new tree (section 8)
+=================  ===========================================================
+
+``make eco-handoff`` writes the release 1.1 views to ``build/eco/handoff``, as
+``make handoff`` does for release 1.0. Release 1.1 brings these weaknesses of
+its own (the Gittern-MTU specification, section 13).
+
+=================================================  ===================================================
+weakness                                           effect
+=================================================  ===================================================
+lost dirty leaf                                    its set takes no leaf until a core reset, and every
+                                                   miss there is answered integrity error, pages that
+                                                   were never lost included
+no interrupt for a lost leaf                       IRQ_STATUS and ERROR_LEAF stay unchanged; software
+                                                   sees the response status and ERRORS only
+triple error in a counter tag word                 can read as a valid tag of another page
+=================================================  ===================================================
+

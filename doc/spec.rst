@@ -1410,5 +1410,14 @@ miss buffer holds for its replay                   simulation) and the replayed 
 same-page request with both miss buffers busy      waits in the input slots like a new page, since
                                                    admission keeps a free buffer for every request,
                                                    so a burst over a cold page stalls behind a second
-                                                   miss (cost only); found by reading the RTL, not run
+                                                   miss (cost only); found by reading the RTL, then
+                                                   seen in a draft of the release 1.1 testbench,
+                                                   where a write waited 100 cycles behind a read of
+                                                   its page and, that read's buffer freed, made a
+                                                   walk of its own
+integrity run at other seeds                       the integrity run fails at seeds 2 and 12 with
+                                                   "integrity errors of the rejected leaves: 5,
+                                                   expected 6", on release 1.0's testbench and RTL
+                                                   alike; sign-off runs seed 1; the cause is not
+                                                   found
 =================================================  ===================================================

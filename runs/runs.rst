@@ -46,6 +46,7 @@ bank_sram_chains       mtu_bank  final          +41       0             0       
 top_slew_reroute       mtu_top   final          +14       0             1         +11.7    0      45.7 %       136,783
 top_open_extraction    mtu_top   final          +8        0             1         +11.2    0      45.7 %       136,783
 top_trunk_route        mtu_top   final          +9        0             1         +11.2    0      45.7 %       136,783
+bank_eco_1_1           mtu_bank  final          +22       0             --        +9.5     0      57.9 %       23,640
 =====================  ========  =============  ========  ============  ========  =======  =====  ===========  =========
 
 The first top run stopped in detailed placement, and its overflow is that
@@ -83,5 +84,9 @@ top_trunk_route (record handover_report) adds the trunk route stage after
 the ECO of top_open_extraction, whose database it starts from byte for
 byte, and routes the seven stepping trunk nets again. The bank's trunk
 route stage runs no round, so its database stays that of bank_sram_chains.
-The rows bank_sram_chains and top_trunk_route are the databases of the
-latest whole sign-off runs.
+The rows bank_sram_chains and top_trunk_route are the databases of
+release 1.0's whole sign-off runs. bank_eco_1_1 (record bank_eco_1_1) is
+release 1.1's functional ECO on the routed bank of bank_sram_chains, with
+one trunk route round, and release 1.1's top is top_trunk_route's database
+with that bank's views; its global route was incremental, with no overflow
+recorded.

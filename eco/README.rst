@@ -28,7 +28,8 @@ rtl_double_error.patch      line install engine, miss buffers and lookup
 tb_double_error.patch       the double-error cases of the testbench, and the
                             reference model's rule for them
 doc_double_error.patch      interface specification (sections 4.3, 6.6, 8.4)
-                            and design specification (3.2, 5.1, 5.3, 12.4, 13)
+                            and design specification (3.2, 5.1, 5.3, 9.6, 12.4,
+                            12.5, 13)
 flow_trunk_route.patch      one trunk route round in the bank
 ==========================  ====================================================
 

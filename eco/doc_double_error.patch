@@ -120,7 +120,18 @@ diff -ru a/doc/spec.rst b/doc/spec.rst
  5.4 Key invalidation
  --------------------
  
-@@ -1275,6 +1293,11 @@
+@@ -932,6 +950,10 @@
+                           beside the SRAM row at its west and east ends
+ =========  ======  =====  ==============================================
+ 
++Release 1.1's change did not fit the bank's spares: it needs gates such as
++AND4, AO331 and AO33, about 165 two-input gates in all, against 60 two-input
++spares, so it was made as a functional ECO and left the spares unused.
++
+ 10 Clock tree
+ =============
+ 
+@@ -1275,6 +1297,11 @@
  change needs a reason from a report, a review finding or a failing test, and
  is recorded in the layout runs.
  
@@ -132,7 +143,18 @@ diff -ru a/doc/spec.rst b/doc/spec.rst
  12.5 Testbench
  --------------
  
-@@ -1384,10 +1407,11 @@
+@@ -1283,7 +1310,9 @@
+ in the first stored word at a given set, in any bank and way, whose data bits
+ match the entry that the testbench expects there. The request list is empty
+ unless a test fills it, so only the upset tests of the integrity run see a
+-changed word. A single error must leave the lookup a hit on its schedule with
++changed word. Since release 1.1 the integrity run ends with the two
++double-error cases of the counter tags (the Gittern-MTU interface
++specification, section 6.6), after a core reset and a fresh tree. A single error must leave the lookup a hit on its schedule with
+ no metadata read, and a double error must cost exactly one read of the key
+ table line or the leaf.
+ 
+@@ -1384,10 +1413,11 @@
  =================================================  ===================================================
  weakness                                           effect
  =================================================  ===================================================
@@ -148,7 +170,7 @@ diff -ru a/doc/spec.rst b/doc/spec.rst
  no scrubbing of the SECDED tags                    a corrected single error stays in the macro, and
                                                     a second upset in the word makes a double error
  abandoned write-back (verify failure or read       the dirty leaf is lost and the tree in DRAM no
-@@ -1404,9 +1428,20 @@
+@@ -1404,9 +1434,20 @@
  walks 8 to 15 idle with two miss buffers a bank    at most 8 leaf misses are in flight and walks are
                                                     taken lowest first, so half of the walk registers
                                                     never start and cost area only

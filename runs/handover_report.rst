@@ -206,3 +206,15 @@ report allows. After the trunk route stage the list holds only the last::
     net layers off_layers length least greatest group verdict
     clknet_2_0__f__016608_ M6-M7 0.021 6.825 - - - off_layers
     1 of 199 nets miss.
+
+6 Release 1.1
+=============
+
+Release 1.1 runs the bank's trunk route round that release 1.0 left out, as
+a step of its ECO on the released bank (record bank_eco_1_1). The top keeps
+its release 1.0 database there, so the changed views no longer move its
+route. The round cured the bank's step (1 step to 0, setup +22.4 ps and hold
++9.5 ps in the flow), and the handover report on the release 1.1 databases
+passes at both levels: 128 bank trunk nets and 191 top trunk nets, none off
+their layers, padding and the reserved M7 tracks clean. The top's sign-off
+slack with the new bank views is unchanged at +9.0 and +6.7 ps.

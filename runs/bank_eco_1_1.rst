@@ -119,6 +119,16 @@ The survivors are the four of release 1.0 (specification section 12.5).
 The cases of the release 1.1 testbench run inside the integrity run, so the
 bench, coverage, gate simulation and mutation checks all ran them.
 
+The top's whole sign-off run with the changed bank's views and GDS, after
+the bank's, ends SIGNOFF PASS with 29 checks passed, the levels check
+reading the bank's PASS. Its frozen check against release 1.0's final
+netlist holds ports, netlist, clock tree and logic. Setup is +9.0 ps and hold
++6.7 ps as in release 1.0, the worst slew 318.3 ps against 320, static IR
+drop 1.209 % (VDD) and 0.959 % (VSS), power 308.48 mW, DRC and LVS pass with
+the new bank GDS, mutants 26 of 30 and 16 of 20, coverage 97.9 % of lines
+and 95.7 % of branches. Both runs were made with ``--record`` and wrote
+``eco/signoff.csv``.
+
 6 Own checks on the changed bank
 ================================
 
@@ -141,3 +151,14 @@ flat timing           pass: setup +9.0 ps, fast hold +9.5 ps (release 1.0
                       all bank registers 63.5 ps, across the bank pins 15.9 ps
 ====================  ==========================================================
 
+7 Not checked
+=============
+
+Both whole runs were made in the copy with ``--record``, not under the
+release bars, since the sign-off command refuses the two together and the
+copy held no release 1.1 record yet. The lock check reads no lock beside
+the copy and judges nothing; ``make eco-src`` compares the copy's locked
+limits with the project's instead. One ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout was not run for release 1.1.
+The ECO's steps were run on a build of release 1.0 copied from its clean
+release run, not rebuilt from an empty folder.

@@ -1,0 +1,32 @@
+name,figure,value
+mtu_bank,bench_cycles,2400
+mtu_bank,bench_hit_latency_max_cycles,7
+mtu_bank,bench_lookups_per_cycle,1.999
+mtu_bank,cell_area_um2,5649.95
+mtu_bank,core_area_um2,23511.7
+mtu_bank,die_area_um2,23640
+mtu_bank,excepted_endpoints,0
+mtu_bank,exceptions,4
+mtu_bank,hold_slack_ns,0.008856
+mtu_bank,period_ns,1.25
+mtu_bank,power_mw,64.3589
+mtu_bank,setup_slack_ns,0.030626
+mtu_bank,synth_cells,25737
+mtu_bank,timed_endpoints,34614
+mtu_bank,wire_length_um,429992
+mtu_top,bench_cycles,2400
+mtu_top,bench_hit_latency_max_cycles,7
+mtu_top,bench_lookups_per_cycle,1.999
+mtu_top,cell_area_um2,12652.7
+mtu_top,core_area_um2,87108
+mtu_top,die_area_um2,136783
+mtu_top,excepted_endpoints,342
+mtu_top,exceptions,10
+mtu_top,hold_slack_ns,0.006743
+mtu_top,max_delays_ns,1.25
+mtu_top,period_ns,1.25
+mtu_top,power_mw,308.478
+mtu_top,setup_slack_ns,0.008961
+mtu_top,synth_cells,55210
+mtu_top,timed_endpoints,63531
+mtu_top,wire_length_um,1.68187e+06

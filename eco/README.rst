@@ -41,8 +41,11 @@ flow_trunk_route.patch      one trunk route round in the bank
 does and runs the double-error cases with their single-upset controls. With
 ``--rtl`` the RTL patch is applied too, and with ``--released`` the twelve
 sign-off runs are run first. On release 1.0's RTL both cases fail and both
-controls pass (``logs/``). The cases are also part of a sign-off run, so the
-sign-off command's bench, coverage and mutation checks run them.
+controls pass (``logs/release_1_0``), and with the RTL patch every run
+passes (``logs/release_1_1``). The cases are also part of a sign-off run, so
+the sign-off command's bench, coverage and mutation checks run them. Each of
+their new checks was seen to fail on one of the deliberate bugs in
+``faults/`` (``faults/README.rst``, ``faults/run_faults.sh``).
 
 3 Layout ECO
 ============

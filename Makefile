@@ -24,7 +24,6 @@ include flow/flow.mk
 include signoff/signoff.mk
 include scripts/timing.mk
 include formal/model.mk
-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

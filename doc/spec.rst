@@ -223,7 +223,9 @@ Both bank caches decode and correct their tag words in the compare cycle, so a
 single error is corrected before the compare, and a double error reads as an
 invalid way. The corrected word is not written back and no scrub runs, so a
 single error stays in the macro until the entry is replaced. A double error in
-the tag of a dirty leaf therefore loses the leaf without report (section 13).
+the tag of a dirty leaf therefore loses the leaf. Release 1.0 refilled the way
+without report. Since release 1.1 the install engine holds the leaf's set and
+its requests are answered integrity error (section 5.3).
 The all-zero word is a valid code word, and the sweep clears entries by writing
 zeros.
 
@@ -439,6 +441,13 @@ A key fault known from the cached entry beats an integrity error of an error
 fill for the same request. A failed key table read reaches the buffer as an
 error fill and answers its requests with integrity error.
 
+Release 1.1 adds two cases. A replayed request whose leaf no longer hits in
+the counter tags, after a double error in the leaf's tag word, is answered
+integrity error and bumps nothing, where release 1.0 answered from whatever
+the data pair last read. A buffer whose install ends in error (section 5.3)
+takes the state of an error fill, so all its requests are answered integrity
+error.
+
 5.2 Re-encryption entry
 -----------------------
 
@@ -468,6 +477,15 @@ lookups which read the old tag leave the pipeline, waits until the write
 buffer holds no dirty copy of the victim, reads the victim's two halves and
 sends them as two beats. Only then is the new leaf written into the way. A miss
 for the victim's page is not sent while its eviction is offered.
+
+A way is dirty only after a bump on a hit, and each install's tag write
+clears its dirty bit, so a way that is dirty and reads invalid holds a leaf
+whose tag took a double error. Since release 1.1 the engine checks the set's
+four ways for this in its choice cycle. If one is found it writes no tag,
+touches no PLRU bit and releases no write-buffer line, and one cycle later
+ends the install in error for its buffer. The set then takes no leaf until
+the core reset's tag sweep, the lost way is never written back, and the
+set's other leaves stay as they are.
 
 5.4 Key invalidation
 --------------------
@@ -932,6 +950,10 @@ mtu_top    22      220    the strip: 19 in its two logic bands and 3
                           beside the SRAM row at its west and east ends
 =========  ======  =====  ==============================================
 
+Release 1.1's change did not fit the bank's spares: it needs gates such as
+AND4, AO331 and AO33, about 165 two-input gates in all, against 60 two-input
+spares, so it was made as a functional ECO and left the spares unused.
+
 10 Clock tree
 =============
 
@@ -1275,6 +1297,11 @@ bank_miss_buffers_2 or top_eco is made from it. From this commit on, an RTL
 change needs a reason from a report, a review finding or a failing test, and
 is recorded in the layout runs.
 
+Release 1.1 changes three bank modules (the line install engine, the miss
+buffers and the lookup pipeline's status), for the two double-error runs
+that failed on release 1.0. The change is a patch that the build applies to a
+copy of the sources, so the frozen RTL still builds the 1.0 databases.
+
 12.5 Testbench
 --------------
 
@@ -1283,7 +1310,9 @@ the macros' behavioural models, which flip the bits that the testbench names
 in the first stored word at a given set, in any bank and way, whose data bits
 match the entry that the testbench expects there. The request list is empty
 unless a test fills it, so only the upset tests of the integrity run see a
-changed word. A single error must leave the lookup a hit on its schedule with
+changed word. Since release 1.1 the integrity run ends with the two
+double-error cases of the counter tags (the Gittern-MTU interface
+specification, section 6.6), after a core reset and a fresh tree. A single error must leave the lookup a hit on its schedule with
 no metadata read, and a double error must cost exactly one read of the key
 table line or the leaf.
 
@@ -1384,10 +1413,11 @@ release, as the table says. The others are covered by no test.
 =================================================  ===================================================
 weakness                                           effect
 =================================================  ===================================================
-double error in the counter tag of a dirty leaf    the way reads invalid and is refilled without a
-                                                   write-back and without report; the leaf comes back
-                                                   from DRAM as of its last write-back, so counters
-                                                   handed out since then can be handed out again
+double error in the counter tag of a dirty leaf    release 1.0: the way reads invalid and is refilled
+                                                   without a write-back and without report, so
+                                                   counters handed out since the last write-back can
+                                                   be handed out again; answered in release 1.1
+                                                   (section 5.3)
 no scrubbing of the SECDED tags                    a corrected single error stays in the macro, and
                                                    a second upset in the word makes a double error
 abandoned write-back (verify failure or read       the dirty leaf is lost and the tree in DRAM no
@@ -1404,9 +1434,20 @@ no flush of dirty leaves                           a core reset loses them, and 
 walks 8 to 15 idle with two miss buffers a bank    at most 8 leaf misses are in flight and walks are
                                                    taken lowest first, so half of the walk registers
                                                    never start and cost area only
-double error in the counter tag of a leaf that a   the replay finds no leaf (an assertion fires in
-miss buffer holds for its replay                   simulation) and the replayed response carries
-                                                   another page's counter, with no error reported
+double error in the counter tag of a leaf that a   release 1.0: the replay finds no leaf and the
+miss buffer holds for its replay                   replayed response carries another page's counter,
+                                                   with no error reported; answered in release 1.1
+                                                   (section 5.1)
+lost dirty leaf in release 1.1                     its set takes no leaf until a core reset, and every
+                                                   miss there is answered integrity error, pages that
+                                                   were never lost included, since the bank cannot
+                                                   tell which page the leaf held
+no interrupt for a lost leaf in release 1.1        IRQ_STATUS and ERROR_LEAF stay unchanged, since a
+                                                   bank has no port to report an event and release
+                                                   1.1 keeps the bank's pins; software sees the
+                                                   response status and ERRORS only
+triple error in a counter tag word                 can read as a valid tag of another page; outside
+                                                   what the code detects
 same-page request with both miss buffers busy      waits in the input slots like a new page, since
                                                    admission keeps a free buffer for every request,
                                                    so a burst over a cold page stalls behind a second

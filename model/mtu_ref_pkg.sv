@@ -199,6 +199,16 @@ package mtu_ref_pkg;
     bit [27:0] index;
   endclass
 
+  // Leaf lost to a double error in its counter tag, with the pages that the
+  // other ways of its set hold and the requests that waited for it
+  class lost_leaf;
+    bit [27:0] page;
+    bit        dirty;
+    longint    loss_cycle;
+    bit [27:0] holders [$];
+    lookup     waiting [$];
+  endclass
+
   // ==========================================================================
   // Reference model
   // ==========================================================================
@@ -246,6 +256,7 @@ package mtu_ref_pkg;
     lookup       unexplained_retries [4][$];
     key_alternative key_alternatives [bit [27:0]][$];
     fault_scope  faults [$];
+    lost_leaf    lost_leaves [$];
     bit [70:0]   last_write_counter [bit [33:0]];
     bit          log_lookups;
     lookup       lookup_log [$];
@@ -429,7 +440,7 @@ package mtu_ref_pkg;
     // so it may not overtake the page's write-back
     function void check_leaf_current(bit [27:0] page);
       line_t leaf;
-      if (integrity_allowed(page)) return;
+      if (integrity_allowed(page) || in_lost_set(page)) return;
       leaf = read_line(meta_addr(REGION_LEAF, page));
       for (int j = 0; j < 64; j++) begin
         bit [33:0] key;
@@ -471,6 +482,8 @@ package mtu_ref_pkg;
         fail($sformatf("metadata write to region %0d index 0x%0h", region, index));
         return;
       end
+      if (region == REGION_LEAF && lost_dirty(index))
+        fail($sformatf("leaf 0x%0h written back after its counter tag was lost", index));
 
       if (chain_step == 0) begin
         if (region == REGION_LEAF && !chain_have_leaf) begin
@@ -612,6 +625,68 @@ package mtu_ref_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Leaves lost to counter tag double errors
+    // ------------------------------------------------------------------------
+    // A clean loss allows integrity errors for the requests of its page that
+    // waited at the loss and for those merged behind them. A dirty loss, up
+    // to the core reset, allows them for every page of its bank's set that
+    // no other way holds, and requires them for lookups accepted after it.
+    function void lose_leaf(bit [27:0] page, bit dirty, bit [27:0] holders [$]);
+      lost_leaf loss = new();
+      page_state state;
+      loss.page       = page;
+      loss.dirty      = dirty;
+      loss.loss_cycle = cycle;
+      loss.holders    = holders;
+      state = page_of(page);
+      foreach (state.pending[i])
+        if (!state.pending[i].responded) loss.waiting.push_back(state.pending[i]);
+      lost_leaves.push_back(loss);
+    endfunction
+
+    // Pages of the bank's set with no leaf in it
+    function bit closes(lost_leaf loss, bit [27:0] page);
+      if (!loss.dirty || page[6:0] != loss.page[6:0]) return 0;
+      foreach (loss.holders[i]) if (loss.holders[i] == page) return 0;
+      return 1;
+    endfunction
+
+    function bit in_lost_set(bit [27:0] page);
+      foreach (lost_leaves[i]) if (closes(lost_leaves[i], page)) return 1;
+      return 0;
+    endfunction
+
+    function bit lost_dirty(bit [27:0] page);
+      foreach (lost_leaves[i]) if (lost_leaves[i].dirty && lost_leaves[i].page == page) return 1;
+      return 0;
+    endfunction
+
+    // Requests of the page merge into its buffer until the last waiting one
+    // has been answered
+    function bit lost_allows(lookup request);
+      foreach (lost_leaves[i]) begin
+        lost_leaf loss = lost_leaves[i];
+        longint   last_answer;
+        if (closes(loss, request.page) && request.response_cycle >= loss.loss_cycle) return 1;
+        if (loss.dirty || request.page != loss.page) continue;
+        last_answer = -1;
+        foreach (loss.waiting[w]) begin
+          if (loss.waiting[w] == request) return 1;
+          if (loss.waiting[w].response_cycle > last_answer) last_answer = loss.waiting[w].response_cycle;
+        end
+        if (request.accept_cycle > loss.loss_cycle && request.accept_cycle <= last_answer) return 1;
+      end
+      return 0;
+    endfunction
+
+    // A walk that starts after a dirty loss in its set hands out no counter
+    function bit lost_requires(lookup request);
+      foreach (lost_leaves[i])
+        if (closes(lost_leaves[i], request.page) && request.accept_cycle > lost_leaves[i].loss_cycle) return 1;
+      return 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------------
     function void core_reset();
@@ -624,6 +699,7 @@ package mtu_ref_pkg;
       end
       key_alternatives.delete();
       faults.delete();
+      lost_leaves.delete();
       last_write_counter.delete();
       since_start.delete();
       handed_out.delete();
@@ -793,9 +869,13 @@ package mtu_ref_pkg;
 
       // Integrity
       if (request.status == STATUS_INTEGRITY) begin
-        if (!integrity_allowed(request.page))
+        if (!integrity_allowed(request.page) && !lost_allows(request))
           fail($sformatf("integrity error without a fault: %s", request.describe()));
         expect_zero_fields(request);
+        return;
+      end
+      if (lost_requires(request)) begin
+        fail($sformatf("status %0d in a set that lost a dirty leaf: %s", request.status, request.describe()));
         return;
       end
 

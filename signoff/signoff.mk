@@ -42,7 +42,7 @@ signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 # ----------------------------------------------------------------------------
 # Every run and check goes on where an earlier one fails, and the target
 # fails if any did. The hand-off views are built first, which builds both
-# levels to GDS. Release 1.1's ECO and its runs follow (eco/eco.mk).
+# levels to GDS.
 OWN_CHECKS := xcheck $(addprefix check-floorplan-,$(LEVELS)) \
   handover $(addprefix check-cells-,$(LEVELS)) \
   $(addprefix scan-shift-,$(LEVELS)) flat-timing
@@ -58,7 +58,6 @@ signoff: handoff
 	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

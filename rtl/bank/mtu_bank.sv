@@ -269,6 +269,7 @@ module mtu_bank
   logic [BUFFER_ID_BITS-1:0]       install_request_buffer;
   logic [PAGE_BITS-1:0]            install_request_page;
   logic                            install_done;
+  logic                            install_error;
   logic [BUFFER_ID_BITS-1:0]       install_buffer;
   logic [LINE_BITS-1:0]            install_line;
   logic [MISS_BUFFERS-1:0]         pinned;
@@ -635,6 +636,7 @@ module mtu_bank
     .install_buffer        (install_request_buffer),
     .install_page          (install_request_page),
     .install_done          (install_done),
+    .install_error         (install_error),
     .install_select        (install_buffer),
     .install_line          (install_line),
     .pinned                (pinned),
@@ -651,6 +653,7 @@ module mtu_bank
     .request_buffer       (install_request_buffer),
     .request_page         (install_request_page),
     .done                 (install_done),
+    .done_error           (install_error),
     .buffer               (install_buffer),
     .pinned               (pinned),
     .pinned_page          (pinned_page),

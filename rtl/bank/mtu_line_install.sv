@@ -9,6 +9,10 @@
 // first offered on wb_req and dropped only after the grant. Lookups that
 // read the old tag before the drop may still bump it, so its data is read
 // out after they have passed and the write buffer has let go of the line.
+// A set that holds a lost leaf (a dirty way whose tag reads invalid, after a
+// double error in its tag word) takes no leaf: the install ends in the next
+// cycle with done_error in place of done, and the way stays as it is until
+// the core reset.
 module mtu_line_install
   import mtu_pkg::*;
 #(
@@ -23,6 +27,7 @@ module mtu_line_install
   input  logic [BUFFER_ID_BITS-1:0]                 request_buffer,
   input  logic [PAGE_BITS-1:0]                      request_page,
   output logic                                      done,
+  output logic                                      done_error,
   output logic [BUFFER_ID_BITS-1:0]                 buffer,
   input  logic [MISS_BUFFERS-1:0]                   pinned,
   input  logic [MISS_BUFFERS-1:0][PAGE_BITS-1:0]    pinned_page,
@@ -93,7 +98,8 @@ module mtu_line_install
     SEND_LOW,
     READ_HIGH,
     SEND_HIGH,
-    WRITE_LINE
+    WRITE_LINE,
+    LOST
   } state_t;
 
   state_t                    state;
@@ -122,6 +128,7 @@ module mtu_line_install
   logic [1:0]           first_clean;
   logic [1:0]           chosen;
   logic                 chosen_dirty;
+  logic                 lost_leaf;
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     logic [MISS_BUFFERS-1:0] pin_match;
@@ -182,6 +189,10 @@ module mtu_line_install
 
   assign chosen_dirty = way_valid[chosen] && victim_dirty[chosen];
 
+  // Only a double error makes a dirty way read invalid: a way is dirty only
+  // after a bump on a hit, and the tag write of each install clears it.
+  assign lost_leaf = |(victim_dirty & ~way_valid);
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
@@ -211,10 +222,14 @@ module mtu_line_install
           end
         end
 
-        // No usable way: give the leaf back and try again later
+        // A lost leaf in the set: no install. No usable way: give the leaf
+        // back and try again later.
         CHOOSE: begin
           way <= chosen;
-          if (!any_invalid && !any_usable) begin
+          if (lost_leaf) begin
+            state <= LOST;
+          end
+          else if (!any_invalid && !any_usable) begin
             state <= IDLE;
           end
           else if (chosen_dirty) begin
@@ -283,6 +298,10 @@ module mtu_line_install
           end
         end
 
+        LOST: begin
+          state <= IDLE;
+        end
+
         default: begin
           state <= IDLE;
         end
@@ -324,14 +343,15 @@ module mtu_line_install
   // --------------------------------------------------------------------------
   // Outputs
   // --------------------------------------------------------------------------
-  assign done = (state == WRITE_LINE) && data_done;
+  assign done       = (state == WRITE_LINE) && data_done;
+  assign done_error = (state == LOST);
 
   // Tags are read in a free slot. The new tag of a clean replacement is
   // written in the next cycle, with lookups held so that none can read the
   // old tag in between.
   logic replace_clean;
 
-  assign replace_clean = (state == CHOOSE) && (any_invalid || any_usable) && !chosen_dirty;
+  assign replace_clean = (state == CHOOSE) && !lost_leaf && (any_invalid || any_usable) && !chosen_dirty;
   assign tag_request   = (state == READ_TAGS) || (state == DROP) || replace_clean;
   assign tag_force     = replace_clean;
   assign tag_write    = (state != READ_TAGS);

@@ -443,7 +443,9 @@ module mtu_lookup_pipe
     else if (s5_out_of_range || key_fault) begin
       status = STATUS_KEY_FAULT;
     end
-    else if (s5_replay && copy_error) begin
+    // A replay whose leaf no longer hits (a double error in its tag word)
+    // has no counter to answer from
+    else if (s5_replay && (copy_error || !s5_counter_hit)) begin
       status = STATUS_INTEGRITY;
     end
     else if (s5_write && overflow && reencrypt_busy) begin
@@ -744,10 +746,12 @@ module mtu_lookup_pipe
 
   assign replays_busy = replay_valid || (replay_in_pipe != '0);
 
-  // A replay always finds its leaf, which stays pinned until the buffer frees
+  // A replay finds its leaf, which stays pinned until the buffer frees,
+  // unless a double error in its tag word lost it; it then hands out no
+  // counter
   always_ff @(posedge clk) begin
-    if (rst_n && s5_valid && s5_replay && !copy_error) begin
-      assert (s5_counter_hit);
+    if (rst_n && s5_valid && s5_replay && !s5_counter_hit) begin
+      assert (status != STATUS_OK);
     end
     if (rst_n && allocate) begin
       assert (free_buffers != '0);

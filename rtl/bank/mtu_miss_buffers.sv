@@ -7,6 +7,8 @@
 // replayed through the pipeline. The buffer keeps its own copy of the key
 // entry, so replays never miss the key cache, and the page's leaf is pinned
 // in the counter cache from the moment it is there until the buffer frees.
+// An install that ends with an error (a set holding a lost leaf) leaves the
+// buffer's leaf in error, so its requests are answered with integrity error.
 module mtu_miss_buffers
   import mtu_pkg::*;
 #(
@@ -99,6 +101,7 @@ module mtu_miss_buffers
   output logic [BUFFER_ID_BITS-1:0]                 install_buffer,
   output logic [PAGE_BITS-1:0]                      install_page,
   input  logic                                      install_done,
+  input  logic                                      install_error,
   input  logic [BUFFER_ID_BITS-1:0]                 install_select,
   output logic [LINE_BITS-1:0]                      install_line,
   output logic [MISS_BUFFERS-1:0]                   pinned,
@@ -406,6 +409,10 @@ module mtu_miss_buffers
 
       if (install_done && (install_select == BUFFER_ID_BITS'(m))) begin
         next_leaf_state[m] = LEAF_CACHED;
+      end
+
+      if (install_error && (install_select == BUFFER_ID_BITS'(m))) begin
+        next_leaf_state[m] = LEAF_ERROR;
       end
 
       if (key_install_done && (key_install_buffer == BUFFER_ID_BITS'(m))) begin

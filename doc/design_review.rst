@@ -145,8 +145,8 @@ The following table lists the faults found in the first version of the plan.
      - MISS_BUFFERS is set at the first synthesis and checked against the
        placed count after the first clock tree and hold repair. The SRAMs are
        clocked a little early. The bank took about 2,500 hold buffers, most
-       on scan inputs (bank_route_latest), and MISS_BUFFERS is still under
-       review.
+       on scan inputs (bank_route_latest), and MISS_BUFFERS is set at 2
+       (Gittern-MTU specification, section 2.3).
      - placed cell count after the first clock tree
    * - 13
      - The shipped fakeram models OR a write into the array. An initialisation

@@ -244,7 +244,7 @@ level  share    limit      measured                                    verdict
 =====  =======  =========  ==========================================  ========
 bank   0.5 %    3.5 mV     0.418 % VDD (bank_sram_chains)              pass
 top    1.5 %    10.5 mV    1.209 % VDD (top_trunk_route)               pass
-block  2 %      14 mV      1.63 %, the two added                       pass
+block  2 %      14 mV      1.63 %, the two added                       estimate
 =====  =======  =========  ==========================================  ========
 
 The top's grid was redrawn for layout run top_grid_chains, after the former
@@ -252,9 +252,14 @@ grid dropped 2.43% (VDD) and 2.88% (VSS) at the node tag SRAMs in layout
 run top_eco (the Gittern-MTU specification, section 11.1). The worst drop of
 the top is at the node tag SRAMs, and that of the bank at a counter tag
 SRAM. Sign-off's drop analysis takes the banks' supply pins as ideal at the
-top, so the two figures are added for the block. The SRAM macros alone draw
-about 167 mW at the typical corner (estimate). Sign-off gives 64.4 mW for a
-bank and 308.5 mW for the block, banks included, on the workload.
+top, so the two figures are added for the block. The sum holds only while
+the top's drop from its M9 pins to the banks' supply pins stays within the
+top's figure. That drop is known only from an estimate made once on layout
+run top_grid_chains, 7.8 mV on VDD and 6.7 mV on VSS against the top's
+8.46 mV, and not on the released top. No check measures it. The SRAM macros
+alone draw about 167 mW at the typical corner (estimate). Sign-off gives
+64.4 mW for a bank and 308.5 mW for the block, banks included, on the
+workload.
 
 5 Partners
 ==========
@@ -283,11 +288,14 @@ The DRAM scheduler on the metadata port must keep the following rules.
 
 The crypto engine on the verify port must answer every request taken exactly
 once, in any order, at least one cycle after it was taken, with the request's
-ID. It must compute the MAC over the line, level, index and parent counter as
-the controller's integrity scheme defines it, and it must accept the 18 IDs of
-the Gittern-MTU interface specification, section 2.4. The block takes every
-response in the cycle it is valid. The engine shares rst_n with the block and
-drops every outstanding request with it.
+ID. It must compute the MAC of a leaf over its whole line and the MAC of a
+node over bits 447:0 of its line, each with the line's level, index and
+parent counter, as the controller's integrity scheme defines it. Bits
+511:448 of a node hold its MAC and must be left out, since a node is signed
+with its old MAC there. The engine must accept the 18 IDs of the Gittern-MTU
+interface specification, section 2.4. The block takes every response in the
+cycle it is valid. The engine shares rst_n with the block and drops every
+outstanding request with it.
 
 5.3 CXL transaction layer
 -------------------------
@@ -297,9 +305,14 @@ one port, since the block answers out of order and does not check them. A core
 reset discards every outstanding lookup without a response, so the layer must
 discard its outstanding tags with rst_n. It must act on two statuses. A
 response with reencrypt set asks for every line of the page to be rewritten,
-and a write answered retry must be sent again later. The conflict-free latency
-of 8 cycles holds only while the response ports' ready stays high (the
-Gittern-MTU interface specification, section 4.4).
+and a write answered retry must be sent again later. A rewrite that is not
+answered ok must be sent again too, with the page's owner unchanged, because
+the bank's re-encryption entry stays busy until all 64 lines are rewritten
+and every overflowing write of the bank gets retry meanwhile. The
+conflict-free latency of 8 cycles holds only under the conditions of the
+Gittern-MTU interface specification, section 4.4, among them that the
+response ports' ready stays high and that the request does not follow a
+write into a bank whose write buffer is full.
 
 5.4 APB
 -------
@@ -499,6 +512,13 @@ count it, and the registers do not otherwise tell it from a failed lookup.
 After it the tree in DRAM may no longer match its counters, and software must
 treat the tree as broken, reset the core and start a new tree.
 
+A leaf that a bank loses to a double error in its counter tag raises no
+event (the Gittern-MTU interface specification, section 6.6). Its lookups
+are answered with status integrity error and counted in ERRORS, while
+IRQ_STATUS and ERROR_LEAF stay as they are. Software that sees an integrity
+error response which no event explains must likewise treat the tree as
+broken.
+
 9 Hand-off views
 ================
 
@@ -561,10 +581,11 @@ The bank's wire off the trunk layers is a jumper of 0.12 um on M4 in the
 net clknet_1_0__f_clk, where the net steps between two M5 tracks beside a
 VDD strap's via stack. The trunk route stage of the layout routes such nets
 again around an obstruction at the step. At the top it cured all seven
-steps, and the nets that stepped lost the tree's double spacing. In the bank
-it cures the jumper too, but the changed bank's views moved the top's
-detailed route off closure, so release 1.0 keeps the bank as it was, and
-the report fails at the bank alone.
+steps, and the nets that stepped lost the tree's double spacing. The bank's
+flow runs one round of the stage, which cures the jumper, but the database
+in the table was made without it. The top, rebuilt on the bank's views with
+the jumper cured, did not close its detailed route (record
+handover_report).
 
 10 Spare cells
 ==============
@@ -611,7 +632,9 @@ clock trunk layers                               one jumper of 0.12 um off the t
 clock insertion                                  574.9 ps at the slow corner against 595 ps
 SRAM timing                                      typical views with a 10% derate
 conflict-free latency                            8 cycles only while the response port's
-                                                 ready stays high
+                                                 ready stays high and the bank's write
+                                                 buffer has room (the Gittern-MTU
+                                                 interface specification, section 4.4)
 scan                                             no patterns, coverage unknown
 ===============================================  ===========================================
 
@@ -623,18 +646,22 @@ the spread over all bank registers is 63.7 ps since the SRAM clock chains
 (layout run bank_sram_chains).
 
 The following table lists the weaknesses of the design as built, from the
-Gittern-MTU specification, section 13. The two double errors in the counter
-tags are run by the testbench of release 1.1, and fail on release 1.0. The
-others are covered by no test.
+Gittern-MTU specification, section 13. The double errors in the counter tags
+are checked by the testbench's integrity run, and the others by no test.
 
 =================================================  ===================================================
 weakness                                           effect
 =================================================  ===================================================
-double error in the counter tag of a dirty leaf    release 1.0: the way reads invalid and is refilled
-                                                   without a write-back and without report; counters
-                                                   handed out since the leaf's last write-back can be
-                                                   handed out again; answered in release 1.1
-                                                   (section 9)
+double error in the counter tag of a dirty leaf    the leaf and the counters that it handed out since
+                                                   its last write-back are lost; its set takes no leaf
+                                                   until a core reset, and every miss there is
+                                                   answered integrity error, pages that were never
+                                                   lost included (section 8.3)
+double error in the counter tag of a leaf that a   the buffer's requests not yet answered get
+miss buffer holds for its replay                   integrity error, also when the leaf was clean
+no interrupt for a lost leaf                       IRQ_STATUS and ERROR_LEAF stay unchanged; software
+                                                   sees the response status and ERRORS only
+triple error in a counter tag word                 can read as a valid tag of another page
 no scrubbing of the SECDED tags                    a corrected single error stays in the macro, and
                                                    a second upset in the word makes a double error
 abandoned write-back (verify failure or read       the tree in DRAM no longer matches its counters;
@@ -646,56 +673,10 @@ write-backs one at a time                          a run of dirty evictions is b
 no flush of dirty leaves                           a core reset loses them (section 8.1)
 walks 8 to 15 idle with two miss buffers a bank    half of the walk registers never start and cost
                                                    area only
-double error in the counter tag of a leaf that a   release 1.0: the replayed response carries another
-miss buffer holds for its replay                   page's counter, with no error reported; answered
-                                                   in release 1.1 (section 9)
 same-page request with both miss buffers busy      waits like a request for a new page, so a burst
-                                                   over a cold page stalls behind a second miss (cost
-                                                   only; read in the RTL, and seen in a testbench
-                                                   draft)
+                                                   over a cold page stalls behind a second miss; once
+                                                   the page's buffer has been freed, a waiting
+                                                   request whose leaf is missing reads the leaf
+                                                   again, which can pass where it failed for the
+                                                   merged requests
 =================================================  ===================================================
-
-9 Release 1.1
-=============
-
-Release 1.1 is an ECO on the release 1.0 databases for double errors in the
-counter tags (the Gittern-MTU interface specification, section 6.6). The
-following table lists what changes for the chip.
-
-=================  ===========================================================
-item               change
-=================  ===========================================================
-ports and pins     none; the bank's pins and LEF abstract and the top's pins,
-                   outline and database are those of release 1.0
-registers          none; ERRORS also counts the integrity error responses of
-                   a lost leaf, and IRQ_STATUS and ERROR_LEAF do not record
-                   them
-behaviour          a leaf lost to a double error in its counter tag gives
-                   integrity error instead of a counter: for the requests of
-                   a miss buffer answered after the loss, and, if the leaf was
-                   dirty, for every miss in its set until a core reset
-bank views         new GDS, netlist, parasitics and Liberty of each corner; the
-                   LEF is unchanged
-top views          new GDS (the bank's new layout streamed in), Liberty of each
-                   corner timed through the bank's new Liberty; database,
-                   netlist, parasitics, LEF and constraints unchanged
-software           after an integrity error response that no interrupt
-                   explains, treat the tree as broken: reset the core and
-                   start a new tree (section 8)
-=================  ===========================================================
-
-``make eco-handoff`` writes the release 1.1 views to ``build/eco/handoff``, as
-``make handoff`` does for release 1.0. Release 1.1 brings these weaknesses of
-its own (the Gittern-MTU specification, section 13).
-
-=================================================  ===================================================
-weakness                                           effect
-=================================================  ===================================================
-lost dirty leaf                                    its set takes no leaf until a core reset, and every
-                                                   miss there is answered integrity error, pages that
-                                                   were never lost included
-no interrupt for a lost leaf                       IRQ_STATUS and ERROR_LEAF stay unchanged; software
-                                                   sees the response status and ERRORS only
-triple error in a counter tag word                 can read as a valid tag of another page
-=================================================  ===================================================
-

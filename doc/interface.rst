@@ -117,6 +117,11 @@ in req_mac, and one of a leaf the MAC from its leaf-MAC line. A sign request
 carries req_mac = 0. No request of either kind carries a zero parent
 counter.
 
+The MAC of a leaf covers its whole line, and the MAC of a node covers bits
+447:0 of its line, each with the line's level, index and parent counter.
+Bits 511:448 of a node hold its MAC and are not covered, so a node is signed
+with its old MAC in them and verified with the new one.
+
 2.5 Metadata port
 -----------------
 
@@ -229,8 +234,10 @@ case                                        outcome
 ==========================================  ===============================================
 read and write of one line in one cycle     the read returns the counter before the write
 write, then a read of the same line         the read returns the write's counter
-requests to a page whose leaf is missing    merged into the page's miss buffer and
-                                            performed in acceptance order when it arrives
+requests to a page whose leaf is missing    merged into the page's miss buffer while
+                                            the bank has a miss buffer free, and
+                                            performed in acceptance order when the
+                                            leaf arrives; otherwise as below
 requests to other pages during a miss       performed at once if they hit; their
                                             responses may overtake the miss
 two writes to one line                      each returns a distinct counter, in order
@@ -238,6 +245,14 @@ two writes to one line                      each returns a distinct counter, in 
 
 Responses of one port can leave in any order; only the counters follow the
 order above.
+
+A request to a page whose leaf is missing that finds both miss buffers of its
+bank busy (section 4.5) is not merged. It waits in the bank's input slots
+until a buffer is free, and then merges if the page's buffer is still busy.
+If the page's buffer has been freed by then, the request is looked up again.
+It hits if its key entry and leaf have been installed, and otherwise makes a
+miss of its own, which reads the leaf again. A leaf that failed verification
+for the merged requests can therefore pass for it.
 
 4.3 Status
 ----------
@@ -259,16 +274,17 @@ value  name              condition
                          verification, or a metadata read for it failed,
                          the read of its key table line included; or its
                          bank lost a leaf to a double error in a counter tag
-                         (section 6.6, release 1.1)
+                         (section 6.6)
 3      retry             a write would overflow a minor while the bank's
                          re-encryption entry is busy (section 5.3)
 0      ok                the lookup succeeded
 =====  ================  =====================================================
 
-A request accepted while CTRL.enable is 0 is answered uninitialised at once,
-without any metadata or verify traffic, when no request accepted before the
-last change of CTRL.enable is still outstanding. A request that is in flight
-while CTRL.enable changes may be answered either way.
+A request accepted while CTRL.enable is 0 is answered uninitialised with the
+latency of a hit (section 4.4), without any metadata or verify traffic, when
+no request accepted before the last change of CTRL.enable is still
+outstanding. A request that is in flight while CTRL.enable changes may be
+answered either way.
 
 4.4 Latency and throughput
 --------------------------
@@ -284,14 +300,30 @@ following holds:
   same cycle;
 - in the cycle after its acceptance its bank has no free input slot, because
   the four requests last sent to the bank have not all entered its pipeline;
-- its response port is not open in the cycle of its acceptance.
+- its response port is not open in the cycle of its acceptance;
+- it enters its bank's pipeline right behind a write, as when a write for the
+  same bank was accepted in the cycle before it, while the bank's write
+  buffer holds lines of four pages other than that write's page that have
+  not yet been copied into its counter cache.
 
-A response port is open in a cycle when no response waits at it. The response
-that the port held in the cycle before was taken (or valid was low), every
-response of an earlier conflict-free request that has reached the port has
-been sent, and no other response has found the port open and lost it to
-conflict-free responses in each of the last 255 cycles. A request accepted
-while its port is not open is answered like one that met a conflict.
+Every write answered ok puts its page's leaf line into the bank's write
+buffer, which holds four lines, one a page. The lines are copied into the
+bank's counter cache one a cycle in buffer order, each in a cycle in which
+the bank's pipeline reads no leaf from the same pair of cache ways (ways 0
+and 1, or 2 and 3), as in every cycle without a lookup in the bank. A write
+two places ahead of the request counts in the last condition too, when its
+page has no line in the buffer yet. Under back-to-back hits to one pair of
+ways a line can wait for any number of cycles, so no fixed count of cycles
+bounds the condition. It can hold only after writes of at least four pages
+of the bank other than the page of the write just ahead of the request, and
+the request held back can be a read or a write.
+
+A response port is open in a cycle when the response that the port held in
+the cycle before was taken (or valid was low), every response of an earlier
+conflict-free request that has reached the port has been sent, and no other
+response has found the port open and lost it to conflict-free responses in
+each of the last 255 cycles. A request accepted while its port is not open
+is answered like one that met a conflict.
 
 A hit is a request whose key entry and leaf are both cached in the bank and
 whose page has no miss in progress. A hit that meets no bank conflict is
@@ -300,15 +332,17 @@ is valid in cycle t+7. The bound is 8 cycles. It holds while the response
 port's ready is high from the acceptance to the response, and while the bank
 is not busy with other work: no fill, eviction, key install or key
 invalidation is being written into it, no merged request of the bank waits to
-be replayed, and its miss buffers, request slots and write buffer have room.
-After ready has been low, responses of conflict-free requests already in
+be replayed, and a miss buffer and a request slot are free beyond those that
+the two requests ahead of it in the bank's pipeline may take. Each of those
+that misses its key entry or leaf may take one of each, with CTRL.enable at 0
+too. After ready has been low, responses of conflict-free requests already in
 flight wait at the port, so they may take longer, and the port is not open
 until they have been sent. Other responses may take longer; section 4.5
 gives the timing of misses.
 
 With ready high on both response ports in every cycle, a port is always open
-unless a delayed response has lost it 255 times in a row, so only the first
-three conditions remain.
+unless a delayed response has lost it 255 times in a row, so only the other
+four conditions remain.
 
 The unit sustains at least 1.5 lookups a cycle, and up to 2, on a stream of
 hits spread evenly over the four banks, with both response ports ready.
@@ -431,6 +465,11 @@ While the entry holds page P:
   returns the new counter and marks the line;
 - when all 64 lines are marked the entry becomes free.
 
+Nothing else frees the entry but a core reset. Until all 64 lines are marked,
+the page's key table entry must therefore stay valid with its owner, and
+every rewrite that is not answered ok must be sent again. Otherwise every
+write of the bank that would overflow gets retry until a core reset.
+
 Each bank has one entry. While it is busy, every write that would overflow a
 minor is refused with status retry and changes nothing, whether its page is
 P or another page. A write that does not overflow proceeds.
@@ -475,7 +514,8 @@ leaf 8n+c at bits 64c+63 to 64c.
 
 A key table line holds 16 entries of 32 bits, the entry of page p at bits
 32(p mod 16)+31 to 32(p mod 16). An entry holds the owner tenant in bits
-11:0, the key slot in bits 17:12 and a valid bit in bit 18.
+11:0, the key slot in bits 17:12 and a valid bit in bit 18. Bits 31:19 are
+ignored.
 
 The 16 root counters, one per L8 node, are in registers (section 8).
 
@@ -494,10 +534,10 @@ verified, or from a root counter:
 - Otherwise it reads the line and sends a verify request: level and index of
   the line, the line, the parent counter, and for a leaf the MAC from its
   leaf-MAC line (for a node, req_mac is the line's own MAC field). A line
-  that fails, or whose metadata read returns an error, is dropped. Every
-  request waiting for it is answered with status integrity error,
-  IRQ_STATUS.integrity is set, and its leaf index is recorded in
-  ERROR_LEAF.
+  that fails, or whose metadata read returns an error, is dropped, and the
+  walk that read it ends. Every request merged into that walk's miss buffer
+  is answered with status integrity error, IRQ_STATUS.integrity is set, and
+  the walk's leaf index is recorded in ERROR_LEAF.
 - Leaf-MAC lines and key table lines are not verified.
 
 No verification uses a parent counter whose update (section 6.4) has not
@@ -532,15 +572,18 @@ leaf-MAC line changes only in the leaf's MAC.
 From the grant of a bank's write-back, a counter miss of that page waits until
 the leaf's metadata write has been taken before it uses any node or root
 counter, zero counters included. A read of a node or leaf-MAC line that is
-being written back waits until its metadata write has been taken. Lookups
-therefore return the written-back counters.
+being written back waits until its metadata write has been taken. A line is
+being written back from the write-back's fetch of it until its write has
+been taken. A node is fetched just before one of its counters is incremented
+(steps 1 and 3), and the leaf-MAC line after the leaf's write (step 2).
+Lookups therefore return the written-back counters.
 
-A node line is locked from the increment of one of its counters until the
-line's own write has been taken, and a root counter from its increment until
-the write of its L8 node has been taken. A verification that needs a locked
-counter waits. A root counter write from the registers (section 8.2) in the
-same cycle as an increment of that root takes effect, and the increment is
-lost.
+A verification that needs a counter that has been incremented waits until
+the write of the counter's node has been taken, or for a root counter the
+write of its L8 node. A walk that copied another counter of the node before
+the increment may use its copy meanwhile. A root counter write from the
+registers (section 8.2) in the same cycle as an increment of that root takes
+effect, and the increment is lost.
 
 If a verification fails or a metadata read returns an error during a
 write-back, the write-back is abandoned. Its leaf is lost if it has not been
@@ -561,8 +604,7 @@ ERROR_LEAF.
 6.6 Counter tag errors
 ----------------------
 
-Release 1.1 adds this section; release 1.0 gave no outcome for a double
-error. Each bank keeps the tag of every cached leaf in SRAM under a code that
+Each bank keeps the tag of every cached leaf in SRAM under a code that
 corrects one bit error and detects two. A single error is corrected at each
 read and changes nothing at the ports. A double error makes the tag
 unreadable: the bank no longer knows which page the leaf belongs to, and the
@@ -587,9 +629,9 @@ bank has 32 sets of four leaves.
 
 A response with status integrity error is counted in ERRORS, as every such
 response is. IRQ_STATUS and ERROR_LEAF do not change in these cases. They
-record the tree unit's integrity events (section 8.4), and in release 1.1 a
-bank cannot report one, since its ports are those of release 1.0. Software
-learns of a lost leaf from the response status and from ERRORS.
+record the tree unit's integrity events (section 8.4), and a bank has no port
+to report one. Software learns of a lost leaf from the response status and
+from ERRORS.
 
 Once a dirty leaf is lost, the counters that it handed out since its last
 write-back exist nowhere else. Data written under them cannot be read back
@@ -618,7 +660,9 @@ waiting for a clock edge. While the core is in reset and until it has
 finished initialising (section 9) the request ready outputs stay low, no
 response, metadata request or verify request is valid, and every APB access
 completes with pslverr and has no effect, ID included. An APB access in flight
-when the core reset arrives is ended with pslverr too.
+when rst_n is asserted has pready high from the third apb_pclk edge after the
+assertion at the latest, with pslverr unless the core's answer reached the
+APB half before the reset did.
 
 The request ready outputs stay low for at least 256 cycles after the release
 and rise within 310, counted from the first rising edge of clk at which rst_n
@@ -643,7 +687,8 @@ is abandoned, and a core register write that it carried is applied whole or
 not at all, and at most once. The core keeps running on its last
 configuration, and its registers keep their values. apb_pready falls as soon
 as apb_presetn is asserted and stays low while the APB domain is in reset.
-apb_irq is low during the APB reset and follows the core again after it.
+apb_irq falls at the first apb_pclk edge after apb_presetn is asserted, stays
+low during the APB reset and follows the core again after it.
 
 7.3 Start of a tree
 -------------------
@@ -695,8 +740,10 @@ high. MISSES counts every leaf walk started for a counter miss, those that read
 no line because of a zero counter included. The four counters are cleared by
 the core reset, and a read returns their exact value one clk cycle before the
 core completes the access. A read of ROOT_LO returns the low half of the root
-counter as it is, not a low half held for a later ROOT_HI write. CTRL,
-IRQ_ENABLE and KID_PAGE read back what was written (KID_PAGE bits 27:0).
+counter as it is, not a low half held for a later ROOT_HI write. CTRL and
+IRQ_ENABLE read back bit 0 as written, KID_PAGE bits 27:0 as written, and
+ROOT_HI the root counter's bits 55:32 in bits 23:0. Their other bits read 0,
+and so do bits 31:28 of ERROR_LEAF.
 
 8.2 Errors and wait states
 --------------------------
@@ -736,13 +783,12 @@ holds the lookups of each bank for 256 cycles.
 irq is high while IRQ_STATUS and IRQ_ENABLE share a set bit. IRQ_STATUS is set
 by each integrity event, which is an integrity error found on a fill or an
 abandoned write-back (section 6.4). A leaf lost to a counter tag error
-(section 6.6, release 1.1) is no integrity event and leaves IRQ_STATUS as it
-is. An event in the same cycle as a write that
-clears IRQ_STATUS wins, and the bit stays set. irq is driven by the second
-flop of a two-flop synchroniser on apb_pclk, so it follows IRQ_STATUS and
-IRQ_ENABLE within one clk cycle and two apb_pclk cycles. It rises no later than
-400 clk cycles after the first response with status integrity error of an
-event, with IRQ_ENABLE set.
+(section 6.6) is no integrity event and leaves IRQ_STATUS as it is. An event
+in the same cycle as a write that clears IRQ_STATUS wins, and the bit stays
+set. irq is driven by the second flop of a two-flop synchroniser on apb_pclk,
+so it follows IRQ_STATUS and IRQ_ENABLE within one clk cycle and two apb_pclk
+cycles. It rises no later than 400 clk cycles after the first response with
+status integrity error of an event, with IRQ_ENABLE set.
 
 9 Initialisation sweep
 ======================

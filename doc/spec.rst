@@ -223,11 +223,10 @@ Both bank caches decode and correct their tag words in the compare cycle, so a
 single error is corrected before the compare, and a double error reads as an
 invalid way. The corrected word is not written back and no scrub runs, so a
 single error stays in the macro until the entry is replaced. A double error in
-the tag of a dirty leaf therefore loses the leaf. Release 1.0 refilled the way
-without report. Since release 1.1 the install engine holds the leaf's set and
-its requests are answered integrity error (section 5.3).
-The all-zero word is a valid code word, and the sweep clears entries by writing
-zeros.
+the tag of a dirty leaf therefore loses the leaf. The install engine then
+holds the leaf's set, and its misses are answered integrity error (section
+5.3). The all-zero word is a valid code word, and the sweep clears entries by
+writing zeros.
 
 The node cache keeps way 0 in node data macros 0 and 1 (halves 0 and 1) and way
 1 in macros 2 and 3, at word address set. A line is again one word of one pair.
@@ -417,10 +416,14 @@ A lookup that misses its key entry or its leaf allocates a miss buffer, and
 later requests to the same page merge into that buffer through a pool of 16
 request slots a bank. A same-page request never allocates a second buffer,
 but the admission test keeps a free buffer for every new request, so while
-every buffer is busy a same-page request waits too. When the pool or the
-buffers are full, other requests wait in the bank's input slots, the bank stops
-returning request credits, and the crossbar stops sending to it. Requests to
-other banks go on. Hits go on under misses while a buffer and a slot are free,
+every buffer is busy a same-page request waits too. Once admitted it merges if
+the page's buffer is still busy. If that buffer has been freed, the request
+is looked up again and, unless the page's leaf and key entry have been
+installed, allocates a buffer and sends a miss of its own, which reads the
+leaf again (the Gittern-MTU interface specification, section 4.2). When the
+pool or the buffers are full, other requests wait in the bank's input slots,
+the bank stops returning request credits, and the crossbar stops sending to
+it. Requests to other banks go on. Hits go on under misses while a buffer and a slot are free,
 and the merged requests are replayed through the pipeline in acceptance order
 when the line arrives. A burst over a cold page takes one buffer, and the bank
 stops accepting after 16 merged requests until the leaf arrives.
@@ -441,12 +444,10 @@ A key fault known from the cached entry beats an integrity error of an error
 fill for the same request. A failed key table read reaches the buffer as an
 error fill and answers its requests with integrity error.
 
-Release 1.1 adds two cases. A replayed request whose leaf no longer hits in
-the counter tags, after a double error in the leaf's tag word, is answered
-integrity error and bumps nothing, where release 1.0 answered from whatever
-the data pair last read. A buffer whose install ends in error (section 5.3)
-takes the state of an error fill, so all its requests are answered integrity
-error.
+A replayed request whose leaf no longer hits in the counter tags, after a
+double error in the leaf's tag word, is answered integrity error and bumps
+nothing. A buffer whose install ends in error (section 5.3) takes the state
+of an error fill, so all its requests are answered integrity error.
 
 5.2 Re-encryption entry
 -----------------------
@@ -480,10 +481,10 @@ for the victim's page is not sent while its eviction is offered.
 
 A way is dirty only after a bump on a hit, and each install's tag write
 clears its dirty bit, so a way that is dirty and reads invalid holds a leaf
-whose tag took a double error. Since release 1.1 the engine checks the set's
-four ways for this in its choice cycle. If one is found it writes no tag,
-touches no PLRU bit and releases no write-buffer line, and one cycle later
-ends the install in error for its buffer. The set then takes no leaf until
+whose tag took a double error. The engine checks the set's four ways for
+this in its choice cycle. If one is found it writes no tag, touches no PLRU
+bit and releases no write-buffer line, and one cycle later ends the install
+in error for its buffer. The set then takes no leaf until
 the core reset's tag sweep, the lost way is never written back, and the
 set's other leaves stay as they are.
 
@@ -583,12 +584,18 @@ starts. Lines in the node cache then match DRAM, and a node-cache victim is
 always clean. Node evictions need no buffer, and the two buffers serve leaves
 only.
 
-A node line is locked as a whole from the bump of its counter until its own
-write has been taken. The root counter is locked from its bump until the L8
-write has been taken. A verification that needs a locked counter waits. A root
-write from the registers in the same cycle as a bump wins over the bump. Root
-writes are refused while CTRL.enable is 1, so this case does not arise in
-normal use.
+A node line is locked from the write-back's fetch of it, just before the bump
+of one of its counters, until its own write has been taken. The root counter
+is locked from its bump until the L8 write has been taken. A walk that reads
+a counter of a locked line or root waits. A walk that copied its counter
+before the lock (section 6.2) goes on with the copy, unless, before it has
+reserved its next line, the write-back bumps the counter of any node at that
+line's level. It then goes back to the parent and waits there. A
+verification therefore never uses a bumped counter before the line's write
+has been taken, but it can use a copied counter of a locked line that the
+write-back leaves unchanged. A root write from the registers in the same
+cycle as a bump wins over the bump. Root writes are refused while
+CTRL.enable is 1, so this case does not arise in normal use.
 
 If a verification fails or a metadata read returns an error during a
 write-back, the write-back is abandoned. The dirty leaf is lost if it has not
@@ -672,7 +679,11 @@ cycle. Response credits are held by the bank (4) and spent only on delayed
 responses, and miss credits by the bank (2). Fills have no backpressure, and
 the bank always takes them. A leaf fill is beat 0 (half 0) and then beat 1, not
 always in consecutive cycles, and never interleaved with another leaf fill to
-the same bank. An error fill is one beat with fill_error set.
+the same bank. An error fill is one beat with fill_error set. Every miss, a
+key miss repeated after an invalidation included, gets exactly one fill
+carrying its buffer number, and the fills of a bank's misses can come in any
+order. A key fill carries the page's 32-bit key table entry in fill_data
+bits 31:0, and its other bits are zero.
 
 A dirty eviction follows grant before drop. The bank raises wb_req_valid with
 the page and holds it. The top grants (one cycle) only when a write-back buffer
@@ -950,10 +961,6 @@ mtu_top    22      220    the strip: 19 in its two logic bands and 3
                           beside the SRAM row at its west and east ends
 =========  ======  =====  ==============================================
 
-Release 1.1's change did not fit the bank's spares: it needs gates such as
-AND4, AO331 and AO33, about 165 two-input gates in all, against 60 two-input
-spares, so it was made as a functional ECO and left the spares unused.
-
 10 Clock tree
 =============
 
@@ -1148,16 +1155,23 @@ strip logic       8.6 / 9.7    8.4 / 9.3    1.5 / 1.8    2.22 / 2.28
 ================  ===========  ===========  ===========  ===========
 
 The sign-off run reports the banks' supply pins as ideal, so the bank pin
-figures are those of the estimate. The following table gives the drop by
-level against the budget at the start of this section.
+figures of this grid are those of the estimate, made once on the placed top
+of layout run top_grid_chains. No such estimate was made on the released top
+(top_trunk_route), and no check measures the drop at the banks' supply pins.
+The following table gives the drop by level against the budget at the start
+of this section.
 
 =====  =======  =====  ======  ============================================
 level  drop     share  limit   run
 =====  =======  =====  ======  ============================================
 top    8.46 mV  1.21%  1.5%    tag SRAMs, VDD, top_trunk_route
 bank   2.92 mV  0.42%  0.5%    counter tag SRAM, VDD, bank_sram_chains
-die    11.4 mV  1.63%  2%      sum of both worst drops
+die    11.4 mV  1.63%  2%      sum of both worst drops, not measured
 =====  =======  =====  ======  ============================================
+
+The die's figure holds only while the top's drop at the banks' supply pins
+stays within the top's worst drop. That rests on the estimate alone (7.8 mV
+on VDD and 6.7 mV on VSS, against 8.46 mV).
 
 The straps cost routing tracks. A 0.12 um M5 strap keeps 0.072 um from any
 wire, so a VDD and VSS pair blocks 10 M5 tracks. That is 36% of the tracks over
@@ -1293,14 +1307,16 @@ handover report                one clock jumper off the trunk layers in    miss
 
 The RTL of both levels is frozen at commit 311cb49, which set MISS_BUFFERS to
 2. Every layout and sign-off figure of this document that names run
-bank_miss_buffers_2 or top_eco is made from it. From this commit on, an RTL
-change needs a reason from a report, a review finding or a failing test, and
-is recorded in the layout runs.
+bank_miss_buffers_2 or top_eco is made from it, and so are the databases of
+section 12.3. From this commit on, an RTL change needs a reason from a
+report, a review finding or a failing test, and is recorded in the layout
+runs.
 
-Release 1.1 changes three bank modules (the line install engine, the miss
-buffers and the lookup pipeline's status), for the two double-error runs
-that failed on release 1.0. The change is a patch that the build applies to a
-copy of the sources, so the frozen RTL still builds the 1.0 databases.
+The sources differ from that commit in three bank modules, the line install
+engine, the miss buffers and the lookup pipeline's status, which answer the
+double errors in the counter tags (sections 3.2, 5.1 and 5.3). No layout of
+this document contains them. Record bank_eco_1_1 gives their cost as a change
+of the bank of layout run bank_sram_chains.
 
 12.5 Testbench
 --------------
@@ -1310,11 +1326,11 @@ the macros' behavioural models, which flip the bits that the testbench names
 in the first stored word at a given set, in any bank and way, whose data bits
 match the entry that the testbench expects there. The request list is empty
 unless a test fills it, so only the upset tests of the integrity run see a
-changed word. Since release 1.1 the integrity run ends with the two
-double-error cases of the counter tags (the Gittern-MTU interface
-specification, section 6.6), after a core reset and a fresh tree. A single error must leave the lookup a hit on its schedule with
+changed word. A single error must leave the lookup a hit on its schedule with
 no metadata read, and a double error must cost exactly one read of the key
-table line or the leaf.
+table line or the leaf. The integrity run ends with the two double-error
+cases of the counter tags (the Gittern-MTU interface specification, section
+6.6), after a core reset and a fresh tree.
 
 The evict run checks the victim rule of section 5.3 beside a pinned leaf. A
 set of the counter cache is filled in way order, its PLRU bits are pointed at
@@ -1397,27 +1413,42 @@ hold buffers on about 1,400 SRAM inputs a bank     early SRAM clocks, MISS_BUFFE
                                                    first clock tree and hold repair
 clock trunk wires stepping off their layers at     trunk route stage: an obstruction at each step and
 the grid's via stacks and round the strip's        the net routed again; the top's seven steps cured
-clock gates                                        with the double spacing dropped, the bank's one
-                                                   kept in release 1.0 (record handover_report)
-via drop from M8 to the banks' M6 pins             closed: 7.8 mV (VDD) and 6.7 mV (VSS) at the
-                                                   banks' pins in the estimate on the present grid
-                                                   (top_grid_chains), within the top's 10.5 mV;
-                                                   sign-off takes those pins as ideal, section 11
+clock gates                                        with the double spacing dropped; the bank's flow
+                                                   runs one round, which cures the bank's step, but
+                                                   the top rebuilt on the cured bank's views did not
+                                                   close its detailed route (46 violations after four
+                                                   calls, mostly at the node data SRAMs' pins, record
+                                                   handover_report); the databases of section 12.3
+                                                   keep the step
+via drop from M8 to the banks' M6 pins             open: 7.8 mV (VDD) and 6.7 mV (VSS) at the banks'
+                                                   pins in an estimate made once on layout run
+                                                   top_grid_chains, within the top's 10.5 mV; not
+                                                   estimated on the released top, and no check
+                                                   measures it, since sign-off takes those pins as
+                                                   ideal (section 11.1)
 =================================================  ===================================================
 
 The following table lists the weaknesses of the design as built, found by
-reasoning over the RTL. The two double errors in the counter tags are run by
-the testbench patch of release 1.1 (``eco/``), and both runs fail on this
-release, as the table says. The others are covered by no test.
+reasoning over the RTL. The double errors in the counter tags are run by the
+integrity run (section 12.5). The others are covered by no test.
 
 =================================================  ===================================================
 weakness                                           effect
 =================================================  ===================================================
-double error in the counter tag of a dirty leaf    release 1.0: the way reads invalid and is refilled
-                                                   without a write-back and without report, so
-                                                   counters handed out since the last write-back can
-                                                   be handed out again; answered in release 1.1
-                                                   (section 5.3)
+double error in the counter tag of a dirty leaf    the leaf is lost with the counters that it handed
+                                                   out since its last write-back; its set takes no
+                                                   leaf until a core reset, and every miss there is
+                                                   answered integrity error, pages that were never
+                                                   lost included, since the bank cannot tell which
+                                                   page the leaf held (section 5.3)
+double error in the counter tag of a leaf that a   the buffer's requests not yet answered get
+miss buffer holds for its replay                   integrity error, also when the leaf was clean and
+                                                   could be read again (section 5.1)
+no interrupt for a lost leaf                       IRQ_STATUS and ERROR_LEAF stay unchanged, since a
+                                                   bank has no port to report an event; software
+                                                   sees the response status and ERRORS only
+triple error in a counter tag word                 can read as a valid tag of another page; outside
+                                                   what the code detects
 no scrubbing of the SECDED tags                    a corrected single error stays in the macro, and
                                                    a second upset in the word makes a double error
 abandoned write-back (verify failure or read       the dirty leaf is lost and the tree in DRAM no
@@ -1434,31 +1465,12 @@ no flush of dirty leaves                           a core reset loses them, and 
 walks 8 to 15 idle with two miss buffers a bank    at most 8 leaf misses are in flight and walks are
                                                    taken lowest first, so half of the walk registers
                                                    never start and cost area only
-double error in the counter tag of a leaf that a   release 1.0: the replay finds no leaf and the
-miss buffer holds for its replay                   replayed response carries another page's counter,
-                                                   with no error reported; answered in release 1.1
-                                                   (section 5.1)
-lost dirty leaf in release 1.1                     its set takes no leaf until a core reset, and every
-                                                   miss there is answered integrity error, pages that
-                                                   were never lost included, since the bank cannot
-                                                   tell which page the leaf held
-no interrupt for a lost leaf in release 1.1        IRQ_STATUS and ERROR_LEAF stay unchanged, since a
-                                                   bank has no port to report an event and release
-                                                   1.1 keeps the bank's pins; software sees the
-                                                   response status and ERRORS only
-triple error in a counter tag word                 can read as a valid tag of another page; outside
-                                                   what the code detects
 same-page request with both miss buffers busy      waits in the input slots like a new page, since
                                                    admission keeps a free buffer for every request,
                                                    so a burst over a cold page stalls behind a second
-                                                   miss (cost only); found by reading the RTL, then
-                                                   seen in a draft of the release 1.1 testbench,
-                                                   where a write waited 100 cycles behind a read of
-                                                   its page and, that read's buffer freed, made a
-                                                   walk of its own
-integrity run at other seeds                       the integrity run fails at seeds 2 and 12 with
-                                                   "integrity errors of the rejected leaves: 5,
-                                                   expected 6", on release 1.0's testbench and RTL
-                                                   alike; sign-off runs seed 1; the cause is not
-                                                   found
+                                                   miss; once the page's buffer has been freed, a
+                                                   waiting request whose leaf is missing makes a walk
+                                                   of its own, which reads the leaf again, so a leaf
+                                                   that failed for the merged requests can pass for
+                                                   it (section 5.1)
 =================================================  ===================================================

@@ -75,7 +75,7 @@ if [ "$compile" -eq 1 ]; then
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -DFUNCTIONAL -DUNIT_DELAY= \
     --Mdir "$work/obj" --cc --main --exe --prefix Vbench --top-module mtu_tb -o bench \
-    --x-initial unique --x-assign unique --output-groups 2 --output-split-cfuncs 1000 \
+    --x-initial unique --x-assign unique --output-groups "$jobs" --output-split-cfuncs 1000 \
     "${includes[@]}" "${files[@]}" > "$work/logs/build.log" 2>&1 \
     || { tail -n 20 "$work/logs/build.log"; exit 1; }
 

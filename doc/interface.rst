@@ -576,14 +576,14 @@ bank has 32 sets of four leaves.
   answered, the request gets integrity error and changes no counter. So does
   every later request of that buffer.
 - Dirty leaf: a lookup has written it since it was read, so it holds counters
-  that DRAM does not. From the loss until a core reset, its set takes no new
-  leaf. A request whose page has no leaf in the bank, and whose page falls in
-  that set, gets integrity error once its leaf walk has ended. This includes
-  the lost leaf's own page. MISSES counts the walk, and the leaf that the
-  walk read is dropped. No counter of such a page is handed out. Lookups of
-  the pages that the set's other leaves hold are answered as before. The lost
-  leaf is not written back, so the tree in DRAM keeps it as of its last
-  write-back.
+  that DRAM does not. From the loss until a core reset or a new tree
+  (section 7.3), its set takes no new leaf. A request whose page has no leaf
+  in the bank, and whose page falls in that set, gets integrity error once
+  its leaf walk has ended. This includes the lost leaf's own page. MISSES
+  counts the walk, and the leaf that the walk read is dropped. No counter of
+  such a page is handed out. Lookups of the pages that the set's other leaves
+  hold are answered as before. The lost leaf is not written back, so the tree
+  in DRAM keeps it as of its last write-back.
 
 A response with status integrity error is counted in ERRORS, as every such
 response is. IRQ_STATUS and ERROR_LEAF do not change in these cases. They
@@ -595,7 +595,8 @@ Once a dirty leaf is lost, the counters that it handed out since its last
 write-back exist nowhere else. Data written under them cannot be read back
 with the right counter. Software must treat the tree as broken, as after an
 abandoned write-back (section 6.4): reset the core and start a new tree
-(section 7.3). The core reset's tag sweep clears the set.
+(section 7.3). The core reset's tag sweep clears the set, and so does the
+drop at the start of a new tree.
 
 A triple error can read as a valid tag of another page. That is outside what
 the code detects and is not handled.
@@ -648,13 +649,40 @@ apb_irq is low during the APB reset and follows the core again after it.
 7.3 Start of a tree
 -------------------
 
-Software starts a tree by writing the 16 root counters with zero (or with the
-values saved with a tree it restores) while CTRL.enable is 0, and then
-setting CTRL.enable. With zero roots every line of the tree reads as zero and
-no tree line or leaf-MAC line is read over the metadata port until it has
-been written back. The unit has no command to write back its dirty leaves, so
-root counters read while it runs match DRAM only for the leaves already
-written back.
+Software starts a tree in three steps, with or without a core reset before
+them:
+
+1. Clear CTRL.enable, unless it is already 0, and read STATUS until bit 1
+   (tree idle) is 1.
+2. Write the 16 root counters with zero, or with the values saved with a tree
+   that it restores.
+3. Set CTRL.enable.
+
+With zero roots every line of the tree reads as {major 0, minor 0} until it is
+first written, and no tree line or leaf-MAC line is read over the metadata
+port until it has been written back.
+
+Writing all 16 roots while CTRL.enable is 0 starts a new tree: the ROOT_HI
+write that completes the last of them makes every bank drop its cached
+leaves, dirty ones included and without write-back, its key entries and its
+re-encryption entry, and the node cache holds no line. A set that lost a dirty
+leaf (section 6.6) takes leaves again. From the write that sets CTRL.enable
+on, every lookup is answered from the new tree, and nothing of the previous
+tree (leaf, node, dirty counter, key entry, re-encryption entry or write-back)
+is used or written to memory. IRQ_STATUS, ERROR_LEAF and the statistics
+counters keep their values.
+
+That write ends only when the drop has ended in every bank (section 8.2).
+Lookups that reach a bank during the drop wait in its input slots until it
+has ended and are then answered uninitialised. After a core reset the banks
+hold no entry, so the 16 writes find nothing to drop and end at once.
+
+Writing fewer than 16 roots while CTRL.enable is 0 changes those roots in the
+tree that is there and drops nothing, and so does clearing and then setting
+CTRL.enable with no root written in between: every cached entry is kept, and
+the tree goes on as before. The unit has no
+command to write back its dirty leaves, so root counters read while it runs
+match DRAM only for the leaves already written back.
 
 8 Registers
 ===========
@@ -690,6 +718,11 @@ offset         name          access  contents
 Unlisted offsets read as 0 and ignore writes. Reset values are 0 except ID.
 Bits 1:0 of paddr are ignored.
 
+STATUS bit 1 reads 1 while neither the tree unit nor any bank has a walk,
+metadata read, fill, leaf install or write-back under way. With CTRL.enable at
+0 no lookup starts a miss, so the bit reaches 1 and stays there. Taken writes
+of all 16 roots start a new tree (section 7.3).
+
 A response is taken in a cycle in which its port's valid and ready are both
 high. MISSES counts every leaf walk started for a counter miss, those that read
 no line because of a zero counter included. The four counters are cleared by
@@ -706,10 +739,20 @@ until the core has answered. An access completes with pslverr set, and has no
 effect, in the following cases:
 
 - the core domain is in reset or has not finished initialising (section 7.1);
-- it writes a ROOT register while CTRL.enable is 1;
+- it writes a ROOT register while CTRL.enable is 1 or STATUS bit 1 (tree
+  idle) is 0;
 - it writes KID_CMD while an invalidation is busy.
 
-A read that completes with pslverr returns 0.
+A read that completes with pslverr returns 0. A refused ROOT write changes
+nothing, neither the root counter nor the ROOT_LO value held for its ROOT_HI.
+
+The ROOT_HI write that completes the 16 roots starts the drop of section
+7.3 and ends when every bank has finished it. The core acknowledges
+it 263 clk cycles after carrying it out, against one cycle for other accesses,
+so it completes about 262 clk cycles later than they do. A key invalidation
+that is busy delays it further, since each bank finishes that first. No other
+access is carried out in the meantime. If an APB reset abandons the write, the
+drop still runs to its end, and the next access waits for it.
 
 A ROOT_LO write is held for its own root until the ROOT_HI write of the same
 root, and the pair then updates the root counter in one step. A ROOT_LO write

@@ -252,7 +252,10 @@ bits a way, with one most-recently-used bit a set. A tag word whose parity
 fails does not match, so the lookup misses. The flops are cleared by the core
 reset, and the node tag macros need no sweep. Clearing CTRL.enable turns every
 valid line invalid, so that lines verified under the old roots are not used
-after software writes new ones. A leaf lands in the node cache only while its
+after software writes new ones. A line is changed only while it is locked, and
+it turns valid only after its own DRAM write has been taken, so every line
+that this drops matches DRAM. Setting CTRL.enable again without new roots
+therefore loses no counter. A leaf lands in the node cache only while its
 walk owns the way, and it is not looked up there. The 19-bit tag need not cover
 leaf index bits 27:25.
 
@@ -270,6 +273,36 @@ ready). Requests are thus accepted about 261 cycles after the release, once
 every bank is ready and the tree unit has been idle once. The Gittern-MTU
 interface specification, section 7.1, gives the bounds that verification
 checks.
+
+3.4 New tree
+------------
+
+Writing all 16 roots while CTRL.enable is 0 starts a new tree (the
+Gittern-MTU interface specification, section 7.3). The register file takes a root write only while
+CTRL.enable is 0 and the unit is idle, which STATUS bit 1 shows: the tree
+unit's idle and the cfg_idle outputs of the four banks, registered twice at the
+top. A bank raises cfg_idle after two cycles without a miss buffer in use, a
+miss, a fill, a leaf install or a dirty eviction. Two are needed because the
+install engine passes single cycles in states that none of its outputs shows.
+With CTRL.enable at 0 nothing starts a walk, fill or write-back, so idle cannot
+end between the sample and the write.
+
+The register file keeps a mask of the roots whose ROOT_HI write it has taken
+since CTRL.enable was last 1. The ROOT_HI write that fills the mask raises
+cfg_drop_valid for one cycle. Each bank then runs the sweep of section 3.3 again with lookups
+held. It clears the counter tags in the first 32 cycles and the key-ID tags in
+256, and holds its dirty bits, PLRU and LRU bits, write buffer and
+re-encryption entry clear throughout. A set that lost a dirty leaf is marked
+only by a dirty bit beside an invalid tag, so it is freed too. The miss buffers
+are already empty, and a key invalidation that is running finishes first.
+Each bank pulses cfg_drop_done at the end, and the register file acknowledges
+the root write once all four have. The whole drop takes 263 cycles from the
+execution of the write to its acknowledge. By then the node cache holds no
+line, because clearing CTRL.enable turned its valid lines invalid, and with
+the tree idle none is pending or locked. Until CTRL.enable is set, and
+likewise after a core reset, the banks hold nothing of a tree, so further root
+writes start no drop. Fewer than 16 root writes change those roots in the
+running tree and drop nothing.
 
 4 Lookup pipeline
 =================
@@ -484,8 +517,8 @@ whose tag took a double error. Since release 1.1 the engine checks the set's
 four ways for this in its choice cycle. If one is found it writes no tag,
 touches no PLRU bit and releases no write-buffer line, and one cycle later
 ends the install in error for its buffer. The set then takes no leaf until
-the core reset's tag sweep, the lost way is never written back, and the
-set's other leaves stay as they are.
+the next tag sweep, of a core reset or of a new tree (section 3.4), the lost
+way is never written back, and the set's other leaves stay as they are.
 
 5.4 Key invalidation
 --------------------
@@ -587,8 +620,8 @@ A node line is locked as a whole from the bump of its counter until its own
 write has been taken. The root counter is locked from its bump until the L8
 write has been taken. A verification that needs a locked counter waits. A root
 write from the registers in the same cycle as a bump wins over the bump. Root
-writes are refused while CTRL.enable is 1, so this case does not arise in
-normal use.
+writes are refused while CTRL.enable is 1 or the unit is busy (section 3.4),
+so this case does not arise.
 
 If a verification fails or a metadata read returns an error during a
 write-back, the write-back is abandoned. The dirty leaf is lost if it has not
@@ -661,11 +694,11 @@ rsp\_    95    4        one response a cycle, rsp_fixed for a conflict-free hit
 miss\_   34    2        key or leaf miss with its buffer number
 fill\_   263            one beat for a key entry, two 256-bit beats for a leaf
 wb\_     288            request with the page, grant, two 256-bit beats
-cfg\_    33             enable, key invalidation, done, ready
+cfg\_    36             enable, key invalidation, tree drop, done, ready, idle
 scan\_   10             scan_en, scan_mode, 4 chains in and out
 =======  ====  =======  =======================================================
 
-With clk and rst_n the bank has 786 pins. Request credits are held by the top
+With clk and rst_n the bank has 789 pins. Request credits are held by the top
 (4 a bank, one per input slot) and returned when a request leaves the bank's
 input slots, which covers the round trip of about 4 cycles at one request a
 cycle. Response credits are held by the bank (4) and spent only on delayed
@@ -1429,8 +1462,14 @@ page key invalidation                              clears both ways of the page'
 write-backs one at a time                          10 writes and 9 signs each, so a run of dirty
                                                    evictions is bounded by the metadata and verify
                                                    ports
-no flush of dirty leaves                           a core reset loses them, and the roots read back
-                                                   before it cover only written-back leaves
+no flush of dirty leaves                           a core reset or a new tree loses them, and the
+                                                   roots read back before it cover only written-back
+                                                   leaves
+root writes in a running tree                      writing all 16 roots starts a new tree and drops
+                                                   the dirty leaves, even when every root keeps its
+                                                   present value; fewer root writes keep the cached
+                                                   leaves, which are then verified against the
+                                                   changed roots
 walks 8 to 15 idle with two miss buffers a bank    at most 8 leaf misses are in flight and walks are
                                                    taken lowest first, so half of the walk registers
                                                    never start and cost area only
@@ -1438,10 +1477,10 @@ double error in the counter tag of a leaf that a   release 1.0: the replay finds
 miss buffer holds for its replay                   replayed response carries another page's counter,
                                                    with no error reported; answered in release 1.1
                                                    (section 5.1)
-lost dirty leaf in release 1.1                     its set takes no leaf until a core reset, and every
-                                                   miss there is answered integrity error, pages that
-                                                   were never lost included, since the bank cannot
-                                                   tell which page the leaf held
+lost dirty leaf                                   its set takes no leaf until a core reset or a new
+                                                   tree, and every miss there is answered integrity
+                                                   error, pages that were never lost included, since
+                                                   the bank cannot tell which page the leaf held
 no interrupt for a lost leaf in release 1.1        IRQ_STATUS and ERROR_LEAF stay unchanged, since a
                                                    bank has no port to report an event and release
                                                    1.1 keeps the bank's pins; software sees the

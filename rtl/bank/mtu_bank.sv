@@ -24,6 +24,9 @@ module mtu_bank
   input  logic [PAGE_BITS-1:0]         cfg_kid_inval_page,
   output logic                         cfg_kid_inval_done,
   output logic                         cfg_ready,
+  input  logic                         cfg_drop_valid,
+  output logic                         cfg_drop_done,
+  output logic                         cfg_idle,
 
   // Lookup requests from the crossbar
   input  logic                         req_valid,
@@ -102,6 +105,7 @@ module mtu_bank
   logic                      port_inval_valid;
   logic                      port_inval_all;
   logic [PAGE_BITS-1:0]      port_inval_page;
+  logic                      port_drop_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,6 +116,7 @@ module mtu_bank
       port_wb_grant    <= 1'b0;
       port_enable      <= 1'b0;
       port_inval_valid <= 1'b0;
+      port_drop_valid  <= 1'b0;
     end
     else begin
       port_req_valid   <= req_valid;
@@ -121,6 +126,7 @@ module mtu_bank
       port_wb_grant    <= wb_grant;
       port_enable      <= cfg_enable;
       port_inval_valid <= cfg_kid_inval_valid;
+      port_drop_valid  <= cfg_drop_valid;
     end
   end
 
@@ -315,6 +321,7 @@ module mtu_bank
   logic [17:0]                     key_entry_tag;
   logic                            tag_sweep;
   logic [4:0]                      tag_sweep_set;
+  logic                            dropping;
 
   // Response
   logic                            pipe_rsp_valid;
@@ -400,6 +407,7 @@ module mtu_bank
     .scan_mode            (scan_mode),
     .enable               (port_enable),
     .ready                (ready),
+    .drop                 (dropping),
     .in_valid             (head_valid),
     .in_write             (head_write),
     .in_on_schedule       (head_on_schedule),
@@ -515,6 +523,7 @@ module mtu_bank
     .hit_key_valid     (key_key_valid),
     .hit_owner         (key_owner),
     .hit_slot          (key_slot),
+    .clear             (dropping),
     .touch_valid       (key_touch_valid),
     .touch_set         (key_touch_set),
     .touch_way         (key_touch_way),
@@ -552,6 +561,7 @@ module mtu_bank
     .install_line       (install_line),
     .install_done       (engine_data_done),
     .data_out           (data_out),
+    .clear              (dropping),
     .touch_valid        (counter_touch_valid),
     .touch_set          (counter_touch_set),
     .touch_way          (counter_touch_way),
@@ -706,6 +716,9 @@ module mtu_bank
     .inval_page        (port_inval_page),
     .inval_done        (cfg_kid_inval_done),
     .ready             (ready),
+    .drop_valid        (port_drop_valid),
+    .drop_done         (cfg_drop_done),
+    .dropping          (dropping),
     .apply             (inval_apply),
     .window_active     (window_active),
     .window_all        (window_all),
@@ -736,6 +749,41 @@ module mtu_bank
   );
 
   assign cfg_ready = ready;
+
+  // --------------------------------------------------------------------------
+  // Idle for a new tree
+  // --------------------------------------------------------------------------
+  // The install engine passes single cycles in states that show on none of
+  // its outputs, between states that do, so idle needs two quiet cycles.
+  logic busy;
+  logic busy_q;
+
+  assign busy = (buffer_valid != '0) || install_request || install_error
+             || engine_tag_request || engine_data_valid || evict_active
+             || wb_req_valid || wb_valid || miss_valid || port_fill_valid || port_wb_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q   <= 1'b1;
+      cfg_idle <= 1'b0;
+    end
+    else begin
+      busy_q   <= busy;
+      cfg_idle <= !busy && !busy_q;
+    end
+  end
+
+  // A drop runs only with the bank idle and disabled, so no lookup, install
+  // or write-back can use a line while it is cleared
+  always_ff @(posedge clk) begin
+    if (rst_n && dropping) begin
+      assert (!port_enable);
+      assert (buffer_valid == '0);
+      assert (!lookup_valid && !dirty_set_valid && !append_valid);
+      assert (!install_request && !engine_tag_request && !engine_data_valid && !evict_active);
+      assert (!wb_req_valid && !wb_valid && !miss_valid && !port_fill_valid);
+    end
+  end
 
   logic unused_page_bits;
   assign unused_page_bits = ^{lookup_page[27:10], lookup_page[1:0]};

@@ -1,6 +1,6 @@
 // ============================================================================
 // mtu_bank_maintenance.sv
-// Tag sweep, key invalidation and key-ID cache installs
+// Tag sweep, tree drop, key invalidation and key-ID cache installs
 // ============================================================================
 
 module mtu_bank_maintenance
@@ -15,6 +15,11 @@ module mtu_bank_maintenance
   input  logic [PAGE_BITS-1:0]      inval_page,
   output logic                      inval_done,
   output logic                      ready,
+
+  // Drop of every entry for a new tree
+  input  logic                      drop_valid,
+  output logic                      drop_done,
+  output logic                      dropping,
 
   // Invalidation window for the miss buffers
   output logic                      apply,
@@ -65,10 +70,11 @@ module mtu_bank_maintenance
   logic [2:0]           flush_count;
   logic                 command_all;
   logic [PAGE_BITS-1:0] command_page;
+  logic                 drop_pending;
   logic                 installing;
 
   assign apply      = inval_valid && (state == IDLE);
-  assign installing = (state == IDLE) && !inval_valid && install_valid;
+  assign installing = (state == IDLE) && !inval_valid && !drop_pending && install_valid;
 
   // --------------------------------------------------------------------------
   // Sequence
@@ -82,24 +88,44 @@ module mtu_bank_maintenance
       inval_done   <= 1'b0;
       command_all  <= 1'b0;
       command_page <= '0;
+      drop_pending <= 1'b0;
+      drop_done    <= 1'b0;
+      dropping     <= 1'b0;
+      tag_sweep    <= 1'b1;
     end
     else begin
       inval_done <= 1'b0;
+      drop_done  <= 1'b0;
       case (state)
+        // The counter tags take the first 32 sets. Their flag is a register
+        // of its own, since it selects the tag macros' write data.
         SWEEP: begin
           index <= index + 1'b1;
+          if (index == 8'd31) begin
+            tag_sweep <= 1'b0;
+          end
           if (index == 8'd255) begin
-            ready <= 1'b1;
-            state <= IDLE;
+            ready     <= 1'b1;
+            drop_done <= dropping;
+            dropping  <= 1'b0;
+            state     <= IDLE;
           end
         end
 
+        // A drop runs the reset's sweep again
         IDLE: begin
           if (apply) begin
             command_all  <= inval_all;
             command_page <= inval_page;
             index        <= '0;
             state        <= inval_all ? CLEAR_ALL : CLEAR_PAGE;
+          end
+          else if (drop_pending) begin
+            drop_pending <= 1'b0;
+            dropping     <= 1'b1;
+            tag_sweep    <= 1'b1;
+            index        <= '0;
+            state        <= SWEEP;
           end
         end
 
@@ -133,6 +159,11 @@ module mtu_bank_maintenance
           state <= IDLE;
         end
       endcase
+
+      // Held through an invalidation that is still running
+      if (drop_valid) begin
+        drop_pending <= 1'b1;
+      end
     end
   end
 
@@ -180,7 +211,6 @@ module mtu_bank_maintenance
   logic unused_bank_bits;
   assign unused_bank_bits = ^install_page[1:0];
 
-  assign tag_sweep     = (state == SWEEP) && (index < 8'd32);
   assign tag_sweep_set = index[4:0];
 
 endmodule

@@ -53,7 +53,8 @@ module mtu_counter_cache
   // Read data of the four macros
   output logic [3:0][BEAT_BITS-1:0]      data_out,
 
-  // PLRU and dirty bits
+  // PLRU and dirty bits, cleared together for a new tree
+  input  logic                           clear,
   input  logic                           touch_valid,
   input  logic [4:0]                     touch_set,
   input  logic [1:0]                     touch_way,
@@ -190,6 +191,9 @@ module mtu_counter_cache
     if (!rst_n) begin
       plru <= '0;
     end
+    else if (clear) begin
+      plru <= '0;
+    end
     else if (touch_valid) begin
       plru[touch_set][0] <= !touch_way[1];
       if (touch_way[1]) begin
@@ -203,6 +207,9 @@ module mtu_counter_cache
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      dirty <= '0;
+    end
+    else if (clear) begin
       dirty <= '0;
     end
     else begin

@@ -35,6 +35,7 @@ module mtu_key_cache
   output logic [KEY_SLOT_BITS-1:0]  hit_slot,
 
   // Replacement
+  input  logic                      clear,
   input  logic                      touch_valid,
   input  logic [7:0]                touch_set,
   input  logic                      touch_way,
@@ -100,6 +101,9 @@ module mtu_key_cache
   // LRU: one bit a set names the way to replace
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      replace_way <= '0;
+    end
+    else if (clear) begin
       replace_way <= '0;
     end
     else if (touch_valid) begin

@@ -20,6 +20,7 @@ module mtu_lookup_pipe
   input  logic                                   scan_mode,
   input  logic                                   enable,
   input  logic                                   ready,
+  input  logic                                   drop,
 
   // Oldest request from the input slots
   input  logic                                   in_valid,
@@ -522,6 +523,7 @@ module mtu_lookup_pipe
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
+    .clear        (drop),
     .lookup_page  (s5_page),
     .lookup_line  (s5_line),
     .busy         (reencrypt_busy),
@@ -666,6 +668,10 @@ module mtu_lookup_pipe
         held_dirty[e] <= 1'b0;
         held_page[e]  <= '0;
         held_way[e]   <= '0;
+      end
+      else if (drop) begin
+        held_valid[e] <= 1'b0;
+        held_dirty[e] <= 1'b0;
       end
       else if (target[e]) begin
         held_valid[e] <= 1'b1;

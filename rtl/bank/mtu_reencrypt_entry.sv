@@ -9,6 +9,7 @@ module mtu_reencrypt_entry
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  scan_mode,
+  input  logic                                  clear,
 
   // Lookup in the compute stage
   input  logic [PAGE_BITS-1:0]                  lookup_page,
@@ -54,6 +55,10 @@ module mtu_reencrypt_entry
   // Entry state; it frees itself once every line is rewritten
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      busy      <= 1'b0;
+      rewritten <= '0;
+    end
+    else if (clear) begin
       busy      <= 1'b0;
       rewritten <= '0;
     end

@@ -33,6 +33,9 @@ module mtu_apb_regs
   output logic                          cfg_kid_inval_all,
   output logic [PAGE_BITS-1:0]          cfg_kid_inval_page,
   input  logic [BANKS-1:0]              bank_kid_inval_done,
+  output logic                          cfg_drop_valid,
+  input  logic [BANKS-1:0]              bank_drop_done,
+  input  logic [BANKS-1:0]              bank_idle,
 
   // Tree unit
   output logic                          root_write_valid,
@@ -107,6 +110,9 @@ module mtu_apb_regs
     .cfg_kid_inval_all    (cfg_kid_inval_all),
     .cfg_kid_inval_page   (cfg_kid_inval_page),
     .bank_kid_inval_done  (bank_kid_inval_done),
+    .cfg_drop_valid       (cfg_drop_valid),
+    .bank_drop_done       (bank_drop_done),
+    .bank_idle            (bank_idle),
     .root_write_valid     (root_write_valid),
     .root_write_index     (root_write_index),
     .root_write_data      (root_write_data),

@@ -29,6 +29,9 @@ module mtu_core_regs
   output logic                          cfg_kid_inval_all,
   output logic [PAGE_BITS-1:0]          cfg_kid_inval_page,
   input  logic [BANKS-1:0]              bank_kid_inval_done,
+  output logic                          cfg_drop_valid,
+  input  logic [BANKS-1:0]              bank_drop_done,
+  input  logic [BANKS-1:0]              bank_idle,
 
   // Tree unit
   output logic                          root_write_valid,
@@ -70,7 +73,9 @@ module mtu_core_regs
 
   // Crossing
   logic                       request;
+  logic                       start;
   logic [1:0]                 step_q;
+  logic                       ack_owed_q;
   logic                       access_write_q;
   logic [9:0]                 access_address_q;
   logic [31:0]                access_data_q;
@@ -102,10 +107,18 @@ module mtu_core_regs
   logic [3:0]                 root_low_index_q;
   logic [31:0]                root_low_data_q;
 
+  // New tree
+  logic                       drop_start;
+  logic                       drop_busy_q;
+  logic [BANKS-1:0]           drop_done_q;
+  logic                       tree_fresh_q;
+
   // Start-up and tree inputs
   logic [BANKS-1:0]           bank_ready_q;
   logic                       tree_started_q;
   logic                       tree_idle_q;
+  logic [BANKS-1:0]           bank_idle_q;
+  logic                       unit_idle_q;
   logic                       event_integrity_q;
   logic [PAGE_BITS-1:0]       event_integrity_leaf_q;
   logic                       event_walk_q;
@@ -131,6 +144,22 @@ module mtu_core_regs
   end
 
   // --------------------------------------------------------------------------
+  // Unit idle
+  // --------------------------------------------------------------------------
+  // Seen two cycles late. Root writes need CTRL.enable at 0, and with it at 0
+  // no walk, fill or write-back starts, so idle cannot end in between.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_idle_q <= '0;
+      unit_idle_q <= 1'b0;
+    end
+    else begin
+      bank_idle_q <= bank_idle;
+      unit_idle_q <= tree_idle_q & (&bank_idle_q);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Crossing
   // --------------------------------------------------------------------------
   mtu_sync u_request_sync (
@@ -143,14 +172,30 @@ module mtu_core_regs
   // Step 1 copies the held request, step 2 registers the read data, step 3
   // executes it and raises the acknowledge. The acknowledge falls once the
   // request has fallen, so each request is executed exactly once.
+  //
+  // A root write that starts a drop owes its acknowledge until the drop has
+  // ended. If an APB reset drops the request meanwhile, the acknowledge is
+  // not raised, since it would answer the next request.
+  assign start = (step_q == 2'd0) && request && !core_acknowledge && !ack_owed_q && !drop_busy_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_q           <= '0;
       core_acknowledge <= 1'b0;
+      ack_owed_q       <= 1'b0;
     end
     else begin
       if (step_q == 2'd0) begin
-        if (request && !core_acknowledge) begin
+        if (ack_owed_q) begin
+          if (!request) begin
+            ack_owed_q <= 1'b0;
+          end
+          else if (!drop_busy_q) begin
+            ack_owed_q       <= 1'b0;
+            core_acknowledge <= 1'b1;
+          end
+        end
+        else if (start) begin
           step_q <= 2'd1;
         end
         else if (!request) begin
@@ -159,7 +204,8 @@ module mtu_core_regs
       end
       else if (step_q == 2'd3) begin
         step_q           <= 2'd0;
-        core_acknowledge <= 1'b1;
+        core_acknowledge <= !drop_start;
+        ack_owed_q       <= drop_start;
       end
       else begin
         step_q <= step_q + 2'd1;
@@ -169,7 +215,7 @@ module mtu_core_regs
 
   // The held request is stable from before the synchronised request rises
   always_ff @(posedge clk) begin
-    if (step_q == 2'd0 && request && !core_acknowledge) begin
+    if (start) begin
       access_write_q   <= cross_write;
       access_address_q <= cross_address;
       access_data_q    <= cross_write_data;
@@ -190,7 +236,7 @@ module mtu_core_regs
     if (!init_done) begin
       access_error = 1'b1;
     end
-    else if (access_write_q && is_root && cfg_enable) begin
+    else if (access_write_q && is_root && (cfg_enable || !unit_idle_q)) begin
       access_error = 1'b1;
     end
     else if (access_write_q && access_address_q == WORD_KID_CMD && kid_busy_q) begin
@@ -207,7 +253,7 @@ module mtu_core_regs
     case (access_address_q)
       WORD_ID:         local_value = ID_VALUE;
       WORD_CTRL:       local_value[0] = cfg_enable;
-      WORD_STATUS:     local_value[2:0] = {kid_busy_q, tree_idle_q, init_done};
+      WORD_STATUS:     local_value[2:0] = {kid_busy_q, unit_idle_q, init_done};
       WORD_IRQ_STATUS: local_value[0] = irq_status_q;
       WORD_IRQ_ENABLE: local_value[0] = irq_enable_q;
       WORD_ERROR_LEAF: local_value[PAGE_BITS-1:0] = error_leaf_q;
@@ -327,6 +373,68 @@ module mtu_core_regs
   end
 
   assign cfg_kid_inval_page = kid_page_q;
+
+  // --------------------------------------------------------------------------
+  // New tree
+  // --------------------------------------------------------------------------
+  // The last of the 16 roots written since CTRL.enable was 1 starts a new
+  // tree: every bank drops its counter and key entries without write-back.
+  // Fewer root writes change the roots of the tree that is there. From the
+  // end of the drop until CTRL.enable is set the banks hold nothing of a
+  // tree, so later root writes drop nothing. A core reset leaves them in the
+  // same state.
+  logic [15:0] roots_written_q;
+  logic [15:0] roots_written;
+
+  assign roots_written = roots_written_q
+                       | ((write_effect && is_root && root_high) ? (16'd1 << root_read_index) : 16'd0);
+  assign drop_start    = write_effect & is_root & root_high & (&roots_written) & ~tree_fresh_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cfg_enable || drop_start) begin
+      roots_written_q <= '0;
+    end
+    else begin
+      roots_written_q <= roots_written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_drop_valid <= 1'b0;
+      drop_busy_q    <= 1'b0;
+      drop_done_q    <= '0;
+      tree_fresh_q   <= 1'b1;
+    end
+    else begin
+      cfg_drop_valid <= drop_start;
+      if (drop_start) begin
+        drop_busy_q <= 1'b1;
+        drop_done_q <= '0;
+      end
+      else if (drop_busy_q) begin
+        drop_done_q <= drop_done_q | bank_drop_done;
+        if (&drop_done_q) begin
+          drop_busy_q  <= 1'b0;
+          tree_fresh_q <= 1'b1;
+        end
+      end
+      if (cfg_enable) begin
+        tree_fresh_q <= 1'b0;
+      end
+    end
+  end
+
+  // Root writes only into an idle, disabled unit, and no access while a drop
+  // is under way
+  always_ff @(posedge clk) begin
+    if (rst_n && write_effect && is_root) begin
+      assert (!cfg_enable && tree_idle && (&bank_idle));
+    end
+    if (rst_n && execute) begin
+      assert (!drop_busy_q);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Root counters

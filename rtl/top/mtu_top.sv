@@ -190,6 +190,9 @@ module mtu_top
   logic [PAGE_BITS-1:0]  cfg_kid_inval_page;
   logic [BANKS-1:0]      cfg_kid_inval_done;
   logic [BANKS-1:0]      cfg_ready;
+  logic                  cfg_drop_valid;
+  logic [BANKS-1:0]      cfg_drop_done;
+  logic [BANKS-1:0]      cfg_idle;
 
   // Tree control and events
   logic                      root_write_valid;
@@ -367,6 +370,9 @@ module mtu_top
     .cfg_kid_inval_page  (cfg_kid_inval_page),
     .cfg_kid_inval_done  (cfg_kid_inval_done[0]),
     .cfg_ready           (cfg_ready[0]),
+    .cfg_drop_valid      (cfg_drop_valid),
+    .cfg_drop_done       (cfg_drop_done[0]),
+    .cfg_idle            (cfg_idle[0]),
     .req_valid           (req_valid[0]),
     .req_write           (req_write[0]),
     .req_fresh           (req_fresh[0]),
@@ -418,6 +424,9 @@ module mtu_top
     .cfg_kid_inval_page  (cfg_kid_inval_page),
     .cfg_kid_inval_done  (cfg_kid_inval_done[1]),
     .cfg_ready           (cfg_ready[1]),
+    .cfg_drop_valid      (cfg_drop_valid),
+    .cfg_drop_done       (cfg_drop_done[1]),
+    .cfg_idle            (cfg_idle[1]),
     .req_valid           (req_valid[1]),
     .req_write           (req_write[1]),
     .req_fresh           (req_fresh[1]),
@@ -469,6 +478,9 @@ module mtu_top
     .cfg_kid_inval_page  (cfg_kid_inval_page),
     .cfg_kid_inval_done  (cfg_kid_inval_done[2]),
     .cfg_ready           (cfg_ready[2]),
+    .cfg_drop_valid      (cfg_drop_valid),
+    .cfg_drop_done       (cfg_drop_done[2]),
+    .cfg_idle            (cfg_idle[2]),
     .req_valid           (req_valid[2]),
     .req_write           (req_write[2]),
     .req_fresh           (req_fresh[2]),
@@ -520,6 +532,9 @@ module mtu_top
     .cfg_kid_inval_page  (cfg_kid_inval_page),
     .cfg_kid_inval_done  (cfg_kid_inval_done[3]),
     .cfg_ready           (cfg_ready[3]),
+    .cfg_drop_valid      (cfg_drop_valid),
+    .cfg_drop_done       (cfg_drop_done[3]),
+    .cfg_idle            (cfg_idle[3]),
     .req_valid           (req_valid[3]),
     .req_write           (req_write[3]),
     .req_fresh           (req_fresh[3]),
@@ -632,6 +647,9 @@ module mtu_top
     .cfg_kid_inval_all    (cfg_kid_inval_all),
     .cfg_kid_inval_page   (cfg_kid_inval_page),
     .bank_kid_inval_done  (cfg_kid_inval_done),
+    .cfg_drop_valid       (cfg_drop_valid),
+    .bank_drop_done       (cfg_drop_done),
+    .bank_idle            (cfg_idle),
     .root_write_valid     (root_write_valid),
     .root_write_index     (root_write_index),
     .root_write_data      (root_write_data),

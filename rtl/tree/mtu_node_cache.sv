@@ -10,6 +10,7 @@ module mtu_node_cache
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      enable,
+  input  logic                      root_write,
 
   // Lookup issue
   input  logic                      lookup_valid,
@@ -619,6 +620,16 @@ module mtu_node_cache
         else if (s2_valid && s2_hit && s2_set_hot[s]) begin
           recent_way[s] <= s2_hit_way;
         end
+      end
+    end
+  end
+
+  // A root write comes only with the tree idle and disabled, when every line
+  // is invalid, so no line of the old tree is used under the new roots
+  always_ff @(posedge clk) begin
+    if (rst_n && root_write) begin
+      for (int s = 0; s < SETS; s++) begin
+        assert ((line_state[s][0] == LINE_INVALID) && (line_state[s][1] == LINE_INVALID));
       end
     end
   end

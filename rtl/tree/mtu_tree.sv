@@ -322,6 +322,7 @@ module mtu_tree
     .clk            (clk),
     .rst_n          (rst_n),
     .enable         (enable),
+    .root_write     (root_write_valid),
     .lookup_valid   (lookup_valid),
     .lookup_ready   (lookup_ready),
     .lookup_walk    (lookup_walk),
@@ -592,5 +593,13 @@ module mtu_tree
   end
 
   assign idle = intake_idle && walker_idle && wb_idle && !vfy_req_valid && !mdp_req_valid && !failure_pending;
+
+  // A root write starts a new tree, so nothing of the old one may be in
+  // flight
+  always_ff @(posedge clk) begin
+    if (rst_n && root_write_valid) begin
+      assert (idle && !enable);
+    end
+  end
 
 endmodule

@@ -654,9 +654,9 @@ weakness                                           effect
 =================================================  ===================================================
 double error in the counter tag of a dirty leaf    the leaf and the counters that it handed out since
                                                    its last write-back are lost; its set takes no leaf
-                                                   until a core reset, and every miss there is
-                                                   answered integrity error, pages that were never
-                                                   lost included (section 8.3)
+                                                   until a core reset or a new tree, and every miss
+                                                   there is answered integrity error, pages that were
+                                                   never lost included (section 8.3)
 double error in the counter tag of a leaf that a   the buffer's requests not yet answered get
 miss buffer holds for its replay                   integrity error, also when the leaf was clean
 no interrupt for a lost leaf                       IRQ_STATUS and ERROR_LEAF stay unchanged; software

@@ -42,6 +42,7 @@ set channel_share 0.6
 set pair_space    6.0
 
 set halo_pin_side 4.0
+set pin_lane      2.0
 set halo_other    1.0
 set macro_gap     1.08
 

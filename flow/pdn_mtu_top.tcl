@@ -71,3 +71,102 @@ foreach column {0 1} {
   add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
   add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 }
+
+# ----------------------------------------------------------------------------
+# Room for the router
+# ----------------------------------------------------------------------------
+# Hard placement blockages, laid row by row around the taps and end caps
+# that the floorplan has fixed, since a fixed cell under a blockage fails the
+# placement check.
+set dbu       [$block getDbUnitsPerMicron]
+set site_step [[[lindex [$block getRows] 0] getSite] getWidth]
+set core      [$block getCoreArea]
+
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend fixed_cells [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc block_row_piece {row x1 x2} {
+  global block fixed_cells site_step
+  set box [$row getBBox]
+  set pieces [list [list [expr {max($x1, [$box xMin])}] [expr {min($x2, [$box xMax])}]]]
+  if {[dict exists $fixed_cells [$box yMin]]} {
+    foreach cell [dict get $fixed_cells [$box yMin]] {
+      lassign $cell a b
+      set left {}
+      foreach piece $pieces {
+        lassign $piece c d
+        if {$b <= $c || $d <= $a} {
+          lappend left $piece
+          continue
+        }
+        if {$c < $a} { lappend left [list $c $a] }
+        if {$b < $d} { lappend left [list $b $d] }
+      }
+      set pieces $left
+    }
+  }
+  set count 0
+  foreach piece $pieces {
+    lassign $piece c d
+    if {$d - $c >= $site_step} {
+      odb::dbBlockage_create $block $c [$box yMin] $d [$box yMax]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Each core M5 strap pair joins the M2 rails by a via stack at every rail,
+# whose M3 and M4 pads close the vertical escape of a cell pin below it.
+# Cells there left the router no room where the row channel and the strip
+# are crowded, so the rows under each pair, a site either side, are blocked
+# there.
+set south_top [[[$block findInst u_bank_2] getBBox] yMax]
+set north_low [[[$block findInst u_bank_0] getBBox] yMin]
+set north_top [[[$block findInst u_bank_0] getBBox] yMax]
+set pair_width [expr {round((2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]) * $dbu)}]
+set pitch      [expr {round([dict get $m5_strap pitch] * $dbu)}]
+set pieces 0
+foreach row [$block getRows] {
+  set y [[$row getBBox] yMin]
+  if {!(($y >= $south_top && $y < $north_low) || $y >= $north_top)} {
+    continue
+  }
+  set x [expr {[$core xMin] + round([dict get $m5_strap offset] * $dbu)}]
+  for {} {$x < [[$row getBBox] xMax]} {incr x $pitch} {
+    incr pieces [block_row_piece $row [expr {$x - $site_step}] [expr {$x + $pair_width + $site_step}]]
+  }
+}
+puts "strap columns: $pieces row pieces closed to cells"
+
+# A lane along each node SRAM's pin edge is closed to cells too. Nets that
+# cross the macro on M6 drop to its M4 pins there, and buffers legalised
+# against the edge left them no room (M6 shorts at the pin edges).
+set lane [expr {round($pin_lane * $dbu)}]
+set pieces 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {R0 MX}} {
+    set x1 [expr {[$box xMin] - $lane}]
+    set x2 [$box xMin]
+  } else {
+    set x1 [$box xMax]
+    set x2 [expr {[$box xMax] + $lane}]
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]
+        && [$row_box xMin] < $x2 && $x1 < [$row_box xMax]} {
+      incr pieces [block_row_piece $row $x1 $x2]
+    }
+  }
+}
+puts "pin lanes: $pieces row pieces closed to cells"

@@ -47,6 +47,7 @@ top_slew_reroute       mtu_top   final          +14       0             1       
 top_open_extraction    mtu_top   final          +8        0             1         +11.2    0      45.7 %       136,783
 top_trunk_route        mtu_top   final          +9        0             1         +11.2    0      45.7 %       136,783
 bank_eco_1_1           mtu_bank  final          +22       0             --        +9.5     0      57.9 %       23,640
+top_route_room         mtu_top   detail_route   +25       0             0         -55.9    0      45.0 %       137,138
 =====================  ========  =============  ========  ============  ========  =======  =====  ===========  =========
 
 The first top run stopped in detailed placement, and its overflow is that
@@ -89,4 +90,8 @@ release 1.0's whole sign-off runs. bank_eco_1_1 (record bank_eco_1_1) is
 release 1.1's functional ECO on the routed bank of bank_sram_chains, with
 one trunk route round, and release 1.1's top is top_trunk_route's database
 with that bank's views; its global route was incremental, with no overflow
-recorded.
+recorded. top_route_room (record top_route_room) lays the top
+out from its floorplan on the current sources with hard placement blockages
+under the core M5 strap pairs and along the node SRAMs' pin edges; its row
+gives the detailed route, since the later stages had not ended when the
+record was written.

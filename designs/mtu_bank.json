@@ -52,7 +52,10 @@
       "+test=core_reset",
       "+test=resets",
       "+test=latency",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=empty_way_write",
+      "+test=key_error_install",
+      "+test=key_reread"
     ]
   },
   "spec": "doc/interface.rst",

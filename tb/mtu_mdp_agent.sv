@@ -42,6 +42,9 @@ module mtu_mdp_agent
   // Reads of these lines are answered only once they leave the list
   bit [31:0] hold_lines [$];
 
+  // Reads of these lines are answered this many cycles after they were sent
+  int line_delay [bit [31:0]];
+
   // ==========================================================================
   // State
   // ==========================================================================
@@ -149,6 +152,7 @@ module mtu_mdp_agent
           read.data  = model.meta_read(req_addr);
           read.error = 0;
           read.due   = model.cycle + source.range(read_delay_min, read_delay_max);
+          if (line_delay.exists(req_addr)) read.due = model.cycle + line_delay[req_addr] - 1;
           fault = find_fault(req_addr);
           if (fault >= 0) begin
             fail_next.delete(fault);

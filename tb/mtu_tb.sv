@@ -3784,6 +3784,340 @@ module mtu_tb;
   endtask
 
   // ==========================================================================
+  // Writes beside a leaf installed into an empty way
+  // ==========================================================================
+  // After the tag sweep every empty counter way of bank 2 reads as the page
+  // of its set with bits 27:7 zero. Page a is such a page, and x, y and z
+  // are pages of other sets. The four hold the bank's write buffer while a
+  // read installs a new page of a's set into an empty way, and writes of
+  // the four follow every cycle until the read is answered. Every line is
+  // read back after each install.
+  bit [27:0] empty_way_pages [3] = '{28'h000_002a, 28'h000_004a, 28'h000_0076};
+
+  task automatic install_beside_writes(bit [27:0] written [4], bit [27:0] newcomer, output int writes);
+    int waited;
+    model.lookup_log.delete();
+
+    // A dirty line of each page in the write buffer
+    foreach (written[i]) issue(1, written[i], source.range(0, 63));
+    wait_idle();
+
+    // A write a cycle until the read is answered
+    issue(0, newcomer, source.range(0, 63));
+    writes = 0;
+    waited = 0;
+    while (last_lookup(0, newcomer) == null && waited < 4000) begin
+      while (request_queue[1].size() < 2) begin
+        issue(1, written[source.range(0, 3)], source.range(0, 63));
+        writes++;
+      end
+      @(posedge clk);
+      waited++;
+    end
+    if (last_lookup(0, newcomer) == null)
+      model.fail($sformatf("page 0x%0h not answered within %0d cycles", newcomer, waited));
+    wait_idle();
+
+    // Every line read back
+    foreach (written[i]) for (int j = 0; j < 64; j++) issue(0, written[i], j);
+    wait_idle();
+  endtask
+
+  task automatic test_empty_way_write();
+    bit [27:0] written [4];
+    bit [27:0] newcomer;
+    string     spoiled;
+    int        rounds;
+    int        writes;
+    int        failures;
+
+    written[0] = 28'h000_3106;
+    written[1] = 28'h000_520e;
+    written[2] = 28'h000_7316;
+    for (int i = 0; i < 3; i++) add_page(written[i]);
+    foreach (empty_way_pages[s])
+      for (int k = 0; k < 4; k++) add_page(empty_way_pages[s] + 28'(128 * k));
+    start_test();
+    model.log_lookups = 1;
+
+    // A core reset and zero roots for each page a. Its first write comes
+    // last, so that its line is the last of the write buffer to drain.
+    rounds = 0;
+    foreach (empty_way_pages[s]) begin
+      written[3] = empty_way_pages[s];
+      if (s > 0) begin
+        core_reset_pulse(40.0);
+        wait_core_live();
+        configure();
+      end
+      foreach (written[i]) begin
+        issue(1, written[i], 0);
+        wait_idle();
+      end
+
+      for (int k = 1; k < 4; k++) begin
+        newcomer = written[3] + 28'(128 * k);
+        failures = model.failures;
+        install_beside_writes(written, newcomer, writes);
+        rounds++;
+        if (model.failures != failures) spoiled = {spoiled, $sformatf(" 0x%0h", newcomer)};
+        $display("empty_way_write: page 0x%0h installed beside page 0x%0h, %0d writes, %0d errors",
+                 newcomer, written[3], writes, model.failures - failures);
+      end
+    end
+    model.log_lookups = 0;
+    model.lookup_log.delete();
+    if (spoiled.len() > 0) begin
+      $display("Empty-way installs failed: wrong counters after the installs of pages%s", spoiled);
+      model.fail($sformatf("wrong counters after the installs of pages%s", spoiled));
+    end else
+      $display("Empty-way installs passed: %0d pages installed into empty ways beside written pages, every counter distinct and in order",
+               rounds);
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Key table error during a leaf install
+  // ==========================================================================
+  // Bank 1 on a restored tree: page a is a cold page whose key table read
+  // fails, page c a cold page whose leaf read takes 400 cycles, so that it
+  // holds the second buffer, and page b a cold page that waits for a's
+  // buffer. The delay of a's key table read moves its error across the
+  // install of a's leaf. Each round uses its own three pages.
+  localparam int KEY_ERROR_FIRST = 100;
+  localparam int KEY_ERROR_LAST  = 115;
+
+  function automatic bit [27:0] key_error_page(int which, int round);
+    bit [27:0] base [3] = '{28'hcab_541, 28'hbcd_3999, 28'h6fe_8f95};
+    return base[which] ^ (28'(round) << 12);
+  endfunction
+
+  task automatic key_error_round(int round, int delay, output bit spoiled);
+    bit [27:0] a;
+    bit [27:0] c;
+    bit [27:0] b;
+    bit [31:0] key_line;
+    lookup     reply [3];
+    page_state expected;
+    int        leaf_reads;
+    int        failures;
+    longint    t;
+
+    a = key_error_page(0, round);
+    c = key_error_page(1, round);
+    b = key_error_page(2, round);
+    failures = model.failures;
+    model.lookup_log.delete();
+
+    // Neighbours in bank 0 leave each page's L1 node and leaf-MAC line held
+    issue(0, b - 1, 0);
+    issue(0, c - 1, 0);
+    issue(0, a - 1, 0);
+    wait_idle();
+
+    // a, c and b accepted in three cycles in a row
+    key_line = meta_addr(REGION_KEY, a >> 4);
+    u_mdp.fail_next.push_back(key_line);
+    u_mdp.line_delay[key_line]     = delay;
+    u_mdp.line_delay[leaf_addr(c)] = 400;
+    leaf_reads = model.reads_of(leaf_addr(b));
+    hold_offers = 1;
+    issue(0, a, 1);
+    issue(0, c, 2);
+    issue(0, b, 3);
+    release_together();
+    wait_idle();
+    u_mdp.line_delay.delete();
+    u_mdp.fail_next.delete();
+
+    reply[0] = last_lookup(0, a);
+    reply[1] = last_lookup(0, c);
+    reply[2] = last_lookup(0, b);
+    if (reply[0] == null || reply[1] == null || reply[2] == null) begin
+      model.fail($sformatf("key_error_install: pages 0x%0h, 0x%0h and 0x%0h not all answered", a, c, b));
+      spoiled = 1;
+      return;
+    end
+    t = reply[0].accept_cycle;
+    if (reply[1].accept_cycle != t + 1 || reply[2].accept_cycle != t + 2)
+      model.fail($sformatf("key_error_install: pages accepted in t, t+%0d and t+%0d, not t, t+1 and t+2",
+                           reply[1].accept_cycle - t, reply[2].accept_cycle - t));
+    if (reply[0].status != STATUS_INTEGRITY)
+      model.fail($sformatf("page 0x%0h answered status %0d after its key table read failed, expected integrity error",
+                           a, reply[0].status));
+    expected = model.page_of(b);
+    if (reply[2].status != STATUS_OK)
+      model.fail($sformatf("page 0x%0h answered status %0d {0x%0h, %0d} key slot %0d, expected ok {0x%0h, %0d} key slot %0d (key table error of page 0x%0h after %0d cycles)",
+                           b, reply[2].status, reply[2].major, reply[2].minor, reply[2].key_slot,
+                           expected.major, expected.minor[3], slot_of(b), a, delay));
+    if (model.reads_of(leaf_addr(b)) != leaf_reads + 1)
+      model.fail($sformatf("page 0x%0h answered after %0d reads of its leaf, expected 1",
+                           b, model.reads_of(leaf_addr(b)) - leaf_reads));
+    model.clear_integrity();
+    spoiled = model.failures != failures;
+    $display("key_error_install: error after %0d cycles, a answered t+%0d status %0d, b answered t+%0d status %0d %s",
+             delay, reply[0].response_cycle - t, reply[0].status, reply[2].response_cycle - t,
+             reply[2].status, spoiled ? "WRONG" : "ok");
+  endtask
+
+  task automatic test_key_error_install();
+    string spoiled_delays;
+    bit    spoiled;
+    int    round;
+
+    // Each page with its neighbour in bank 0, which shares its L1 node
+    for (round = 0; round <= KEY_ERROR_LAST - KEY_ERROR_FIRST; round++)
+      for (int which = 0; which < 3; which++) begin
+        add_page(key_error_page(which, round), 1);
+        add_page(key_error_page(which, round) - 1, 1);
+      end
+    start_test();
+    irq_allowed = 1;
+    model.log_lookups = 1;
+    fixed_partners(20, 10);
+
+    for (int delay = KEY_ERROR_FIRST; delay <= KEY_ERROR_LAST; delay++) begin
+      key_error_round(delay - KEY_ERROR_FIRST, delay, spoiled);
+      if (spoiled) spoiled_delays = {spoiled_delays, $sformatf(" %0d", delay)};
+    end
+    model.log_lookups = 0;
+    model.lookup_log.delete();
+    if (spoiled_delays.len() > 0)
+      model.fail($sformatf("key table error delays%s spoil the next page of the buffer", spoiled_delays));
+    else
+      $display("Key table error during an install passed: error delays %0d to %0d, the waiting page answered ok from its own leaf each time",
+               KEY_ERROR_FIRST, KEY_ERROR_LAST);
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Key table read repeated for a buffer with nothing left to replay
+  // ==========================================================================
+  // Bank 2: page z holds the first buffer with its leaf read held. Page x,
+  // whose leaf the bank holds, misses its key entry and takes the second
+  // buffer, and a write of page y, a cold page, waits for it. A one-page
+  // invalidation of x is written to KID_CMD at a fixed point of the APB
+  // clock, and x's acceptance moves by one cycle a round, so that in some
+  // rounds the invalidation applies while x's last replay is in the
+  // pipeline. Page y must then be answered from its own key entry: its own
+  // tenant's (variant 0), x's tenant with another slot (variant 1), or not
+  // valid (variant 2).
+  localparam int KEY_REREAD_WAIT    = 4;
+  localparam int KEY_REREAD_OFFSETS = 12;
+
+  function automatic bit [27:0] key_reread_page(int which, int round);
+    case (which)
+      0:       return 28'h47d_0002 + (28'(round) << 12) + (28'(round % 16) << 2);
+      1:       return 28'h1c0_0042 + (28'(round) << 12) + (28'(round % 8) << 2);
+      default: return 28'h2e0_0062 + (28'(round) << 12) + (28'(round % 8) << 2);
+    endcase
+  endfunction
+
+  task automatic key_reread_round(int round, int offset, int variant, output bit spoiled,
+                                  output int x_reads);
+    bit [27:0] x;
+    bit [27:0] y;
+    bit [27:0] z;
+    bit [11:0] tenant;
+    bit [31:0] x_entry;
+    bit [31:0] y_entry;
+    int        expected;
+    int        reads_before;
+    int        failures;
+    lookup     reply;
+
+    x = key_reread_page(0, round);
+    y = key_reread_page(1, round);
+    z = key_reread_page(2, round);
+    failures = model.failures;
+    model.lookup_log.delete();
+
+    // x's leaf in the bank, its key entry dropped and its slot changed
+    issue(0, x, 0);
+    wait_idle();
+    drop_key(x);
+    model.set_key(x, tenant_of(x), slot_of(x) ^ 6'h2c, 1, 1);
+    tenant = variant == 0 ? tenant_of(y) : tenant_of(x);
+    model.set_key(y, tenant, slot_of(y), variant != 2);
+    x_entry = model.key_entry(x);
+    y_entry = model.key_entry(y);
+    reads_before = model.reads_of(meta_addr(REGION_KEY, x >> 4));
+
+    // z's buffer held, then x and y against the command
+    u_mdp.hold_lines.push_back(leaf_addr(z));
+    issue(0, z, 0);
+    wait_cycles(16);
+    @(posedge apb_pclk);
+    fork
+      begin
+        repeat (KEY_REREAD_WAIT) @(posedge apb_pclk);
+        apb_write(REG_KID_CMD, 1);
+      end
+      begin
+        repeat (offset) @(posedge clk);
+        issue(0, x, 4);
+        wait_cycles(12);
+        issue_raw(1, line_addr(y, 5), tenant);
+      end
+    join
+    wait_status(2, 0);
+    model.key_invalidation_done(0, x);
+
+    // Everything answered but z, then z released
+    wait_answered(1);
+    x_reads = model.reads_of(meta_addr(REGION_KEY, x >> 4)) - reads_before;
+    u_mdp.hold_lines.delete();
+    wait_idle();
+
+    // y from its own entry
+    reply = last_lookup(1, y);
+    expected = variant == 2 ? STATUS_KEY_FAULT : STATUS_OK;
+    if (reply == null)
+      model.fail($sformatf("no response from page 0x%0h", y));
+    else if (reply.status != expected || (expected == STATUS_OK && reply.key_slot != slot_of(y)))
+      model.fail($sformatf("page 0x%0h answered status %0d key slot %0d, expected status %0d from its own entry (owner 0x%0h, slot %0d, valid %0d); page 0x%0h's entry is owner 0x%0h, slot %0d",
+                           y, reply.status, reply.key_slot, expected, y_entry[11:0], y_entry[17:12], y_entry[18],
+                           x, x_entry[11:0], x_entry[17:12]));
+    spoiled = model.failures != failures;
+    $display("key_reread: variant %0d offset %0d, %0d key table reads of page x, y answered status %0d slot %0d %s",
+             variant, offset, x_reads, reply == null ? -1 : reply.status, reply == null ? 0 : reply.key_slot,
+             spoiled ? "WRONG" : "ok");
+  endtask
+
+  task automatic test_key_reread();
+    string spoiled_rounds;
+    int    repeated;
+    int    x_reads;
+    bit    spoiled;
+    int    round;
+
+    for (round = 0; round < 3 * KEY_REREAD_OFFSETS; round++)
+      for (int which = 0; which < 3; which++) add_page(key_reread_page(which, round), 1);
+    start_test();
+    model.log_lookups = 1;
+    fixed_partners(20, 10);
+
+    round    = 0;
+    repeated = 0;
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int offset = 0; offset < KEY_REREAD_OFFSETS; offset++) begin
+        key_reread_round(round, offset, variant, spoiled, x_reads);
+        round++;
+        if (x_reads > 1) repeated++;
+        if (spoiled) spoiled_rounds = {spoiled_rounds, $sformatf(" %0d/%0d", variant, offset)};
+      end
+    end
+    model.log_lookups = 0;
+    model.lookup_log.delete();
+    if (spoiled_rounds.len() > 0)
+      model.fail($sformatf("page y answered from another entry in rounds (variant/offset)%s", spoiled_rounds));
+    else
+      $display("Repeated key table reads passed: %0d rounds, %0d with x's key table read repeated, every page answered from its own entry",
+               round, repeated);
+    finish_test();
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
   initial begin
@@ -3815,6 +4149,9 @@ module mtu_tb;
       "latency":    test_latency();
       "double_dirty":  test_double_dirty();
       "double_replay": test_double_replay();
+      "empty_way_write":   test_empty_way_write();
+      "key_error_install": test_key_error_install();
+      "key_reread":        test_key_reread();
       default: begin
         model.fail($sformatf("unknown test %s", test));
         finish_run();

@@ -12,7 +12,7 @@
 // A set that holds a lost leaf (a dirty way whose tag reads invalid, after a
 // double error in its tag word) takes no leaf: the install ends in the next
 // cycle with done_error in place of done, and the way stays as it is until
-// the core reset.
+// the next tag sweep, of a core reset or of a new tree.
 module mtu_line_install
   import mtu_pkg::*;
 #(
@@ -366,7 +366,10 @@ module mtu_line_install
   assign touch_way         = (state == CHOOSE) ? chosen : way;
   assign dirty_clear_valid = replace_now;
 
-  assign release_valid = replace_clean || ((state == RELEASE) && evict_in_buffer && !evict_buffer_dirty);
+  // An empty way holds no page. Its swept tag reads as zero, so releasing it
+  // would drop the write-buffer line of another page of the set.
+  assign release_valid = (replace_clean && !any_invalid)
+                      || ((state == RELEASE) && evict_in_buffer && !evict_buffer_dirty);
   assign release_page  = (state == CHOOSE) ? way_page[chosen] : evict_page;
 
   assign data_valid = (state == READ_LOW) || (state == READ_HIGH) || (state == WRITE_LINE);
@@ -380,5 +383,16 @@ module mtu_line_install
 
   assign waiting = (state == READ_TAGS) || (state == DROP) || (state == RELEASE && evict_in_buffer)
                 || data_valid;
+
+  // The buffer that the install ends on still holds the latched page
+  always_ff @(posedge clk) begin
+    if (rst_n && (done || done_error)) begin
+      for (int m = 0; m < MISS_BUFFERS; m++) begin
+        if (buffer_latched == BUFFER_ID_BITS'(m)) begin
+          assert (pinned_page[m] == page);
+        end
+      end
+    end
+  end
 
 endmodule

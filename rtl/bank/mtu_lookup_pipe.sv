@@ -683,7 +683,8 @@ module mtu_lookup_pipe
         if (draining[e]) begin
           held_dirty[e] <= 1'b0;
         end
-        if (release_valid && (held_page[e] == release_page)) begin
+        // A dirty line holds the page's only copy of its last bump
+        if (release_valid && (held_page[e] == release_page) && !held_dirty[e]) begin
           held_valid[e] <= 1'b0;
         end
       end
@@ -764,6 +765,11 @@ module mtu_lookup_pipe
     end
     if (rst_n && bump && !write_buffer_hit) begin
       assert (free_found);
+    end
+    for (int e = 0; e < WRITE_LINES; e++) begin
+      if (rst_n && release_valid && (held_page[e] == release_page)) begin
+        assert (!held_dirty[e]);
+      end
     end
   end
 

@@ -4,9 +4,11 @@
 // ============================================================================
 
 // Each buffer owns one page until every request merged on it has been
-// replayed through the pipeline. The buffer keeps its own copy of the key
-// entry, so replays never miss the key cache, and the page's leaf is pinned
-// in the counter cache from the moment it is there until the buffer frees.
+// replayed through the pipeline and no key table read of it is outstanding,
+// since fills are matched by buffer number alone. The buffer keeps its own
+// copy of the key entry, so replays never miss the key cache, and the page's
+// leaf is pinned in the counter cache from the moment it is there until the
+// buffer frees.
 // An install that ends with an error (a set holding a lost leaf) leaves the
 // buffer's leaf in error, so its requests are answered with integrity error.
 module mtu_miss_buffers
@@ -219,9 +221,10 @@ module mtu_miss_buffers
     logic key_ready;
     logic leaf_ready;
 
+    // A buffer whose key read failed still waits for its leaf install, since
+    // the engine may already hold it
     assign key_ready  = ((key_state[m] == KEY_HAVE) && !key_install[m]) || (key_state[m] == KEY_ERROR);
-    assign leaf_ready = (leaf_state[m] == LEAF_CACHED) || (leaf_state[m] == LEAF_ERROR)
-                     || ((key_state[m] == KEY_ERROR) && (leaf_state[m] == LEAF_READY));
+    assign leaf_ready = (leaf_state[m] == LEAF_CACHED) || (leaf_state[m] == LEAF_ERROR);
     assign eligible[m] = buffer_valid[m] && (count[m] != '0) && key_ready && leaf_ready && !replay_hold;
   end
 
@@ -323,7 +326,7 @@ module mtu_miss_buffers
         key_install_valid  = 1'b1;
         key_install_buffer = BUFFER_ID_BITS'(m);
       end
-      if (buffer_valid[m] && (leaf_state[m] == LEAF_READY) && (key_state[m] != KEY_ERROR)) begin
+      if (buffer_valid[m] && (leaf_state[m] == LEAF_READY)) begin
         install_request = 1'b1;
         install_buffer  = BUFFER_ID_BITS'(m);
       end
@@ -350,16 +353,20 @@ module mtu_miss_buffers
   logic [MISS_BUFFERS-1:0] allocate_here;
   logic [MISS_BUFFERS-1:0] pop_here;
   logic [MISS_BUFFERS-1:0] free_now;
+  logic [MISS_BUFFERS-1:0] key_reading;
   logic                    window_match;
   logic                    key_fill_data_valid;
 
   assign window_match = window_active && (window_all || (window_page == append_page));
 
+  // A buffer with a key table read sent or still to send is kept, even with
+  // no request left, so that the read's fill cannot reach the next page
   for (genvar m = 0; m < MISS_BUFFERS; m++) begin : g_events
     assign append_here[m]   = append_valid && (append_buffer == BUFFER_ID_BITS'(m));
     assign allocate_here[m] = append_here[m] && append_new;
     assign pop_here[m]      = replay_load && (replay_pick == BUFFER_ID_BITS'(m));
-    assign free_now[m]      = buffer_valid[m] && (count[m] == '0) && !append_here[m]
+    assign key_reading[m]   = (key_state[m] == KEY_SEND) || (key_state[m] == KEY_WAIT) || (key_state[m] == KEY_STALE);
+    assign free_now[m]      = buffer_valid[m] && (count[m] == '0) && !append_here[m] && !key_reading[m]
                            && !replay_in_pipe[m] && !(replay_valid && (replay_buffer == BUFFER_ID_BITS'(m)));
   end
 
@@ -552,5 +559,24 @@ module mtu_miss_buffers
 
   logic unused_buffer_bits;
   assign unused_buffer_bits = ^{key_buffer, install_select, append_buffer};
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  // A key fill finds its own read outstanding, and an install ends on a
+  // buffer whose leaf is still waiting for it
+  logic [INDEX_BITS-1:0] fill_index;
+
+  assign fill_index = INDEX_BITS'(fill_buffer);
+
+  always_ff @(posedge clk) begin
+    if (rst_n && fill_valid && fill_key) begin
+      assert (buffer_valid[fill_index]
+              && ((key_state[fill_index] == KEY_WAIT) || (key_state[fill_index] == KEY_STALE)));
+    end
+    if (rst_n && (install_done || install_error)) begin
+      assert (buffer_valid[select_index] && (leaf_state[select_index] == LEAF_READY));
+    end
+  end
 
 endmodule

@@ -152,6 +152,8 @@ package mtu_ref_pkg;
     longint        accept_cycle;
     bit            conflict_free;
     bit            expect_hit;
+    bit            either;
+    bit            before_start;
 
     bit            responded;
     longint        response_cycle;
@@ -222,6 +224,9 @@ package mtu_ref_pkg;
 
     // Configuration
     bit          enabled;
+    bit          enable_changing;
+    bit          leaf_write_checks;
+    int          tree_starts;
 
     // DRAM contents, logical roots and the write-back being watched
     line_t       store [bit [31:0]];
@@ -484,6 +489,7 @@ package mtu_ref_pkg;
       end
       if (region == REGION_LEAF && lost_dirty(index))
         fail($sformatf("leaf 0x%0h written back after its counter tag was lost", index));
+      if (region == REGION_LEAF && leaf_write_checks) check_leaf_written(index, data);
 
       if (chain_step == 0) begin
         if (region == REGION_LEAF && !chain_have_leaf) begin
@@ -687,6 +693,77 @@ package mtu_ref_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Tree started again without a core reset
+    // ------------------------------------------------------------------------
+    // Called at the first root write taken. With CTRL.enable 0 and the unit
+    // idle nothing moves at the ports until CTRL.enable is set, so the write
+    // that makes the banks drop the old tree does not matter. Under zero
+    // roots every line reads as zero and none is read before its first
+    // write-back. Lookups still outstanding must be answered uninitialised.
+    function void start_tree();
+      lookup left [$];
+      if (write_back_open())
+        fail($sformatf("a root write was taken during the write-back of leaf 0x%0h", chain_page));
+      for (int port = 0; port < 2; port++) begin
+        lookup waiting [int];
+        waiting = outstanding[port];
+        foreach (waiting[tag]) begin
+          int at;
+          at = left.size();
+          while (at > 0 && left[at - 1].seq > waiting[tag].seq) at--;
+          left.insert(at, waiting[tag]);
+        end
+      end
+      pages.delete();
+      initial_leaf.delete();
+      for (int b = 0; b < 4; b++) periods[b].delete();
+      lost_leaves.delete();
+      last_write_counter.delete();
+      since_start.delete();
+      handed_out.delete();
+      chain_step      = 0;
+      chain_have_leaf = 0;
+      chain_have_mac  = 0;
+      foreach (left[i]) begin
+        page_state state;
+        left[i].before_start = 1;
+        if (!left[i].in_range) continue;
+        state = page_of(left[i].page);
+        state.pending.push_back(left[i]);
+      end
+      tree_starts++;
+    endfunction
+
+    // A leaf written back holds no counter above those handed out for its
+    // lines, except the zero minors of a major raised by an overflow
+    function void check_leaf_written(bit [27:0] page, line_t data);
+      bit [70:0] allowed [64];
+      bit [63:0] top_major;
+      line_t     start;
+      start = initial_leaf.exists(page) ? initial_leaf[page] : '0;
+      top_major = 0;
+      for (int j = 0; j < 64; j++) begin
+        bit [33:0] key;
+        key = {page, 6'(j)};
+        allowed[j] = {leaf_major(start), leaf_minor(start, j)};
+        if (handed_out.exists(key) && handed_out[key] > allowed[j]) allowed[j] = handed_out[key];
+        if (allowed[j][70:7] > top_major) top_major = allowed[j][70:7];
+      end
+      if (leaf_major(data) > top_major) begin
+        fail($sformatf("leaf 0x%0h written back with major 0x%0h, above every counter handed out (0x%0h)",
+                       page, leaf_major(data), top_major));
+        return;
+      end
+      for (int j = 0; j < 64; j++) begin
+        if ({leaf_major(data), leaf_minor(data, j)} > allowed[j] && leaf_minor(data, j) != 0) begin
+          fail($sformatf("leaf 0x%0h written back with line %0d at {0x%0h, %0d}, never handed out (last {0x%0h, %0d})",
+                         page, j, leaf_major(data), leaf_minor(data, j), allowed[j][70:7], allowed[j][6:0]));
+          return;
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------------
     function void core_reset();
@@ -744,6 +821,7 @@ package mtu_ref_pkg;
       request.bank      = request.addr[13:12];
       request.in_range  = request.addr[51:40] == 0;
       request.enabled   = enabled;
+      request.either    = enable_changing;
       if (outstanding[request.write].exists(request.tag))
         fail($sformatf("bench reused tag %0d", request.tag));
       outstanding[request.write][request.tag] = request;
@@ -840,7 +918,18 @@ package mtu_ref_pkg;
       bit        slot_match;
       int        j;
 
-      if (!request.enabled) begin
+      if (request.before_start) begin
+        if (request.status != STATUS_UNINIT)
+          fail($sformatf("status %0d after the tree was started again: %s", request.status, request.describe()));
+        expect_zero_fields(request);
+        return;
+      end
+      if (request.either && request.status == STATUS_UNINIT) begin
+        expect_zero_fields(request);
+        return;
+      end
+
+      if (!request.enabled && !request.either) begin
         if (request.status != STATUS_UNINIT)
           fail($sformatf("status %0d while disabled: %s", request.status, request.describe()));
         expect_zero_fields(request);

@@ -2921,6 +2921,103 @@ module mtu_tb;
   endtask
 
   // ==========================================================================
+  // Leaf verifies seen at the verify port
+  // ==========================================================================
+  bit        log_leaf_verifies;
+  bit [27:0] leaf_verify_page [$];
+  longint    leaf_verify_sent [$];
+  longint    leaf_verify_answer [$];
+  bit        leaf_verify_pass [$];
+  int        leaf_verify_open [32];
+
+  always @(posedge clk) begin
+    if (!log_leaf_verifies || !rst_n) begin
+      leaf_verify_open = '{default: -1};
+    end else begin
+      if (vfy_rsp_valid && leaf_verify_open[vfy_rsp_id] >= 0) begin
+        leaf_verify_answer[leaf_verify_open[vfy_rsp_id]] = cycle;
+        leaf_verify_pass[leaf_verify_open[vfy_rsp_id]]   = vfy_rsp_pass;
+        leaf_verify_open[vfy_rsp_id] = -1;
+      end
+      if (vfy_req_valid && vfy_req_ready && !vfy_req_op && vfy_req_level == 0) begin
+        leaf_verify_page.push_back(vfy_req_addr);
+        leaf_verify_sent.push_back(cycle);
+        leaf_verify_answer.push_back(NEVER);
+        leaf_verify_pass.push_back(0);
+        leaf_verify_open[vfy_req_id] = leaf_verify_page.size() - 1;
+      end
+    end
+  end
+
+  task automatic start_leaf_log();
+    leaf_verify_page.delete();
+    leaf_verify_sent.delete();
+    leaf_verify_answer.delete();
+    leaf_verify_pass.delete();
+    log_leaf_verifies = 1;
+    model.lookup_log.delete();
+    model.log_lookups = 1;
+  endtask
+
+  // Each leaf verify of a page answers one run of its requests in
+  // acceptance order, the first of them accepted before the verify was
+  // sent. A request that waited for a free miss buffer makes a miss of its
+  // own, so a page can be verified again and pass. Returns the page's
+  // integrity errors, or -1 when its verifies cannot explain the answers.
+  function automatic int explain_page(bit [27:0] page);
+    lookup  requests [$];
+    int     verifies [$];
+    bit     reach [17][9];
+    int     count;
+    string  seen;
+
+    foreach (model.lookup_log[i]) begin
+      int at;
+      if (model.lookup_log[i].page != page) continue;
+      at = requests.size();
+      while (at > 0 && requests[at - 1].seq > model.lookup_log[i].seq) at--;
+      requests.insert(at, model.lookup_log[i]);
+    end
+    foreach (leaf_verify_page[v]) if (leaf_verify_page[v] == page) verifies.push_back(v);
+
+    if (requests.size() > 16 || verifies.size() > 8) begin
+      model.fail($sformatf("page 0x%0h: %0d requests and %0d leaf verifies, too many to explain",
+                           page, requests.size(), verifies.size()));
+      return -1;
+    end
+
+    // reach[i][g]: the first i requests fill misses 0 to g-1 exactly
+    foreach (reach[i, g]) reach[i][g] = 0;
+    reach[0][0] = 1;
+    for (int i = 0; i < requests.size(); i++) begin
+      for (int g = 1; g <= verifies.size(); g++) begin
+        int  v;
+        bit  fits;
+        v    = verifies[g - 1];
+        fits = requests[i].response_cycle > leaf_verify_answer[v] &&
+               ((requests[i].status == STATUS_INTEGRITY) == !leaf_verify_pass[v]);
+        if (fits && (reach[i][g] || (reach[i][g - 1] && requests[i].accept_cycle < leaf_verify_sent[v])))
+          reach[i + 1][g] = 1;
+      end
+    end
+
+    count = 0;
+    foreach (requests[i]) if (requests[i].status == STATUS_INTEGRITY) count++;
+    if (verifies.size() == 0 || !reach[requests.size()][verifies.size()]) begin
+      seen = "";
+      foreach (verifies[g])
+        seen = {seen, $sformatf(" verify %0d-%0d %s;", leaf_verify_sent[verifies[g]],
+                                leaf_verify_answer[verifies[g]], leaf_verify_pass[verifies[g]] ? "pass" : "reject")};
+      foreach (requests[i])
+        seen = {seen, $sformatf(" %s %0d-%0d status %0d;", requests[i].write ? "write" : "read",
+                                requests[i].accept_cycle, requests[i].response_cycle, requests[i].status)};
+      model.fail($sformatf("page 0x%0h: answers that its leaf verifies do not explain:%s", page, seen));
+      return -1;
+    end
+    return count;
+  endfunction
+
+  // ==========================================================================
   // Run 6: verify failures, metadata errors and a replayed leaf
   // ==========================================================================
   task automatic test_integrity();
@@ -3046,6 +3143,7 @@ module mtu_tb;
       model.allow_integrity(0, spread[k]);
     end
     u_vfy.hold_ready = 1;
+    start_leaf_log();
     for (int k = 0; k < 16; k++) begin
       issue(k % 2, spread[k], k);
       issue(1 - k % 2, spread[k], k + 16);
@@ -3053,7 +3151,24 @@ module mtu_tb;
     wait_cycles(500);
     u_vfy.hold_ready = 0;
     wait_idle();
-    expect_delta(errors, model.integrity_responses, 2 * leaves.size(), "integrity errors of the rejected leaves");
+    log_leaf_verifies = 0;
+    model.log_lookups = 0;
+    begin
+      int explained;
+      int rejected;
+      explained = 0;
+      foreach (spread[k]) begin
+        int count;
+        count = explain_page(spread[k]);
+        if (count > 0) explained += count;
+      end
+      rejected = 0;
+      foreach (leaf_verify_pass[v]) if (!leaf_verify_pass[v] && leaf_verify_answer[v] != NEVER) rejected++;
+      if (u_vfy.reject_next.size() != 0 || rejected != leaves.size())
+        model.fail($sformatf("%0d leaf verifies rejected, expected %0d", rejected, leaves.size()));
+      expect_delta(errors, model.integrity_responses, explained, "integrity errors of the rejected leaves");
+    end
+    model.lookup_log.delete();
     check_integrity_episode(leaves);
     for (int k = 0; k < 16; k++) issue(k % 2, spread[k], k + 32);
     wait_idle();
@@ -4118,6 +4233,217 @@ module mtu_tb;
   endtask
 
   // ==========================================================================
+  // Tree started again without a core reset
+  // ==========================================================================
+  bit        tree_restarted;
+  bit        root_low_held;
+  int        root_low_index;
+  bit [31:0] root_low_value;
+
+  // CTRL written with lookups in flight, which may be answered either way
+  task automatic switch_enable(bit value);
+    for (int p = 0; p < 2; p++) begin
+      lookup waiting [int];
+      waiting = model.outstanding[p];
+      foreach (waiting[tag]) waiting[tag].either = 1;
+    end
+    model.enable_changing = 1;
+    apb_write(REG_CTRL, {31'd0, value});
+    model.enable_changing = 0;
+    model.enabled = value;
+  endtask
+
+  // The model starts the new tree at the first root write taken
+  task automatic root_half(int index, bit high, bit [31:0] data, output bit taken);
+    bit [31:0] rdata;
+    bit        error;
+    bit        aborted;
+    bit [31:0] low;
+    u_apb.transfer(1, REG_ROOT + 12'(8 * index + 4 * high), data, rdata, error, aborted);
+    taken = !error && !aborted;
+    if (aborted) model.fail($sformatf("APB write of root %0d abandoned", index));
+    if (!taken) return;
+    if (!tree_restarted) begin
+      tree_restarted = 1;
+      model.start_tree();
+    end
+    if (!high) begin
+      root_low_held  = 1;
+      root_low_index = index;
+      root_low_value = data;
+      return;
+    end
+    low = model.root[index][31:0];
+    if (root_low_held && root_low_index == index) begin
+      low = root_low_value;
+      root_low_held = 0;
+    end
+    model.root[index] = {data[23:0], low};
+  endtask
+
+  // Both halves and a read-back. A refused write leaves the root to the
+  // write-backs still under way, which may have raised it by one.
+  task automatic root_pair(int index, bit [55:0] value, output bit refused);
+    bit        low_taken;
+    bit        high_taken;
+    bit [55:0] earlier;
+    bit [55:0] seen;
+    root_half(index, 0, value[31:0], low_taken);
+    root_half(index, 1, {8'd0, value[55:32]}, high_taken);
+    refused = !low_taken || !high_taken;
+    earlier = model.root[index];
+    read_root(index, seen);
+    if (high_taken ? seen != model.root[index] : (seen < earlier || seen > model.root[index] + 1))
+      model.fail($sformatf("root %0d reads 0x%0h after its writes (low %s, high %s), expected 0x%0h",
+                           index, seen, low_taken ? "taken" : "refused", high_taken ? "taken" : "refused",
+                           model.root[index]));
+  endtask
+
+  // Zero roots into an idle, disabled unit
+  task automatic restart_idle();
+    bit refused;
+    set_enable(0);
+    wait_status(1, 1);
+    tree_restarted = 0;
+    root_low_held  = 0;
+    for (int r = 0; r < 16; r++) begin
+      root_pair(r, 0, refused);
+      if (refused) model.fail($sformatf("root %0d write refused with CTRL.enable 0 and the tree idle", r));
+    end
+    set_enable(1);
+  endtask
+
+  // Clean leaf with minor 5 held across the start
+  task automatic restart_clean_leaf();
+    bit [27:0] page;
+    int        reads;
+    int        starts;
+    page = 28'h001_b9ef;
+    add_new_page(page);
+    for (int i = 0; i < 5; i++) begin
+      issue(1, page, 62);
+      wait_idle();
+    end
+    force_write_back(page);
+    reads = model.reads_of(leaf_addr(page));
+    issue(0, page, 62);
+    wait_idle();
+    if (model.reads_of(leaf_addr(page)) != reads + 1)
+      model.fail($sformatf("leaf 0x%0h not read again after its write-back", page));
+    settle();
+
+    starts = model.tree_starts;
+    restart_idle();
+    if (model.tree_starts == starts) model.fail("no root write was taken");
+    issue(0, page, 62);
+    wait_idle();
+    issue(1, page, 62);
+    wait_idle();
+
+    // The other pages of the set were left dirty by the old tree
+    force_write_back(page);
+    settle();
+    check_statistics();
+    check_roots_and_tree();
+  endtask
+
+  // Roots written while write-backs are under way
+  task automatic restart_under_write_backs();
+    bit [27:0] pages [$];
+    int        roots [4] = '{0, 5, 10, 15};
+    bit        refused [16];
+    int        refusals;
+    longint    answered;
+    int        waited;
+    int        starts;
+    bit [55:0] value;
+
+    // A core of its own, so that nothing of the clean-leaf case is left
+    core_reset_pulse(40.0);
+    wait_core_live();
+    configure();
+
+    // Six pages in one counter-cache set of each bank, one root a bank
+    foreach (roots[b])
+      for (int k = 1; k <= 6; k++) begin
+        bit [27:0] page;
+        page = {4'(roots[b]), 17'(k), 5'd9, 2'(b)};
+        add_new_page(page);
+        pages.push_back(page);
+      end
+    for (int round = 0; round < 2; round++) begin
+      foreach (pages[i]) issue(1, pages[i], round);
+      wait_idle();
+    end
+    settle();
+    foreach (roots[b])
+      if (model.root[roots[b]] == 0) model.fail($sformatf("root %0d still zero before the restart", roots[b]));
+
+    // Third round with slow signs, CTRL.enable cleared in its middle
+    u_vfy.sign_delay = 40;
+    answered = model.responses;
+    foreach (pages[i]) issue(1, pages[i], 10);
+    waited = 0;
+    while ((model.responses - answered < pages.size() / 3 || !model.write_back_open()) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!model.write_back_open()) model.fail("no write-back under way when CTRL.enable was cleared");
+    switch_enable(0);
+
+    // Every root at once, again while any is refused, the rest once idle
+    tree_restarted = 0;
+    root_low_held  = 0;
+    starts         = model.tree_starts;
+    refused        = '{default: 1};
+    refusals       = 16;
+    for (int pass = 0; pass < 6 && refusals > 0; pass++) begin
+      refusals = 0;
+      for (int r = 0; r < 16; r++) begin
+        if (!refused[r]) continue;
+        root_pair(r, 0, refused[r]);
+        if (refused[r]) refusals++;
+      end
+      $display("tree_restart: pass %0d, %0d roots with a write refused", pass, refusals);
+    end
+    wait_status(1, 1);
+    for (int r = 0; r < 16; r++) begin
+      bit again;
+      if (!refused[r]) continue;
+      root_pair(r, 0, again);
+      if (again) model.fail($sformatf("root %0d write refused with the tree idle", r));
+    end
+    if (model.tree_starts == starts) model.fail("no root write was taken");
+    u_vfy.sign_delay = -1;
+    wait_idle();
+    set_enable(1);
+
+    // Roots at rest, then lookups of the new tree
+    settle();
+    for (int r = 0; r < 16; r++) begin
+      read_root(r, value);
+      if (value != 0) model.fail($sformatf("root %0d reads 0x%0h at rest, written 0", r, value));
+    end
+    foreach (pages[i]) begin
+      issue(0, pages[i], 0);
+      issue(0, pages[i], 10);
+    end
+    wait_idle();
+    for (int round = 0; round < 2; round++) begin
+      foreach (pages[i]) issue(1, pages[i], 10);
+      wait_idle();
+    end
+  endtask
+
+  task automatic test_tree_restart();
+    start_test();
+    model.leaf_write_checks = 1;
+    restart_clean_leaf();
+    restart_under_write_backs();
+    finish_test();
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
   initial begin
@@ -4152,6 +4478,7 @@ module mtu_tb;
       "empty_way_write":   test_empty_way_write();
       "key_error_install": test_key_error_install();
       "key_reread":        test_key_reread();
+      "tree_restart":  test_tree_restart();
       default: begin
         model.fail($sformatf("unknown test %s", test));
         finish_run();

@@ -47,6 +47,7 @@ top_slew_reroute       mtu_top   final          +14       0             1       
 top_open_extraction    mtu_top   final          +8        0             1         +11.2    0      45.7 %       136,783
 top_trunk_route        mtu_top   final          +9        0             1         +11.2    0      45.7 %       136,783
 bank_eco_1_1           mtu_bank  final          +22       0             --        +9.5     0      57.9 %       23,640
+top_bank_supply_drop   mtu_top   detail_route   -262      -5.05         4         +11.4    72     45.6 %       137,137
 =====================  ========  =============  ========  ============  ========  =======  =====  ===========  =========
 
 The first top run stopped in detailed placement, and its overflow is that
@@ -89,4 +90,7 @@ release 1.0's whole sign-off runs. bank_eco_1_1 (record bank_eco_1_1) is
 release 1.1's functional ECO on the routed bank of bank_sram_chains, with
 one trunk route round, and release 1.1's top is top_trunk_route's database
 with that bank's views; its global route was incremental, with no overflow
-recorded.
+recorded. top_bank_supply_drop (record top_bank_supply_drop) is the top of a
+clean build of the current sources, whose detailed route stopped at 72
+violations, so its slack, hold and overflow are those of its global route.
+Its record gives the static drop at the banks' supply pins on that database.

@@ -45,7 +45,7 @@ signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 # levels to GDS.
 OWN_CHECKS := xcheck $(addprefix check-floorplan-,$(LEVELS)) \
   handover $(addprefix check-cells-,$(LEVELS)) \
-  $(addprefix scan-shift-,$(LEVELS)) flat-timing
+  $(addprefix scan-shift-,$(LEVELS)) flat-timing bank-supply-drop
 
 # SIGNOFF_FLAGS passes options to the whole runs: --record renews
 # runs/signoff.csv, --release applies the release bars
@@ -75,3 +75,36 @@ $(foreach level,$(LEVELS),$(eval $(call check_floorplan,$(level))))
 
 .PHONY: check-floorplan
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Static drop at the banks' supply pins: make bank-supply-drop [DEF=FILE]
+# ----------------------------------------------------------------------------
+# The bank's session maps the bank's power onto its strap crossings, and the
+# top's session solves both rails on the top's final DEF with each bank
+# drawing its current there. SUPPLY_DROP_LIMIT, in percent of the supply,
+# stands in for the top's ir limit.
+SUPPLY_DROP         ?= $(BUILD)/supply_drop
+SUPPLY_DROP_DEF      = $(or $(DEF),$(BUILD)/mtu_top/layout/final.def)
+SUPPLY_DROP_THREADS ?= 2
+SUPPLY_DROP_LIMIT   ?=
+
+supply_drop_step = STEP=$(1) DEF=$(abspath $(SUPPLY_DROP_DEF)) OUT_DIR=$(abspath $(SUPPLY_DROP)) \
+  BUILD_DIR=$(abspath $(BUILD)) LIMIT_PCT=$(SUPPLY_DROP_LIMIT) THREADS=$(SUPPLY_DROP_THREADS) \
+  openroad -exit -no_init -threads $(SUPPLY_DROP_THREADS) scripts/bank_supply_drop.tcl \
+  > $(SUPPLY_DROP)/$(1).log 2>&1
+
+.PHONY: bank-supply-drop
+bank-supply-drop:
+	@rm -rf $(SUPPLY_DROP)
+	@mkdir -p $(SUPPLY_DROP)
+	@echo "== bank supply drop: $(SUPPLY_DROP_DEF)"
+	@status=0; \
+	for step in bank top; do \
+	  $(call supply_drop_step,$$step) || status=1; \
+	  cat $(SUPPLY_DROP)/$$step.rpt 2>/dev/null; \
+	  grep -q '^verdict' $(SUPPLY_DROP)/$$step.rpt 2>/dev/null || tail -n 5 $(SUPPLY_DROP)/$$step.log; \
+	  [ $$status -eq 0 ] || break; \
+	done; \
+	tail -n 1 $(SUPPLY_DROP)/top.rpt 2>/dev/null | grep -qx 'verdict PASS' || status=1; \
+	if [ $$status -eq 0 ]; then echo "BANK SUPPLY DROP PASS"; else echo "BANK SUPPLY DROP FAIL"; fi; \
+	exit $$status

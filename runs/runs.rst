@@ -48,6 +48,7 @@ top_open_extraction    mtu_top   final          +8        0             1       
 top_trunk_route        mtu_top   final          +9        0             1         +11.2    0      45.7 %       136,783
 bank_eco_1_1           mtu_bank  final          +22       0             --        +9.5     0      57.9 %       23,640
 top_route_room         mtu_top   detail_route   +25       0             0         -55.9    0      45.0 %       137,138
+top_bank_supply_drop   mtu_top   detail_route   -262      -5.05         4         +11.4    72     45.6 %       137,137
 =====================  ========  =============  ========  ============  ========  =======  =====  ===========  =========
 
 The first top run stopped in detailed placement, and its overflow is that
@@ -94,4 +95,7 @@ recorded. top_route_room (record top_route_room) lays the top
 out from its floorplan on the current sources with hard placement blockages
 under the core M5 strap pairs and along the node SRAMs' pin edges; its row
 gives the detailed route, since the later stages had not ended when the
-record was written.
+record was written. top_bank_supply_drop (record top_bank_supply_drop) is the top of a
+clean build of the current sources, whose detailed route stopped at 72
+violations, so its slack, hold and overflow are those of its global route.
+Its record gives the static drop at the banks' supply pins on that database.

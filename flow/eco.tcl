@@ -142,6 +142,18 @@ if {$eco_design_repair} {
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# Input ports are budgeted from the mean clock arrival of the level's own
+# registers. In the chip the banks' registers count too, and at the fast
+# corner they lead the top's, so paths from the inputs are repaired once more
+# with an earlier launch.
+if {[info exists eco_input_hold_margin] && $eco_input_hold_margin > 0} {
+  set held_inputs [get_ports -filter "direction == input" $eco_input_hold_ports]
+  set reference [at_mean_arrival $eco_input_hold_clock]
+  set_input_delay {*}$reference -min [expr {-$eco_input_hold_margin}] $held_inputs
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_input_delay {*}$reference -min 0 $held_inputs
+}
+
 # Every port meets a buffer. Repair can take out the buffer of a port or
 # drive it from a gate, so each port is checked again after it.
 set clock_ports {}

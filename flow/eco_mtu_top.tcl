@@ -7,6 +7,13 @@
 set eco_setup_margin 5
 set eco_hold_margin  3
 
+# Flat timing launches the inputs from the mean over the banks' registers as
+# well, which arrives up to about 15 ps before the top's own mean at the
+# fast corner (flat hold -7.7 ps at the metadata and verify inputs)
+set eco_input_hold_margin 20
+set eco_input_hold_clock  clk
+set eco_input_hold_ports  {cxl_* vfy_* mdp_*}
+
 # Ports that lost their buffer in repair. Sizing up the drivers of the nets
 # over the slew limit (three rounds, 209 cells) left 56 of them failing and
 # the router with 70 violations below the node SRAMs, so it is left out.

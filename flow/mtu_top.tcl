@@ -90,10 +90,27 @@ set sram_m5_straps {
 # M7 straps stand halfway between two reserved tracks, at the widest that
 # keeps spacing to both (0.256 - 2 x 0.048), VDD and VSS in turn: in every
 # fifth gap outside the banks, in every twentieth over them (pdn_mtu_top.tcl).
-# M8 straps keep the deck's 1 um spacing for wide metal.
 set m7_strap_width 0.16
 set m7_strap_pitch 2.56
 set m7_bank_pitch  10.24
+
+# A bank's tag SRAMs and data pairs stand along both of its side edges and
+# draw about four times its mean current density there. Within the band
+# from either edge the M7 straps stand in every fourth gap, five times as
+# close as over the rest of the bank. The south banks take that pitch over
+# their key cache SRAMs too (a span in the bank's own frame), since their
+# lowest M6 strap lies on the die's edge, under an M8 strap of VSS. Next to
+# each bank edge a strap of each net stands two gaps apart, since pdngen
+# drops a strap one gap from one of the other net. Clock and reset enter
+# the south-west corner on M7 within the wider clearance from the die's
+# west edge.
+set m7_edge_pitch  2.048
+set m7_edge_band   10.24
+set m7_dense_spans {u_bank_2 {56.0 104.0} u_bank_3 {56.0 104.0}}
+set m7_west_clear  1.28
+set m7_edge_clear  0.5
+
+# M8 straps keep the deck's 1 um spacing for wide metal
 set m8_strap {width 1.6 spacing 1.0 pitch 5.2 offset 1.0}
 set m9_strap {width 1.6 spacing 8.4 pitch 20.0 offset 5.0}
 

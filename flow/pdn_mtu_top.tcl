@@ -44,32 +44,95 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # ----------------------------------------------------------------------------
 # Banks
 # ----------------------------------------------------------------------------
-# A bank's supply pins are its M6 straps. Each bank column has a grid of its
-# own whose M7 straps stand at the sparser bank pitch, on the same gaps as
-# the core's, and the core's straps stop at the banks' halo. Over a bank M7
-# is the only layer that the top's wires have, and at the strip's pitch the
+# A bank's supply pins are its M6 straps. Each bank has a grid of its own
+# whose M7 straps stand at the sparser bank pitch, on the same gaps as the
+# core's, and the core's straps stop at the banks' halo. Over a bank M7 is
+# the only layer that the top's wires have, and at the strip's pitch the
 # detailed router left thousands of shorts there. A macro grid counts its
-# offset from the bank's edge, so each column gets its own.
+# offset from the bank's edge.
 set bank_half_pitch [expr {$m7_bank_pitch / 2}]
-foreach column {0 1} {
-  set banks {}
-  dict for {name place} $bank_places {
-    if {[lindex $place 0] == $column} {
-      lappend banks $name
-    }
-  }
-  set bank_x [expr {[[[$block findInst [lindex $banks 0]] getBBox] xMin] \
-    / double([$block getDbUnitsPerMicron])}]
+set edge_step       [expr {$m7_edge_pitch / 2}]
+set edge_ratio      [expr {round($bank_half_pitch / $edge_step)}]
+set micron          [expr {double([$block getDbUnitsPerMicron])}]
+
+proc gap_centre {gap} {
+  global m7_offset period
+  return [expr {$m7_offset + $gap * $period + $period / 2}]
+}
+
+proc gap_at {x} {
+  global m7_offset period
+  return [expr {round(($x - $m7_offset - $period / 2) / $period)}]
+}
+
+dict for {name place} $bank_places {
+  set box [[$block findInst $name] getBBox]
+  set bank_x     [expr {[$box xMin] / $micron}]
+  set bank_right [expr {[$box xMax] / $micron}]
+  set bank_width [expr {$bank_right - $bank_x}]
   set steps [expr {int(ceil(($bank_x - $m7_vdd_centre) / $bank_half_pitch))}]
   set first_net [expr {$steps % 2 ? "GROUND" : "POWER"}]
-  set grid bank_$column
-  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $banks \
+  set first_offset [expr {$m7_vdd_centre + $steps * $bank_half_pitch - $bank_x}]
+  set grid bank_$name
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $name \
     -halo [list $halo_other $halo_other $halo_other $halo_other]
   add_pdn_stripe -grid $grid -layer M7 -width $m7_strap_width \
     -spacing [expr {$bank_half_pitch - $m7_strap_width}] -pitch $m7_bank_pitch \
-    -offset [expr {$m7_vdd_centre + $steps * $bank_half_pitch - $bank_x}] -starts_with $first_net
+    -offset $first_offset -starts_with $first_net
   add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
   add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+
+  # Edge bands
+  # Band straps fill the gaps between those above, the nets still in turn,
+  # since a bank half pitch holds an odd number of edge steps.
+  set low  [expr {$bank_x + ($bank_x < $edge_step ? $m7_west_clear : $m7_edge_clear)}]
+  set high [expr {$bank_right - $m7_edge_clear}]
+  set span {0.0 0.0}
+  if {[dict exists $m7_dense_spans $name]} {
+    set span [dict get $m7_dense_spans $name]
+  }
+  set main_gaps {}
+  set straps {}
+  set first_step [expr {int(ceil(($low - $bank_x - $first_offset) / $edge_step))}]
+  set last_step  [expr {int(floor(($high - $bank_x - $first_offset) / $edge_step))}]
+  for {set step $first_step} {$step <= $last_step} {incr step} {
+    set gap [gap_at [expr {$bank_x + $first_offset + $step * $edge_step}]]
+    if {$step % $edge_ratio == 0} {
+      lappend main_gaps $gap
+      continue
+    }
+    set offset [expr {$first_offset + $step * $edge_step}]
+    set own_x [expr {[lindex $place 2] eq "MY" ? $bank_width - $offset : $offset}]
+    set gap_start [expr {$first_offset + floor($step / double($edge_ratio)) * $bank_half_pitch}]
+    if {$gap_start >= $m7_edge_band && $gap_start + $bank_half_pitch <= $bank_width - $m7_edge_band
+        && ($own_x < [lindex $span 0] || $own_x > [lindex $span 1])} {
+      continue
+    }
+    dict set straps $gap [expr {($step % 2 == 0) == ($first_net eq "POWER") ? "VDD" : "VSS"}]
+  }
+
+  # The bank's outermost supply columns are VSS on both sides, so the gap
+  # next to each edge takes VSS and the second one inside it VDD. Band
+  # straps beside them give way.
+  set outer_low  [expr {int(ceil(($low - $m7_offset - $period / 2) / $period))}]
+  set outer_high [expr {int(floor(($high - $m7_offset - $period / 2) / $period))}]
+  set pairs [list $outer_low VSS [expr {$outer_low + 2}] VDD \
+    $outer_high VSS [expr {$outer_high - 2}] VDD]
+  foreach {gap net} $pairs {
+    if {$gap in $main_gaps || [expr {$gap - 1}] in $main_gaps || [expr {$gap + 1}] in $main_gaps} {
+      continue
+    }
+    dict unset straps [expr {$gap - 1}]
+    dict unset straps [expr {$gap + 1}]
+    dict set straps $gap $net
+  }
+
+  dict for {gap net} $straps {
+    add_pdn_stripe -grid $grid -layer M7 -width $m7_strap_width -nets $net \
+      -pitch $m7_bank_pitch -number_of_straps 1 \
+      -offset [expr {[gap_centre $gap] - $bank_x}]
+  }
+  puts "$name: [dict size $straps] M7 straps in the edge bands"
 }
 
 # ----------------------------------------------------------------------------

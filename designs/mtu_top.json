@@ -52,31 +52,12 @@
       "+test=evict",
       "+test=overflow",
       "+test=integrity",
-      "+test=integrity +seed=2",
-      "+test=integrity +seed=3",
-      "+test=integrity +seed=4",
-      "+test=integrity +seed=5",
-      "+test=integrity +seed=6",
-      "+test=integrity +seed=7",
-      "+test=integrity +seed=8",
-      "+test=integrity +seed=9",
-      "+test=integrity +seed=10",
-      "+test=integrity +seed=11",
-      "+test=integrity +seed=12",
-      "+test=integrity +seed=13",
-      "+test=integrity +seed=14",
-      "+test=integrity +seed=15",
-      "+test=integrity +seed=16",
       "+test=credits",
       "+test=apb",
       "+test=core_reset",
       "+test=resets",
-      "+test=tree_restart",
       "+test=latency",
-      "+test=random +seed=1",
-      "+test=empty_way_write",
-      "+test=key_error_install",
-      "+test=key_reread"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

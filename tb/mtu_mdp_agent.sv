@@ -81,6 +81,11 @@ module mtu_mdp_agent
     rsp_error  = 0;
   end
 
+  // A new seed for the delays drawn from here on
+  function automatic void reseed(bit [63:0] value);
+    source = new(value ^ 64'h6d64_7000);
+  endfunction
+
   function automatic bit index_in_range(int region, bit [27:0] index);
     if (region == 0) return 1;
     if (region == 1) return index < (28'd1 << 25);

@@ -982,6 +982,7 @@ module mtu_tb;
     pool.push_back(warm);
     pool.push_back(cold[3]);
     random_traffic(pool, 300, 50, 2, 3, 2);
+    test_empty_way_write(1);
     finish_test();
   endtask
 
@@ -2580,6 +2581,22 @@ module mtu_tb;
   endfunction
 
   // Core reset, then a tree of the double-error pages alone
+  // A case that runs at the end of another run: the run's own end checks
+  // first, then a core reset into a tree of the case's own pages
+  task automatic end_host_run();
+    settle();
+    check_statistics();
+    check_roots_and_tree();
+    preload.delete();
+  endtask
+
+  task automatic restart_for_case();
+    core_reset_pulse(40.0);
+    model.preload_tree(preload, source);
+    wait_core_live();
+    configure();
+  endtask
+
   task automatic fresh_tree();
     line_t leaves [bit [27:0]];
     foreach (double_error_leaves[i]) leaves[double_error_leaves[i]] = preload[double_error_leaves[i]];
@@ -3020,6 +3037,17 @@ module mtu_tb;
   // ==========================================================================
   // Run 6: verify failures, metadata errors and a replayed leaf
   // ==========================================================================
+  // Pages of the sixteen-leaf episode: the same banks and counter sets each
+  // time, under other ancestors. The tags are scattered, since a tag a few
+  // bits from that of a page that the upsets aim at fails their check.
+  localparam int SPREAD_EPISODES = 16;
+
+  function automatic bit [27:0] spread_page(int episode, int k);
+    bit [63:0] scatter;
+    scatter = (64'(episode) * 64'h85eb_ca6b) & 64'h000f_ffff;
+    return 28'h0007_0000 + 28'(scatter << 7) + 28'(k * 28'h41);
+  endfunction
+
   task automatic test_integrity();
     bit [27:0] a;
     bit [27:0] b;
@@ -3048,10 +3076,8 @@ module mtu_tb;
       f[k] = crowd_page(28'h0000_0c5, k);
       add_page(f[k], k == 0);
     end
-    for (int k = 0; k < 16; k++) begin
-      spread[k] = 28'h0007_0000 + 28'(k * 28'h41);
-      add_page(spread[k], 1);
-    end
+    for (int episode = 0; episode < SPREAD_EPISODES; episode++)
+      for (int k = 0; k < 16; k++) add_page(spread_page(episode, k), 1);
     leaf_pages = '{28'h0090_00d0, 28'h0090_79d0, 28'h0097_82d0, 28'h00e8_03d0};
     foreach (leaf_pages[w]) add_page(leaf_pages[w], 1);
     key_pages[0] = 28'h00a0_0070;
@@ -3134,44 +3160,58 @@ module mtu_tb;
     wait_idle();
 
     // Sixteen leaves verified together and three of them rejected, so that
-    // error fills meet the two beats of good fills
-    errors = model.integrity_responses;
-    leaves.delete();
-    for (int k = 1; k < 16; k += 5) begin
-      leaves.push_back(spread[k]);
-      u_vfy.reject_next.push_back({4'd0, spread[k]});
-      model.allow_integrity(0, spread[k]);
-    end
-    u_vfy.hold_ready = 1;
-    start_leaf_log();
-    for (int k = 0; k < 16; k++) begin
-      issue(k % 2, spread[k], k);
-      issue(1 - k % 2, spread[k], k + 16);
-    end
-    wait_cycles(500);
-    u_vfy.hold_ready = 0;
-    wait_idle();
-    log_leaf_verifies = 0;
-    model.log_lookups = 0;
-    begin
-      int explained;
-      int rejected;
-      explained = 0;
-      foreach (spread[k]) begin
-        int count;
-        count = explain_page(spread[k]);
-        if (count > 0) explained += count;
+    // error fills meet the two beats of good fills. The episode runs once
+    // for each of 16 seeds of the two partners, on pages of its own each
+    // time, since whether a request of a rejected page merges, or waits for
+    // a buffer and reads its leaf again, follows the partners' delays.
+    for (int episode = 0; episode < SPREAD_EPISODES; episode++) begin
+      foreach (spread[k]) spread[k] = spread_page(episode, k);
+      if (episode > 0) begin
+        u_vfy.reseed(64'(episode + 1));
+        u_mdp.reseed(64'(episode + 1));
       end
-      rejected = 0;
-      foreach (leaf_verify_pass[v]) if (!leaf_verify_pass[v] && leaf_verify_answer[v] != NEVER) rejected++;
-      if (u_vfy.reject_next.size() != 0 || rejected != leaves.size())
-        model.fail($sformatf("%0d leaf verifies rejected, expected %0d", rejected, leaves.size()));
-      expect_delta(errors, model.integrity_responses, explained, "integrity errors of the rejected leaves");
+      errors = model.integrity_responses;
+      leaves.delete();
+      for (int k = 1; k < 16; k += 5) begin
+        leaves.push_back(spread[k]);
+        u_vfy.reject_next.push_back({4'd0, spread[k]});
+        model.allow_integrity(0, spread[k]);
+      end
+      u_vfy.hold_ready = 1;
+      start_leaf_log();
+      for (int k = 0; k < 16; k++) begin
+        issue(k % 2, spread[k], k);
+        issue(1 - k % 2, spread[k], k + 16);
+      end
+      wait_cycles(500);
+      u_vfy.hold_ready = 0;
+      wait_idle();
+      log_leaf_verifies = 0;
+      model.log_lookups = 0;
+      begin
+        int explained;
+        int rejected;
+        explained = 0;
+        foreach (spread[k]) begin
+          int count;
+          count = explain_page(spread[k]);
+          if (count > 0) explained += count;
+        end
+        rejected = 0;
+        foreach (leaf_verify_pass[v]) if (!leaf_verify_pass[v] && leaf_verify_answer[v] != NEVER) rejected++;
+        if (u_vfy.reject_next.size() != 0 || rejected != leaves.size())
+          model.fail($sformatf("%0d leaf verifies rejected, expected %0d", rejected, leaves.size()));
+        expect_delta(errors, model.integrity_responses, explained, "integrity errors of the rejected leaves");
+        $display("sixteen-leaf episode %0d: %0d integrity errors of %0d rejected leaves", episode + 1,
+                 explained, rejected);
+      end
+      model.lookup_log.delete();
+      check_integrity_episode(leaves);
+      for (int k = 0; k < 16; k++) issue(k % 2, spread[k], k + 32);
+      wait_idle();
     end
-    model.lookup_log.delete();
-    check_integrity_episode(leaves);
-    for (int k = 0; k < 16; k++) issue(k % 2, spread[k], k + 32);
-    wait_idle();
+    u_vfy.reseed(seed);
+    u_mdp.reseed(seed);
 
     // Replay: write page F back twice, then serve its first write-back again
     for (int round = 0; round < 2; round++) begin
@@ -3211,6 +3251,7 @@ module mtu_tb;
     fresh_tree();
     double_replay_case();
     double_dirty_case();
+    test_key_error_install(1);
     finish_test();
   endtask
 
@@ -3439,6 +3480,7 @@ module mtu_tb;
         apb_expect(REG_KID_PAGE, kid_page, "KID_PAGE after the APB reset");
       end
     join
+    test_key_reread(1);
     finish_test();
   endtask
 
@@ -3508,6 +3550,7 @@ module mtu_tb;
       random_traffic(pool, 300, 50, 2);
       wait_idle();
     end
+    test_tree_restart(1);
     finish_test();
   endtask
 
@@ -3938,7 +3981,7 @@ module mtu_tb;
     wait_idle();
   endtask
 
-  task automatic test_empty_way_write();
+  task automatic test_empty_way_write(bit as_case = 0);
     bit [27:0] written [4];
     bit [27:0] newcomer;
     string     spoiled;
@@ -3946,13 +3989,15 @@ module mtu_tb;
     int        writes;
     int        failures;
 
+    if (as_case) end_host_run();
     written[0] = 28'h000_3106;
     written[1] = 28'h000_520e;
     written[2] = 28'h000_7316;
     for (int i = 0; i < 3; i++) add_page(written[i]);
     foreach (empty_way_pages[s])
       for (int k = 0; k < 4; k++) add_page(empty_way_pages[s] + 28'(128 * k));
-    start_test();
+    if (as_case) restart_for_case();
+    else start_test();
     model.log_lookups = 1;
 
     // A core reset and zero roots for each page a. Its first write comes
@@ -3988,7 +4033,7 @@ module mtu_tb;
     end else
       $display("Empty-way installs passed: %0d pages installed into empty ways beside written pages, every counter distinct and in order",
                rounds);
-    finish_test();
+    if (!as_case) finish_test();
   endtask
 
   // ==========================================================================
@@ -4075,10 +4120,12 @@ module mtu_tb;
              reply[2].status, spoiled ? "WRONG" : "ok");
   endtask
 
-  task automatic test_key_error_install();
+  task automatic test_key_error_install(bit as_case = 0);
     string spoiled_delays;
     bit    spoiled;
     int    round;
+
+    if (as_case) end_host_run();
 
     // Each page with its neighbour in bank 0, which shares its L1 node
     for (round = 0; round <= KEY_ERROR_LAST - KEY_ERROR_FIRST; round++)
@@ -4086,7 +4133,8 @@ module mtu_tb;
         add_page(key_error_page(which, round), 1);
         add_page(key_error_page(which, round) - 1, 1);
       end
-    start_test();
+    if (as_case) restart_for_case();
+    else start_test();
     irq_allowed = 1;
     model.log_lookups = 1;
     fixed_partners(20, 10);
@@ -4102,7 +4150,7 @@ module mtu_tb;
     else
       $display("Key table error during an install passed: error delays %0d to %0d, the waiting page answered ok from its own leaf each time",
                KEY_ERROR_FIRST, KEY_ERROR_LAST);
-    finish_test();
+    if (!as_case) finish_test();
   endtask
 
   // ==========================================================================
@@ -4199,16 +4247,18 @@ module mtu_tb;
              spoiled ? "WRONG" : "ok");
   endtask
 
-  task automatic test_key_reread();
+  task automatic test_key_reread(bit as_case = 0);
     string spoiled_rounds;
     int    repeated;
     int    x_reads;
     bit    spoiled;
     int    round;
 
+    if (as_case) end_host_run();
     for (round = 0; round < 3 * KEY_REREAD_OFFSETS; round++)
       for (int which = 0; which < 3; which++) add_page(key_reread_page(which, round), 1);
-    start_test();
+    if (as_case) restart_for_case();
+    else start_test();
     model.log_lookups = 1;
     fixed_partners(20, 10);
 
@@ -4229,7 +4279,7 @@ module mtu_tb;
     else
       $display("Repeated key table reads passed: %0d rounds, %0d with x's key table read repeated, every page answered from its own entry",
                round, repeated);
-    finish_test();
+    if (!as_case) finish_test();
   endtask
 
   // ==========================================================================
@@ -4435,12 +4485,14 @@ module mtu_tb;
     end
   endtask
 
-  task automatic test_tree_restart();
-    start_test();
+  task automatic test_tree_restart(bit as_case = 0);
+    if (as_case) end_host_run();
+    if (as_case) restart_for_case();
+    else start_test();
     model.leaf_write_checks = 1;
     restart_clean_leaf();
     restart_under_write_backs();
-    finish_test();
+    if (!as_case) finish_test();
   endtask
 
   // ==========================================================================
@@ -4449,7 +4501,7 @@ module mtu_tb;
   initial begin
     longint limit_ns;
     #0.1;
-    limit_ns = (test == "evict") ? 1_000_000 : 250_000;
+    limit_ns = (test == "evict") ? 1_000_000 : 600_000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns);
     model.fail($sformatf("watchdog: run %s did not finish in %0d ns", test, limit_ns));

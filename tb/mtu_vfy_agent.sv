@@ -190,6 +190,11 @@ module mtu_vfy_agent
     end
   end
 
+  // A new seed for the delays drawn from here on
+  function automatic void reseed(bit [63:0] value);
+    source = new(value ^ 64'h7666_7900);
+  endfunction
+
   function automatic bit idle();
     return pending.size() == 0;
   endfunction

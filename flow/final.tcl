@@ -9,11 +9,13 @@ source $::env(FLOW_DIR)/open.tcl
 # Filler
 # ----------------------------------------------------------------------------
 # Every gap of every row is filled, taps left in place, since the kit's DRC
-# deck judges the wells and implants of complete rows. Placement blockages
-# only kept cells away from crowded pins, so they go first, or the rows under
-# them would hold n-wells that reach no tap.
+# deck judges the wells and implants of complete rows. Hard placement
+# blockages only kept cells away from crowded pins, so they go first, or the
+# rows under them would hold n-wells that reach no tap.
 foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
 }
 filler_placement $fill_masters
 global_connect

@@ -474,15 +474,21 @@ until a tree is started. The chip and software start it as follows.
    line (the Gittern-MTU interface specification, section 6.2).
 5. With CTRL.enable at 0, write each of the 16 root counters, ROOT_LO first
    and then ROOT_HI of the same root. Zero roots start a new tree, which needs
-   no line in DRAM. Root writes fail while CTRL.enable is 1.
+   no line in DRAM. Root writes fail with pslverr while CTRL.enable is 1 or
+   STATUS bit 1 (tree idle) is 0.
 6. Set IRQ_ENABLE bit 0 to receive integrity events.
 7. Set CTRL.enable.
 
 The key table lives in DRAM and may equally be written before the reset is
-released. Clearing CTRL.enable makes every later lookup answer uninitialised
-and drops the verified tree lines that the block holds, so that new roots
-can be written. It does not write back the dirty leaves that the banks
-hold, and a core reset loses them. The roots read back while the block runs
+released. A tree is started again without a core reset in the same way:
+clear CTRL.enable, read STATUS until bit 1 is 1, write all 16 roots and set
+CTRL.enable. The ROOT_HI write that completes the 16 roots makes every bank
+drop its leaves, key entries and re-encryption entry, and completes about
+262 clk cycles later than other accesses (the Gittern-MTU interface
+specification, section 7.3). Clearing CTRL.enable makes every later lookup
+answer uninitialised and drops the verified tree lines that the block
+holds. Neither writes back the dirty leaves that the banks hold, and a core
+reset loses them too. The roots read back while the block runs
 cover only the leaves already written back, so the block offers no way to
 save a tree that stays consistent across a reset.
 
@@ -565,27 +571,22 @@ section 6.2.
 line's manufacturability rules (the Gittern-MTU specification, section
 12.2) and fails if a rule is broken or the report lacks a section. The
 following table gives its result on the hand-off databases (layout runs
-bank_sram_chains and top_trunk_route).
+bank_release_1_2 and top_release_1_2).
 
 ==================  =================================  =================================
 section             mtu_bank                           mtu_top
 ==================  =================================  =================================
-trunk layers        128 trunk nets, 1 wire off M5-M6   191 trunk nets, none off M6-M7
-padding             7,019 wide cells, all padded       17,329 wide cells, all padded
-reserved M7 tracks  no M7 shape                        100,352 M7 shapes, none in a
+trunk layers        103 trunk nets, none off M5-M6     225 trunk nets, none off M6-M7
+padding             7,715 wide cells, all padded       17,244 wide cells, all padded
+reserved M7 tracks  no M7 shape                        94,514 M7 shapes, none in a
                                                        reserved track
-verdict             fail                               pass
+verdict             pass                               pass
 ==================  =================================  =================================
 
-The bank's wire off the trunk layers is a jumper of 0.12 um on M4 in the
-net clknet_1_0__f_clk, where the net steps between two M5 tracks beside a
-VDD strap's via stack. The trunk route stage of the layout routes such nets
-again around an obstruction at the step. At the top it cured all seven
-steps, and the nets that stepped lost the tree's double spacing. The bank's
-flow runs one round of the stage, which cures the jumper, but the database
-in the table was made without it. The top, rebuilt on the bank's views with
-the jumper cured, did not close its detailed route (record
-handover_report).
+A clock wire that steps off its trunk layers beside a grid via stack is
+routed again by the trunk route stage of the layout around an obstruction
+at the step. At the top the nets that stepped lose the tree's double
+spacing. The bank's flow runs one round of the stage.
 
 10 Spare cells
 ==============

@@ -867,7 +867,7 @@ and 57.8% after routing (layout run bank_miss_buffers_2). The four counter data
 macros stand in two columns at the west and east edges with their tags between
 them, and the two key-ID macros back to back on the south edge. The macros have
 all their pins on one vertical edge, on M4, and each macro is moved by less
-than a track so that its pins lie on the M4 tracks. The 786 bank pins lie on
+than a track so that its pins lie on the M4 tracks. The 789 bank pins lie on
 M5 on the north edge and use 23% of its 3,377 M5 tracks, with clk and rst_n at
 its inner (east) end. The padding of section 12.2 takes about two sites
 (0.03 um2) for each cell with five or more inputs.
@@ -969,7 +969,7 @@ over the north banks on M7, which the banks leave free. A bank is about 2,530
 M7 tracks wide (64 nm pitch). One track in four is reserved, which leaves
 1,900. The M7 power straps of section 11 fill the three tracks between two
 reserved tracks every 5.12 um, about 95 tracks, which leaves about 1,805. The
-south bank below needs 775 of them (its 786 pins less the clock and the scan
+south bank below needs 778 of them (its 789 pins less the clock and the scan
 wires, which come through the channels), 43%. Fill and write-back cross the
 boundary in 256-bit beats for this reason. With 512-bit buses the same bank
 would need about 1,290 tracks, 71%.
@@ -1166,6 +1166,7 @@ M5, tag SRAMs          0.675       5.4         0.12
 M6                     5.4         5.4         0.288
 M7, outside the banks  2.56        10.24       0.16
 M7, over the banks     10.24       10.24       0.16
+M7, bank side edges    2.048       10.24       0.16
 M8                     5.2         20          1.6
 M9                     20          20          1.6
 =====================  ==========  ==========  ========
@@ -1188,24 +1189,27 @@ bank supply pins  17.0 / 14.6  16.6 / 14.9  7.8 / 6.7    --
 strip logic       8.6 / 9.7    8.4 / 9.3    1.5 / 1.8    2.22 / 2.28
 ================  ===========  ===========  ===========  ===========
 
-The sign-off run reports the banks' supply pins as ideal, so the bank pin
-figures of this grid are those of the estimate, made once on the placed top
-of layout run top_grid_chains. No such estimate was made on the released top
-(top_trunk_route), and no check measures the drop at the banks' supply pins.
-The following table gives the drop by level against the budget at the start
-of this section.
+The sign-off run reports the banks' supply pins as ideal, so the drop at
+them is measured by the project's own check (``make bank-supply-drop``),
+which maps each bank's workload power onto its own strap crossings and
+solves the top's grid from its M9 pins. With M7 straps only at the bank
+pitch, the banks' tag and data SRAMs, which stand along the banks' side
+edges and draw about four times the mean current density there, dropped
+30.7 mV (VDD) and 32.4 mV (VSS) at the outermost M6 straps of the banks. The
+grid therefore adds M7 straps in every fourth gap within 10.24 um of each
+bank's side edges and over the south banks' key cache SRAMs, and a strap of
+each net beside each edge. The following table gives the drop by level
+against the budget at the start of this section, on the databases of layout
+runs bank_release_1_2 and top_release_1_2.
 
-=====  =======  =====  ======  ============================================
-level  drop     share  limit   run
-=====  =======  =====  ======  ============================================
-top    8.46 mV  1.21%  1.5%    tag SRAMs, VDD, top_trunk_route
-bank   2.92 mV  0.42%  0.5%    counter tag SRAM, VDD, bank_sram_chains
-die    11.4 mV  1.63%  2%      sum of both worst drops, not measured
-=====  =======  =====  ======  ============================================
-
-The die's figure holds only while the top's drop at the banks' supply pins
-stays within the top's worst drop. That rests on the estimate alone (7.8 mV
-on VDD and 6.7 mV on VSS, against 8.46 mV).
+=========  =======  =====  ======  ============================================
+level      drop     share  limit   run
+=========  =======  =====  ======  ============================================
+top        {TOP_IR_MV}  {TOP_IR}  1.5%    sign-off, worst point of the top
+bank pins  8.86 mV  1.27%  1.5%    own check, VDD at u_bank_0's west edge
+bank       {BANK_IR_MV}  {BANK_IR}  0.5%    sign-off, worst point of the bank
+die        {DIE_MV}  {DIE}  2%      drop at the bank pins and the bank's own
+=========  =======  =====  ======  ============================================
 
 The straps cost routing tracks. A 0.12 um M5 strap keeps 0.072 um from any
 wire, so a VDD and VSS pair blocks 10 M5 tracks. That is 36% of the tracks over
@@ -1448,18 +1452,21 @@ hold buffers on about 1,400 SRAM inputs a bank     early SRAM clocks, MISS_BUFFE
 clock trunk wires stepping off their layers at     trunk route stage: an obstruction at each step and
 the grid's via stacks and round the strip's        the net routed again; the top's seven steps cured
 clock gates                                        with the double spacing dropped; the bank's flow
-                                                   runs one round, which cures the bank's step, but
-                                                   the top rebuilt on the cured bank's views did not
-                                                   close its detailed route (46 violations after four
-                                                   calls, mostly at the node data SRAMs' pins, record
-                                                   handover_report); the databases of section 12.3
-                                                   keep the step
-via drop from M8 to the banks' M6 pins             open: 7.8 mV (VDD) and 6.7 mV (VSS) at the banks'
-                                                   pins in an estimate made once on layout run
-                                                   top_grid_chains, within the top's 10.5 mV; not
-                                                   estimated on the released top, and no check
-                                                   measures it, since sign-off takes those pins as
-                                                   ideal (section 11.1)
+                                                   runs one round, which cures the bank's step; the
+                                                   top's detailed route closes on the cured bank's
+                                                   views since placement blockages keep cells from
+                                                   the strap columns and the node SRAMs' pin edges
+                                                   (record top_route_room)
+clock insertion at the top                         613.4 ps against 595 at the slow corner in flat
+                                                   timing, set by the strip's own registers; the tree
+                                                   stage reads the hand-built trunk about 40 ps faster
+                                                   than the extracted wires after routing (record
+                                                   release_1_2)
+via drop from M8 to the banks' M6 pins             8.86 mV (VDD) and 7.45 mV (VSS) at the banks'
+                                                   pins, within the top's 10.5 mV, by the project's
+                                                   own check, since sign-off takes those pins as
+                                                   ideal (section 11.1); current density in the
+                                                   straps and vias is not checked
 =================================================  ===================================================
 
 The following table lists the weaknesses of the design as built, found by
@@ -1513,4 +1520,14 @@ same-page request with both miss buffers busy      waits in the input slots like
                                                    of its own, which reads the leaf again, so a leaf
                                                    that failed for the merged requests can pass for
                                                    it (section 5.1)
+key invalidation during a replay                   a replay checks its key by the buffer's key state
+                                                   as it is when it reaches S5, so an invalidation
+                                                   that applies while the replay is between the
+                                                   replay register and S5 is missed, and the request
+                                                   is answered ok with the old key slot; found by
+                                                   reading the RTL and in a directed run outside the
+                                                   testbench (10 of 180 requests), not mended
+a buffer kept for its repeated key read            a buffer with no request left stays until its
+                                                   key table read returns, so admission may wait one
+                                                   key table round trip longer after an invalidation
 =================================================  ===================================================

@@ -11,6 +11,12 @@ The outcome is given in the Gittern-MTU interface specification, section
 1.0, and the 1.0 sources and scripts are left as they are, so they still
 rebuild the 1.0 databases.
 
+These scripts and patches belong to release 1.1 and run at commit 47454d4,
+where ``eco/eco.mk`` is part of the build. Release 1.2 lays both levels out
+again from sources that hold release 1.1's change, so they are no longer in
+the build or in continuous integration, and the patches do not apply to the
+later sources.
+
 1 Patches and the copy
 ======================
 

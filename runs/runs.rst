@@ -48,7 +48,9 @@ top_open_extraction    mtu_top   final          +8        0             1       
 top_trunk_route        mtu_top   final          +9        0             1         +11.2    0      45.7 %       136,783
 bank_eco_1_1           mtu_bank  final          +22       0             --        +9.5     0      57.9 %       23,640
 top_route_room         mtu_top   detail_route   +25       0             0         -55.9    0      45.0 %       137,138
-top_bank_supply_drop   mtu_top   detail_route   -262      -5.05         4         +11.4    72     45.6 %       137,137
+top_bank_supply_drop   mtu_top   detail_route   -198      -0.93         0         -6.8     3      45.4 %       137,137
+bank_release_1_2       mtu_bank  final          +59       0             0         +8.9     0      57.6 %       23,640
+top_release_1_2        mtu_top   final          +6        0             0         +9.6     0      45.2 %       137,051
 =====================  ========  =============  ========  ============  ========  =======  =====  ===========  =========
 
 The first top run stopped in detailed placement, and its overflow is that
@@ -95,7 +97,11 @@ recorded. top_route_room (record top_route_room) lays the top
 out from its floorplan on the current sources with hard placement blockages
 under the core M5 strap pairs and along the node SRAMs' pin edges; its row
 gives the detailed route, since the later stages had not ended when the
-record was written. top_bank_supply_drop (record top_bank_supply_drop) is the top of a
-clean build of the current sources, whose detailed route stopped at 72
-violations, so its slack, hold and overflow are those of its global route.
-Its record gives the static drop at the banks' supply pins on that database.
+record was written. top_bank_supply_drop (record top_bank_supply_drop) lays
+the top out from its floorplan with M7 straps in every fourth gap along the
+banks' side edges and over the south banks' key cache SRAMs. Its row gives
+the first call of the detailed route, which stopped at 3 violations, with
+the slack, hold and overflow of its global route, since the later stages
+had not ended when the record was written. bank_release_1_2 and
+top_release_1_2 are the databases of release 1.2 (record release_1_2),
+whose overflow is that of the global route.

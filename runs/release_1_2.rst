@@ -1,0 +1,148 @@
+=====================================================
+Release 1.2: four RTL defects and one layout run
+=====================================================
+
+Release 1.1 returned wrong counters or another page's key entry in four
+cases with legal input at the ports. Release 1.2 mends them in the RTL and
+lays both levels out again from the sources in one run (layout runs
+bank_release_1_2 and top_release_1_2), with release 1.1's own RTL change
+and the bank's trunk route round folded into the sources. The ECO scripts
+and patches of release 1.1 stay in ``eco/`` and run at commit 47454d4.
+
+1 Failing runs on release 1.1
+=============================
+
+Each defect has a run of its own in the testbench, written from the
+interface specification, which fails on release 1.1's RTL and passes on
+release 1.2's (``tests/bench/run.sh``).
+
+===================  =====================================================================
+run                  first failing line on release 1.1
+===================  =====================================================================
+empty_way_write      counter {0x0, 1}, expected {0x0, 2}: write tag 212 page 0x2a line 62
+key_error_install    page 0x6fe0f95 answered status 2 {0x0, 0} key slot 0, expected ok
+                     {0xfe49420af61, 90} key slot 59 (key table error of page 0xca3541
+                     after 108 cycles)
+key_reread           page 0x1c0304e answered status 1 key slot 0, expected status 0 from
+                     its own entry (owner 0xa4d, slot 40, valid 1)
+tree_restart         counter {0x0, 5}, expected {0x0, 0}: read tag 2 page 0x1b9ef line 62
+===================  =====================================================================
+
+empty_way_write failed in 7 of its 9 installs, key_error_install at key
+error delays of 108 and 109 cycles (of 100 to 115), and key_reread at
+invalidation offsets 3 to 5 (of 0 to 11) in each of its three key entry
+variants. In tree_restart release 1.1 also took every root write while
+write-backs were under way and later wrote a dirty leaf of the old tree
+into the new one. Each of the first three runs was seen to fail with the
+mend of its own defect left out and the other two kept.
+
+2 Mends
+=======
+
+The following table gives each cause and its mend.
+
+===================  ===================================================================
+defect               cause and mend
+===================  ===================================================================
+empty way            a clean replacement released the victim's write-buffer line also
+                     for an empty way, whose swept tag names page bits 27:7 zero; it
+                     now releases only for a valid victim, and the write buffer never
+                     drops a dirty line on a release (line install engine, lookup
+                     pipeline)
+key error during     a buffer whose key read failed was replayed and freed while the
+install              install engine held it; it now waits for its leaf install (miss
+                     buffers)
+repeated key read    a buffer could be freed with a repeated key table read to send or
+                     outstanding, and its fill, matched by buffer number, became the
+                     next page's key entry; a buffer is now kept until that read has
+                     returned (miss buffers)
+new tree             CTRL.enable reached the banks only as a response status; root
+                     writes are now refused while the unit is busy, and the ROOT_HI
+                     write that completes all 16 roots makes every bank drop its
+                     counter lines, write buffer, key entries and re-encryption entry
+                     through its tag sweep (register block, banks; interface
+                     specification, section 7.3)
+===================  ===================================================================
+
+Each mend has assertions for the bad state it removes. The integrity run
+now also counts, from the ports, a request that waited for a free miss
+buffer and then made a miss of its own; as separate runs, seeds 2, 12 and
+15 of 1 to 16 failed on the old count and all 16 pass on the new one.
+
+3 Testbench
+===========
+
+The bench may have twelve runs. Each new case therefore runs at the end of
+the run that it belongs to (empty_way_write in order, key_error_install in
+integrity, key_reread in apb, tree_restart in core_reset), after that run's
+own end checks and a core reset into a tree of the case's own pages, and
+alone under its own name outside sign-off. The integrity run repeats its
+sixteen-leaf episode with 16 seeds of the metadata and verify partners, on
+pages of its own each time; in one build the waiting request of section
+4.2 of the interface specification arose in episodes 2 and 3. The four host
+runs fail on release 1.1 and pass on release 1.2 (``tests/bench/run.sh``).
+
+4 Layout
+========
+
+The bank's netlist has 33,916 cells after layout (7,800 registers), three
+more pins (cfg_drop_valid, cfg_drop_done, cfg_idle) and the trunk route
+round. The top's flow gained three changes, each judged on a complete top.
+
+=============================  ============================================================
+change                         cause and effect
+=============================  ============================================================
+placement blockages under the  the first top of these sources left 72 violations after four
+M5 strap pairs and along the   router calls, at via stacks of the strap pairs and at the node
+node SRAMs' pin edges          SRAMs' pin edges; the route then closed in its first call
+                               (record top_route_room)
+input paths repaired with an   flat hold at the fast corner was -7.7 ps on the metadata and
+earlier launch in the ECO      verify inputs, whose budget flat timing counts from the mean
+                               over the banks' registers too; 1,557 hold buffers at 780
+                               endpoints, flat hold then +7.9 ps
+M7 straps at a fifth of the    the drop at the banks' supply pins was 30.7 mV (VDD) and
+bank pitch along each bank's   32.4 mV (VSS), 4.39 and 4.63 %, against the top's 1.5 %, where
+side edges                     the banks' SRAMs draw their current along single M7 straps
+                               (record top_bank_supply_drop); then 8.86 and 7.45 mV
+=============================  ============================================================
+
+The following table compares the top with the former grid over the banks
+and with the released one, both from the same netlists and the other two
+changes.
+
+=============================  ===============  ===============
+figure                         former grid      top_release_1_2
+=============================  ===============  ===============
+drop at bank pins, VDD / VSS   4.39 / 4.63 %    1.27 / 1.06 %
+flat insertion, slow corner    590.5 ps         613.4 ps
+spread over bank registers     95.7 ps          96.6 ps
+flat hold, fast corner         +7.9 ps          +6.0 ps
+setup / hold, sign-off slack   +36.7 / +10.4    +6.7 / +9.6 ps
+detailed route                 0 in call 1      0 after calls with 2 and 1 left
+=============================  ===============  ===============
+
+The denser straps feed the routability-driven placement, and the strip's
+clock tree came out later on the extracted wires (mean over the strip's
+registers 585.3 ps against 568.5 ps), so insertion, which the strip's
+latest register sets, misses its limit by 18.4 ps. The released top takes
+the drop and keeps the insertion miss (``signoff/pending``). An attempt on
+the clock tree (SRAM chain choice measured on trial, chain targets capped by
+the insertion limit) cured the bank's spread on an earlier netlist but left
+the top's trunk route stage failing and was not taken. The tree stage reads
+the hand-built trunk about 40 ps faster than the extracted wires after
+routing, so the strip's tree and the bank clock chains are sized short of
+the late end; that is the next step.
+
+5 Not checked
+=============
+
+The runs that depend on timing have fixed windows: key_error_install fails
+on release 1.1 at 2 of its 16 delays, key_reread at 3 of its 12 offsets, and
+empty_way_write relies on page a's line draining last from the write buffer;
+a change of the miss timing or of the drain order by more than a few cycles
+could move a case out of its window. The integrity count is judged from the
+ports and cannot tell whether a bank had a free miss buffer. The cases of
+six miss buffers in the issue were run only outside the testbench. A replay
+can miss an invalidation that applies while it is between the replay
+register and S5 (specification, section 13); it was found by reading the
+RTL and is not mended.

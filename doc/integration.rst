@@ -20,21 +20,21 @@ specification, and the design in the Gittern-MTU specification.
 2.1 Outline and placement
 -------------------------
 
-The block is a rectangle of 328.536 x 416.340 um (layout run
-top_grid_chains). The four banks fill its south part as a 2x2 array with a
-row channel and a column channel of 11.88 um, and a strip of 105 um across
-the north side holds the top's logic and its six SRAMs. The following
-table gives the banks' origins in um from the south-west corner of the
-outline. The east column is mirrored, so every bank has its clock pin next
-to the column channel.
+The block is a rectangle of 328.968 x 417.420 um (layout run
+top_release_1_2). The four banks fill its south part as a 2x2 array with a
+row channel of 11.88 um and a column channel of 11.99 um, and a strip of
+105.6 um across the north side holds the top's logic and its six SRAMs. The
+following table gives the banks' origins in um from the south-west corner of
+the outline. The east column is mirrored, so every bank has its clock pin
+next to the column channel.
 
 ========  ======  ================  ===========
 bank      place   origin            orientation
 ========  ======  ================  ===========
-u_bank_0  NW      0, 161.460        R0
-u_bank_1  NE      170.208, 161.460  MY
+u_bank_0  NW      0, 162.000        R0
+u_bank_1  NE      170.478, 162.000  MY
 u_bank_2  SW      0, 0.270          R0
-u_bank_3  SE      170.208, 0.270    MY
+u_bank_3  SE      170.478, 0.270    MY
 ========  ======  ================  ===========
 
 The outline follows the netlists, and it is fixed only with the last layout
@@ -53,27 +53,27 @@ match.
 --------
 
 The following table gives the 2,282 signal pins by edge and layer, from the
-routed database of layout run top_grid_chains. Positions are in um from the
+routed database of layout run top_release_1_2. Positions are in um from the
 south-west corner of the outline, along the edge.
 
 ===========  ===========================  =====  =====  =====  =====  =================
 edge         ports                        M4     M5     M6     M7     stretch (um)
 ===========  ===========================  =====  =====  =====  =====  =================
-west         cxl_rd_req\_, cxl_wr_req\_   87            65            y = 310.9 to 337.5
-north        cxl_rd_rsp\_, cxl_wr_rsp\_          107           79     x = 33.9 to 78.2
-north        vfy\_                               427           316    x = 142.8 to 256.2
-east         mdp\_                        615           458           y = 318.1 to 400.3
-south        apb\_, scan\_                       70            56     x = 158.8 to 169.7
+west         cxl_rd_req\_, cxl_wr_req\_   89            63            y = 312.0 to 416.6
+north        cxl_rd_rsp\_, cxl_wr_rsp\_          109           77     x = 34.4 to 79.3
+north        vfy\_                               431           312    x = 142.6 to 256.6
+east         mdp\_                        616           457           y = 318.3 to 403.2
+south        apb\_, scan\_                       77            49     x = 159.0 to 169.9
 south        clk                                               1      x = 0.400
 south        rst_n                                             1      x = 0.656
 ===========  ===========================  =====  =====  =====  =====  =================
 
-Every port keeps its edge and layers from layout run top_eco, but the pins
-moved along their edges. The request pins on the west edge now take
-26.6 um of it instead of 104.6 um. The west and east pins lie within the
-strip, which starts at y = 310.8 um. The APB and scan pins sit at the foot
-of the column channel between the banks. The clock and reset pins sit at
-the south-west corner, each on the first free M7 track after a reserved
+The request pins take y = 312.0 to 341.6 um of the west edge, except
+cxl_rd_req_addr[5:0], which the block ignores and which sit at the
+north-west corner (y = 416.2 to 416.6 um). The west and east pins lie within
+the strip, which starts at y = 311.85 um. The APB and scan pins sit at the
+foot of the column channel between the banks. The clock and reset pins sit
+at the south-west corner, each on the first free M7 track after a reserved
 one, for the trunk that runs north along the west edge.
 
 2.3 Reserved M7 tracks
@@ -84,7 +84,7 @@ One M7 track in four is reserved across the whole outline, at x = 0.016 +
 obstructions. The block's M7 power straps (0.16 um wide, section 4.1) stand
 between them. The chip's own reserved tracks continue the block's when the
 block is placed as section 2.1 gives. The handover report (section 9.2)
-finds none of the block's 97,070 M7 shapes in a reserved track.
+finds none of the block's 94,514 M7 shapes in a reserved track.
 
 3 Clocks and resets
 ===================
@@ -109,7 +109,7 @@ Both clocks must run whenever either reset is asserted.
 The block's trunk and trees start at its clock pin. The following table
 gives the clock arrival from the pin at each corner, from flat timing of
 both levels' final netlists and extracted parasitics (``make flat-timing``
-on layout runs bank_sram_chains and top_trunk_route). The top's
+on layout runs bank_release_1_2 and top_release_1_2). The top's
 parasitics are those of the open extractor that sign-off runs, which reads
 the top's clock arrivals 8 to 11 ps later than the layout tool's extraction
 of the same wires (top_slew_reroute). The last two rows are the
@@ -117,30 +117,37 @@ references of the port budgets. They are taken midway between early and
 late arrival, as the constraints take them. The mean over the top's own
 registers is the reference in the block's own timing and in its Liberty
 views (section 6.1), and comes from ``make compare-views`` (section 6.3).
+The row of the top's own registers comes from release 1.0's layout runs
+bank_sram_chains and top_trunk_route and was not measured on release 1.2.
+Flat timing at the typical corner reports the clock figures only, so the
+last row has no typical figure.
 
 ======================================  ========  ========  ========  ========
 figure                                  slow      typical   fast      limit
 ======================================  ========  ========  ========  ========
-latest register                         574.9 ps  443.2 ps  369.7 ps  595 ps
-earliest register                       412.9 ps  322.6 ps  271.0 ps
+latest register                         613.4 ps  481.1 ps  406.6 ps  595 ps
+earliest register                       440.8 ps  334.0 ps  272.9 ps
 mean over the top's own registers       495.2 ps  384.4 ps  321.4 ps
-mean over every register, banks too     513.1 ps  393.0 ps  325.3 ps
+mean over every register, banks too     538.9 ps  --        343.9 ps
 ======================================  ========  ========  ========  ========
 
-Each bank branch of the trunk ends in a chain of one buffer after its trunk
-buffer (BUFx12f for the north banks, BUFx4 for the south banks), sized in
-the last layout stage on the extracted wires so that the banks' registers
-see the clock about when the strip's registers do. The following table
-gives the latency that each bank sees, at its clock pin and as the mean
-over its registers, at the same corners.
+The latest register is in the strip, and at the slow corner it misses the
+limit by 18.4 ps (section 11).
+
+Each bank branch of the trunk ends in a chain of buffers after its trunk
+buffer (one BUFx8 for the north banks, two BUFx4 for the south banks), sized
+in the last layout stage on the extracted wires so that the banks' registers
+see the clock about when the strip's registers do. The following table gives
+the latency that each bank sees, at its clock pin and as the mean over its
+registers, at the same corners.
 
 ========  ======  ===================================  ===================================
 bank      place   clock pin (slow, typical, fast)      registers (slow, typical, fast)
 ========  ======  ===================================  ===================================
-u_bank_0  NW      294.1, 235.0, 201.3 ps               561.6, 433.0, 360.4 ps
-u_bank_1  NE      294.8, 235.7, 202.0 ps               562.6, 433.9, 361.3 ps
-u_bank_2  SW      279.7, 214.3, 177.5 ps               554.9, 416.3, 338.9 ps
-u_bank_3  SE      278.8, 213.5, 176.6 ps               553.9, 415.4, 338.0 ps
+u_bank_0  NW      310.3, 247.8, 212.1 ps               573.3, 441.9, 367.6 ps
+u_bank_1  NE      311.5, 248.9, 213.2 ps               574.8, 443.3, 368.9 ps
+u_bank_2  SW      305.8, 234.8, 194.7 ps               573.5, 432.0, 352.1 ps
+u_bank_3  SE      304.6, 233.7, 193.6 ps               572.2, 430.7, 350.8 ps
 ========  ======  ===================================  ===================================
 
 The following table gives the balance figures of the same runs. Register
@@ -149,23 +156,22 @@ means here are taken at late arrival, as flat timing reports them.
 ======================================  ========  ========  ========  ========
 figure                                  slow      typical   fast      limit
 ======================================  ========  ========  ========  ========
-spread of the banks' clock pins         15.9 ps   22.2 ps   25.4 ps   100 ps
-spread over all bank registers          63.7 ps   55.6 ps   51.8 ps   100 ps
-top's register mean less the banks'     -28.4 ps  -13.9 ps  -6.4 ps
-worst clock pin slew                    64.4 ps   43.1 ps   31.8 ps   60 ps
+spread of the banks' clock pins         6.9 ps    15.2 ps   19.6 ps   100 ps
+spread over all bank registers          96.6 ps   82.0 ps   73.9 ps   100 ps
+top's register mean less the banks'     +11.9 ps  +20.0 ps  +24.3 ps
+worst clock pin slew                    64.8 ps   43.3 ps   31.9 ps   60 ps
 ======================================  ========  ========  ========  ========
 
-The north banks' pins are reached about 15 ps after the south banks' at the
-slow corner, and inside a bank the SRAM clock pins lead the flip-flops by
-10 to 43 ps, through buffer chains sized for the SRAMs' 25 fF clock pins.
-Together they put the spread over all bank registers at 63.7 ps at the slow
+The north banks' pins are reached about 6 ps after the south banks' at the
+slow corner, and inside a bank the SRAM clock pins lead the flip-flops by 17
+to 65 ps, through buffer chains sized for the SRAMs' 25 fF clock pins.
+Together they put the spread over all bank registers at 96.6 ps at the slow
 corner, against its limit of 100 ps. The chains aim the banks' registers at
-the strip's, but their shortest form (one BUFx4 after the trunk buffer)
-already reaches the bank pins at 279 ps, so the strip's registers come 6 to
-29 ps before the banks' on average. The chip's clock for the partners must be balanced
-against the mean insertion, because the port budgets count from it. The
-clock slew limit applies at the typical corner, where the worst clock pin
-(a node tag SRAM) sees 43.1 ps.
+the strip's, and the strip's registers come 12 to 24 ps after the banks' on
+average. The chip's clock for the partners must be balanced against the mean
+insertion, because the port budgets count from it. The clock slew limit
+applies at the typical corner, where the worst clock pin (a node tag SRAM)
+sees 43.3 ps.
 
 3.3 Resets
 ----------
@@ -206,11 +212,11 @@ section 5.
 The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at
 the slow corner. Its supply pins are its M9 straps, 1.6 um wide at a pitch
 of 20 um, which run north to south over the whole outline (y = 0.261 to
-415.809 um). The VDD straps are centred at x = 15 + 20 k um (16 straps) and
+416.889 um). The VDD straps are centred at x = 15 + 20 k um (16 straps) and
 the VSS straps at x = 5 + 20 k um (17 straps).
 
 The following table gives the grid below the pins, from layout run
-top_grid_chains. Pitches are those of one net, and VDD and VSS alternate.
+top_release_1_2. Pitches are those of one net, and VDD and VSS alternate.
 
 ======  ===========  ==========  ===========  ==========================================
 layer   direction    width um    pitch um     extent
@@ -221,6 +227,10 @@ M8      east-west    1.6         5.2          the whole outline, to the east and
 M7      north-south  0.16        2.56         outside the banks
 M7      north-south  0.16        10.24        over the banks, down to their M6 supply
                                               pins
+M7      north-south  0.16        2.048        within 10.24 um of each bank's side
+                                              edges and over the south banks' key
+                                              cache SRAMs, down to the banks' M6
+                                              supply pins
 M6      east-west    0.288       5.4          outside the banks
 ======  ===========  ==========  ===========  ==========================================
 
@@ -228,7 +238,7 @@ The block's drop (section 4.2) is measured with every M9 strap held at the
 supply along its whole length, as sign-off's drop analysis feeds it, and the
 new grid keeps M9 at 20 um for that reason. The chip's grid must therefore
 join every M9 strap along its length from the layer above. A strap fed only
-at its north and south ends adds the drop along its 416 um, which is not in
+at its north and south ends adds the drop along its 417 um, which is not in
 the block's share.
 
 4.2 IR drop
@@ -236,30 +246,35 @@ the block's share.
 
 The block's static IR drop limit is 2% of the supply per rail, measured from
 its M9 pins, so the chip's drop to those pins is outside it. The following
-table gives the share of each level and the figure of its latest whole
-sign-off run, at the typical corner (0.7 V) on the workload's activity.
+table gives the share of each level and its worst drop, at the typical
+corner (0.7 V) on the workload's activity. The bank and top rows are
+sign-off's drop analysis on release 1.0's layout runs (bank_sram_chains and
+top_trunk_route) and were not measured on release 1.2. The bank pins row
+is the project's own check on layout runs bank_release_1_2 and
+top_release_1_2.
 
-=====  =======  =========  ==========================================  ========
-level  share    limit      measured                                    verdict
-=====  =======  =========  ==========================================  ========
-bank   0.5 %    3.5 mV     0.418 % VDD (bank_sram_chains)              pass
-top    1.5 %    10.5 mV    1.209 % VDD (top_trunk_route)               pass
-block  2 %      14 mV      1.63 %, the two added                       estimate
-=====  =======  =========  ==========================================  ========
+=========  =======  =========  =========================================  ========
+level      share    limit      measured                                   verdict
+=========  =======  =========  =========================================  ========
+bank       0.5 %    3.5 mV     0.418 % VDD, sign-off (release 1.0)        pass
+top        1.5 %    10.5 mV    1.209 % VDD, sign-off (release 1.0)        pass
+bank pins  1.5 %    10.5 mV    1.266 % VDD (8.86 mV), own check           pass
+block      2 %      14 mV      1.68 %, bank pins and bank added           estimate
+=========  =======  =========  =========================================  ========
 
 The top's grid was redrawn for layout run top_grid_chains, after the former
 grid dropped 2.43% (VDD) and 2.88% (VSS) at the node tag SRAMs in layout
 run top_eco (the Gittern-MTU specification, section 11.1). The worst drop of
 the top is at the node tag SRAMs, and that of the bank at a counter tag
 SRAM. Sign-off's drop analysis takes the banks' supply pins as ideal at the
-top, so the two figures are added for the block. The sum holds only while
-the top's drop from its M9 pins to the banks' supply pins stays within the
-top's figure. That drop is known only from an estimate made once on layout
-run top_grid_chains, 7.8 mV on VDD and 6.7 mV on VSS against the top's
-8.46 mV, and not on the released top. No check measures it. The SRAM macros
-alone draw about 167 mW at the typical corner (estimate). Sign-off gives
-64.4 mW for a bank and 308.5 mW for the block, banks included, on the
-workload.
+top, so the drop from the top's M9 pins to the banks' supply pins is
+measured by the project's own check (``make bank-supply-drop``), which maps
+each bank's workload power onto its strap crossings and solves the top's
+grid. It finds 8.86 mV on VDD at u_bank_0's west edge and 7.45 mV on VSS
+at the west banks' west edge, and the block's figure adds the bank's own
+drop to it. The SRAM macros alone draw about 167 mW at the typical corner
+(estimate). The own check's power map gives 64.4 mW for a bank and
+308.5 mW for the block, banks included, on the workload.
 
 5 Partners
 ==========
@@ -329,9 +344,9 @@ while the core is in reset or initialising.
 
 The following table gives the delay that the block allows outside each port
 group, from or to the mean clock arrival at its registers (section 3.2). On
-layout runs bank_sram_chains and top_trunk_route that arrival is 495.2 ps
-at the slow corner, 384.4 ps at the typical corner and 321.4 ps at the fast
-corner.
+release 1.0's layout runs bank_sram_chains and top_trunk_route that arrival
+was 495.2 ps at the slow corner, 384.4 ps at the typical corner and 321.4 ps
+at the fast corner, and it was not measured on release 1.2.
 The block's inputs are timed with a BUFx4 driver and its outputs with a
 10 fF load.
 
@@ -369,9 +384,10 @@ The top is timed through the bank's Liberty view, so its own timing and its
 views leave out the paths inside the banks. ``make compare-views`` times the
 top at each corner twice in the functional mode, once through the bank's
 Liberty of that corner and once flat with the bank's netlist, both on the
-same parasitics (layout runs bank_sram_chains and top_trunk_route). The
-following table gives the worst slack of each view and the difference, flat
-minus Liberty.
+same parasitics. The figures of this section come from release 1.0's layout
+runs bank_sram_chains and top_trunk_route and were not measured on release
+1.2. The following table gives the worst slack of each view and the
+difference, flat minus Liberty.
 
 =======  ========  ========  =======  ========  ========  =======  =========
 corner   setup     setup     diff     hold      hold      diff     port
@@ -436,13 +452,13 @@ the Liberty view and +107.4 ps flat.
 ======
 
 The block has 20 scan chains, all stitched in layout. The following table
-lists them as stitched in layout runs bank_sram_chains and top_trunk_route.
+lists them as stitched in layout runs bank_release_1_2 and top_release_1_2.
 
 ======  ========  ===============================  ==============
 chains  clock     registers                        flops each
 ======  ========  ===============================  ==============
-0-15    clk       chains 4b to 4b+3 in bank b      1,944 to 1,945
-16-18   clk       top, core domain                 4,583 to 4,584
+0-15    clk       chains 4b to 4b+3 in bank b      1,946 to 1,947
+16-18   clk       top, core domain                 4,593
 19      apb_pclk  top, APB domain                  86
 ======  ========  ===============================  ==============
 
@@ -533,7 +549,7 @@ broken.
 
 The following table lists the views of each level, which ``make handoff``
 collects in ``build/handoff/LEVEL`` with their checksums (``SHA256SUMS``).
-They come from layout runs bank_sram_chains and top_trunk_route. The SRAM macros
+They come from layout runs bank_release_1_2 and top_release_1_2. The SRAM macros
 inside have typical views only, which serve every corner.
 
 ==================  ==================================  ==================================
@@ -596,8 +612,8 @@ two INVx2, two NAND2x1, two NOR2x1, two BUFx2 and one DFFHQNx1 (RVT), and a
 TIELO cell of its own that holds every gate input and the flop's D input
 low. The groups stand at the points of a grid of about 30 um over the core
 that lie at least 2 um clear of every macro. The following table gives the
-spare cells of each level in layout runs bank_sram_chains and
-top_trunk_route.
+spare cells of each level in layout runs bank_release_1_2 and
+top_release_1_2.
 
 =========  ======  =====  =============================================
 level      groups  cells  where
@@ -626,11 +642,10 @@ The following table lists the limits that the chip team must plan around.
 ===============================================  ===========================================
 limit                                            state
 ===============================================  ===========================================
-setup margin of the top                          +9.0 ps at the slow corner, into the write
-                                                 data of a node cache data SRAM
-clock trunk layers                               one jumper of 0.12 um off the trunk layers
-                                                 in the bank (section 9.2)
-clock insertion                                  574.9 ps at the slow corner against 595 ps
+setup margin of the top                          +7.1 ps at the slow corner in flat timing,
+                                                 into a write-back buffer's page register
+clock insertion                                  613.4 ps at the slow corner against 595 ps,
+                                                 set by the strip's latest register
 SRAM timing                                      typical views with a 10% derate
 conflict-free latency                            8 cycles only while the response port's
                                                  ready stays high and the bank's write
@@ -639,12 +654,12 @@ conflict-free latency                            8 cycles only while the respons
 scan                                             no patterns, coverage unknown
 ===============================================  ===========================================
 
-Flat hold at the fast corner passes with +9.7 ps (section 6.3). The slew
-of long nets across a north bank, which reached 1.13 ns at 131 pins on
-layout run top_grid_chains, is within the limit at every pin since the
-ECO judges it on sign-off's extractor (layout run top_open_extraction), and
-the spread over all bank registers is 63.7 ps since the SRAM clock chains
-(layout run bank_sram_chains).
+Flat hold at the fast corner passes with +6.0 ps (layout run
+top_release_1_2). The slew of long nets across a north bank, which reached
+1.13 ns at 131 pins on layout run top_grid_chains, is within the limit at
+every pin since the ECO judges it on sign-off's extractor (layout run
+top_open_extraction), and the spread over all bank registers is 96.6 ps at
+the slow corner against its limit of 100 ps.
 
 The following table lists the weaknesses of the design as built, from the
 Gittern-MTU specification, section 13. The double errors in the counter tags

@@ -825,18 +825,18 @@ Flops are replaced by scan flops after the floorplan and stitched by placement
 after a first global placement, so the RTL ties scan_out to 0. The reset
 synchronisers and the four bank reset registers stay out of the chains, and in shift scan_mode holds the resets
 inactive. A chain never ends on the first stage of a synchroniser, and chains
-never mix clocks. The following table lists the chains as stitched in the
-latest layout runs (bank_route_latest and top_route_latest).
+never mix clocks. The following table lists the chains as stitched in layout
+runs bank_release_1_2 and top_release_1_2.
 
-======  ========  ===============================  ==========
+======  ========  ===============================  ==============
 chains  clock     registers                        flops each
-======  ========  ===============================  ==========
-0-15    clk       chains 4b to 4b+3 in bank b      2,235
-16-18   clk       top, core domain                 4,541 to 4,542
+======  ========  ===============================  ==============
+0-15    clk       chains 4b to 4b+3 in bank b      1,946 to 1,947
+16-18   clk       top, core domain                 4,593
 19      apb_pclk  top, APB domain                  86
-======  ========  ===============================  ==========
+======  ========  ===============================  ==============
 
-At 100 MHz the longest chain shifts in about 45 us.
+At 100 MHz the longest chain shifts in about 46 us.
 
 9 Floorplan
 ===========
@@ -862,37 +862,38 @@ cells                                                         4,600     estimate
 core at 52%: (7,901 + 4,600) / 0.52                          24,040     estimate
 ===========================================================  ========  ========
 
-On the latest netlist the bank is 158.3 x 149.3 um, 52.0% full at the floorplan
-and 57.8% after routing (layout run bank_miss_buffers_2). The four counter data
-macros stand in two columns at the west and east edges with their tags between
-them, and the two key-ID macros back to back on the south edge. The macros have
-all their pins on one vertical edge, on M4, and each macro is moved by less
-than a track so that its pins lie on the M4 tracks. The 789 bank pins lie on
-M5 on the north edge and use 23% of its 3,377 M5 tracks, with clk and rst_n at
-its inner (east) end. The padding of section 12.2 takes about two sites
-(0.03 um2) for each cell with five or more inputs.
+The bank is 158.5 x 149.9 um, 52.1% full at the floorplan and 57.6% after
+routing (layout run bank_release_1_2). The four counter data macros stand in
+two columns at the west and east edges with their tags between them, and the
+two key-ID macros back to back on the south edge. The macros have all their
+pins on one vertical edge, on M4, and each macro is moved by less than a track
+so that its pins lie on the M4 tracks. The 789 bank pins lie on M5 on the north
+edge and use 24% of its 3,302 M5 tracks, with clk and rst_n at its inner (east)
+end. The padding of section 12.2 takes about two sites (0.03 um2) for each cell
+with five or more inputs.
 
 9.2 Die and strip
 -----------------
 
-The banks form a 2x2 array in the south part of the die with a row channel and
-a column channel of 11.88 um each. The requirements allow plain channels of at
-most 12 um, so each is 12 um rounded down, the row channel to whole rows and
-the column channel to the widest place at or under 12 um where the mirrored
-column's M5 pins meet the top's M5 tracks on the site grid. A strip of 105.0 um
-runs across the north side and holds all of the top's logic and its six
-SRAMs. The die is 328.5 x 416.3 um (136,783 um2 against the goal of at most
-140,000), an aspect of 1.27 against the limit of 1.3. The following table lists the placement of
-the banks. The east column is mirrored (MY), which puts each bank's clock pin
-at the inner end of its north edge, next to the column channel.
+The banks form a 2x2 array in the south part of the die with a row channel of
+11.88 um and a column channel of 11.99 um. The requirements allow plain
+channels of at most 12 um, so each is 12 um rounded down, the row channel to
+whole rows and the column channel to the widest place at or under 12 um where
+the mirrored column's M5 pins meet the top's M5 tracks on the site grid. A
+strip of 105.6 um runs across the north side and holds all of the top's logic
+and its six SRAMs. The die is 329.0 x 417.4 um (137,318 um2 against the goal of
+at most 140,000), an aspect of 1.27 against the limit of 1.3 (layout run
+top_release_1_2). The following table lists the placement of the banks. The
+east column is mirrored (MY), which puts each bank's clock pin at the inner end
+of its north edge, next to the column channel.
 
 =========  ======  ==============  ================  ===========
 instance   corner  origin um       facing            orientation
 =========  ======  ==============  ================  ===========
-u_bank_0   NW      0, 161.46       strip             R0
-u_bank_1   NE      170.21, 161.46  strip             MY
+u_bank_0   NW      0, 162.00       strip             R0
+u_bank_1   NE      170.48, 162.00  strip             MY
 u_bank_2   SW      0, 0.27         row channel       R0
-u_bank_3   SE      170.21, 0.27    row channel       MY
+u_bank_3   SE      170.48, 0.27    row channel       MY
 =========  ======  ==============  ================  ===========
 
 The strip's height is set by the buses that run along it. At 90 um the first
@@ -965,14 +966,15 @@ side pins under the M6 straps").
 ---------------------------
 
 The south banks face the row channel, and their wires come down from the strip
-over the north banks on M7, which the banks leave free. A bank is about 2,530
-M7 tracks wide (64 nm pitch). One track in four is reserved, which leaves
-1,900. The M7 power straps of section 11 fill the three tracks between two
-reserved tracks every 5.12 um, about 95 tracks, which leaves about 1,805. The
-south bank below needs 778 of them (its 789 pins less the clock and the scan
-wires, which come through the channels), 43%. Fill and write-back cross the
+over the north banks on M7, which the banks leave free. A bank is 2,476 M7
+tracks wide (64 nm pitch). One track in four is reserved, which leaves
+1,857. Each M7 power strap of section 11 fills the three tracks between two
+reserved tracks, and the 51 to 52 straps over a north bank (layout run
+top_release_1_2) take about 155 tracks, which leaves about 1,700. The south
+bank below needs 778 of them (its 789 pins less the clock and the scan
+wires, which come through the channels), 46%. Fill and write-back cross the
 boundary in 256-bit beats for this reason. With 512-bit buses the same bank
-would need about 1,290 tracks, 71%.
+would need about 1,290 tracks, 76%.
 
 9.6 Spare cells
 ---------------
@@ -1031,42 +1033,43 @@ registers came 38 ps after the banks' registers on average. Each bank branch
 therefore ends in a chain of buffers after its trunk buffer that brings the
 bank pins to the strip's mean register arrival less the bank's own mean
 register latency behind its pin, which the bank's final layout reports
-(269.5 ps at the slow corner). The tree stage builds the chains of BUFx6f
-stages on placement estimates, and the ECO stage sizes each stage again on the
-extracted wires (BUFx12f to BUFx4) so that both branches come nearest one
-common arrival. The following table gives the clock figures of the routed
-design, measured by flat timing of both levels' final netlists and extracted
-parasitics (``make flat-timing``, databases of the whole run named in section
-12.3).
+(262.2 ps at the slow corner in layout run bank_release_1_2). The tree stage
+builds the chains of BUFx6f stages on placement estimates, and the ECO stage
+sizes each stage again on the extracted wires so that both branches come
+nearest one common arrival (one BUFx8 for the north banks and two BUFx4 for
+the south banks in layout run top_release_1_2). The following table gives
+the clock figures of the routed design, measured by flat timing of both
+levels' final netlists and extracted parasitics (``make flat-timing`` on
+layout runs bank_release_1_2 and top_release_1_2).
 
 ================================  ========  ========  ========  ========
 figure                            slow      typical   fast      limit
 ================================  ========  ========  ========  ========
-insertion, latest register        574.9 ps  443.2 ps  369.7 ps  595 ps
-insertion, earliest register      412.9 ps  322.6 ps  271.0 ps
-spread of the banks' clock pins   15.9 ps   22.2 ps   25.4 ps   100 ps
-spread over all bank registers    63.7 ps   55.6 ps   51.8 ps   100 ps
-strip mean less banks' mean       -28.4 ps  -13.9 ps  -6.4 ps
-worst clock pin slew              64.4 ps   43.1 ps   31.8 ps   60 ps
+insertion, latest register        613.4 ps  481.1 ps  406.6 ps  595 ps
+insertion, earliest register      440.8 ps  334.0 ps  272.9 ps
+spread of the banks' clock pins   6.9 ps    15.2 ps   19.6 ps   100 ps
+spread over all bank registers    96.6 ps   82.0 ps   73.9 ps   100 ps
+strip mean less banks' mean       +11.9 ps  +20.0 ps  +24.3 ps
+worst clock pin slew              64.8 ps   43.3 ps   31.9 ps   60 ps
 ================================  ========  ========  ========  ========
 
 Insertion is the clock arrival at a register, inside the banks too, from the
 clock pin. Skew across banks is held to its limit in two ways: at the four
 banks' clock pins, and over every register of the four banks, SRAM clock pins
-included. Inside a bank the flip-flops span about 26 ps. The tree stage
-hangs each SRAM clock pin on the register tree through a chain of one to
-three buffers, the last a BUFx12f, since the pin takes 25 fF, and chooses the
-tree net and chain length whose arrival comes nearest to a lead of 30 ps on
+included. Inside a bank the flip-flops span about 26 ps. The tree stage hangs
+each SRAM clock pin on the register tree through a chain of one to three
+buffers, the last a BUFx12f, since the pin takes 25 fF, and chooses the tree
+net and chain length whose arrival comes nearest to a lead of 30 ps on
 placement estimates, measuring again over four passes. On the routed bank the
-SRAMs lead the flip-flops' mean by 10 to 43 ps, and with the bank pins
-15.9 ps apart the spread over all bank registers is 63.7 ps at the slow
-corner. With a single BUFx4 a pin (66 ps into the SRAM's load) the leads had
-been 48 to 80 ps and the spread 104.7 ps. The clock slew limit applies at the
-typical corner. The chains are balanced at the slow corner, and the strip's
-registers come 6 to 29 ps before the banks' on average. The top's wires are
-read here by the open extractor that sign-off runs, which puts every clock
-arrival 8 to 11 ps later than the layout tool's extraction of the same wires
-did.
+SRAMs lead the flip-flops' mean by 17 to 65 ps, and with the bank pins 6.9 ps
+apart the spread over all bank registers is 96.6 ps at the slow corner. With a
+single BUFx4 a pin (66 ps into the SRAM's load) the leads had been 48 to 80 ps
+and the spread 104.7 ps. The clock slew limit applies at the typical corner.
+The chains are balanced at the slow corner, and the strip's registers come 12
+to 24 ps after the banks' on average. The strip's latest register misses the
+insertion limit at the slow corner (section 13). The top's wires are read here
+by the open extractor that sign-off runs, which puts every clock arrival 8 to
+11 ps later than the layout tool's extraction of the same wires did.
 
 11 Power
 ========
@@ -1080,9 +1083,11 @@ M8 straps of 1.6 um run every 5.2 um and M9 straps of 1.6 um every 20 um over
 the whole die, and the top's supply pins are its M9 straps. An M7 strap sits
 between two reserved tracks, whose centres are 256 nm apart. A wire of 32 nm on
 each reserved track with 32 nm of spacing leaves 256 - 32 - 64 = 160 nm, so the
-straps are 0.16 um wide. A net has one strap every 2.56 um outside the banks
-and every 10.24 um over them. The first VDD strap stands clear of the clock
-and reset pins in the south-west corner.
+straps are 0.16 um wide. A net has one strap every 2.56 um outside the banks,
+every 2.048 um within 10.24 um of each bank's side edges and over the south
+banks' key cache SRAMs, and every 10.24 um over the rest of the banks
+(section 11.1). The first VDD strap stands clear of the clock and reset pins
+in the south-west corner.
 
 The static IR drop limit is 2% of the supply per rail across both levels, and
 their drops add. The following table gives the split and the macro power that

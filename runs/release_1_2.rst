@@ -78,9 +78,15 @@ integrity, key_reread in apb, tree_restart in core_reset), after that run's
 own end checks and a core reset into a tree of the case's own pages, and
 alone under its own name outside sign-off. The integrity run repeats its
 sixteen-leaf episode with 16 seeds of the metadata and verify partners, on
-pages of its own each time; in one build the waiting request of section
-4.2 of the interface specification arose in episodes 2 and 3. The four host
-runs fail on release 1.1 and pass on release 1.2 (``tests/bench/run.sh``).
+pages of its own each time. On release 1.2 the waiting request of the
+interface specification, section 4.2, arose in 13 of the 16 episodes (5 or
+4 integrity errors for the three rejected leaves, against 6 when every
+request merges). The four host
+runs fail on release 1.1 and pass on release 1.2 (``tests/bench/run.sh``),
+each with its case's first failing line of section 1 (order with a repeated
+counter of page 0x2a, integrity with page 0x6fe0f95 answered integrity
+error, apb with page 0x1c0304e answered key fault, core_reset with page
+0x1b9ef line 62 read {0x0, 5}).
 
 4 Layout
 ========

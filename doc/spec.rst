@@ -1210,10 +1210,13 @@ runs bank_release_1_2 and top_release_1_2.
 =========  =======  =====  ======  ============================================
 level      drop     share  limit   run
 =========  =======  =====  ======  ============================================
-top        {TOP_IR_MV}  {TOP_IR}  1.5%    sign-off, worst point of the top
+top        --       --     1.5%    sign-off's ir, not yet ended on these
+                                   databases
 bank pins  8.86 mV  1.27%  1.5%    own check, VDD at u_bank_0's west edge
-bank       {BANK_IR_MV}  {BANK_IR}  0.5%    sign-off, worst point of the bank
-die        {DIE_MV}  {DIE}  2%      drop at the bank pins and the bank's own
+bank       --       --     0.5%    sign-off's ir, not yet ended on these
+                                   databases
+die        --       --     2%      the bank pins' drop and the bank's own, once
+                                   both are measured
 =========  =======  =====  ======  ============================================
 
 The straps cost routing tracks. A 0.12 um M5 strap keeps 0.072 um from any
@@ -1300,9 +1303,12 @@ corner pin, utilisation, the SLVT share, scan shift through every chain, the
 four-state reset check, and the report of section 12.2. The findings of the
 review of this plan, their fixes and the tests that cover them are listed in the
 Gittern-MTU design review. The following table gives the whole sign-off run of
-each level on the databases of layout runs bank_sram_chains and
-top_trunk_route, built from a clean checkout of commit 0bb0626 and run
-under the release bars, under which an item on the pending list fails.
+each level on the databases of release 1.0 (layout runs bank_sram_chains and
+top_trunk_route), built from a clean checkout of commit 0bb0626 and run
+under the release bars, under which an item on the pending list fails. The
+whole runs on the databases of release 1.2 (bank_release_1_2 and
+top_release_1_2) had not ended when these documents were last brought up to
+date; their state is in the README.
 
 =========================  ==============================  ==============================
 check                      mtu_bank                        mtu_top
@@ -1324,8 +1330,9 @@ electrical                 pass                            pass
 clocks, constraints        pass                            pass
 =========================  ==============================  ==============================
 
-The following table gives the project's own checks on the same databases,
-from the same checkout of commit 0bb0626.
+The following table gives the project's own checks on the same release 1.0
+databases, from the same checkout of commit 0bb0626. On release 1.2 they
+all pass but flat timing's insertion (613.4 ps, section 13).
 
 =============================  ==========================================  ========
 check                          result                                      verdict

@@ -152,3 +152,22 @@ six miss buffers in the issue were run only outside the testbench. A replay
 can miss an invalidation that applies while it is between the replay
 register and S5 (specification, section 13); it was found by reading the
 RTL and is not mended.
+
+6 Sign-off
+==========
+
+Sign-off's slack and electrical checks, run alone, pass at both levels::
+
+    mtu_bank  PASS  slack  36 of 36 items   setup_slack_ns=0.074716 hold_slack_ns=0.002639
+    mtu_top   PASS  electrical  13 of 13 items
+    mtu_top   PASS  slack  42 of 42 items   setup_slack_ns=0.006656 hold_slack_ns=0.00957
+
+The whole run of each level (``--record``) was started on these databases
+and had not ended when the release landed, since each of its bench builds
+took about 45 minutes here. The checks that had ended passed: lock,
+placement, size, structure, grid, design, LVS, equivalence, RTL and
+crossings at the bank; lock, placement, size, structure, grid, design,
+crossings, LVS and equivalence at the top. A first top run had failed LVS on
+7,748 n-wells that reached no tap under the strap-column blockages, which
+the final stage now removes before the filler. ``runs/signoff.csv`` still
+holds release 1.0's figures.

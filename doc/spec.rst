@@ -1445,7 +1445,7 @@ trunk to the far bank within 595 ps on layers      hand-built M6/M7 trunk, 574.9
 that give a quarter of M7 away                     registers at the slow corner in flat timing of the
                                                    routed levels (top_trunk_route)
 512-bit buses through 12 um channels               no bus runs along a channel, 256-bit beats over the
-                                                   north banks on M7 (43% of the free tracks)
+                                                   north banks on M7 (46% of the free tracks)
 ancestor match against 16 walks each cycle         XOR and group test per walk, a second stage if
                                                    placed timing asks for it
 tag correction, compare and way select in the      met on the routed bank, +55.5 ps in sign-off from

@@ -165,8 +165,9 @@ Sign-off's slack and electrical checks, run alone, pass at both levels::
 The whole run of each level (``--record``) was started on these databases
 and had not ended when the release landed, since each of its bench builds
 took about 45 minutes here. The checks that had ended passed: lock,
-placement, size, structure, grid, design, LVS, equivalence, RTL and
-crossings at the bank; lock, placement, size, structure, grid, design,
+placement, size, structure, grid, design, LVS, equivalence, RTL, crossings,
+parasitics, electrical, slack, corners, routing, macros, power, exceptions,
+constrained, clocks and sdc at the bank; lock, placement, size, structure, grid, design,
 crossings, LVS and equivalence at the top. A first top run had failed LVS on
 7,748 n-wells that reached no tap under the strap-column blockages, which
 the final stage now removes before the filler. ``runs/signoff.csv`` still

@@ -20,6 +20,12 @@ foreach corner $corners {
     read_spef $spef
   }
 }
+# Where the ECO speeds up late branches of the clock tree, it reads the
+# routed wires as the open extractor, which sign-off runs, gives them
+if {[info exists clock_lift_cap]} {
+  source $flow_dir/clock_lift.tcl
+  lift_open_parasitics
+}
 set ::parasitics_set 1
 
 report_checks -path_delay min_max -group_path_count 5 -digits 1 \
@@ -58,6 +64,9 @@ set places_before [inst_places]
 layout_hook trunk_layers
 global_route -allow_congestion
 global_route -start_incremental -allow_congestion
+if {[info exists clock_lift_cap]} {
+  lift_late_branches $clock_lift_cap $clock_lift_floor $clock_lift_rounds
+}
 # Bank clock chains sized on the extracted wires. Their cells are fixed
 # in place, so they are let move only while legalised.
 set sized_cells {}
@@ -65,7 +74,19 @@ set chain_cells {}
 if {[info exists clock_pin_branches]} {
   source $flow_dir/clock_chains.tcl
   set target [expr {[strip_register_mean] - [bank_latency $bank_views/reports/register_latency.rpt]}]
-  foreach inst [balance_chains $clock_pin_branches $clock_pin_buffers $target] {
+  # The banks' pins are held early enough that their latest registers meet
+  # the insertion limit
+  if {[info exists clock_pin_latest] && $target > $clock_pin_latest} {
+    puts [format "clock chains: target %.1f ps held to %.1f ps" $target $clock_pin_latest]
+    set target $clock_pin_latest
+  }
+  if {[info exists clock_pin_slew_factor]} {
+    set balanced [balance_chains_on_edge $clock_pin_branches $clock_pin_buffers $target \
+      $clock_pin_slew_factor $clock_pin_slew_reference]
+  } else {
+    set balanced [balance_chains $clock_pin_branches $clock_pin_buffers $target]
+  }
+  foreach inst $balanced {
     dict set sized_cells [$inst getName] 1
   }
   foreach inst [$block getInsts] {

@@ -37,3 +37,22 @@ set eco_touchup_rounds 5
 # still over the limit without a detour are held to M4 to M7 and routed again
 set eco_open_extraction 1
 set eco_slew_layers     M4-M7
+
+# Clock cells of the strip's tree whose latest register comes after
+# clock_lift_cap, and earliest after clock_lift_floor, take the next faster
+# threshold flavour, in up to clock_lift_rounds rounds (clock_lift.tcl).
+# The insertion limit from the corner pin is 595 ps.
+set clock_lift_cap    583
+set clock_lift_floor  560
+set clock_lift_rounds 4
+
+# The banks' clock pins are aimed at the strip's mean register, but no
+# later than this. In flat timing of release 1.2 at the slow corner, a
+# bank's latest register came 285.6 ps after its clock pin, so a pin at
+# 299 ps leaves about 10 ps to the insertion limit.
+set clock_pin_latest 299
+
+# The bank branches are balanced on their pins' arrival plus this factor
+# times their slew above the reference (clock_lift.tcl)
+set clock_pin_slew_factor    0.2
+set clock_pin_slew_reference 30.0

@@ -79,7 +79,7 @@ proc stage_inputs {stage previous} {
     lappend inputs {*}[lsort [glob -nocomplain $env(LAYOUT_HOOKS)/*.tcl]]
   }
   # Files that only some stages source
-  set sourced {detail_place spares.tcl cts clock_chains.tcl eco clock_chains.tcl eco extract_open.tcl
+  set sourced {detail_place spares.tcl cts clock_chains.tcl eco clock_chains.tcl eco clock_lift.tcl eco extract_open.tcl
     trunk_route extract_open.tcl}
   foreach {user file} $sourced {
     if {$stage eq $user} {

@@ -73,7 +73,9 @@ def cell_wrappers(design, models):
         twin = scan_netlist.base_cell(name)
         cell = design.cell(name)
         if twin != name and twin in models and cell is not None:
-            pins = sorted(cell.directions)
+            # Liberty's internal pins (a clock gate's latch, IQ) are no ports
+            pins = sorted(pin for pin, direction in cell.directions.items()
+                          if direction in ("input", "output", "inout"))
             text.append(f"module {name} ({', '.join(pins)});")
             for pin in pins:
                 text.append(f"  {cell.directions[pin]} {pin};")

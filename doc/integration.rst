@@ -21,7 +21,9 @@ specification, and the design in the Gittern-MTU specification.
 -------------------------
 
 The block is a rectangle of 328.968 x 417.420 um (layout run
-top_release_1_2). The four banks fill its south part as a 2x2 array with a
+top_release_1_2, whose floorplan, pins, grid and scan chains layout run
+top_clock_lift keeps; it changes the clock cells and the repairs of the
+last layout stage). The four banks fill its south part as a 2x2 array with a
 row channel of 11.88 um and a column channel of 11.99 um, and a strip of
 105.6 um across the north side holds the top's logic and its six SRAMs. The
 following table gives the banks' origins in um from the south-west corner of
@@ -109,7 +111,7 @@ Both clocks must run whenever either reset is asserted.
 The block's trunk and trees start at its clock pin. The following table
 gives the clock arrival from the pin at each corner, from flat timing of
 both levels' final netlists and extracted parasitics (``make flat-timing``
-on layout runs bank_release_1_2 and top_release_1_2). The top's
+on layout runs bank_release_1_2 and top_clock_lift). The top's
 parasitics are those of the open extractor that sign-off runs, which reads
 the top's clock arrivals 8 to 11 ps later than the layout tool's extraction
 of the same wires (top_slew_reroute). The last two rows are the
@@ -125,29 +127,30 @@ last row has no typical figure.
 ======================================  ========  ========  ========  ========
 figure                                  slow      typical   fast      limit
 ======================================  ========  ========  ========  ========
-latest register                         613.4 ps  481.1 ps  406.6 ps  595 ps
-earliest register                       440.8 ps  334.0 ps  272.9 ps
+latest register                         593.6 ps  472.1 ps  403.8 ps  595 ps
+earliest register                       428.5 ps  326.1 ps  267.2 ps
 mean over the top's own registers       495.2 ps  384.4 ps  321.4 ps
-mean over every register, banks too     538.9 ps  --        343.9 ps
+mean over every register, banks too     526.8 ps  --        339.1 ps
 ======================================  ========  ========  ========  ========
 
-The latest register is in the strip, and at the slow corner it misses the
-limit by 18.4 ps (section 11).
+The latest register is in the strip, and at the slow corner it meets the
+limit by 1.4 ps (section 11).
 
 Each bank branch of the trunk ends in a chain of buffers after its trunk
-buffer (one BUFx8 for the north banks, two BUFx4 for the south banks), sized
-in the last layout stage on the extracted wires so that the banks' registers
-see the clock about when the strip's registers do. The following table gives
+buffer (one BUFx12f for the north banks, a BUFx8 and a BUFx5 for the south
+banks), sized in the last layout stage on the extracted wires so that the
+banks' registers see the clock about when the strip's registers do, but no
+later than the insertion limit allows. The following table gives
 the latency that each bank sees, at its clock pin and as the mean over its
 registers, at the same corners.
 
 ========  ======  ===================================  ===================================
 bank      place   clock pin (slow, typical, fast)      registers (slow, typical, fast)
 ========  ======  ===================================  ===================================
-u_bank_0  NW      310.3, 247.8, 212.1 ps               573.3, 441.9, 367.6 ps
-u_bank_1  NE      311.5, 248.9, 213.2 ps               574.8, 443.3, 368.9 ps
-u_bank_2  SW      305.8, 234.8, 194.7 ps               573.5, 432.0, 352.1 ps
-u_bank_3  SE      304.6, 233.7, 193.6 ps               572.2, 430.7, 350.8 ps
+u_bank_0  NW      299.2, 239.9, 206.1 ps               559.4, 432.8, 361.0 ps
+u_bank_1  NE      300.2, 240.9, 207.2 ps               561.0, 434.2, 362.4 ps
+u_bank_2  SW      295.0, 227.2, 189.1 ps               560.6, 423.4, 345.7 ps
+u_bank_3  SE      293.6, 225.9, 187.8 ps               559.0, 421.7, 344.2 ps
 ========  ======  ===================================  ===================================
 
 The following table gives the balance figures of the same runs. Register
@@ -156,22 +159,23 @@ means here are taken at late arrival, as flat timing reports them.
 ======================================  ========  ========  ========  ========
 figure                                  slow      typical   fast      limit
 ======================================  ========  ========  ========  ========
-spread of the banks' clock pins         6.9 ps    15.2 ps   19.6 ps   100 ps
-spread over all bank registers          96.6 ps   82.0 ps   73.9 ps   100 ps
-top's register mean less the banks'     +11.9 ps  +20.0 ps  +24.3 ps
-worst clock pin slew                    64.8 ps   43.3 ps   31.9 ps   60 ps
+spread of the banks' clock pins         6.7 ps    15.0 ps   19.4 ps   100 ps
+spread over all bank registers          95.9 ps   81.8 ps   74.0 ps   100 ps
+top's register mean less the banks'     +13.1 ps  +23.0 ps  +28.6 ps
+worst clock pin slew                    64.7 ps   43.2 ps   31.8 ps   60 ps
 ======================================  ========  ========  ========  ========
 
 The north banks' pins are reached about 6 ps after the south banks' at the
-slow corner, and inside a bank the SRAM clock pins lead the flip-flops by 17
+slow corner, where the south pins' slower edge (53 against 27 ps) makes up
+the difference inside the banks, and inside a bank the SRAM clock pins lead the flip-flops by 17
 to 65 ps, through buffer chains sized for the SRAMs' 25 fF clock pins.
-Together they put the spread over all bank registers at 96.6 ps at the slow
+Together they put the spread over all bank registers at 95.9 ps at the slow
 corner, against its limit of 100 ps. The chains aim the banks' registers at
-the strip's, and the strip's registers come 12 to 24 ps after the banks' on
-average. The chip's clock for the partners must be balanced against the mean
+the strip's within the insertion limit, and the strip's registers come 13 to
+29 ps after the banks' on average. The chip's clock for the partners must be balanced against the mean
 insertion, because the port budgets count from it. The clock slew limit
 applies at the typical corner, where the worst clock pin (a node tag SRAM)
-sees 43.3 ps.
+sees 43.2 ps.
 
 3.3 Resets
 ----------
@@ -549,7 +553,7 @@ broken.
 
 The following table lists the views of each level, which ``make handoff``
 collects in ``build/handoff/LEVEL`` with their checksums (``SHA256SUMS``).
-They come from layout runs bank_release_1_2 and top_release_1_2. The SRAM macros
+They come from layout runs bank_release_1_2 and top_clock_lift. The SRAM macros
 inside have typical views only, which serve every corner.
 
 ==================  ==================================  ==================================
@@ -587,7 +591,7 @@ section 6.2.
 line's manufacturability rules (the Gittern-MTU specification, section
 12.2) and fails if a rule is broken or the report lacks a section. The
 following table gives its result on the hand-off databases (layout runs
-bank_release_1_2 and top_release_1_2).
+bank_release_1_2 and top_clock_lift).
 
 ==================  =================================  =================================
 section             mtu_bank                           mtu_top
@@ -642,9 +646,9 @@ The following table lists the limits that the chip team must plan around.
 ===============================================  ===========================================
 limit                                            state
 ===============================================  ===========================================
-setup margin of the top                          +7.1 ps at the slow corner in flat timing,
-                                                 into a write-back buffer's page register
-clock insertion                                  613.4 ps at the slow corner against 595 ps,
+setup margin of the top                          +6.0 ps at the slow corner in flat timing,
+                                                 into a root counter register
+clock insertion                                  593.6 ps at the slow corner against 595 ps,
                                                  set by the strip's latest register
 SRAM timing                                      typical views with a 10% derate
 conflict-free latency                            8 cycles only while the response port's
@@ -654,11 +658,11 @@ conflict-free latency                            8 cycles only while the respons
 scan                                             no patterns, coverage unknown
 ===============================================  ===========================================
 
-Flat hold at the fast corner passes with +6.0 ps (layout run
-top_release_1_2). The slew of long nets across a north bank, which reached
+Flat hold at the fast corner passes with +1.0 ps, into the metadata
+response register (layout run top_clock_lift). The slew of long nets across a north bank, which reached
 1.13 ns at 131 pins on layout run top_grid_chains, is within the limit at
 every pin since the ECO judges it on sign-off's extractor (layout run
-top_open_extraction), and the spread over all bank registers is 96.6 ps at
+top_open_extraction), and the spread over all bank registers is 95.9 ps at
 the slow corner against its limit of 100 ps.
 
 The following table lists the weaknesses of the design as built, from the

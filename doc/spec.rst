@@ -1033,24 +1033,31 @@ registers came 38 ps after the banks' registers on average. Each bank branch
 therefore ends in a chain of buffers after its trunk buffer that brings the
 bank pins to the strip's mean register arrival less the bank's own mean
 register latency behind its pin, which the bank's final layout reports
-(262.2 ps at the slow corner in layout run bank_release_1_2). The tree stage
-builds the chains of BUFx6f stages on placement estimates, and the ECO stage
-sizes each stage again on the extracted wires so that both branches come
-nearest one common arrival (one BUFx8 for the north banks and two BUFx4 for
-the south banks in layout run top_release_1_2). The following table gives
+(262.2 ps at the slow corner in layout run bank_release_1_2), but no later
+than 299 ps, so that a bank's latest register, 285.6 ps behind its pin,
+meets the insertion limit. The tree stage builds the chains of BUFx6f stages
+on placement estimates, and the ECO stage sizes each stage again on the
+extracted wires so that both branches come nearest one common figure: the
+pins' arrival plus 0.2 times their slew above 30 ps, since a slow edge at a
+bank's pin delays the bank's own tree (one BUFx12f for the north banks, a
+BUFx8 and a BUFx5 for the south banks in layout run top_clock_lift). The
+ECO also gives the clock cells of the strip's late branches, those whose
+registers all come after 560 ps and the latest after 583 ps, the next
+faster threshold flavour of the same cell (564 cells, mostly behind the
+tree unit's clock gates; record top_clock_lift). The following table gives
 the clock figures of the routed design, measured by flat timing of both
 levels' final netlists and extracted parasitics (``make flat-timing`` on
-layout runs bank_release_1_2 and top_release_1_2).
+layout runs bank_release_1_2 and top_clock_lift).
 
 ================================  ========  ========  ========  ========
 figure                            slow      typical   fast      limit
 ================================  ========  ========  ========  ========
-insertion, latest register        613.4 ps  481.1 ps  406.6 ps  595 ps
-insertion, earliest register      440.8 ps  334.0 ps  272.9 ps
-spread of the banks' clock pins   6.9 ps    15.2 ps   19.6 ps   100 ps
-spread over all bank registers    96.6 ps   82.0 ps   73.9 ps   100 ps
-strip mean less banks' mean       +11.9 ps  +20.0 ps  +24.3 ps
-worst clock pin slew              64.8 ps   43.3 ps   31.9 ps   60 ps
+insertion, latest register        593.6 ps  472.1 ps  403.8 ps  595 ps
+insertion, earliest register      428.5 ps  326.1 ps  267.2 ps
+spread of the banks' clock pins   6.7 ps    15.0 ps   19.4 ps   100 ps
+spread over all bank registers    95.9 ps   81.8 ps   74.0 ps   100 ps
+strip mean less banks' mean       +13.1 ps  +23.0 ps  +28.6 ps
+worst clock pin slew              64.7 ps   43.2 ps   31.8 ps   60 ps
 ================================  ========  ========  ========  ========
 
 Insertion is the clock arrival at a register, inside the banks too, from the
@@ -1061,15 +1068,16 @@ each SRAM clock pin on the register tree through a chain of one to three
 buffers, the last a BUFx12f, since the pin takes 25 fF, and chooses the tree
 net and chain length whose arrival comes nearest to a lead of 30 ps on
 placement estimates, measuring again over four passes. On the routed bank the
-SRAMs lead the flip-flops' mean by 17 to 65 ps, and with the bank pins 6.9 ps
-apart the spread over all bank registers is 96.6 ps at the slow corner. With a
+SRAMs lead the flip-flops' mean by 17 to 65 ps, and with the bank pins 6.7 ps
+apart the spread over all bank registers is 95.9 ps at the slow corner. With a
 single BUFx4 a pin (66 ps into the SRAM's load) the leads had been 48 to 80 ps
 and the spread 104.7 ps. The clock slew limit applies at the typical corner.
-The chains are balanced at the slow corner, and the strip's registers come 12
-to 24 ps after the banks' on average. The strip's latest register misses the
-insertion limit at the slow corner (section 13). The top's wires are read here
-by the open extractor that sign-off runs, which puts every clock arrival 8 to
-11 ps later than the layout tool's extraction of the same wires did.
+The chains are balanced at the slow corner, and the strip's registers come 13
+to 29 ps after the banks' on average. The strip's latest register meets the
+insertion limit at the slow corner by 1.4 ps (section 13). The top's wires
+are read here by the open extractor that sign-off runs, which puts every
+clock arrival 8 to 11 ps later than the layout tool's extraction of the same
+wires did.
 
 11 Power
 ========
@@ -1332,7 +1340,7 @@ clocks, constraints        pass                            pass
 
 The following table gives the project's own checks on the same release 1.0
 databases, from the same checkout of commit 0bb0626. On release 1.2 they
-all pass but flat timing's insertion (613.4 ps, section 13).
+all pass, flat timing's insertion at 593.6 ps (section 13).
 
 =============================  ==========================================  ========
 check                          result                                      verdict
@@ -1469,11 +1477,12 @@ clock gates                                        with the double spacing dropp
                                                    views since placement blockages keep cells from
                                                    the strap columns and the node SRAMs' pin edges
                                                    (record top_route_room)
-clock insertion at the top                         613.4 ps against 595 at the slow corner in flat
-                                                   timing, set by the strip's own registers; the tree
-                                                   stage reads the hand-built trunk about 40 ps faster
-                                                   than the extracted wires after routing (record
-                                                   release_1_2)
+clock insertion at the top                         593.6 ps against 595 at the slow corner in flat
+                                                   timing, 1.4 ps of margin, after the ECO gave the
+                                                   strip's late branches a faster threshold flavour;
+                                                   the trunk route stage after the ECO adds about
+                                                   9 ps that the ECO does not see (record
+                                                   top_clock_lift)
 via drop from M8 to the banks' M6 pins             8.86 mV (VDD) and 7.45 mV (VSS) at the banks'
                                                    pins, within the top's 10.5 mV, by the project's
                                                    own check, since sign-off takes those pins as

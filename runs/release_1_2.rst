@@ -7,7 +7,11 @@ cases with legal input at the ports. Release 1.2 mends them in the RTL and
 lays both levels out again from the sources in one run (layout runs
 bank_release_1_2 and top_release_1_2), with release 1.1's own RTL change
 and the bank's trunk route round folded into the sources. The ECO scripts
-and patches of release 1.1 stay in ``eco/`` and run at commit 47454d4.
+and patches of release 1.1 stay in ``eco/`` and run at commit 47454d4. The
+top's ECO, trunk route and final stages were then run again on the detailed
+route of top_release_1_2 (layout run top_clock_lift, record
+top_clock_lift), which meets the insertion limit that top_release_1_2
+missed; release 1.2's databases are bank_release_1_2 and top_clock_lift.
 
 1 Failing runs on release 1.1
 =============================
@@ -113,7 +117,7 @@ side edges                     the banks' SRAMs draw their current along single 
 =============================  ============================================================
 
 The following table compares the top with the former grid over the banks
-and with the released one, both from the same netlists and the other two
+and with top_release_1_2, both from the same netlists and the other two
 changes.
 
 =============================  ===============  ===============
@@ -130,14 +134,14 @@ detailed route                 0 in call 1      0 after calls with 2 and 1 left
 The denser straps feed the routability-driven placement, and the strip's
 clock tree came out later on the extracted wires (mean over the strip's
 registers 585.3 ps against 568.5 ps), so insertion, which the strip's
-latest register sets, misses its limit by 18.4 ps. The released top takes
-the drop and keeps the insertion miss (``signoff/pending``). An attempt on
-the clock tree (SRAM chain choice measured on trial, chain targets capped by
-the insertion limit) cured the bank's spread on an earlier netlist but left
-the top's trunk route stage failing and was not taken. The tree stage reads
-the hand-built trunk about 40 ps faster than the extracted wires after
-routing, so the strip's tree and the bank clock chains are sized short of
-the late end; that is the next step.
+latest register sets, misses its limit by 18.4 ps. top_release_1_2 takes
+the drop and keeps the insertion miss. An attempt on the clock tree (SRAM
+chain choice measured on trial, chain targets capped by the insertion
+limit) cured the bank's spread on an earlier netlist but left the top's
+trunk route stage failing and was not taken. The late end was then found
+in the strip's gated branches, and layout run top_clock_lift gives their
+clock cells a faster threshold flavour in the ECO: flat insertion 593.6 ps
+(record top_clock_lift).
 
 5 Not checked
 =============

@@ -51,6 +51,7 @@ top_route_room         mtu_top   detail_route   +25       0             0       
 top_bank_supply_drop   mtu_top   detail_route   -198      -0.93         0         -6.8     3      45.4 %       137,137
 bank_release_1_2       mtu_bank  final          +59       0             0         +8.9     0      57.6 %       23,640
 top_release_1_2        mtu_top   final          +6        0             0         +9.6     0      45.2 %       137,051
+top_clock_lift         mtu_top   final          +6        0             0         +10.4    0      45.1 %       137,051
 =====================  ========  =============  ========  ============  ========  =======  =====  ===========  =========
 
 The first top run stopped in detailed placement, and its overflow is that
@@ -103,5 +104,9 @@ banks' side edges and over the south banks' key cache SRAMs. Its row gives
 the first call of the detailed route, which stopped at 3 violations, with
 the slack, hold and overflow of its global route, since the later stages
 had not ended when the record was written. bank_release_1_2 and
-top_release_1_2 are the databases of release 1.2 (record release_1_2),
-whose overflow is that of the global route.
+top_release_1_2 were laid out for release 1.2 (record release_1_2), whose
+overflow is that of the global route. top_clock_lift (record
+top_clock_lift) runs the ECO, trunk route and final stages again on the
+detailed route of top_release_1_2, with the faster flavour for the strip's
+late clock branches and the bank chains held to the insertion limit; with
+bank_release_1_2 it is release 1.2's layout.

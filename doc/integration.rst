@@ -118,19 +118,16 @@ of the same wires (top_slew_reroute). The last two rows are the
 references of the port budgets. They are taken midway between early and
 late arrival, as the constraints take them. The mean over the top's own
 registers is the reference in the block's own timing and in its Liberty
-views (section 6.1), and comes from ``make compare-views`` (section 6.3).
-The row of the top's own registers comes from release 1.0's layout runs
-bank_sram_chains and top_trunk_route and was not measured on release 1.2.
-Flat timing at the typical corner reports the clock figures only, so the
-last row has no typical figure.
+views (section 6.1). Both rows come from ``make compare-views`` (section
+6.3) on the same databases.
 
 ======================================  ========  ========  ========  ========
 figure                                  slow      typical   fast      limit
 ======================================  ========  ========  ========  ========
 latest register                         593.6 ps  472.1 ps  403.8 ps  595 ps
 earliest register                       428.5 ps  326.1 ps  267.2 ps
-mean over the top's own registers       495.2 ps  384.4 ps  321.4 ps
-mean over every register, banks too     526.8 ps  --        339.1 ps
+mean over the top's own registers       536.4 ps  422.7 ps  358.2 ps
+mean over every register, banks too     526.8 ps  407.0 ps  339.1 ps
 ======================================  ========  ========  ========  ========
 
 The latest register is in the strip, and at the slow corner it meets the
@@ -348,9 +345,9 @@ while the core is in reset or initialising.
 
 The following table gives the delay that the block allows outside each port
 group, from or to the mean clock arrival at its registers (section 3.2). On
-release 1.0's layout runs bank_sram_chains and top_trunk_route that arrival
-was 495.2 ps at the slow corner, 384.4 ps at the typical corner and 321.4 ps
-at the fast corner, and it was not measured on release 1.2.
+layout runs bank_release_1_2 and top_clock_lift that arrival was 536.4 ps at
+the slow corner, 422.7 ps at the typical corner and 358.2 ps at the fast
+corner (``make compare-views``).
 The block's inputs are timed with a BUFx4 driver and its outputs with a
 10 fF load.
 
@@ -388,54 +385,53 @@ The top is timed through the bank's Liberty view, so its own timing and its
 views leave out the paths inside the banks. ``make compare-views`` times the
 top at each corner twice in the functional mode, once through the bank's
 Liberty of that corner and once flat with the bank's netlist, both on the
-same parasitics. The figures of this section come from release 1.0's layout
-runs bank_sram_chains and top_trunk_route and were not measured on release
-1.2. The following table gives the worst slack of each view and the
-difference, flat minus Liberty.
+same parasitics. The figures of this section come from layout runs
+bank_release_1_2 and top_clock_lift. The following table gives the worst
+slack of each view and the difference, flat minus Liberty.
 
 =======  ========  ========  =======  ========  ========  =======  =========
 corner   setup     setup     diff     hold      hold      diff     port
          Liberty   flat                Liberty   flat               reference
 =======  ========  ========  =======  ========  ========  =======  =========
-slow     +9.0      +9.0      +0.0     +40.9     +35.1     -5.8     +17.9
-typical  +198.7    +197.8    -0.9     +22.7     +22.3     -0.4     +8.6
-fast     +265.8    +266.5    +0.7     +8.2      +9.7      +1.5     +3.9
+slow     +6.0      +6.0      +0.0     +41.1     +34.3     -6.8     -9.6
+typical  +133.1    +148.2    +15.1    +24.2     +21.7     -2.5     -15.7
+fast     +189.1    +208.2    +19.1    +10.4     +1.0      -9.4     -19.1
 =======  ========  ========  =======  ========  ========  =======  =========
 
-All figures are in ps. The mean arrival over every register lies 4 to 18 ps
-after the mean over the top's own registers (last column), since the banks'
-registers come after the strip's (section 3.2). The worst setup endpoint at
-the slow corner is the same in both views, write data bit 132 of the node
-cache's second data SRAM (u_tree.u_node_cache.g_data[1]). At the typical
-corner it is the output mdp_req_addr[28] in both views, and at the fast
-corner a bank's scan input through the Liberty view and a bank register's
-scan input flat. The worst flat hold
-endpoints at the slow and fast corners are scan inputs of bank registers,
-which the Liberty view does not see (+35.1 and +9.7 ps). Every figure passes
-in both views.
+All figures are in ps. The mean arrival over every register lies 10 to 19 ps
+before the mean over the top's own registers (last column), since the banks'
+registers come before the strip's (section 3.2), so flat timing launches the
+inputs earlier. The worst setup endpoint at the slow corner is the same in
+both views, a root counter register (u_tree.u_roots.counter[559]). At the
+typical and fast corners it is a bank's scan input through the Liberty view
+and a bank register's scan input flat. The worst flat hold endpoints are
+scan inputs of bank registers at the slow corner (+34.3 ps), which the
+Liberty view does not see, and the metadata response registers at the fast
+corner (+1.0 ps), whose input budget counts from the earlier mean. Every
+figure passes in both views.
 
 The following table gives the paths that cross the bank boundary. Into a
 bank the Liberty view ends on the bank's pin and the flat one on its
 register, so only the worst slack is compared. Out of a bank both views end
-on the same 3,118 registers and clock gates of the top for each bank, and
+on the same 3,120 registers and clock gates of the top for each bank, and
 the arrival and slack differences are taken endpoint by endpoint over all
-12,472 of them.
+12,480 of them.
 
 =======  =====  ==========  ==========  ===========================  ==============
 corner   check  into banks  out of      arrival difference           slack
                             banks       min, mean, max               difference
 =======  =====  ==========  ==========  ===========================  ==============
-slow     setup  -0.7        +1.9        -18.3, -1.5, +18.4           +0.8 to +4.0
-slow     hold   +1.3        -1.0        -17.1, -1.0, +19.9           -3.0 to +0.1
-typical  setup  -1.0        +1.5        -10.7, -1.5, +7.3            +0.3 to +3.0
-typical  hold   +1.2        -1.0        -16.4, -0.9, +15.0           -2.3 to +0.5
-fast     setup  -0.9        +1.0        -7.7, -1.2, +5.8             +0.2 to +2.4
-fast     hold   +0.9        -0.6        -11.7, -0.8, +11.2           -1.9 to +0.7
+slow     setup  -0.4        +1.1        -15.5, -1.1, +14.4           -0.2 to +2.2
+slow     hold   +0.6        -0.9        -1.7, -0.6, +20.3            -1.7 to +0.8
+typical  setup  -0.3        +0.9        -10.7, -1.1, +8.2            +0.1 to +2.1
+typical  hold   +0.7        -0.9        -16.2, -0.5, +15.2           -1.6 to +0.9
+fast     setup  -0.5        +0.9        -7.8, -0.8, +6.1             +0.0 to +1.7
+fast     hold   +0.4        -0.9        -11.2, -0.4, +11.9           -1.4 to +0.7
 =======  =====  ==========  ==========  ===========================  ==============
 
-Through the boundary the Liberty view is within 1.9 ps of flat timing in
+Through the boundary the Liberty view is within 1.1 ps of flat timing in
 worst slack at every corner. Where an arrival differs by more than a few ps,
-the required time moves with it, and no slack differs by more than 4.0 ps.
+the required time moves with it, and no slack differs by more than 2.2 ps.
 The following table gives the worst setup endpoint of each bank at the slow
 corner.
 
@@ -443,14 +439,14 @@ corner.
 bank      endpoint                                                   arrival    arrival    slack
                                                                      Liberty    flat       diff
 ========  =========================================================  =========  =========  ========
-u_bank_0  u_rsp_merge.slot_fields_q[110]                             1,472.6    1,470.9    +1.7
-u_bank_1  u_rsp_merge.g_out[1].fields_q[11]                          1,555.5    1,553.6    +1.9
-u_bank_2  u_tree.u_writeback.g_buffer[1].g_half[1].half_data[9]      1,488.9    1,487.5    +1.4
-u_bank_3  u_rsp_merge.hold_count_q[5]                                1,547.7    1,546.3    +1.4
+u_bank_0  u_rsp_merge.slot_fields_q[253]                             1,540.8    1,539.4    +1.4
+u_bank_1  u_tree.u_writeback.buffer_page[46]                         1,569.4    1,568.1    +1.3
+u_bank_2  u_tree.u_writeback.g_buffer[0].g_half[1].half_data[123]    1,489.7    1,488.6    +1.1
+u_bank_3  u_rsp_merge.hold_count_q[4]                                1,609.2    1,608.2    +1.1
 ========  =========================================================  =========  =========  ========
 
-The worst of them, from u_bank_1 into the response merge, has +105.5 ps in
-the Liberty view and +107.4 ps flat.
+The worst of them, from u_bank_3 into the response merge, has +90.7 ps in
+the Liberty view and +91.8 ps flat.
 
 7 Scan
 ======

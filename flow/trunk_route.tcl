@@ -285,4 +285,129 @@ foreach corner $corners {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Slew after the new routes
+# ----------------------------------------------------------------------------
+# The nets routed again round the obstructions can come out longer. With
+# trunk_slew_rounds, each round gives the driver of every net over the slew
+# limit the next stronger size of its cell, legalises, routes again the nets
+# of every changed or moved cell and extracts again. On the top one such net,
+# driven by an AO32x1, went round a north bank's corner and broke the limit
+# at sign-off (record top_clock_lift).
+if {![info exists trunk_slew_rounds]} {
+  set trunk_slew_rounds 0
+}
+proc trunk_stronger_master {name} {
+  if {![regexp {^(.*)x([0-9]+)(f?)(_ASAP7_75t_\w+)$} $name -> base drive suffix flavour]} {
+    return ""
+  }
+  foreach step {2 3 4 5 6 8 10 12 16 20 24} {
+    if {$step <= $drive} {
+      continue
+    }
+    foreach candidate [list ${base}x$step$flavour ${base}x${step}f$flavour] {
+      set master [[ord::get_db] findMaster $candidate]
+      if {$master ne "NULL" && ![string match *xp* $candidate]} {
+        return $master
+      }
+    }
+  }
+  return ""
+}
+proc trunk_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+for {set round 1} {$round <= $trunk_slew_rounds} {incr round} {
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]
+        && [set pin [get_pins -quiet $pin_name]] ne ""} {
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+  puts "trunk route: slew round $round, [dict size $drivers] drivers of nets over the limit"
+  if {![dict size $drivers]} {
+    break
+  }
+  set before [trunk_places]
+  global_route -allow_congestion
+  global_route -start_incremental -allow_congestion
+  set changed {}
+  dict for {name inst} $drivers {
+    set master [trunk_stronger_master [[$inst getMaster] getName]]
+    if {$master eq "" || [$inst isFixed] || [$inst isDoNotTouch]} {
+      puts "trunk route: $name ([[$inst getMaster] getName]) has no stronger size here"
+      continue
+    }
+    puts "trunk route: $name [[$inst getMaster] getName] to [$master getName]"
+    $inst swapMaster $master
+    dict set changed $name 1
+  }
+  if {![dict size $changed]} {
+    global_route -end_incremental -allow_congestion
+    break
+  }
+  detailed_placement
+  dict for {name place} [trunk_places] {
+    if {[dict get $before $name] ne $place} {
+      dict set changed $name 1
+    }
+  }
+  set opened 0
+  foreach name [dict keys $changed] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr opened
+      }
+    }
+  }
+  puts "trunk route: [dict size $changed] cells changed or moved, $opened nets routed again"
+  global_route -end_incremental -allow_congestion
+  set drc_report $layout_dir/reports/trunk_route_drc.rpt
+  detailed_route -output_drc $drc_report -droute_time_limit $route_time_limit
+  set violations [route_violations $drc_report]
+  for {set call 2} {$call <= 4 && $violations > 0} {incr call} {
+    detailed_route -output_drc $drc_report -droute_time_limit $route_time_limit
+    set left [route_violations $drc_report]
+    set falling [expr {$left < $violations}]
+    set violations $left
+    if {!$falling} {
+      break
+    }
+  }
+  if {$violations} {
+    write_db $layout_dir/$::env(STAGE_FILE).odb
+    write_def $layout_dir/$::env(STAGE_FILE).def
+    error "detailed routing after the slew round left $violations violations"
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  if {[info exists trunk_open_extraction] && $trunk_open_extraction} {
+    set def $layout_dir/$::env(STAGE_FILE).open.def
+    write_def $def
+    if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::env(EXTRACT_TOOL) -exit -no_init \
+                  -threads $::env(THREADS) $flow_dir/extract_open.tcl > $log 2>@1} message]} {
+      error "open extraction failed: $message (log $log)"
+    }
+    file delete $def
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $spef
+    } else {
+      read_spef $spef
+    }
+  }
+}
+
 save_stage

@@ -10,3 +10,7 @@ set trunk_route_drop_rule 1
 
 # Parasitics from the open extractor, as in the top's ECO
 set trunk_open_extraction 1
+
+# Drivers of nets over the slew limit after the new routes are sized up and
+# their nets routed again, in up to this many rounds
+set trunk_slew_rounds 2

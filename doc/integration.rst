@@ -248,19 +248,20 @@ the block's share.
 The block's static IR drop limit is 2% of the supply per rail, measured from
 its M9 pins, so the chip's drop to those pins is outside it. The following
 table gives the share of each level and its worst drop, at the typical
-corner (0.7 V) on the workload's activity. The bank and top rows are
-sign-off's drop analysis on release 1.0's layout runs (bank_sram_chains and
-top_trunk_route) and were not measured on release 1.2. The bank pins row
+corner (0.7 V) on the workload's activity. The bank row is sign-off's
+drop analysis on layout run bank_release_1_2, and the top row sign-off's on
+release 1.0's layout run top_trunk_route (on top_clock_lift the check
+passed in a whole run whose figure was not read out). The bank pins row
 is the project's own check on layout runs bank_release_1_2 and
-top_release_1_2.
+top_clock_lift.
 
 =========  =======  =========  =========================================  ========
 level      share    limit      measured                                   verdict
 =========  =======  =========  =========================================  ========
-bank       0.5 %    3.5 mV     0.418 % VDD, sign-off (release 1.0)        pass
+bank       0.5 %    3.5 mV     0.394 % VDD (2.76 mV), sign-off            pass
 top        1.5 %    10.5 mV    1.209 % VDD, sign-off (release 1.0)        pass
 bank pins  1.5 %    10.5 mV    1.266 % VDD (8.86 mV), own check           pass
-block      2 %      14 mV      1.68 %, bank pins and bank added           estimate
+block      2 %      14 mV      1.66 %, bank pins and bank added           estimate
 =========  =======  =========  =========================================  ========
 
 The top's grid was redrawn for layout run top_grid_chains, after the former

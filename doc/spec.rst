@@ -862,7 +862,8 @@ cells                                                         4,600     estimate
 core at 52%: (7,901 + 4,600) / 0.52                          24,040     estimate
 ===========================================================  ========  ========
 
-The bank is 158.5 x 149.9 um, 52.1% full at the floorplan and 57.6% after
+The bank is 158.5 x 149.9 um (23,750 um2, 50 um2 over the die-area goal of
+23,700 that sign-off holds it to), 52.1% full at the floorplan and 57.6% after
 routing (layout run bank_release_1_2). The four counter data macros stand in
 two columns at the west and east edges with their tags between them, and the
 two key-ID macros back to back on the south edge. The macros have all their
@@ -1313,10 +1314,11 @@ review of this plan, their fixes and the tests that cover them are listed in the
 Gittern-MTU design review. The following table gives the whole sign-off run of
 each level on the databases of release 1.0 (layout runs bank_sram_chains and
 top_trunk_route), built from a clean checkout of commit 0bb0626 and run
-under the release bars, under which an item on the pending list fails. The
-whole runs on the databases of release 1.2 (bank_release_1_2 and
-top_release_1_2) had not ended when these documents were last brought up to
-date; their state is in the README.
+under the release bars, under which an item on the pending list fails. On
+release 1.2's databases (bank_release_1_2 and top_clock_lift) the bank's
+whole run fails on its die-area goal alone (23,750 um2 against 23,700; 27
+checks pass, mutants 28 of 30 and 17 of 20, coverage 98.7 % of lines and
+97.5 % of branches, IR drop 0.39 %), and the top's state is in the README.
 
 =========================  ==============================  ==============================
 check                      mtu_bank                        mtu_top

@@ -160,19 +160,34 @@ RTL and is not mended.
 6 Sign-off
 ==========
 
-Sign-off's slack and electrical checks, run alone, pass at both levels::
+The whole runs (``signoff run`` with ``--record``, ``-j 7`` each, side by
+side) were made on builds of commit f0b4110, with the bank of
+bank_release_1_2 and the top of top_clock_lift before its slew mend. The
+bank's run ended::
 
-    mtu_bank  PASS  slack  36 of 36 items   setup_slack_ns=0.074716 hold_slack_ns=0.002639
+    FAIL  goals        0 of 1 items passed
+            fail die_area_um2: 23750 (at most 23700)
+    SIGNOFF FAIL mtu_bank (not signed off): 27 passed; failed: goals
+    mutants all 28 of 30 caught (93.3 %), control 17 of 20 (85 %)
+    coverage lines 98.741 %, branches 97.507 %; ir VDD 0.394 %, VSS 0.319 %
+    figures: setup_slack_ns=0.074716 hold_slack_ns=0.002639 power_mw=64.375
+
+The bank's outline follows its synthesized netlist at the planned starting
+utilisation (``flow/floorplan_mtu_bank.tcl``), and release 1.2's netlist has
+26,155 cells against release 1.0's 25,916, so the die grew from 23,640 to
+23,750 um2 (``signoff/pending``). Release 1.2's README and specification had
+given the release 1.0 figure for it until this run. The top's run failed
+electrical on one net after the trunk route stage (record top_clock_lift);
+of its other checks, those that had ended when the release landed passed
+(lock, placement, size, structure, design, grid, crossings, LVS,
+equivalence, parasitics, slack, corners, bench, power, RTL, exceptions,
+clocks, constrained, sdc, coverage, macros, IR, routing and gate-level
+runs). On the top with the slew mend (commit 8c1e252) slack and electrical
+run alone pass::
+
     mtu_top   PASS  electrical  13 of 13 items
-    mtu_top   PASS  slack  42 of 42 items   setup_slack_ns=0.006656 hold_slack_ns=0.00957
+    mtu_top   PASS  slack  42 of 42 items   setup_slack_ns=0.006143 hold_slack_ns=0.010411
 
-The whole run of each level (``--record``) was started on these databases
-and had not ended when the release landed, since each of its bench builds
-took about 45 minutes here. The checks that had ended passed: lock,
-placement, size, structure, grid, design, LVS, equivalence, RTL, crossings,
-parasitics, electrical, slack, corners, routing, macros, power, exceptions,
-constrained, clocks and sdc at the bank; lock, placement, size, structure, grid, design,
-crossings, LVS and equivalence at the top. A first top run had failed LVS on
-7,748 n-wells that reached no tap under the strap-column blockages, which
-the final stage now removes before the filler. ``runs/signoff.csv`` still
-holds release 1.0's figures.
+and its whole run had not ended when the release landed. The bank's rows of
+``runs/signoff.csv`` come from the bank's run; the top's are still release
+1.0's.

@@ -116,7 +116,25 @@ The trunk route stage peaks at about 20 GB here; once, while two sign-off
 runs built their benches, the machine stopped it for memory, and run alone
 it passed.
 
-4 Not checked
+4 Slew after the trunk route
+============================
+
+The whole sign-off run of the top on this database (``signoff run`` with
+``--record``, at commit f0b4110) failed electrical alone among the checks
+that had ended: one net, from an AO32x1 (_092379_) to a repair buffer
+(rebuffer39850), had 364.6 ps of slew at the slow corner against 320 ps in
+both modes. The ECO had left it within the limit; the trunk route stage,
+which routes again the nets that cross its obstructions, had sent it round
+a north bank's corner to y = 399 um. The trunk route stage of the top now
+reads slew on the open extractor's parasitics after its route and sizes up
+the driver of each net over the limit, then legalises and routes the nets
+of the changed and moved cells again, in up to two rounds. On this top it
+made the driver an AO32x2 and routed 5 nets again, and the second round
+found no net over the limit. The final stage's figures and flat timing's
+clock figures are unchanged (setup +6.0 ps, hold +10.4 ps, 85,019 cells,
+insertion 593.6 ps).
+
+5 Not checked
 =============
 
 The insertion meets its limit by 1.4 ps, and flat hold at the fast corner

@@ -250,8 +250,7 @@ its M9 pins, so the chip's drop to those pins is outside it. The following
 table gives the share of each level and its worst drop, at the typical
 corner (0.7 V) on the workload's activity. The bank row is sign-off's
 drop analysis on layout run bank_release_1_2, and the top row sign-off's on
-release 1.0's layout run top_trunk_route (on top_clock_lift the check
-passed in a whole run whose figure was not read out). The bank pins row
+top_clock_lift before the trunk route stage's slew mend. The bank pins row
 is the project's own check on layout runs bank_release_1_2 and
 top_clock_lift.
 
@@ -259,7 +258,7 @@ top_clock_lift.
 level      share    limit      measured                                   verdict
 =========  =======  =========  =========================================  ========
 bank       0.5 %    3.5 mV     0.394 % VDD (2.76 mV), sign-off            pass
-top        1.5 %    10.5 mV    1.209 % VDD, sign-off (release 1.0)        pass
+top        1.5 %    10.5 mV    1.252 % VSS (8.76 mV), sign-off            pass
 bank pins  1.5 %    10.5 mV    1.266 % VDD (8.86 mV), own check           pass
 block      2 %      14 mV      1.66 %, bank pins and bank added           estimate
 =========  =======  =========  =========================================  ========

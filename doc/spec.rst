@@ -1318,7 +1318,10 @@ under the release bars, under which an item on the pending list fails. On
 release 1.2's databases (bank_release_1_2 and top_clock_lift) the bank's
 whole run fails on its die-area goal alone (23,750 um2 against 23,700; 27
 checks pass, mutants 28 of 30 and 17 of 20, coverage 98.7 % of lines and
-97.5 % of branches, IR drop 0.39 %), and the top's state is in the README.
+97.5 % of branches, IR drop 0.39 %); the top's run, on its database before
+the slew mend of the trunk route stage, fails on electrical (one net) and
+levels, with 27 checks passing (mutants 27 of 30 and 16 of 20, coverage
+98.2 % and 96.5 %, IR drop 1.25 %). The README gives the state.
 
 =========================  ==============================  ==============================
 check                      mtu_bank                        mtu_top

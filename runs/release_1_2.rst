@@ -177,17 +177,19 @@ utilisation (``flow/floorplan_mtu_bank.tcl``), and release 1.2's netlist has
 26,155 cells against release 1.0's 25,916, so the die grew from 23,640 to
 23,750 um2 (``signoff/pending``). Release 1.2's README and specification had
 given the release 1.0 figure for it until this run. The top's run failed
-electrical on one net after the trunk route stage (record top_clock_lift);
-of its other checks, those that had ended when the release landed passed
-(lock, placement, size, structure, design, grid, crossings, LVS,
-equivalence, parasitics, slack, corners, bench, power, RTL, exceptions,
-clocks, constrained, sdc, coverage, macros, IR, routing and gate-level
-runs). On the top with the slew mend (commit 8c1e252) slack and electrical
+electrical on one net after the trunk route stage (record top_clock_lift)
+and levels, since no passing run of the bank had judged its GDS::
+
+    SIGNOFF FAIL mtu_top (not signed off): 27 passed; failed: electrical, levels
+    mutants all 27 of 30 caught (90 %), control 16 of 20 (80 %)
+    coverage lines 98.19 %, branches 96.473 %; ir VDD 1.183 %, VSS 1.252 %
+    figures: setup_slack_ns=0.006141 hold_slack_ns=0.010412 power_mw=51.397
+
+On the top with the slew mend (commit 8c1e252) slack and electrical
 run alone pass::
 
     mtu_top   PASS  electrical  13 of 13 items
     mtu_top   PASS  slack  42 of 42 items   setup_slack_ns=0.006143 hold_slack_ns=0.010411
 
-and its whole run had not ended when the release landed. The bank's rows of
-``runs/signoff.csv`` come from the bank's run; the top's are still release
-1.0's.
+and its whole run had not ended when the release landed.
+``runs/signoff.csv`` comes from the two runs of commit f0b4110.

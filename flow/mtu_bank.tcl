@@ -10,8 +10,11 @@ set block_libs   {slow {} typical {} fast {}}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Cells and macros over the core, and the core's height over its width
-set utilisation  0.52
+# Cells and macros over the core, and the core's height over its width. The
+# plan's 52% is taken at its upper edge, 52.2%, which holds the outline within
+# the die-area goal of the architecture's section 14 for the netlist of
+# release 1.2.
+set utilisation  0.522
 set aspect_ratio [expr {150.0 / 160.0}]
 
 # Die margin {bottom top left right}. The north strip keeps the M5 straps,

@@ -24,7 +24,9 @@ proc pass {text} {
 # ----------------------------------------------------------------------------
 # Targets of the plan
 # ----------------------------------------------------------------------------
+# The plan gives the starting utilisation to a whole percent
 set start_utilisation 0.52
+set start_precision   0.005
 set utilisation_band  {-0.01 0.08}
 # Plain channels between banks of at most 12 um
 set bank_channel_max  12.0
@@ -117,8 +119,8 @@ set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
 set used [expr {$area / $core_area}]
 if {$level eq "mtu_bank"} {
   lassign $utilisation_band below above
-  if {abs($utilisation - $start_utilisation) > 1e-6} {
-    miss [format "utilisation: the flow starts at %.1f%%, the plan at %.1f%%" \
+  if {abs($utilisation - $start_utilisation) >= $start_precision} {
+    miss [format "utilisation: the flow starts at %.1f%%, the plan at %.0f%%" \
       [expr {100 * $utilisation}] [expr {100 * $start_utilisation}]]
   } elseif {$used < $start_utilisation + $below || $used > $start_utilisation + $above} {
     miss [format "utilisation: %.1f%%, outside %.1f%% to %.1f%%" [expr {100 * $used}] \

@@ -182,41 +182,74 @@ for {set round 1} {$round <= $trunk_route_rounds} {incr round} {
   global_route -allow_congestion
   global_route -start_incremental -allow_congestion
   set bloat [expr {round($margin * $dbu)}]
-  set opened {}
+  set boxes {}
   foreach {net step} $found {
     lassign $step layer x1 y1 x2 y2
     set box [list [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
     puts $report [format "  %-28s %s (%s, %s) to (%s, %s), grid vias near: %s" [$net getName] $layer \
       [um $x1] [um $y1] [um $x2] [um $y2] [join [grid_vias_near [lrange $step 1 end] [expr {round(0.5 * $dbu)}]] ", "]]
     lappend obstructions [odb::dbObstruction_create $block $step_layer {*}$box]
-    dict set opened [$net getName] $net
+    lappend boxes $box
     if {$trunk_route_drop_rule} {
       $net setNonDefaultRule NULL
     }
-    foreach other [$block getNets] {
-      if {[$other getSigType] in {POWER GROUND} || [$other getWire] eq "NULL" || [dict exists $opened [$other getName]]} {
+  }
+
+  # The nets whose wires on that layer cross an obstruction, by the first
+  # obstruction each crosses, found in one pass over the nets with one shape
+  # iterator: an iterator and a shape made for each net and step were never
+  # freed, and on the top the stage grew past 40 GB in its second round.
+  # The nets are then taken in the order of the obstructions they cross and
+  # of the block, as one pass a step took them.
+  set step_layer_name [$step_layer getName]
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set crossing {}
+  foreach other [$block getNets] {
+    if {[$other getSigType] in {POWER GROUND} || [$other getWire] eq "NULL"} {
+      continue
+    }
+    $iterator begin [$other getWire]
+    set first ""
+    while {$first ne "0" && [$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || ([[$via getBottomLayer] getName] ne $step_layer_name
+                                && [[$via getTopLayer] getName] ne $step_layer_name)} {
+          continue
+        }
+      } elseif {[[$shape getTechLayer] getName] ne $step_layer_name} {
         continue
       }
-      set iterator [odb::dbWireShapeItr]
-      set shape [odb::dbShape]
-      $iterator begin [$other getWire]
-      while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL" || ([[$via getBottomLayer] getName] ne [$step_layer getName]
-                                  && [[$via getTopLayer] getName] ne [$step_layer getName])} {
-            continue
-          }
-        } elseif {[[$shape getTechLayer] getName] ne [$step_layer getName]} {
-          continue
+      set index 0
+      foreach box $boxes {
+        if {$first ne "" && $index >= $first} {
+          break
         }
         if {[$shape xMax] > [lindex $box 0] && [$shape xMin] < [lindex $box 2]
             && [$shape yMax] > [lindex $box 1] && [$shape yMin] < [lindex $box 3]} {
-          dict set opened [$other getName] $other
+          set first $index
           break
+        }
+        incr index
+      }
+    }
+    if {$first ne ""} {
+      dict lappend crossing $first $other
+    }
+  }
+  set opened {}
+  set index 0
+  foreach {net step} $found {
+    dict set opened [$net getName] $net
+    if {[dict exists $crossing $index]} {
+      foreach other [dict get $crossing $index] {
+        if {![dict exists $opened [$other getName]]} {
+          dict set opened [$other getName] $other
         }
       }
     }
+    incr index
   }
   foreach net [dict values $opened] {
     odb::dbWire_destroy [$net getWire]
@@ -314,6 +347,7 @@ proc trunk_stronger_master {name} {
   }
   return ""
 }
+set ::trunk_slew_buffers 0
 proc trunk_places {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -343,6 +377,25 @@ for {set round 1} {$round <= $trunk_slew_rounds} {incr round} {
   set changed {}
   dict for {name inst} $drivers {
     set master [trunk_stronger_master [[$inst getMaster] getName]]
+    if {$master eq "" && [info exists trunk_slew_buffer] && ![$inst isFixed] && ![$inst isDoNotTouch]} {
+      # A driver without a stronger size gets a buffer beside it, which
+      # drives the net's old loads over a new route
+      set output [$inst getFirstOutput]
+      set net [$output getNet]
+      set buffer_name trunk_slew_buffer_${round}_[incr ::trunk_slew_buffers]
+      set inner [odb::dbNet_create $block ${buffer_name}_net]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_slew_buffer] $buffer_name]
+      $output disconnect
+      $output connect $inner
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      puts "trunk route: $name ([[$inst getMaster] getName]) has no stronger size; $buffer_name ($trunk_slew_buffer) drives [$net getName]"
+      dict set changed $name 1
+      dict set changed $buffer_name 1
+      continue
+    }
     if {$master eq "" || [$inst isFixed] || [$inst isDoNotTouch]} {
       puts "trunk route: $name ([[$inst getMaster] getName]) has no stronger size here"
       continue
@@ -355,9 +408,10 @@ for {set round 1} {$round <= $trunk_slew_rounds} {incr round} {
     global_route -end_incremental -allow_congestion
     break
   }
+  global_connect
   detailed_placement
   dict for {name place} [trunk_places] {
-    if {[dict get $before $name] ne $place} {
+    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
       dict set changed $name 1
     }
   }

@@ -105,6 +105,30 @@ proc lift_faster_master {name} {
   return ""
 }
 
+# The hand-built trunk's cells, which every register of clk lies behind,
+# take the next faster flavour too, named in clock_lift_trunk: the whole
+# tree then comes earlier, the strip's and the banks' registers alike, so
+# that no skew between them changes. On one top the lift of the late
+# branches alone left the strip's latest register at 597.1 ps (record
+# bank_outline).
+proc lift_trunk {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clock lift: no trunk cell $name"
+    }
+    set master [lift_faster_master [[$inst getMaster] getName]]
+    if {$master eq ""} {
+      continue
+    }
+    puts [format "clock lift: trunk %s %s to %s" $name [[$inst getMaster] getName] [$master getName]]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch 1
+  }
+}
+
 # Speeds up the clock cells of the late branches, in rounds, and returns the
 # number of cells changed
 proc lift_late_branches {cap floor rounds} {
@@ -138,7 +162,27 @@ proc lift_late_branches {cap floor rounds} {
       break
     }
   }
+  puts [format "clock lift: latest register of the level at %.1f ps" [lift_latest_register]]
   return $changed
+}
+
+# Latest arrival at the clock pins of the level's own registers of clk
+proc lift_latest_register {} {
+  set latest ""
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6 \
+        && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  if {$latest eq ""} {
+    error "clock lift: no register of clk has an arrival"
+  }
+  return $latest
 }
 
 # Parasitics of the input database by the open extractor, read for every
@@ -205,8 +249,59 @@ proc lift_chain_trials {cells banks masters factor reference} {
   return $trials
 }
 
+# The tree stage builds a chain's stages on placement estimates, which read
+# the trunk's long wires far faster than the extracted ones: on one top the
+# chains came to 275 ps at the tree stage and to 348 and 356 ps on the
+# routed wires, four and three stages long, where no choice of masters could
+# bring them to the 299 ps that the insertion limit leaves (record
+# bank_outline). While even the chain's fastest masters leave the branch's
+# figure above the target by more than the tolerance, the stage before the
+# last is taken out, and its input net drives the last stage. The chain's
+# cells stand side by side, so the new connection is short; the net's
+# wires are routed again with the other nets whose pins changed.
+proc lift_shorten_chain {branch banks masters target factor reference tolerance} {
+  set block [ord::get_db_block]
+  while {1} {
+    set cells [chain_cells $branch]
+    if {[llength $cells] < 2} {
+      return
+    }
+    foreach inst $cells {
+      $inst setDoNotTouch 0
+    }
+    set fastest ""
+    foreach trial [lift_chain_trials $cells $banks $masters $factor $reference] {
+      if {$fastest eq "" || [lindex $trial 1] < $fastest} {
+        set fastest [lindex $trial 1]
+      }
+    }
+    if {$fastest <= $target + $tolerance} {
+      return
+    }
+    set drop [lindex $cells end-1]
+    set last [lindex $cells end]
+    set in_net [[$drop findITerm A] getNet]
+    set out_net [[$drop findITerm Y] getNet]
+    foreach object [list $in_net $out_net $drop $last] {
+      $object setDoNotTouch 0
+    }
+    [$last findITerm A] disconnect
+    [$drop findITerm A] disconnect
+    [$drop findITerm Y] disconnect
+    [$last findITerm A] connect $in_net
+    puts [format "clock chains: %s takes out %s, since its fastest figure is %.1f ps against %.1f ps" \
+      $branch [$drop getName] $fastest $target]
+    odb::dbInst_destroy $drop
+    odb::dbNet_destroy $out_net
+    $in_net setDoNotTouch 1
+  }
+}
+
 # Returns the cells whose master changed
-proc balance_chains_on_edge {branches masters target factor reference} {
+proc balance_chains_on_edge {branches masters target factor reference {tolerance 5.0}} {
+  foreach {branch banks} $branches {
+    lift_shorten_chain $branch $banks $masters $target $factor $reference $tolerance
+  }
   set options {}
   foreach {branch banks} $branches {
     set cells [chain_cells $branch]

@@ -64,6 +64,9 @@ set places_before [inst_places]
 layout_hook trunk_layers
 global_route -allow_congestion
 global_route -start_incremental -allow_congestion
+if {[info exists clock_lift_trunk]} {
+  lift_trunk $clock_lift_trunk
+}
 if {[info exists clock_lift_cap]} {
   lift_late_branches $clock_lift_cap $clock_lift_floor $clock_lift_rounds
 }
@@ -82,7 +85,7 @@ if {[info exists clock_pin_branches]} {
   }
   if {[info exists clock_pin_slew_factor]} {
     set balanced [balance_chains_on_edge $clock_pin_branches $clock_pin_buffers $target \
-      $clock_pin_slew_factor $clock_pin_slew_reference]
+      $clock_pin_slew_factor $clock_pin_slew_reference $clock_pin_tolerance]
   } else {
     set balanced [balance_chains $clock_pin_branches $clock_pin_buffers $target]
   }

@@ -46,6 +46,10 @@ set clock_lift_cap    583
 set clock_lift_floor  560
 set clock_lift_rounds 4
 
+# The trunk's cells, which every register of clk lies behind, take the
+# next faster flavour first (clock_lift.tcl)
+set clock_lift_trunk {clock_root clock_crossing clock_south clock_north clock_strip_root}
+
 # The banks' clock pins are aimed at the strip's mean register, but no
 # later than this. In flat timing of release 1.2 at the slow corner, a
 # bank's latest register came 285.6 ps after its clock pin, so a pin at

@@ -43,6 +43,24 @@ foreach corner $corners {
 }
 set ::parasitics_set 1
 
+# Bank clock pins of the top balanced on the final wires by the threshold
+# flavour of their trunk and chain cells (clock_flavours.tcl)
+if {[file exists $flow_dir/eco_$level.tcl]} {
+  source $flow_dir/eco_$level.tcl
+}
+if {[info exists clock_pin_branches] && [info exists clock_pin_slew_factor]} {
+  source $flow_dir/clock_chains.tcl
+  source $flow_dir/clock_lift.tcl
+  source $flow_dir/clock_flavours.tcl
+  set target [expr {[strip_register_mean] - [bank_latency $bank_views/reports/register_latency.rpt]}]
+  if {[info exists clock_pin_latest] && $target > $clock_pin_latest} {
+    set target $clock_pin_latest
+  }
+  set changed [balance_pins_by_flavour $clock_pin_branches $target \
+    $clock_pin_slew_factor $clock_pin_slew_reference]
+  puts "clock flavours: $changed cells changed"
+}
+
 save_stage
 
 # ----------------------------------------------------------------------------

@@ -80,7 +80,8 @@ proc stage_inputs {stage previous} {
   }
   # Files that only some stages source
   set sourced {detail_place spares.tcl cts clock_chains.tcl eco clock_chains.tcl eco clock_lift.tcl eco extract_open.tcl
-    trunk_route extract_open.tcl}
+    trunk_route extract_open.tcl final clock_chains.tcl final clock_lift.tcl
+    final clock_flavours.tcl}
   foreach {user file} $sourced {
     if {$stage eq $user} {
       lappend inputs $flow_dir/$file
@@ -92,6 +93,9 @@ proc stage_inputs {stage previous} {
     }
   }
   if {$stage eq "final"} {
+    if {[file exists $flow_dir/eco_$level.tcl]} {
+      lappend inputs $flow_dir/eco_$level.tcl
+    }
     lappend inputs $flow_dir/stream_gds.py
   }
   if {$level eq "mtu_top"} {

@@ -20,11 +20,9 @@ specification, and the design in the Gittern-MTU specification.
 2.1 Outline and placement
 -------------------------
 
-The block is a rectangle of 328.968 x 417.420 um (layout run
-top_release_1_2, whose floorplan, pins, grid and scan chains layout run
-top_clock_lift keeps; it changes the clock cells and the repairs of the
-last layout stage). The four banks fill its south part as a 2x2 array with a
-row channel of 11.88 um and a column channel of 11.99 um, and a strip of
+The block is a rectangle of 328.104 x 416.340 um (layout run
+top_outline). The four banks fill its south part as a 2x2 array with a
+row channel of 11.88 um and a column channel of 11.772 um, and a strip of
 105.6 um across the north side holds the top's logic and its six SRAMs. The
 following table gives the banks' origins in um from the south-west corner of
 the outline. The east column is mirrored, so every bank has its clock pin
@@ -33,10 +31,10 @@ next to the column channel.
 ========  ======  ================  ===========
 bank      place   origin            orientation
 ========  ======  ================  ===========
-u_bank_0  NW      0, 162.000        R0
-u_bank_1  NE      170.478, 162.000  MY
+u_bank_0  NW      0, 161.460        R0
+u_bank_1  NE      169.938, 161.460  MY
 u_bank_2  SW      0, 0.270          R0
-u_bank_3  SE      170.478, 0.270    MY
+u_bank_3  SE      169.938, 0.270    MY
 ========  ======  ================  ===========
 
 The outline follows the netlists, and it is fixed only with the last layout
@@ -55,28 +53,28 @@ match.
 --------
 
 The following table gives the 2,282 signal pins by edge and layer, from the
-routed database of layout run top_release_1_2. Positions are in um from the
+routed database of layout run top_outline. Positions are in um from the
 south-west corner of the outline, along the edge.
 
 ===========  ===========================  =====  =====  =====  =====  =================
 edge         ports                        M4     M5     M6     M7     stretch (um)
 ===========  ===========================  =====  =====  =====  =====  =================
-west         cxl_rd_req\_, cxl_wr_req\_   89            63            y = 312.0 to 416.6
-north        cxl_rd_rsp\_, cxl_wr_rsp\_          109           77     x = 34.4 to 79.3
-north        vfy\_                               431           312    x = 142.6 to 256.6
-east         mdp\_                        616           457           y = 318.3 to 403.2
-south        apb\_, scan\_                       77            49     x = 159.0 to 169.9
+west         cxl_rd_req\_, cxl_wr_req\_   87            65            y = 310.9 to 341.6
+north        cxl_rd_rsp\_, cxl_wr_rsp\_          108           78     x = 36.2 to 78.4
+north        vfy\_                               433           310    x = 142.1 to 255.9
+east         mdp\_                        619           454           y = 317.3 to 402.1
+south        apb\_, scan\_                       68            58     x = 158.7 to 169.4
 south        clk                                               1      x = 0.400
 south        rst_n                                             1      x = 0.656
 ===========  ===========================  =====  =====  =====  =====  =================
 
-The request pins take y = 312.0 to 341.6 um of the west edge, except
-cxl_rd_req_addr[5:0], which the block ignores and which sit at the
-north-west corner (y = 416.2 to 416.6 um). The west and east pins lie within
-the strip, which starts at y = 311.85 um. The APB and scan pins sit at the
-foot of the column channel between the banks. The clock and reset pins sit
-at the south-west corner, each on the first free M7 track after a reserved
-one, for the trunk that runs north along the west edge.
+The request pins take y = 310.9 to 341.6 um of the west edge;
+cxl_rd_req_addr[5:0], which the block ignores, sit at its foot (y = 311.2
+to 311.5 um). The west and east pins lie within the strip, which starts at
+y = 310.77 um. The APB and scan pins sit at the foot of the column channel
+between the banks. The clock and reset pins sit at the south-west corner,
+each on the first free M7 track after a reserved one, for the trunk that
+runs north along the west edge.
 
 2.3 Reserved M7 tracks
 ----------------------
@@ -86,7 +84,7 @@ One M7 track in four is reserved across the whole outline, at x = 0.016 +
 obstructions. The block's M7 power straps (0.16 um wide, section 4.1) stand
 between them. The chip's own reserved tracks continue the block's when the
 block is placed as section 2.1 gives. The handover report (section 9.2)
-finds none of the block's 94,514 M7 shapes in a reserved track.
+finds none of the block's 94,936 M7 shapes in a reserved track.
 
 3 Clocks and resets
 ===================
@@ -111,7 +109,7 @@ Both clocks must run whenever either reset is asserted.
 The block's trunk and trees start at its clock pin. The following table
 gives the clock arrival from the pin at each corner, from flat timing of
 both levels' final netlists and extracted parasitics (``make flat-timing``
-on layout runs bank_release_1_2 and top_clock_lift). The top's
+on layout runs bank_outline and top_outline). The top's
 parasitics are those of the open extractor that sign-off runs, which reads
 the top's clock arrivals 8 to 11 ps later than the layout tool's extraction
 of the same wires (top_slew_reroute). The last two rows are the
@@ -124,30 +122,30 @@ views (section 6.1). Both rows come from ``make compare-views`` (section
 ======================================  ========  ========  ========  ========
 figure                                  slow      typical   fast      limit
 ======================================  ========  ========  ========  ========
-latest register                         593.6 ps  472.1 ps  403.8 ps  595 ps
-earliest register                       428.5 ps  326.1 ps  267.2 ps
-mean over the top's own registers       536.4 ps  422.7 ps  358.2 ps
-mean over every register, banks too     526.8 ps  407.0 ps  339.1 ps
+latest register                         566.8 ps  443.4 ps  377.7 ps  595 ps
+earliest register                       415.2 ps  328.0 ps  279.9 ps
+mean over the top's own registers       503.7 ps  400.1 ps  344.6 ps
+mean over every register, banks too     501.9 ps  390.4 ps  330.5 ps
 ======================================  ========  ========  ========  ========
 
-The latest register is in the strip, and at the slow corner it meets the
-limit by 1.4 ps (section 11).
+The latest register is in a south bank, and at the slow corner it meets the
+limit by 28.2 ps.
 
 Each bank branch of the trunk ends in a chain of buffers after its trunk
-buffer (one BUFx12f for the north banks, a BUFx8 and a BUFx5 for the south
-banks), sized in the last layout stage on the extracted wires so that the
-banks' registers see the clock about when the strip's registers do, but no
-later than the insertion limit allows. The following table gives
+buffer (one BUFx6f for the north banks, four buffers for the south banks),
+sized on the extracted wires and given their threshold flavours on the final
+wires so that the banks' registers see the clock about when the strip's
+registers do, but no later than the insertion limit allows. The following table gives
 the latency that each bank sees, at its clock pin and as the mean over its
 registers, at the same corners.
 
 ========  ======  ===================================  ===================================
 bank      place   clock pin (slow, typical, fast)      registers (slow, typical, fast)
 ========  ======  ===================================  ===================================
-u_bank_0  NW      299.2, 239.9, 206.1 ps               559.4, 432.8, 361.0 ps
-u_bank_1  NE      300.2, 240.9, 207.2 ps               561.0, 434.2, 362.4 ps
-u_bank_2  SW      295.0, 227.2, 189.1 ps               560.6, 423.4, 345.7 ps
-u_bank_3  SE      293.6, 225.9, 187.8 ps               559.0, 421.7, 344.2 ps
+u_bank_0  NW      284.5, 228.9, 200.2 ps               536.7, 414.5, 348.8 ps
+u_bank_1  NE      285.2, 229.6, 200.9 ps               537.5, 415.3, 349.6 ps
+u_bank_2  SW      289.1, 228.3, 196.5 ps               538.9, 413.0, 345.1 ps
+u_bank_3  SE      287.9, 227.1, 195.4 ps               537.2, 411.5, 343.6 ps
 ========  ======  ===================================  ===================================
 
 The following table gives the balance figures of the same runs. Register
@@ -156,23 +154,24 @@ means here are taken at late arrival, as flat timing reports them.
 ======================================  ========  ========  ========  ========
 figure                                  slow      typical   fast      limit
 ======================================  ========  ========  ========  ========
-spread of the banks' clock pins         6.7 ps    15.0 ps   19.4 ps   100 ps
-spread over all bank registers          95.9 ps   81.8 ps   74.0 ps   100 ps
-top's register mean less the banks'     +13.1 ps  +23.0 ps  +28.6 ps
-worst clock pin slew                    64.7 ps   43.2 ps   31.8 ps   60 ps
+spread of the banks' clock pins         4.6 ps    2.4 ps    5.5 ps    100 ps
+spread over all bank registers          88.9 ps   68.1 ps   57.8 ps   100 ps
+top's register mean less the banks'     +1.4 ps   +14.0 ps  +21.2 ps
+worst clock pin slew                    64.8 ps   43.3 ps   31.9 ps   60 ps
 ======================================  ========  ========  ========  ========
 
-The north banks' pins are reached about 6 ps after the south banks' at the
-slow corner, where the south pins' slower edge (53 against 27 ps) makes up
-the difference inside the banks, and inside a bank the SRAM clock pins lead the flip-flops by 17
-to 65 ps, through buffer chains sized for the SRAMs' 25 fF clock pins.
-Together they put the spread over all bank registers at 95.9 ps at the slow
-corner, against its limit of 100 ps. The chains aim the banks' registers at
-the strip's within the insertion limit, and the strip's registers come 13 to
-29 ps after the banks' on average. The chip's clock for the partners must be balanced against the mean
+The north banks' pins are reached about 4 ps before the south banks' at the
+slow corner, where the north pins' slower edge (51 against 36 ps) makes up
+the difference inside the banks, and inside a bank the SRAM clock pins lead
+the flip-flops, through buffer chains sized for the SRAMs' 25 fF clock pins,
+so that a bank's registers span about 87 ps. Together they put the spread
+over all bank registers at 88.9 ps at the slow corner, against its limit of
+100 ps. The chains aim the banks' registers at the strip's within the
+insertion limit, and the strip's registers come 1 to 21 ps after the banks'
+on average. The chip's clock for the partners must be balanced against the mean
 insertion, because the port budgets count from it. The clock slew limit
-applies at the typical corner, where the worst clock pin (a node tag SRAM)
-sees 43.2 ps.
+applies at the typical corner, where the worst clock pin (a node data SRAM)
+sees 43.3 ps.
 
 3.3 Resets
 ----------
@@ -213,11 +212,11 @@ section 5.
 The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at
 the slow corner. Its supply pins are its M9 straps, 1.6 um wide at a pitch
 of 20 um, which run north to south over the whole outline (y = 0.261 to
-416.889 um). The VDD straps are centred at x = 15 + 20 k um (16 straps) and
+415.809 um). The VDD straps are centred at x = 15 + 20 k um (16 straps) and
 the VSS straps at x = 5 + 20 k um (17 straps).
 
 The following table gives the grid below the pins, from layout run
-top_release_1_2. Pitches are those of one net, and VDD and VSS alternate.
+top_outline. Pitches are those of one net, and VDD and VSS alternate.
 
 ======  ===========  ==========  ===========  ==========================================
 layer   direction    width um    pitch um     extent
@@ -345,8 +344,8 @@ while the core is in reset or initialising.
 
 The following table gives the delay that the block allows outside each port
 group, from or to the mean clock arrival at its registers (section 3.2). On
-layout runs bank_release_1_2 and top_clock_lift that arrival was 536.4 ps at
-the slow corner, 422.7 ps at the typical corner and 358.2 ps at the fast
+layout runs bank_outline and top_outline that arrival was 503.7 ps at
+the slow corner, 400.1 ps at the typical corner and 344.6 ps at the fast
 corner (``make compare-views``).
 The block's inputs are timed with a BUFx4 driver and its outputs with a
 10 fF load.
@@ -386,28 +385,26 @@ views leave out the paths inside the banks. ``make compare-views`` times the
 top at each corner twice in the functional mode, once through the bank's
 Liberty of that corner and once flat with the bank's netlist, both on the
 same parasitics. The figures of this section come from layout runs
-bank_release_1_2 and top_clock_lift. The following table gives the worst
+bank_outline and top_outline. The following table gives the worst
 slack of each view and the difference, flat minus Liberty.
 
 =======  ========  ========  =======  ========  ========  =======  =========
 corner   setup     setup     diff     hold      hold      diff     port
          Liberty   flat                Liberty   flat               reference
 =======  ========  ========  =======  ========  ========  =======  =========
-slow     +6.0      +6.0      +0.0     +41.1     +34.3     -6.8     -9.6
-typical  +133.1    +148.2    +15.1    +24.2     +21.7     -2.5     -15.7
-fast     +189.1    +208.2    +19.1    +10.4     +1.0      -9.4     -19.1
+slow     +7.2      +7.2      +0.0     +35.6     +35.6     +0.0     -1.8
+typical  +185.5    +194.7    +9.2     +21.5     +21.5     +0.0     -9.7
+fast     +256.5    +259.0    +2.5     +7.0      +7.0      +0.0     -14.1
 =======  ========  ========  =======  ========  ========  =======  =========
 
-All figures are in ps. The mean arrival over every register lies 10 to 19 ps
+All figures are in ps. The mean arrival over every register lies 2 to 14 ps
 before the mean over the top's own registers (last column), since the banks'
 registers come before the strip's (section 3.2), so flat timing launches the
 inputs earlier. The worst setup endpoint at the slow corner is the same in
-both views, a root counter register (u_tree.u_roots.counter[559]). At the
-typical and fast corners it is a bank's scan input through the Liberty view
-and a bank register's scan input flat. The worst flat hold endpoints are
-scan inputs of bank registers at the slow corner (+34.3 ps), which the
-Liberty view does not see, and the metadata response registers at the fast
-corner (+1.0 ps), whose input budget counts from the earlier mean. Every
+both views, a walker register (u_tree.u_walker.notice_zero). At the typical
+corner it is a bank's scan input through the Liberty view and a metadata
+request output flat. The worst hold endpoints are scan inputs of the top's
+registers in both views at every corner (+35.6, +21.5 and +7.0 ps). Every
 figure passes in both views.
 
 The following table gives the paths that cross the bank boundary. Into a
@@ -421,38 +418,38 @@ the arrival and slack differences are taken endpoint by endpoint over all
 corner   check  into banks  out of      arrival difference           slack
                             banks       min, mean, max               difference
 =======  =====  ==========  ==========  ===========================  ==============
-slow     setup  -0.4        +1.1        -15.5, -1.1, +14.4           -0.2 to +2.2
-slow     hold   +0.6        -0.9        -1.7, -0.6, +20.3            -1.7 to +0.8
-typical  setup  -0.3        +0.9        -10.7, -1.1, +8.2            +0.1 to +2.1
-typical  hold   +0.7        -0.9        -16.2, -0.5, +15.2           -1.6 to +0.9
-fast     setup  -0.5        +0.9        -7.8, -0.8, +6.1             +0.0 to +1.7
-fast     hold   +0.4        -0.9        -11.2, -0.4, +11.9           -1.4 to +0.7
+slow     setup  -0.3        +0.7        -17.4, -0.8, +11.6           +0.2 to +2.1
+slow     hold   +0.8        +0.0        -2.2, -0.6, +16.7            -2.2 to +2.2
+typical  setup  -0.4        +1.0        -9.9, -1.0, +7.7             -0.9 to +1.9
+typical  hold   +0.7        +0.0        -1.9, -0.6, +15.8            -1.9 to +2.6
+fast     setup  -0.4        +0.6        -6.3, -0.8, +6.7             -1.0 to +1.6
+fast     hold   +0.8        -0.6        -11.3, -0.5, +11.8           -1.8 to +1.7
 =======  =====  ==========  ==========  ===========================  ==============
 
-Through the boundary the Liberty view is within 1.1 ps of flat timing in
+Through the boundary the Liberty view is within 1.0 ps of flat timing in
 worst slack at every corner. Where an arrival differs by more than a few ps,
-the required time moves with it, and no slack differs by more than 2.2 ps.
-The following table gives the worst setup endpoint of each bank at the slow
-corner.
+the required time moves with it, and no slack differs by more than 2.6 ps.
+The following table gives the worst setup endpoint out of each bank at the
+slow corner.
 
 ========  =========================================================  =========  =========  ========
 bank      endpoint                                                   arrival    arrival    slack
                                                                      Liberty    flat       diff
 ========  =========================================================  =========  =========  ========
-u_bank_0  u_rsp_merge.slot_fields_q[253]                             1,540.8    1,539.4    +1.4
-u_bank_1  u_tree.u_writeback.buffer_page[46]                         1,569.4    1,568.1    +1.3
-u_bank_2  u_tree.u_writeback.g_buffer[0].g_half[1].half_data[123]    1,489.7    1,488.6    +1.1
-u_bank_3  u_rsp_merge.hold_count_q[4]                                1,609.2    1,608.2    +1.1
+u_bank_0  u_tree.u_writeback.g_buffer[1].g_half[1].u_gate.u_icg/ENA  1,336.1    1,334.8    +1.2
+u_bank_1  u_rsp_merge.g_out[0].fields_q[24]                          1,507.5    1,506.8    +0.7
+u_bank_2  u_tree.u_writeback.g_buffer[0].g_half[0].half_data[23]     1,459.8    1,459.1    +0.7
+u_bank_3  u_rsp_merge.g_out[1].u_out_gate.u_icg/ENA                  1,478.8    1,478.1    +0.7
 ========  =========================================================  =========  =========  ========
 
-The worst of them, from u_bank_3 into the response merge, has +90.7 ps in
-the Liberty view and +91.8 ps flat.
+The worst of them, from u_bank_3 into the response merge's output gate, has
++89.0 ps in the Liberty view and +89.7 ps flat.
 
 7 Scan
 ======
 
 The block has 20 scan chains, all stitched in layout. The following table
-lists them as stitched in layout runs bank_release_1_2 and top_release_1_2.
+lists them as stitched in layout runs bank_outline and top_outline.
 
 ======  ========  ===============================  ==============
 chains  clock     registers                        flops each
@@ -549,7 +546,7 @@ broken.
 
 The following table lists the views of each level, which ``make handoff``
 collects in ``build/handoff/LEVEL`` with their checksums (``SHA256SUMS``).
-They come from layout runs bank_release_1_2 and top_clock_lift. The SRAM macros
+They come from layout runs bank_outline and top_outline. The SRAM macros
 inside have typical views only, which serve every corner.
 
 ==================  ==================================  ==================================
@@ -587,14 +584,14 @@ section 6.2.
 line's manufacturability rules (the Gittern-MTU specification, section
 12.2) and fails if a rule is broken or the report lacks a section. The
 following table gives its result on the hand-off databases (layout runs
-bank_release_1_2 and top_clock_lift).
+bank_outline and top_outline).
 
 ==================  =================================  =================================
 section             mtu_bank                           mtu_top
 ==================  =================================  =================================
-trunk layers        103 trunk nets, none off M5-M6     225 trunk nets, none off M6-M7
-padding             7,715 wide cells, all padded       17,244 wide cells, all padded
-reserved M7 tracks  no M7 shape                        94,514 M7 shapes, none in a
+trunk layers        96 trunk nets, none off M5-M6      257 trunk nets, none off M6-M7
+padding             7,775 wide cells, all padded       17,223 wide cells, all padded
+reserved M7 tracks  no M7 shape                        94,936 M7 shapes, none in a
                                                        reserved track
 verdict             pass                               pass
 ==================  =================================  =================================
@@ -612,8 +609,8 @@ two INVx2, two NAND2x1, two NOR2x1, two BUFx2 and one DFFHQNx1 (RVT), and a
 TIELO cell of its own that holds every gate input and the flop's D input
 low. The groups stand at the points of a grid of about 30 um over the core
 that lie at least 2 um clear of every macro. The following table gives the
-spare cells of each level in layout runs bank_release_1_2 and
-top_release_1_2.
+spare cells of each level in layout runs bank_outline and
+top_outline.
 
 =========  ======  =====  =============================================
 level      groups  cells  where
@@ -642,10 +639,10 @@ The following table lists the limits that the chip team must plan around.
 ===============================================  ===========================================
 limit                                            state
 ===============================================  ===========================================
-setup margin of the top                          +6.0 ps at the slow corner in flat timing,
-                                                 into a root counter register
-clock insertion                                  593.6 ps at the slow corner against 595 ps,
-                                                 set by the strip's latest register
+setup margin of the top                          +7.2 ps at the slow corner in flat timing,
+                                                 into a walker register
+clock insertion                                  566.8 ps at the slow corner against 595 ps,
+                                                 set by a south bank's latest register
 SRAM timing                                      typical views with a 10% derate
 conflict-free latency                            8 cycles only while the response port's
                                                  ready stays high and the bank's write
@@ -654,11 +651,11 @@ conflict-free latency                            8 cycles only while the respons
 scan                                             no patterns, coverage unknown
 ===============================================  ===========================================
 
-Flat hold at the fast corner passes with +1.0 ps, into the metadata
-response register (layout run top_clock_lift). The slew of long nets across a north bank, which reached
+Flat hold at the fast corner passes with +7.0 ps, into a scan input of the
+walker's registers (layout run top_outline). The slew of long nets across a north bank, which reached
 1.13 ns at 131 pins on layout run top_grid_chains, is within the limit at
 every pin since the ECO judges it on sign-off's extractor (layout run
-top_open_extraction), and the spread over all bank registers is 95.9 ps at
+top_open_extraction), and the spread over all bank registers is 88.9 ps at
 the slow corner against its limit of 100 ps.
 
 The following table lists the weaknesses of the design as built, from the

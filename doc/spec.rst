@@ -826,7 +826,7 @@ after a first global placement, so the RTL ties scan_out to 0. The reset
 synchronisers and the four bank reset registers stay out of the chains, and in shift scan_mode holds the resets
 inactive. A chain never ends on the first stage of a synchroniser, and chains
 never mix clocks. The following table lists the chains as stitched in layout
-runs bank_release_1_2 and top_release_1_2.
+runs bank_outline and top_outline.
 
 ======  ========  ===============================  ==============
 chains  clock     registers                        flops each
@@ -845,8 +845,8 @@ At 100 MHz the longest chain shifts in about 46 us.
 ---------
 
 The bank outline follows from its macros and the cell area of its netlist at a
-utilisation of 52% (cells and macros over the core), with a height of 150/160
-of the width. The following table gives the areas that the plan started from.
+starting utilisation of 52.2% (cells and macros over the core; the plan's 52%
+at its upper edge), with a height of 150/160 of the width. The following table gives the areas that the plan started from.
 
 ===========================================================  ========  ========
 item                                                         um2       basis
@@ -862,9 +862,11 @@ cells                                                         4,600     estimate
 core at 52%: (7,901 + 4,600) / 0.52                          24,040     estimate
 ===========================================================  ========  ========
 
-The bank is 158.5 x 149.9 um (23,750 um2, 50 um2 over the die-area goal of
-23,700 that sign-off holds it to), 52.1% full at the floorplan and 57.6% after
-routing (layout run bank_release_1_2). The four counter data macros stand in
+The bank is 158.166 x 149.310 um (23,616 um2, within the die-area goal of
+at most 23,700 that sign-off holds it to), 52.1% full at the floorplan, since
+the core is rounded up to whole sites and double rows, and 57.9% after routing
+(layout run bank_outline). At 52% the netlist of release 1.2 gave 23,750 um2
+(record bank_outline). The four counter data macros stand in
 two columns at the west and east edges with their tags between them, and the
 two key-ID macros back to back on the south edge. The macros have all their
 pins on one vertical edge, on M4, and each macro is moved by less than a track
@@ -877,24 +879,24 @@ with five or more inputs.
 -----------------
 
 The banks form a 2x2 array in the south part of the die with a row channel of
-11.88 um and a column channel of 11.99 um. The requirements allow plain
+11.88 um and a column channel of 11.77 um. The requirements allow plain
 channels of at most 12 um, so each is 12 um rounded down, the row channel to
 whole rows and the column channel to the widest place at or under 12 um where
 the mirrored column's M5 pins meet the top's M5 tracks on the site grid. A
 strip of 105.6 um runs across the north side and holds all of the top's logic
-and its six SRAMs. The die is 329.0 x 417.4 um (137,318 um2 against the goal of
+and its six SRAMs. The die is 328.1 x 416.3 um (136,603 um2 against the goal of
 at most 140,000), an aspect of 1.27 against the limit of 1.3 (layout run
-top_release_1_2). The following table lists the placement of the banks. The
+top_outline). The following table lists the placement of the banks. The
 east column is mirrored (MY), which puts each bank's clock pin at the inner end
 of its north edge, next to the column channel.
 
 =========  ======  ==============  ================  ===========
 instance   corner  origin um       facing            orientation
 =========  ======  ==============  ================  ===========
-u_bank_0   NW      0, 162.00       strip             R0
-u_bank_1   NE      170.48, 162.00  strip             MY
+u_bank_0   NW      0, 161.46       strip             R0
+u_bank_1   NE      169.94, 161.46  strip             MY
 u_bank_2   SW      0, 0.27         row channel       R0
-u_bank_3   SE      170.48, 0.27    row channel       MY
+u_bank_3   SE      169.94, 0.27    row channel       MY
 =========  ======  ==============  ================  ===========
 
 The strip's height is set by the buses that run along it. At 90 um the first
@@ -1034,31 +1036,35 @@ registers came 38 ps after the banks' registers on average. Each bank branch
 therefore ends in a chain of buffers after its trunk buffer that brings the
 bank pins to the strip's mean register arrival less the bank's own mean
 register latency behind its pin, which the bank's final layout reports
-(262.2 ps at the slow corner in layout run bank_release_1_2), but no later
-than 299 ps, so that a bank's latest register, 285.6 ps behind its pin,
+(249.2 ps at the slow corner in layout run bank_outline), but no later
+than 299 ps, so that a bank's latest register, about 280 ps behind its pin,
 meets the insertion limit. The tree stage builds the chains of BUFx6f stages
-on placement estimates, and the ECO stage sizes each stage again on the
-extracted wires so that both branches come nearest one common figure: the
-pins' arrival plus 0.2 times their slew above 30 ps, since a slow edge at a
-bank's pin delays the bank's own tree (one BUFx12f for the north banks, a
-BUFx8 and a BUFx5 for the south banks in layout run top_clock_lift). The
-ECO also gives the clock cells of the strip's late branches, those whose
+on placement estimates. The ECO stage first gives the hand-built trunk's
+five cells and the clock cells of the strip's late branches, those whose
 registers all come after 560 ps and the latest after 583 ps, the next
-faster threshold flavour of the same cell (564 cells, mostly behind the
-tree unit's clock gates; record top_clock_lift). The following table gives
-the clock figures of the routed design, measured by flat timing of both
-levels' final netlists and extracted parasitics (``make flat-timing`` on
-layout runs bank_release_1_2 and top_clock_lift).
+faster threshold flavour of the same cell (5 trunk cells and 530 branch
+cells in layout run top_outline; records top_clock_lift and bank_outline).
+It then takes stages out of a chain that even its fastest masters cannot
+bring to the target, and sizes each stage again on the extracted wires so
+that both branches come nearest one common figure: the pins' arrival plus
+0.2 times their slew above 30 ps, since a slow edge at a bank's pin delays
+the bank's own tree. The final stage balances the two branches once more
+on the final wires by the threshold flavours of their trunk and chain
+cells, which moves no pin, cell or wire (north: one BUFx6f stage, south:
+four stages, in layout run top_outline). The following table gives the
+clock figures of the routed design, measured by flat timing of both levels'
+final netlists and extracted parasitics (``make flat-timing`` on layout
+runs bank_outline and top_outline).
 
 ================================  ========  ========  ========  ========
 figure                            slow      typical   fast      limit
 ================================  ========  ========  ========  ========
-insertion, latest register        593.6 ps  472.1 ps  403.8 ps  595 ps
-insertion, earliest register      428.5 ps  326.1 ps  267.2 ps
-spread of the banks' clock pins   6.7 ps    15.0 ps   19.4 ps   100 ps
-spread over all bank registers    95.9 ps   81.8 ps   74.0 ps   100 ps
-strip mean less banks' mean       +13.1 ps  +23.0 ps  +28.6 ps
-worst clock pin slew              64.7 ps   43.2 ps   31.8 ps   60 ps
+insertion, latest register        566.8 ps  443.4 ps  377.7 ps  595 ps
+insertion, earliest register      415.2 ps  328.0 ps  279.9 ps
+spread of the banks' clock pins   4.6 ps    2.4 ps    5.5 ps    100 ps
+spread over all bank registers    88.9 ps   68.1 ps   57.8 ps   100 ps
+strip mean less banks' mean       +1.4 ps   +14.0 ps  +21.2 ps
+worst clock pin slew              64.8 ps   43.3 ps   31.9 ps   60 ps
 ================================  ========  ========  ========  ========
 
 Insertion is the clock arrival at a register, inside the banks too, from the
@@ -1068,14 +1074,16 @@ included. Inside a bank the flip-flops span about 26 ps. The tree stage hangs
 each SRAM clock pin on the register tree through a chain of one to three
 buffers, the last a BUFx12f, since the pin takes 25 fF, and chooses the tree
 net and chain length whose arrival comes nearest to a lead of 30 ps on
-placement estimates, measuring again over four passes. On the routed bank the
-SRAMs lead the flip-flops' mean by 17 to 65 ps, and with the bank pins 6.7 ps
-apart the spread over all bank registers is 95.9 ps at the slow corner. With a
+placement estimates, measuring again over four passes. On the routed bank of
+layout run bank_release_1_2 the SRAMs led the flip-flops' mean by 17 to 65 ps.
+A bank's registers span 86.7 to 86.9 ps at the slow corner in layout run
+bank_outline, and with the bank pins 4.6 ps apart the spread over all bank
+registers is 88.9 ps. With a
 single BUFx4 a pin (66 ps into the SRAM's load) the leads had been 48 to 80 ps
 and the spread 104.7 ps. The clock slew limit applies at the typical corner.
-The chains are balanced at the slow corner, and the strip's registers come 13
-to 29 ps after the banks' on average. The strip's latest register meets the
-insertion limit at the slow corner by 1.4 ps (section 13). The top's wires
+The chains are balanced at the slow corner, and the strip's registers come 1
+to 21 ps after the banks' on average. The latest register, in a south bank,
+meets the insertion limit at the slow corner by 28.2 ps. The top's wires
 are read here by the open extractor that sign-off runs, which puts every
 clock arrival 8 to 11 ps later than the layout tool's extraction of the same
 wires did.

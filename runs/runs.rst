@@ -52,6 +52,8 @@ top_bank_supply_drop   mtu_top   detail_route   -198      -0.93         0       
 bank_release_1_2       mtu_bank  final          +59       0             0         +8.9     0      57.6 %       23,640
 top_release_1_2        mtu_top   final          +6        0             0         +9.6     0      45.2 %       137,051
 top_clock_lift         mtu_top   final          +6        0             0         +10.4    0      45.1 %       137,051
+bank_outline           mtu_bank  final          +56       0             0         +10.4    0      57.9 %       23,616
+top_outline            mtu_top   final          +7        0             2         +7.0     0      45.7 %       136,603
 =====================  ========  =============  ========  ============  ========  =======  =====  ===========  =========
 
 The first top run stopped in detailed placement, and its overflow is that
@@ -109,4 +111,8 @@ overflow is that of the global route. top_clock_lift (record
 top_clock_lift) runs the ECO, trunk route and final stages again on the
 detailed route of top_release_1_2, with the faster flavour for the strip's
 late clock branches and the bank chains held to the insertion limit; with
-bank_release_1_2 it is release 1.2's layout.
+bank_release_1_2 it was release 1.2's first layout. bank_outline and
+top_outline (record bank_outline) lay both levels out again from their
+floorplans with the bank's outline within its die-area goal, and are
+release 1.2's databases; top_outline's overflow is that of its global
+route.

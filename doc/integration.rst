@@ -248,18 +248,19 @@ The block's static IR drop limit is 2% of the supply per rail, measured from
 its M9 pins, so the chip's drop to those pins is outside it. The following
 table gives the share of each level and its worst drop, at the typical
 corner (0.7 V) on the workload's activity. The bank row is sign-off's
-drop analysis on layout run bank_release_1_2, and the top row sign-off's on
-top_clock_lift before the trunk route stage's slew mend. The bank pins row
-is the project's own check on layout runs bank_release_1_2 and
-top_clock_lift.
+drop analysis on layout run bank_outline. The top row is sign-off's on
+release 1.2's first top layout (top_clock_lift before the trunk route
+stage's slew mend), and the bank pins row the project's own check on that
+layout, since on top_outline sign-off's run had not ended and the own check
+fails at its top step (the Gittern-MTU specification, section 13).
 
 =========  =======  =========  =========================================  ========
 level      share    limit      measured                                   verdict
 =========  =======  =========  =========================================  ========
-bank       0.5 %    3.5 mV     0.394 % VDD (2.76 mV), sign-off            pass
+bank       0.5 %    3.5 mV     0.420 % VDD (2.94 mV), sign-off            pass
 top        1.5 %    10.5 mV    1.252 % VSS (8.76 mV), sign-off            pass
 bank pins  1.5 %    10.5 mV    1.266 % VDD (8.86 mV), own check           pass
-block      2 %      14 mV      1.66 %, bank pins and bank added           estimate
+block      2 %      14 mV      1.69 %, bank pins and bank added           estimate
 =========  =======  =========  =========================================  ========
 
 The top's grid was redrawn for layout run top_grid_chains, after the former

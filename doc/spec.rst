@@ -1323,13 +1323,13 @@ Gittern-MTU design review. The following table gives the whole sign-off run of
 each level on the databases of release 1.0 (layout runs bank_sram_chains and
 top_trunk_route), built from a clean checkout of commit 0bb0626 and run
 under the release bars, under which an item on the pending list fails. On
-release 1.2's databases (bank_release_1_2 and top_clock_lift) the bank's
-whole run fails on its die-area goal alone (23,750 um2 against 23,700; 27
-checks pass, mutants 28 of 30 and 17 of 20, coverage 98.7 % of lines and
-97.5 % of branches, IR drop 0.39 %); the top's run, on its database before
-the slew mend of the trunk route stage, fails on electrical (one net) and
-levels, with 27 checks passing (mutants 27 of 30 and 16 of 20, coverage
-98.2 % and 96.5 %, IR drop 1.25 %). The README gives the state.
+release 1.2's databases (bank_outline and top_outline) the bank's whole run
+fails on goals alone, from a pending row of the die area that the run asked
+to remove, since the die area (23,616 um2) meets its goal; 27 checks pass,
+mutants 28 of 30 and 17 of 20, coverage 98.7 % of lines and 97.5 % of
+branches, IR drop 0.42 %. The top's run had not ended; every check that had
+ended passed, electrical and slack (setup +7.2 ps, hold +7.0 ps) among them.
+The README gives the state.
 
 =========================  ==============================  ==============================
 check                      mtu_bank                        mtu_top
@@ -1353,7 +1353,9 @@ clocks, constraints        pass                            pass
 
 The following table gives the project's own checks on the same release 1.0
 databases, from the same checkout of commit 0bb0626. On release 1.2 they
-all pass, flat timing's insertion at 593.6 ps (section 13).
+all pass on layout runs bank_outline and top_outline, flat timing's
+insertion at 566.8 ps, but for the drop at the banks' supply pins, whose
+top step takes the recorded top power to include the banks (section 13).
 
 =============================  ==========================================  ========
 check                          result                                      verdict
@@ -1490,12 +1492,18 @@ clock gates                                        with the double spacing dropp
                                                    views since placement blockages keep cells from
                                                    the strap columns and the node SRAMs' pin edges
                                                    (record top_route_room)
-clock insertion at the top                         593.6 ps against 595 at the slow corner in flat
-                                                   timing, 1.4 ps of margin, after the ECO gave the
-                                                   strip's late branches a faster threshold flavour;
-                                                   the trunk route stage after the ECO adds about
-                                                   9 ps that the ECO does not see (record
-                                                   top_clock_lift)
+clock insertion at the top                         566.8 ps against 595 at the slow corner in flat
+                                                   timing on layout run top_outline, after the ECO
+                                                   gave the trunk's cells and the strip's late
+                                                   branches a faster threshold flavour; the bank
+                                                   chains are balanced once more by flavour on the
+                                                   final wires (record bank_outline)
+drop at the banks' supply pins, own check          fails at its top step: it subtracts the four
+                                                   banks' power from the top's recorded power, and
+                                                   the current sign-off command records 51.4 mW
+                                                   for the top, below the banks' 257.5 mW; which
+                                                   the figure holds is to be read from the top's
+                                                   whole run before the check is mended
 via drop from M8 to the banks' M6 pins             8.86 mV (VDD) and 7.45 mV (VSS) at the banks'
                                                    pins, within the top's 10.5 mV, by the project's
                                                    own check, since sign-off takes those pins as

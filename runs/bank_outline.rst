@@ -141,17 +141,41 @@ timing.
 4 Sign-off
 ==========
 
-The README's Status section gives the verdicts of the whole runs on these
-databases and the commit they were built at; ``runs/signoff.csv`` holds
-their figures.
+The whole runs (``signoff run`` with ``--record``, the bank at ``-j 8``,
+the top at ``-j 6``, side by side) read the databases of this record. The
+bank's run took 4.3 hours and ended::
+
+    FAIL  goals        1 of 2 items passed
+            fail pending/die_area_um2: nothing fails under the pending row
+            mtu_bank:goals:die_area_um2: remove the row
+    SIGNOFF FAIL mtu_bank (not signed off): 27 passed; failed: goals
+    mutants all 28 of 30 caught (93.3 %), control 17 of 20 (85 %)
+    ir drop/VDD 0.42043 %, drop/VSS 0.39071 % (at most 0.5)
+    figures: die_area_um2=23616 setup_slack_ns=0.066622
+             hold_slack_ns=0.005361 power_mw=64.381
+
+The die-area goal passes; the pending row that listed its miss was still in
+``signoff/pending`` when the run started, and is removed. The top's run had
+not ended when this record was written; its checks that had ended::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+
+with lock, placement, size, structure, grid, design, crossings and
+parasitics passing too. ``runs/signoff.csv`` holds the bank's figures of
+this run.
 
 5 Not checked
 =============
 
 - The top's stages were run one by one on the build, and the ECO's
   database comes from the run before its procedures were split into two
-  files; a rebuild of both levels from a clean checkout was not made in
-  this session.
+  files; a rebuild of both levels from a clean checkout was not made.
+- The drop at the banks' supply pins was not measured on these databases:
+  the check's top step stops on the recorded top power (README, Status).
 - The flavour balance and the chain shortening were judged on this one
   top. A chain that loses stages is timed in the ECO on its old wires
   (section 2.3); the final stage's balance reads the real ones, within the

@@ -11,7 +11,9 @@ and patches of release 1.1 stay in ``eco/`` and run at commit 47454d4. The
 top's ECO, trunk route and final stages were then run again on the detailed
 route of top_release_1_2 (layout run top_clock_lift, record
 top_clock_lift), which meets the insertion limit that top_release_1_2
-missed; release 1.2's databases are bank_release_1_2 and top_clock_lift.
+missed. The bank's whole run then failed on its die-area goal (section 6),
+and both levels were laid out again on a smaller outline: release 1.2's
+databases are bank_outline and top_outline (record bank_outline).
 
 1 Failing runs on release 1.1
 =============================
@@ -191,5 +193,8 @@ run alone pass::
     mtu_top   PASS  electrical  13 of 13 items
     mtu_top   PASS  slack  42 of 42 items   setup_slack_ns=0.006143 hold_slack_ns=0.010411
 
-and its whole run had not ended when the release landed.
-``runs/signoff.csv`` comes from the two runs of commit f0b4110.
+and its whole run had not ended when those runs were recorded. Both levels
+were then laid out again with the bank's outline within its goal (layout
+runs bank_outline and top_outline, record bank_outline), and the whole
+runs on those databases, which ``runs/signoff.csv`` now holds, replace the
+runs of this section.

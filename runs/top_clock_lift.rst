@@ -142,3 +142,7 @@ by 1.0 ps. The ECO does not see the trunk route stage's 9 ps; a lower cap
 or a second pass after that stage was not tried. The slope of 0.2 comes
 from two points of one trial. The fast corner's insertion and the bank
 chains' balance there were not judged beyond flat timing's hold.
+
+The top was later laid out again on the bank's smaller outline (layout run
+top_outline, record bank_outline), where the ECO also lifts the trunk's
+cells and can shorten the bank chains.

@@ -4508,35 +4508,61 @@ module mtu_tb;
     finish_run();
   end
 
+  // The selector starts each run in a process of its own (below), so that the
+  // simulator compiles each run as a function of its own: with every run in
+  // one process, the C++ of that one function took over an hour to compile.
+  // The wait resumes in the time step of the selection, as the call did.
+  int selected = -1;
+
   initial begin
     source = new(seed ^ {32'd0, test.len()} ^ 64'h7462_0000);
     #0.2;
     $display("mtu_tb: test %s seed %0d period %0.3f ns", test, seed, period_ns);
     case (test)
-      "workload":   test_workload();
-      "order":      test_order();
-      "random":     test_random();
-      "walks":      test_walks();
-      "evict":      test_evict();
-      "overflow":   test_overflow();
-      "integrity":  test_integrity();
-      "credits":    test_credits();
-      "apb":        test_apb();
-      "core_reset": test_core_reset();
-      "resets":     test_resets();
-      "latency":    test_latency();
-      "double_dirty":  test_double_dirty();
-      "double_replay": test_double_replay();
-      "empty_way_write":   test_empty_way_write();
-      "key_error_install": test_key_error_install();
-      "key_reread":        test_key_reread();
-      "tree_restart":  test_tree_restart();
+      "workload":          selected = 0;
+      "order":             selected = 1;
+      "random":            selected = 2;
+      "walks":             selected = 3;
+      "evict":             selected = 4;
+      "overflow":          selected = 5;
+      "integrity":         selected = 6;
+      "credits":           selected = 7;
+      "apb":               selected = 8;
+      "core_reset":        selected = 9;
+      "resets":            selected = 10;
+      "latency":           selected = 11;
+      "double_dirty":      selected = 12;
+      "double_replay":     selected = 13;
+      "empty_way_write":   selected = 14;
+      "key_error_install": selected = 15;
+      "key_reread":        selected = 16;
+      "tree_restart":      selected = 17;
       default: begin
         model.fail($sformatf("unknown test %s", test));
         finish_run();
       end
     endcase
-    finish_run();
   end
+
+  // One process a run; the if keeps each body one statement, so that the
+  // simulator keeps the body whole rather than cutting it at a fork.
+  initial begin wait (selected == 0); if (selected == 0) begin test_workload(); finish_run(); end end
+  initial begin wait (selected == 1); if (selected == 1) begin test_order(); finish_run(); end end
+  initial begin wait (selected == 2); if (selected == 2) begin test_random(); finish_run(); end end
+  initial begin wait (selected == 3); if (selected == 3) begin test_walks(); finish_run(); end end
+  initial begin wait (selected == 4); if (selected == 4) begin test_evict(); finish_run(); end end
+  initial begin wait (selected == 5); if (selected == 5) begin test_overflow(); finish_run(); end end
+  initial begin wait (selected == 6); if (selected == 6) begin test_integrity(); finish_run(); end end
+  initial begin wait (selected == 7); if (selected == 7) begin test_credits(); finish_run(); end end
+  initial begin wait (selected == 8); if (selected == 8) begin test_apb(); finish_run(); end end
+  initial begin wait (selected == 9); if (selected == 9) begin test_core_reset(); finish_run(); end end
+  initial begin wait (selected == 10); if (selected == 10) begin test_resets(); finish_run(); end end
+  initial begin wait (selected == 11); if (selected == 11) begin test_latency(); finish_run(); end end
+  initial begin wait (selected == 12); if (selected == 12) begin test_double_dirty(); finish_run(); end end
+  initial begin wait (selected == 13); if (selected == 13) begin test_double_replay(); finish_run(); end end
+  initial begin wait (selected == 14); if (selected == 14) begin test_empty_way_write(); finish_run(); end end
+  initial begin wait (selected == 15); if (selected == 15) begin test_key_error_install(); finish_run(); end end
+  initial begin wait (selected == 16); if (selected == 16) begin test_key_reread(); finish_run(); end end
+  initial begin wait (selected == 17); if (selected == 17) begin test_tree_restart(); finish_run(); end end
 
 endmodule

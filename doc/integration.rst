@@ -247,20 +247,17 @@ the block's share.
 The block's static IR drop limit is 2% of the supply per rail, measured from
 its M9 pins, so the chip's drop to those pins is outside it. The following
 table gives the share of each level and its worst drop, at the typical
-corner (0.7 V) on the workload's activity. The bank row is sign-off's
-drop analysis on layout run bank_outline. The top row is sign-off's on
-release 1.2's first top layout (top_clock_lift before the trunk route
-stage's slew mend), and the bank pins row the project's own check on that
-layout, since on top_outline sign-off's run had not ended and the own check
-fails at its top step (the Gittern-MTU specification, section 13).
+corner (0.7 V) on the workload's activity. The bank and top rows are
+sign-off's drop analysis on layout runs bank_outline and top_outline, and
+the bank pins row the project's own check on the same layouts.
 
 =========  =======  =========  =========================================  ========
 level      share    limit      measured                                   verdict
 =========  =======  =========  =========================================  ========
 bank       0.5 %    3.5 mV     0.420 % VDD (2.94 mV), sign-off            pass
-top        1.5 %    10.5 mV    1.252 % VSS (8.76 mV), sign-off            pass
-bank pins  1.5 %    10.5 mV    1.266 % VDD (8.86 mV), own check           pass
-block      2 %      14 mV      1.69 %, bank pins and bank added           estimate
+top        1.5 %    10.5 mV    1.199 % VDD (8.39 mV), sign-off            pass
+bank pins  1.5 %    10.5 mV    2.214 % VDD (15.50 mV), own check          fail
+block      2 %      14 mV      2.63 %, bank pins and bank added           fail
 =========  =======  =========  =========================================  ========
 
 The top's grid was redrawn for layout run top_grid_chains, after the former
@@ -271,11 +268,14 @@ SRAM. Sign-off's drop analysis takes the banks' supply pins as ideal at the
 top, so the drop from the top's M9 pins to the banks' supply pins is
 measured by the project's own check (``make bank-supply-drop``), which maps
 each bank's workload power onto its strap crossings and solves the top's
-grid. It finds 8.86 mV on VDD at u_bank_0's west edge and 7.45 mV on VSS
-at the west banks' west edge, and the block's figure adds the bank's own
-drop to it. The SRAM macros alone draw about 167 mW at the typical corner
+grid. It finds 15.50 mV on VDD at the north banks' lowest M6 strap, which
+on this bank outline lies under an M8 strap of VSS without the dense M7
+straps that the south banks have there, and 7.43 mV on VSS at the west
+banks' west edge. The block's figure adds the bank's own drop to it. The
+VDD figure is over the top's share, and the block is not signed off on it
+(the Gittern-MTU specification, section 13). The SRAM macros alone draw about 167 mW at the typical corner
 (estimate). The own check's power map gives 64.4 mW for a bank and
-308.5 mW for the block, banks included, on the workload.
+309.2 mW for the block, banks included, on the workload.
 
 5 Partners
 ==========

@@ -1222,19 +1222,25 @@ grid therefore adds M7 straps in every fourth gap within 10.24 um of each
 bank's side edges and over the south banks' key cache SRAMs, and a strap of
 each net beside each edge. The following table gives the drop by level
 against the budget at the start of this section, on the databases of layout
-runs bank_release_1_2 and top_release_1_2.
+runs bank_outline and top_outline.
 
-=========  =======  =====  ======  ============================================
-level      drop     share  limit   run
-=========  =======  =====  ======  ============================================
-top        --       --     1.5%    sign-off's ir, not yet ended on these
-                                   databases
-bank pins  8.86 mV  1.27%  1.5%    own check, VDD at u_bank_0's west edge
-bank       --       --     0.5%    sign-off's ir, not yet ended on these
-                                   databases
-die        --       --     2%      the bank pins' drop and the bank's own, once
-                                   both are measured
-=========  =======  =====  ======  ============================================
+=========  ========  ======  ======  ============================================
+level      drop      share   limit   run
+=========  ========  ======  ======  ============================================
+top        8.39 mV   1.20%   1.5%    sign-off's ir, VDD at node tag SRAM g_tag[0]
+bank pins  15.50 mV  2.21%   1.5%    own check, VDD at the north banks' lowest
+                                     strap (fails)
+bank       2.94 mV   0.42%   0.5%    sign-off's ir, VDD at a counter tag SRAM
+die        --        2.63%   2%      the bank pins' drop and the bank's own
+                                     (over the limit)
+=========  ========  ======  ======  ============================================
+
+On this bank outline the north banks' lowest VDD strap lies under an M8
+strap of VSS, as the south banks' does, but has no dense M7 straps over the
+key cache SRAMs, so it is fed only through the bank-pitch M7 straps. On
+release 1.2's first layout (bank_release_1_2 and top_release_1_2) the worst
+bank pin was 8.86 mV (1.27%) at u_bank_0's west edge (record
+top_north_straps).
 
 The straps cost routing tracks. A 0.12 um M5 strap keeps 0.072 um from any
 wire, so a VDD and VSS pair blocks 10 M5 tracks. That is 36% of the tracks over
@@ -1323,13 +1329,12 @@ Gittern-MTU design review. The following table gives the whole sign-off run of
 each level on the databases of release 1.0 (layout runs bank_sram_chains and
 top_trunk_route), built from a clean checkout of commit 0bb0626 and run
 under the release bars, under which an item on the pending list fails. On
-release 1.2's databases (bank_outline and top_outline) the bank's whole run
-fails on goals alone, from a pending row of the die area that the run asked
-to remove, since the die area (23,616 um2) meets its goal; 27 checks pass,
-mutants 28 of 30 and 17 of 20, coverage 98.7 % of lines and 97.5 % of
-branches, IR drop 0.42 %. The top's run had not ended; every check that had
-ended passed, electrical and slack (setup +7.2 ps, hold +7.0 ps) among them.
-The README gives the state.
+release 1.2's databases (bank_outline and top_outline) the whole runs at
+commit 486409b, with ``--record``, give SIGNOFF PASS at both levels: the
+bank with 28 checks (mutants 28 of 30 and 17 of 20, coverage 98.7 % of lines
+and 97.5 % of branches, IR drop 0.42 %, setup +66.6 ps, hold +5.4 ps), the
+top with 29 (mutants 27 of 30 and 16 of 20, coverage 98.2 % and 96.5 %, IR
+drop 1.20 %, setup +7.2 ps, hold +7.0 ps, 309.2 mW with the banks).
 
 =========================  ==============================  ==============================
 check                      mtu_bank                        mtu_top
@@ -1354,8 +1359,8 @@ clocks, constraints        pass                            pass
 The following table gives the project's own checks on the same release 1.0
 databases, from the same checkout of commit 0bb0626. On release 1.2 they
 all pass on layout runs bank_outline and top_outline, flat timing's
-insertion at 566.8 ps, but for the drop at the banks' supply pins, whose
-top step takes the recorded top power to include the banks (section 13).
+insertion at 566.8 ps, but for the drop at the banks' supply pins, 2.21 %
+on VDD at the north banks' lowest strap against 1.5 % (section 13).
 
 =============================  ==========================================  ========
 check                          result                                      verdict
@@ -1498,17 +1503,19 @@ clock insertion at the top                         566.8 ps against 595 at the s
                                                    branches a faster threshold flavour; the bank
                                                    chains are balanced once more by flavour on the
                                                    final wires (record bank_outline)
-drop at the banks' supply pins, own check          fails at its top step: it subtracts the four
-                                                   banks' power from the top's recorded power, and
-                                                   the current sign-off command records 51.4 mW
-                                                   for the top, below the banks' 257.5 mW; which
-                                                   the figure holds is to be read from the top's
-                                                   whole run before the check is mended
-via drop from M8 to the banks' M6 pins             8.86 mV (VDD) and 7.45 mV (VSS) at the banks'
-                                                   pins, within the top's 10.5 mV, by the project's
-                                                   own check, since sign-off takes those pins as
-                                                   ideal (section 11.1); current density in the
-                                                   straps and vias is not checked
+drop at the banks' supply pins, own check          fails on VDD: 15.50 mV (2.21 %) at the north
+                                                   banks' lowest M6 strap on top_outline, which lies
+                                                   under an M8 strap of VSS on this bank outline
+                                                   without the dense M7 straps that the south banks
+                                                   have there; with them the check passed at global
+                                                   route (1.16 %) but the detailed route left 49
+                                                   violations (record top_north_straps)
+via drop from M8 to the banks' M6 pins             15.50 mV (VDD) and 7.43 mV (VSS) at the banks'
+                                                   pins on top_outline, VDD over the top's 10.5 mV
+                                                   (row above), by the project's own check, since
+                                                   sign-off takes those pins as ideal (section
+                                                   11.1); current density in the straps and vias is
+                                                   not checked
 =================================================  ===================================================
 
 The following table lists the weaknesses of the design as built, found by

@@ -141,41 +141,55 @@ timing.
 4 Sign-off
 ==========
 
-The whole runs (``signoff run`` with ``--record``, the bank at ``-j 8``,
-the top at ``-j 6``, side by side) read the databases of this record. The
-bank's run took 4.3 hours and ended::
+The first pair of whole runs (``signoff run`` with ``--record``, the bank at
+``-j 8``, the top at ``-j 6``, side by side) read the databases of this
+record. The bank's run took 4.3 hours, most of it in building the bench,
+and failed on goals alone, since the pending row of the die area was still
+listed when it started::
 
     FAIL  goals        1 of 2 items passed
             fail pending/die_area_um2: nothing fails under the pending row
             mtu_bank:goals:die_area_um2: remove the row
     SIGNOFF FAIL mtu_bank (not signed off): 27 passed; failed: goals
-    mutants all 28 of 30 caught (93.3 %), control 17 of 20 (85 %)
-    ir drop/VDD 0.42043 %, drop/VSS 0.39071 % (at most 0.5)
-    figures: die_area_um2=23616 setup_slack_ns=0.066622
-             hold_slack_ns=0.005361 power_mw=64.381
 
-The die-area goal passes; the pending row that listed its miss was still in
-``signoff/pending`` when the run started, and is removed. The top's run had
-not ended when this record was written; its checks that had ended::
+The row was removed, and the top's run was stopped with the session before
+it ended. The bench was then built in one process a run (commit 486409b),
+which took the bench build from over an hour to about four minutes and
+changed no line that a run prints. The whole runs at that commit, the bank
+at ``-j 8`` and then the top at ``-j 10``, on the same databases::
 
-    PASS  lvs          7 of 7 items passed
-    PASS  electrical   13 of 13 items passed
-    PASS  slack        42 of 42 items passed
-    PASS  corners      11 of 11 items passed
-    PASS  equiv        6 of 6 items passed
+    SIGNOFF PASS mtu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: die_area_um2=23616 power_mw=64.381 setup_slack_ns=0.066622 hold_slack_ns=0.005361
+    SIGNOFF PASS mtu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: die_area_um2=1.366e+05 power_mw=309.15 setup_slack_ns=0.007166 hold_slack_ns=0.007045
 
-with lock, placement, size, structure, grid, design, crossings and
-parasitics passing too. ``runs/signoff.csv`` holds the bank's figures of
-this run.
+The bank's run took about 52 minutes, the top's about 60. The following
+table gives their main items.
+
+======================  ==============================  ==============================
+item                    mtu_bank                        mtu_top
+======================  ==============================  ==============================
+mutants                 28 of 30, control 17 of 20      27 of 30, control 16 of 20
+coverage                98.74 % lines, 97.51 %          98.19 % lines, 96.47 %
+                        branches                        branches
+static IR drop          0.420 % VDD, 0.391 % VSS        1.199 % VDD, 0.895 % VSS
+slew, slow corner       pass                            worst 317 ps (limit 320)
+levels                  --                              mtu_bank's run says PASS
+======================  ==============================  ==============================
+
+``runs/signoff.csv`` holds the figures of these two runs.
 
 5 Not checked
 =============
 
-- The top's stages were run one by one on the build, and the ECO's
-  database comes from the run before its procedures were split into two
-  files; a rebuild of both levels from a clean checkout was not made.
-- The drop at the banks' supply pins was not measured on these databases:
-  the check's top step stops on the recorded top power (README, Status).
+- The top's stages were run one by one on the build. A rebuild of both
+  levels from a clean checkout of commit 486409b (``make synth`` and ``make
+  handoff``, about 80 minutes) gave the same netlists and the same final
+  DEF of each level, byte for byte, and the same SPEF but for its date;
+  the whole runs read the stage-by-stage build.
+- The drop at the banks' supply pins fails on these databases: 15.50 mV
+  (2.21 %) on VDD at the north banks' lowest strap against 1.5 %; VSS
+  passes at 1.06 % (record top_north_straps).
 - The flavour balance and the chain shortening were judged on this one
   top. A chain that loses stages is timed in the ECO on its old wires
   (section 2.3); the final stage's balance reads the real ones, within the

@@ -110,8 +110,12 @@ set m7_dense_spans {u_bank_2 {56.0 104.0} u_bank_3 {56.0 104.0}}
 set m7_west_clear  1.28
 set m7_edge_clear  0.5
 
-# M8 straps keep the deck's 1 um spacing for wide metal
-set m8_strap {width 1.6 spacing 1.0 pitch 5.2 offset 1.0}
+# M8 straps keep the deck's 1 um spacing for wide metal. A bank's two
+# lowest M6 straps (VSS and VDD, 0.38 um apart) carry its key cache SRAMs'
+# current. The offset keeps both clear of M8: the north banks' pair lies in
+# the gap between two M8 straps, the south banks' below the lowest one.
+# Under an M8 strap, the pair's other net dropped 2.2 % at the north banks.
+set m8_strap {width 1.6 spacing 1.0 pitch 5.2 offset 2.265}
 set m9_strap {width 1.6 spacing 8.4 pitch 20.0 offset 5.0}
 
 # Via cut pitches for the deck's spacing rules above M6

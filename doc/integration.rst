@@ -21,7 +21,7 @@ specification, and the design in the Gittern-MTU specification.
 -------------------------
 
 The block is a rectangle of 328.104 x 416.340 um (layout run
-top_outline). The four banks fill its south part as a 2x2 array with a
+top_m8_gap). The four banks fill its south part as a 2x2 array with a
 row channel of 11.88 um and a column channel of 11.772 um, and a strip of
 105.6 um across the north side holds the top's logic and its six SRAMs. The
 following table gives the banks' origins in um from the south-west corner of
@@ -53,7 +53,7 @@ match.
 --------
 
 The following table gives the 2,282 signal pins by edge and layer, from the
-routed database of layout run top_outline. Positions are in um from the
+routed database of layout run top_m8_gap. Positions are in um from the
 south-west corner of the outline, along the edge.
 
 ===========  ===========================  =====  =====  =====  =====  =================
@@ -109,7 +109,7 @@ Both clocks must run whenever either reset is asserted.
 The block's trunk and trees start at its clock pin. The following table
 gives the clock arrival from the pin at each corner, from flat timing of
 both levels' final netlists and extracted parasitics (``make flat-timing``
-on layout runs bank_outline and top_outline). The top's
+on layout runs bank_outline and top_m8_gap). The top's
 parasitics are those of the open extractor that sign-off runs, which reads
 the top's clock arrivals 8 to 11 ps later than the layout tool's extraction
 of the same wires (top_slew_reroute). The last two rows are the
@@ -122,17 +122,17 @@ views (section 6.1). Both rows come from ``make compare-views`` (section
 ======================================  ========  ========  ========  ========
 figure                                  slow      typical   fast      limit
 ======================================  ========  ========  ========  ========
-latest register                         566.8 ps  443.4 ps  377.7 ps  595 ps
-earliest register                       415.2 ps  328.0 ps  279.9 ps
-mean over the top's own registers       503.7 ps  400.1 ps  344.6 ps
-mean over every register, banks too     501.9 ps  390.4 ps  330.5 ps
+latest register                         565.4 ps  445.0 ps  380.8 ps  595 ps
+earliest register                       399.1 ps  318.4 ps  269.7 ps
+mean over the top's own registers       498.1 ps  391.6 ps  333.8 ps
+mean over every register, banks too     499.6 ps  385.7 ps  323.7 ps
 ======================================  ========  ========  ========  ========
 
-The latest register is in a south bank, and at the slow corner it meets the
-limit by 28.2 ps.
+The latest register is in a north bank, and at the slow corner it meets the
+limit by 29.6 ps.
 
 Each bank branch of the trunk ends in a chain of buffers after its trunk
-buffer (one BUFx6f for the north banks, four buffers for the south banks),
+buffer (one BUFx6f for the north banks, two BUFx4 for the south banks),
 sized on the extracted wires and given their threshold flavours on the final
 wires so that the banks' registers see the clock about when the strip's
 registers do, but no later than the insertion limit allows. The following table gives
@@ -142,10 +142,10 @@ registers, at the same corners.
 ========  ======  ===================================  ===================================
 bank      place   clock pin (slow, typical, fast)      registers (slow, typical, fast)
 ========  ======  ===================================  ===================================
-u_bank_0  NW      284.5, 228.9, 200.2 ps               536.7, 414.5, 348.8 ps
-u_bank_1  NE      285.2, 229.6, 200.9 ps               537.5, 415.3, 349.6 ps
-u_bank_2  SW      289.1, 228.3, 196.5 ps               538.9, 413.0, 345.1 ps
-u_bank_3  SE      287.9, 227.1, 195.4 ps               537.2, 411.5, 343.6 ps
+u_bank_0  NW      285.7, 231.0, 201.5 ps               536.3, 415.6, 349.6 ps
+u_bank_1  NE      286.8, 232.1, 202.5 ps               537.5, 416.9, 350.8 ps
+u_bank_2  SW      282.7, 218.0, 183.8 ps               537.1, 405.2, 333.7 ps
+u_bank_3  SE      281.5, 216.9, 182.7 ps               535.8, 404.0, 332.4 ps
 ========  ======  ===================================  ===================================
 
 The following table gives the balance figures of the same runs. Register
@@ -154,24 +154,24 @@ means here are taken at late arrival, as flat timing reports them.
 ======================================  ========  ========  ========  ========
 figure                                  slow      typical   fast      limit
 ======================================  ========  ========  ========  ========
-spread of the banks' clock pins         4.6 ps    2.4 ps    5.5 ps    100 ps
-spread over all bank registers          88.9 ps   68.1 ps   57.8 ps   100 ps
-top's register mean less the banks'     +1.4 ps   +14.0 ps  +21.2 ps
-worst clock pin slew                    64.8 ps   43.3 ps   31.9 ps   60 ps
+spread of the banks' clock pins         5.3 ps    15.1 ps   19.7 ps   100 ps
+spread over all bank registers          88.4 ps   77.2 ps   70.2 ps   100 ps
+top's register mean less the banks'     -3.6 ps   +7.9 ps   +14.6 ps
+worst clock pin slew                    65.0 ps   43.4 ps   32.0 ps   60 ps
 ======================================  ========  ========  ========  ========
 
-The north banks' pins are reached about 4 ps before the south banks' at the
-slow corner, where the north pins' slower edge (51 against 36 ps) makes up
-the difference inside the banks, and inside a bank the SRAM clock pins lead
+The south banks' pins are reached about 4 ps before the north banks' at the
+slow corner, where the south pins' slower edge (63 against 42 ps on the
+ECO's extraction) makes up the difference inside the banks, and inside a bank the SRAM clock pins lead
 the flip-flops, through buffer chains sized for the SRAMs' 25 fF clock pins,
 so that a bank's registers span about 87 ps. Together they put the spread
-over all bank registers at 88.9 ps at the slow corner, against its limit of
+over all bank registers at 88.4 ps at the slow corner, against its limit of
 100 ps. The chains aim the banks' registers at the strip's within the
-insertion limit, and the strip's registers come 1 to 21 ps after the banks'
-on average. The chip's clock for the partners must be balanced against the mean
+insertion limit, and the strip's registers come from 4 ps before to 15 ps
+after the banks' on average. The chip's clock for the partners must be balanced against the mean
 insertion, because the port budgets count from it. The clock slew limit
-applies at the typical corner, where the worst clock pin (a node data SRAM)
-sees 43.3 ps.
+applies at the typical corner, where the worst clock pin (a node tag SRAM)
+sees 43.4 ps.
 
 3.3 Resets
 ----------
@@ -216,14 +216,15 @@ of 20 um, which run north to south over the whole outline (y = 0.261 to
 the VSS straps at x = 5 + 20 k um (17 straps).
 
 The following table gives the grid below the pins, from layout run
-top_outline. Pitches are those of one net, and VDD and VSS alternate.
+top_m8_gap. Pitches are those of one net, and VDD and VSS alternate.
 
 ======  ===========  ==========  ===========  ==========================================
 layer   direction    width um    pitch um     extent
 ======  ===========  ==========  ===========  ==========================================
 M9      north-south  1.6         20           the whole outline, the supply pins
 M8      east-west    1.6         5.2          the whole outline, to the east and west
-                                              edges (80 straps a net)
+                                              edges (80 VSS and 79 VDD straps, the
+                                              lowest at y = 1.735 um)
 M7      north-south  0.16        2.56         outside the banks
 M7      north-south  0.16        10.24        over the banks, down to their M6 supply
                                               pins
@@ -248,16 +249,16 @@ The block's static IR drop limit is 2% of the supply per rail, measured from
 its M9 pins, so the chip's drop to those pins is outside it. The following
 table gives the share of each level and its worst drop, at the typical
 corner (0.7 V) on the workload's activity. The bank and top rows are
-sign-off's drop analysis on layout runs bank_outline and top_outline, and
+sign-off's drop analysis on layout runs bank_outline and top_m8_gap, and
 the bank pins row the project's own check on the same layouts.
 
 =========  =======  =========  =========================================  ========
 level      share    limit      measured                                   verdict
 =========  =======  =========  =========================================  ========
 bank       0.5 %    3.5 mV     0.420 % VDD (2.94 mV), sign-off            pass
-top        1.5 %    10.5 mV    1.199 % VDD (8.39 mV), sign-off            pass
-bank pins  1.5 %    10.5 mV    2.214 % VDD (15.50 mV), own check          fail
-block      2 %      14 mV      2.63 %, bank pins and bank added           fail
+top        1.5 %    10.5 mV    1.062 % VDD (7.43 mV), sign-off            pass
+bank pins  1.5 %    10.5 mV    1.099 % VDD (7.69 mV), own check           pass
+block      2 %      14 mV      1.52 %, bank pins and bank added           estimate
 =========  =======  =========  =========================================  ========
 
 The top's grid was redrawn for layout run top_grid_chains, after the former
@@ -268,12 +269,10 @@ SRAM. Sign-off's drop analysis takes the banks' supply pins as ideal at the
 top, so the drop from the top's M9 pins to the banks' supply pins is
 measured by the project's own check (``make bank-supply-drop``), which maps
 each bank's workload power onto its strap crossings and solves the top's
-grid. It finds 15.50 mV on VDD at the north banks' lowest M6 strap, which
-on this bank outline lies under an M8 strap of VSS without the dense M7
-straps that the south banks have there, and 7.43 mV on VSS at the west
-banks' west edge. The block's figure adds the bank's own drop to it. The
-VDD figure is over the top's share, and the block is not signed off on it
-(the Gittern-MTU specification, section 13). The SRAM macros alone draw about 167 mW at the typical corner
+grid. It finds 7.69 mV on VDD at the west banks' west edge and 6.63 mV on
+VSS at the north banks' lowest M6 strap, which the M8 straps are offset to
+keep clear of (the Gittern-MTU specification, section 11.1). The block's
+figure adds the bank's own drop to it. The SRAM macros alone draw about 167 mW at the typical corner
 (estimate). The own check's power map gives 64.4 mW for a bank and
 309.2 mW for the block, banks included, on the workload.
 
@@ -345,8 +344,8 @@ while the core is in reset or initialising.
 
 The following table gives the delay that the block allows outside each port
 group, from or to the mean clock arrival at its registers (section 3.2). On
-layout runs bank_outline and top_outline that arrival was 503.7 ps at
-the slow corner, 400.1 ps at the typical corner and 344.6 ps at the fast
+layout runs bank_outline and top_m8_gap that arrival was 498.1 ps at
+the slow corner, 391.6 ps at the typical corner and 333.8 ps at the fast
 corner (``make compare-views``).
 The block's inputs are timed with a BUFx4 driver and its outputs with a
 10 fF load.
@@ -386,27 +385,29 @@ views leave out the paths inside the banks. ``make compare-views`` times the
 top at each corner twice in the functional mode, once through the bank's
 Liberty of that corner and once flat with the bank's netlist, both on the
 same parasitics. The figures of this section come from layout runs
-bank_outline and top_outline. The following table gives the worst
+bank_outline and top_m8_gap. The following table gives the worst
 slack of each view and the difference, flat minus Liberty.
 
 =======  ========  ========  =======  ========  ========  =======  =========
 corner   setup     setup     diff     hold      hold      diff     port
          Liberty   flat                Liberty   flat               reference
 =======  ========  ========  =======  ========  ========  =======  =========
-slow     +7.2      +7.2      +0.0     +35.6     +35.6     +0.0     -1.8
-typical  +185.5    +194.7    +9.2     +21.5     +21.5     +0.0     -9.7
-fast     +256.5    +259.0    +2.5     +7.0      +7.0      +0.0     -14.1
+slow     +11.5     +11.5     +0.0     +38.2     +36.0     -2.2     +1.5
+typical  +205.0    +180.4    -24.6    +22.3     +22.3     +0.0     -5.9
+fast     +268.5    +251.1    -17.4    +10.8     +10.4     -0.4     -10.1
 =======  ========  ========  =======  ========  ========  =======  =========
 
-All figures are in ps. The mean arrival over every register lies 2 to 14 ps
-before the mean over the top's own registers (last column), since the banks'
-registers come before the strip's (section 3.2), so flat timing launches the
-inputs earlier. The worst setup endpoint at the slow corner is the same in
-both views, a walker register (u_tree.u_walker.notice_zero). At the typical
-corner it is a bank's scan input through the Liberty view and a metadata
-request output flat. The worst hold endpoints are scan inputs of the top's
-registers in both views at every corner (+35.6, +21.5 and +7.0 ps). Every
-figure passes in both views.
+All figures are in ps. The mean arrival over every register lies 1.5 ps
+after the mean over the top's own registers at the slow corner and 5.9 and
+10.1 ps before it at the typical and fast corners (last column), since the
+banks' registers come before the strip's there (section 3.2). The worst
+setup endpoint at the slow corner is the same in both views, a write-back
+register (u_tree.u_writeback.new_counter[53]). At the typical and fast
+corners it is the scan output scan_out[18] in both views, which flat timing
+reads 24.6 and 17.4 ps lower; that difference was not traced further. The
+worst hold endpoints are scan inputs in both views at every corner, of the
+top's registers through the Liberty view and of the banks' registers flat.
+Every figure passes in both views.
 
 The following table gives the paths that cross the bank boundary. Into a
 bank the Liberty view ends on the bank's pin and the flat one on its
@@ -419,17 +420,17 @@ the arrival and slack differences are taken endpoint by endpoint over all
 corner   check  into banks  out of      arrival difference           slack
                             banks       min, mean, max               difference
 =======  =====  ==========  ==========  ===========================  ==============
-slow     setup  -0.3        +0.7        -17.4, -0.8, +11.6           +0.2 to +2.1
-slow     hold   +0.8        +0.0        -2.2, -0.6, +16.7            -2.2 to +2.2
-typical  setup  -0.4        +1.0        -9.9, -1.0, +7.7             -0.9 to +1.9
-typical  hold   +0.7        +0.0        -1.9, -0.6, +15.8            -1.9 to +2.6
-fast     setup  -0.4        +0.6        -6.3, -0.8, +6.7             -1.0 to +1.6
-fast     hold   +0.8        -0.6        -11.3, -0.5, +11.8           -1.8 to +1.7
+slow     setup  -0.4        +1.3        -14.6, -0.9, +13.7           +0.3 to +2.4
+slow     hold   +0.3        -0.9        -1.7, -0.6, +17.0            -1.7 to +0.2
+typical  setup  -0.5        +0.9        -10.5, -1.0, +8.4            +0.2 to +2.4
+typical  hold   +0.2        -0.7        -1.9, -0.6, +12.9            -1.9 to +0.7
+fast     setup  -0.5        +0.7        -7.8, -0.8, +6.6             +0.1 to +1.8
+fast     hold   +0.3        -0.7        -8.3, -0.5, +11.6            -1.8 to +0.7
 =======  =====  ==========  ==========  ===========================  ==============
 
-Through the boundary the Liberty view is within 1.0 ps of flat timing in
+Through the boundary the Liberty view is within 1.3 ps of flat timing in
 worst slack at every corner. Where an arrival differs by more than a few ps,
-the required time moves with it, and no slack differs by more than 2.6 ps.
+the required time moves with it, and no slack differs by more than 2.4 ps.
 The following table gives the worst setup endpoint out of each bank at the
 slow corner.
 
@@ -437,20 +438,20 @@ slow corner.
 bank      endpoint                                                   arrival    arrival    slack
                                                                      Liberty    flat       diff
 ========  =========================================================  =========  =========  ========
-u_bank_0  u_tree.u_writeback.g_buffer[1].g_half[1].u_gate.u_icg/ENA  1,336.1    1,334.8    +1.2
-u_bank_1  u_rsp_merge.g_out[0].fields_q[24]                          1,507.5    1,506.8    +0.7
-u_bank_2  u_tree.u_writeback.g_buffer[0].g_half[0].half_data[23]     1,459.8    1,459.1    +0.7
-u_bank_3  u_rsp_merge.g_out[1].u_out_gate.u_icg/ENA                  1,478.8    1,478.1    +0.7
+u_bank_0  u_rsp_merge.slot_fields_q[219]                            1,426.2    1,425.0    +1.1
+u_bank_1  u_rsp_merge.g_out[0].fields_q[39]                          1,537.9    1,537.0    +0.8
+u_bank_2  u_tree.u_writeback.g_buffer[0].g_half[0].half_data[72]     1,585.5    1,584.3    +1.3
+u_bank_3  u_rsp_merge.g_out[1].u_out_gate.u_icg/ENA                  1,429.7    1,429.1    +0.6
 ========  =========================================================  =========  =========  ========
 
-The worst of them, from u_bank_3 into the response merge's output gate, has
-+89.0 ps in the Liberty view and +89.7 ps flat.
+The worst of them, from u_bank_2 into a write-back buffer of the tree
+unit, has +93.6 ps in the Liberty view and +94.9 ps flat.
 
 7 Scan
 ======
 
 The block has 20 scan chains, all stitched in layout. The following table
-lists them as stitched in layout runs bank_outline and top_outline.
+lists them as stitched in layout runs bank_outline and top_m8_gap.
 
 ======  ========  ===============================  ==============
 chains  clock     registers                        flops each
@@ -547,7 +548,7 @@ broken.
 
 The following table lists the views of each level, which ``make handoff``
 collects in ``build/handoff/LEVEL`` with their checksums (``SHA256SUMS``).
-They come from layout runs bank_outline and top_outline. The SRAM macros
+They come from layout runs bank_outline and top_m8_gap. The SRAM macros
 inside have typical views only, which serve every corner.
 
 ==================  ==================================  ==================================
@@ -585,14 +586,14 @@ section 6.2.
 line's manufacturability rules (the Gittern-MTU specification, section
 12.2) and fails if a rule is broken or the report lacks a section. The
 following table gives its result on the hand-off databases (layout runs
-bank_outline and top_outline).
+bank_outline and top_m8_gap).
 
 ==================  =================================  =================================
 section             mtu_bank                           mtu_top
 ==================  =================================  =================================
-trunk layers        96 trunk nets, none off M5-M6      257 trunk nets, none off M6-M7
-padding             7,775 wide cells, all padded       17,223 wide cells, all padded
-reserved M7 tracks  no M7 shape                        94,936 M7 shapes, none in a
+trunk layers        96 trunk nets, none off M5-M6      240 trunk nets, none off M6-M7
+padding             7,775 wide cells, all padded       17,242 wide cells, all padded
+reserved M7 tracks  no M7 shape                        85,331 M7 shapes, none in a
                                                        reserved track
 verdict             pass                               pass
 ==================  =================================  =================================
@@ -611,7 +612,7 @@ TIELO cell of its own that holds every gate input and the flop's D input
 low. The groups stand at the points of a grid of about 30 um over the core
 that lie at least 2 um clear of every macro. The following table gives the
 spare cells of each level in layout runs bank_outline and
-top_outline.
+top_m8_gap.
 
 =========  ======  =====  =============================================
 level      groups  cells  where
@@ -640,10 +641,10 @@ The following table lists the limits that the chip team must plan around.
 ===============================================  ===========================================
 limit                                            state
 ===============================================  ===========================================
-setup margin of the top                          +7.2 ps at the slow corner in flat timing,
-                                                 into a walker register
-clock insertion                                  566.8 ps at the slow corner against 595 ps,
-                                                 set by a south bank's latest register
+setup margin of the top                          +11.5 ps at the slow corner in flat timing,
+                                                 into a write-back register
+clock insertion                                  565.4 ps at the slow corner against 595 ps,
+                                                 set by a north bank's latest register
 SRAM timing                                      typical views with a 10% derate
 conflict-free latency                            8 cycles only while the response port's
                                                  ready stays high and the bank's write
@@ -652,11 +653,11 @@ conflict-free latency                            8 cycles only while the respons
 scan                                             no patterns, coverage unknown
 ===============================================  ===========================================
 
-Flat hold at the fast corner passes with +7.0 ps, into a scan input of the
-walker's registers (layout run top_outline). The slew of long nets across a north bank, which reached
+Flat hold at the fast corner passes with +10.4 ps, into a scan input of a
+bank's response queue (layout run top_m8_gap). The slew of long nets across a north bank, which reached
 1.13 ns at 131 pins on layout run top_grid_chains, is within the limit at
 every pin since the ECO judges it on sign-off's extractor (layout run
-top_open_extraction), and the spread over all bank registers is 88.9 ps at
+top_open_extraction), and the spread over all bank registers is 88.4 ps at
 the slow corner against its limit of 100 ps.
 
 The following table lists the weaknesses of the design as built, from the

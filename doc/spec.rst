@@ -826,7 +826,7 @@ after a first global placement, so the RTL ties scan_out to 0. The reset
 synchronisers and the four bank reset registers stay out of the chains, and in shift scan_mode holds the resets
 inactive. A chain never ends on the first stage of a synchroniser, and chains
 never mix clocks. The following table lists the chains as stitched in layout
-runs bank_outline and top_outline.
+runs bank_outline and top_m8_gap.
 
 ======  ========  ===============================  ==============
 chains  clock     registers                        flops each
@@ -886,7 +886,7 @@ the mirrored column's M5 pins meet the top's M5 tracks on the site grid. A
 strip of 105.6 um runs across the north side and holds all of the top's logic
 and its six SRAMs. The die is 328.1 x 416.3 um (136,603 um2 against the goal of
 at most 140,000), an aspect of 1.27 against the limit of 1.3 (layout run
-top_outline). The following table lists the placement of the banks. The
+top_m8_gap). The following table lists the placement of the banks. The
 east column is mirrored (MY), which puts each bank's clock pin at the inner end
 of its north edge, next to the column channel.
 
@@ -1042,8 +1042,9 @@ meets the insertion limit. The tree stage builds the chains of BUFx6f stages
 on placement estimates. The ECO stage first gives the hand-built trunk's
 five cells and the clock cells of the strip's late branches, those whose
 registers all come after 560 ps and the latest after 583 ps, the next
-faster threshold flavour of the same cell (5 trunk cells and 530 branch
-cells in layout run top_outline; records top_clock_lift and bank_outline).
+faster threshold flavour of the same cell (in layout run top_m8_gap the 5
+trunk cells and no branch, since after them no branch came that late;
+records top_clock_lift and bank_outline).
 It then takes stages out of a chain that even its fastest masters cannot
 bring to the target, and sizes each stage again on the extracted wires so
 that both branches come nearest one common figure: the pins' arrival plus
@@ -1051,20 +1052,20 @@ that both branches come nearest one common figure: the pins' arrival plus
 the bank's own tree. The final stage balances the two branches once more
 on the final wires by the threshold flavours of their trunk and chain
 cells, which moves no pin, cell or wire (north: one BUFx6f stage, south:
-four stages, in layout run top_outline). The following table gives the
+two BUFx4 stages, in layout run top_m8_gap). The following table gives the
 clock figures of the routed design, measured by flat timing of both levels'
 final netlists and extracted parasitics (``make flat-timing`` on layout
-runs bank_outline and top_outline).
+runs bank_outline and top_m8_gap).
 
 ================================  ========  ========  ========  ========
 figure                            slow      typical   fast      limit
 ================================  ========  ========  ========  ========
-insertion, latest register        566.8 ps  443.4 ps  377.7 ps  595 ps
-insertion, earliest register      415.2 ps  328.0 ps  279.9 ps
-spread of the banks' clock pins   4.6 ps    2.4 ps    5.5 ps    100 ps
-spread over all bank registers    88.9 ps   68.1 ps   57.8 ps   100 ps
-strip mean less banks' mean       +1.4 ps   +14.0 ps  +21.2 ps
-worst clock pin slew              64.8 ps   43.3 ps   31.9 ps   60 ps
+insertion, latest register        565.4 ps  445.0 ps  380.8 ps  595 ps
+insertion, earliest register      399.1 ps  318.4 ps  269.7 ps
+spread of the banks' clock pins   5.3 ps    15.1 ps   19.7 ps   100 ps
+spread over all bank registers    88.4 ps   77.2 ps   70.2 ps   100 ps
+strip mean less banks' mean       -3.6 ps   +7.9 ps   +14.6 ps
+worst clock pin slew              65.0 ps   43.4 ps   32.0 ps   60 ps
 ================================  ========  ========  ========  ========
 
 Insertion is the clock arrival at a register, inside the banks too, from the
@@ -1077,8 +1078,8 @@ net and chain length whose arrival comes nearest to a lead of 30 ps on
 placement estimates, measuring again over four passes. On the routed bank of
 layout run bank_release_1_2 the SRAMs led the flip-flops' mean by 17 to 65 ps.
 A bank's registers span 86.7 to 86.9 ps at the slow corner in layout run
-bank_outline, and with the bank pins 4.6 ps apart the spread over all bank
-registers is 88.9 ps. With a
+bank_outline, and with the bank pins 5.3 ps apart the spread over all bank
+registers is 88.4 ps (top_m8_gap). With a
 single BUFx4 a pin (66 ps into the SRAM's load) the leads had been 48 to 80 ps
 and the spread 104.7 ps. The clock slew limit applies at the typical corner.
 The chains are balanced at the slow corner, and the strip's registers come 1
@@ -1220,27 +1221,23 @@ edges and draw about four times the mean current density there, dropped
 30.7 mV (VDD) and 32.4 mV (VSS) at the outermost M6 straps of the banks. The
 grid therefore adds M7 straps in every fourth gap within 10.24 um of each
 bank's side edges and over the south banks' key cache SRAMs, and a strap of
-each net beside each edge. The following table gives the drop by level
+each net beside each edge. A bank's two lowest M6 straps, VSS and VDD
+0.38 um apart, carry its key cache SRAMs' current, so the M8 straps are
+offset to keep both clear: the north banks' pair lies in the gap between two
+M8 straps, and the south banks' pair below the lowest one. Under one M8
+strap, the pair's other net had dropped 15.5 mV (2.2%) at the north banks
+(record top_north_straps). The following table gives the drop by level
 against the budget at the start of this section, on the databases of layout
-runs bank_outline and top_outline.
+runs bank_outline and top_m8_gap.
 
 =========  ========  ======  ======  ============================================
 level      drop      share   limit   run
 =========  ========  ======  ======  ============================================
-top        8.39 mV   1.20%   1.5%    sign-off's ir, VDD at node tag SRAM g_tag[0]
-bank pins  15.50 mV  2.21%   1.5%    own check, VDD at the north banks' lowest
-                                     strap (fails)
+top        7.43 mV   1.06%   1.5%    sign-off's ir, VDD at node tag SRAM g_tag[0]
+bank pins  7.69 mV   1.10%   1.5%    own check, VDD at u_bank_2's west edge
 bank       2.94 mV   0.42%   0.5%    sign-off's ir, VDD at a counter tag SRAM
-die        --        2.63%   2%      the bank pins' drop and the bank's own
-                                     (over the limit)
+die        --        1.52%   2%      the bank pins' drop and the bank's own
 =========  ========  ======  ======  ============================================
-
-On this bank outline the north banks' lowest VDD strap lies under an M8
-strap of VSS, as the south banks' does, but has no dense M7 straps over the
-key cache SRAMs, so it is fed only through the bank-pitch M7 straps. On
-release 1.2's first layout (bank_release_1_2 and top_release_1_2) the worst
-bank pin was 8.86 mV (1.27%) at u_bank_0's west edge (record
-top_north_straps).
 
 The straps cost routing tracks. A 0.12 um M5 strap keeps 0.072 um from any
 wire, so a VDD and VSS pair blocks 10 M5 tracks. That is 36% of the tracks over
@@ -1329,12 +1326,12 @@ Gittern-MTU design review. The following table gives the whole sign-off run of
 each level on the databases of release 1.0 (layout runs bank_sram_chains and
 top_trunk_route), built from a clean checkout of commit 0bb0626 and run
 under the release bars, under which an item on the pending list fails. On
-release 1.2's databases (bank_outline and top_outline) the whole runs at
-commit 486409b, with ``--record``, give SIGNOFF PASS at both levels: the
-bank with 28 checks (mutants 28 of 30 and 17 of 20, coverage 98.7 % of lines
-and 97.5 % of branches, IR drop 0.42 %, setup +66.6 ps, hold +5.4 ps), the
-top with 29 (mutants 27 of 30 and 16 of 20, coverage 98.2 % and 96.5 %, IR
-drop 1.20 %, setup +7.2 ps, hold +7.0 ps, 309.2 mW with the banks).
+release 1.2's databases (bank_outline and top_m8_gap) the whole runs, with
+``--record``, give SIGNOFF PASS at both levels: the bank with 28 checks at
+commit 486409b (mutants 28 of 30 and 17 of 20, coverage 98.7 % of lines and
+97.5 % of branches, IR drop 0.42 %, setup +66.6 ps, hold +5.4 ps), the top
+with 29 (mutants 27 of 30 and 16 of 20, coverage 98.2 % of lines and 96.5 % of branches, IR drop 1.06 %, setup
++11.9 ps, hold +10.8 ps, 308.6 mW with the banks).
 
 =========================  ==============================  ==============================
 check                      mtu_bank                        mtu_top
@@ -1358,9 +1355,8 @@ clocks, constraints        pass                            pass
 
 The following table gives the project's own checks on the same release 1.0
 databases, from the same checkout of commit 0bb0626. On release 1.2 they
-all pass on layout runs bank_outline and top_outline, flat timing's
-insertion at 566.8 ps, but for the drop at the banks' supply pins, 2.21 %
-on VDD at the north banks' lowest strap against 1.5 % (section 13).
+all pass on layout runs bank_outline and top_m8_gap, flat timing's
+insertion at 565.4 ps and the drop at the banks' supply pins at 1.10 %.
 
 =============================  ==========================================  ========
 check                          result                                      verdict
@@ -1497,24 +1493,17 @@ clock gates                                        with the double spacing dropp
                                                    views since placement blockages keep cells from
                                                    the strap columns and the node SRAMs' pin edges
                                                    (record top_route_room)
-clock insertion at the top                         566.8 ps against 595 at the slow corner in flat
-                                                   timing on layout run top_outline, after the ECO
+clock insertion at the top                         565.4 ps against 595 at the slow corner in flat
+                                                   timing on layout run top_m8_gap, after the ECO
                                                    gave the trunk's cells and the strip's late
                                                    branches a faster threshold flavour; the bank
                                                    chains are balanced once more by flavour on the
                                                    final wires (record bank_outline)
-drop at the banks' supply pins, own check          fails on VDD: 15.50 mV (2.21 %) at the north
-                                                   banks' lowest M6 strap on top_outline, which lies
-                                                   under an M8 strap of VSS on this bank outline
-                                                   without the dense M7 straps that the south banks
-                                                   have there; with them the check passed at global
-                                                   route (1.16 %) but the detailed route left 49
-                                                   violations (record top_north_straps)
-via drop from M8 to the banks' M6 pins             15.50 mV (VDD) and 7.43 mV (VSS) at the banks'
-                                                   pins on top_outline, VDD over the top's 10.5 mV
-                                                   (row above), by the project's own check, since
-                                                   sign-off takes those pins as ideal (section
-                                                   11.1); current density in the straps and vias is
+drop at the banks' supply pins, own check          7.69 mV (VDD, 1.10%) and 6.63 mV (VSS, 0.95%)
+                                                   on top_m8_gap, within the top's 10.5 mV, since the
+                                                   M8 straps stand clear of the banks' lowest strap
+                                                   pair (section 11.1); sign-off takes those pins as
+                                                   ideal; current density in the straps and vias is
                                                    not checked
 =================================================  ===================================================
 

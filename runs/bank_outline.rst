@@ -177,7 +177,10 @@ slew, slow corner       pass                            worst 317 ps (limit 320)
 levels                  --                              mtu_bank's run says PASS
 ======================  ==============================  ==============================
 
-``runs/signoff.csv`` holds the figures of these two runs.
+These runs read top_outline. The drop at the banks' supply pins then
+failed on it, and the top was laid out again as top_m8_gap, whose whole run
+is in record top_north_straps; ``runs/signoff.csv`` holds the bank's figures
+of the run above and the top's of that later run.
 
 5 Not checked
 =============

@@ -55,6 +55,7 @@ top_clock_lift         mtu_top   final          +6        0             0       
 bank_outline           mtu_bank  final          +56       0             0         +10.4    0      57.9 %       23,616
 top_outline            mtu_top   final          +7        0             2         +7.0     0      45.7 %       136,603
 top_north_straps       mtu_top   detail_route   --        --            0         --       49     45.2 %       136,603
+top_m8_gap             mtu_top   final          +12       0             0         +10.8    0      45.4 %       136,603
 =====================  ========  =============  ========  ============  ========  =======  =====  ===========  =========
 
 The first top run stopped in detailed placement, and its overflow is that
@@ -115,9 +116,11 @@ late clock branches and the bank chains held to the insertion limit; with
 bank_release_1_2 it was release 1.2's first layout. bank_outline and
 top_outline (record bank_outline) lay both levels out again from their
 floorplans with the bank's outline within its die-area goal, and are
-release 1.2's databases; top_outline's overflow is that of its global
-route. top_north_straps (record top_north_straps) is a trial of top_outline
+release 1.2's first databases on that outline; top_outline's overflow is
+that of its global route. top_north_straps (record top_north_straps) is a trial of top_outline
 with the dense M7 straps over the north banks' key cache SRAMs too, laid out
 from the floorplan in a build of its own; its detailed route did not close,
 so its overflow and utilisation are those of its global route, and it
-changed no source.
+changed no source. top_m8_gap (record top_north_straps) lays the top
+out again from the floorplan with the M8 straps moved clear of the banks'
+lowest supply straps, and is release 1.2's top database.

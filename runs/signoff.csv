@@ -17,16 +17,16 @@ mtu_bank,wire_length_um,426777
 mtu_top,bench_cycles,2400
 mtu_top,bench_hit_latency_max_cycles,7
 mtu_top,bench_lookups_per_cycle,1.999
-mtu_top,cell_area_um2,12628.5
+mtu_top,cell_area_um2,12507.7
 mtu_top,core_area_um2,86993.5
 mtu_top,die_area_um2,136603
 mtu_top,excepted_endpoints,342
 mtu_top,exceptions,10
-mtu_top,hold_slack_ns,0.007045
+mtu_top,hold_slack_ns,0.010826
 mtu_top,max_delays_ns,1.25
 mtu_top,period_ns,1.25
-mtu_top,power_mw,309.152
-mtu_top,setup_slack_ns,0.007166
+mtu_top,power_mw,308.578
+mtu_top,setup_slack_ns,0.011873
 mtu_top,synth_cells,55244
 mtu_top,timed_endpoints,63655
-mtu_top,wire_length_um,1.70033e+06
+mtu_top,wire_length_um,1.6789e+06
